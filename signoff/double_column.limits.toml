@@ -1,0 +1,23 @@
+# Double column partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 7000                       # twice the estimate of 3,500
+
+[limits]
+ir_drop_pct = 1.0                  # partition's share of the 3% per rail
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 7.142                  # core clock, 140 MHz
+uncertainty_ns = [0.05, 0.215]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0                   # scan shift, 25 MHz
+uncertainty_ns = [0.05, 1.2]
