@@ -16,7 +16,7 @@ Hierarchy
    viburnum                          chip top, pad cells
      u_core : viburnum_core          all logic under the pads
        g_dc[d].u_double_column       d = 0..7, hardened partition
-         g_sp[s].u_superpixel        s = 0..ROWS/2-1
+         g_sp[s].u_superpixel        s = 0..ROWS/4-1
            g_px[p].u_pixel           p = 0..7, pixel index 8s + p
              u_frontend : pixel_frontend
          u_column_arbiter
@@ -133,7 +133,9 @@ while it is 1.
 (``sync_cell``), the edge detector, the hit flag, TOA, TOT and its five
 configuration bits. ``superpixel`` holds the configuration clock gate
 (``clock_gate``, enabled by ``config_shift``) for the configuration bits of its
-eight pixels, and the superpixel hit flag (OR of its eight pending flags).
+eight pixels, and the superpixel hit flag (OR of its eight hit flags; the arbiter
+qualifies it with ``frame_open`` = 0, which makes it the OR of the pending
+flags).
 
 End of column and buffer
 ------------------------
