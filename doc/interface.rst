@@ -267,11 +267,20 @@ word is ready the lanes carry idle words. The board therefore sees a frame's
 hits only after its header, and a hit word belongs to the frame of the last
 header before it.
 
-The drain ends a double column's part of frame F at a valid marker of F, or at
-a valid word of a later frame, which stays in the buffer for that frame. A
-buffer word that fails either parity bit is dropped and counted in
-``PARITY_ERRORS``, and its contents are never used. A lost or corrupted marker
-therefore costs at most the frame it belonged to.
+The header of F is sent once buffer 0 holds a valid word of F or of a later
+frame. Frame G is later than F when (G - F) mod 1024 is 1 to 511. The drain
+ends a double column's part of frame F at a valid marker of F, or at a valid
+word of a later frame, which stays in the buffer for that frame. A valid word
+of an earlier frame is dropped without a count. A buffer word that fails either
+parity bit is dropped and counted in ``PARITY_ERRORS``, and its contents are
+never used.
+
+In steady running a lost or corrupted marker costs no hit, only delay, because
+the next frame's first word ends the part. A frame is lost only when the marker
+lost is the first one after a buffer hold. The drain waits for a buffer through
+at most 7 consecutive frames with no valid word in it (7 x 33 = 231 words fit
+below the full level of 252). A buffer whose every word fails parity, as with a
+stuck SRAM bit, stops the readout.
 
 With the buffers never empty the lanes carry one hit or header per 2.5
 ``clk_ro`` cycles. This holds while frames carry five hits or more on average.
