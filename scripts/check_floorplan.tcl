@@ -111,6 +111,50 @@ if {[llength $faults]} {
     check_pass "keep-outs: no cell or row within 1 um of a front end"
 }
 
+# Every front-end obstruction side on Metal1 to Metal3 that lies on the outline, die edges aside, has a
+# routing keep-out of the LEF's spacing for a line of the front end's size beside it.
+proc contains {outer inner} {
+    lassign $outer a0 b0 a1 b1
+    lassign $inner x0 y0 x1 y1
+    expr {$a0 <= $x0 && $b0 <= $y0 && $a1 >= $x1 && $b1 >= $y1}
+}
+set die [$block getDieArea]
+set faults {}
+set sides 0
+foreach inst $frontends {
+    set master [$inst getMaster]
+    set outline [$inst getBBox]
+    foreach obstruction [$master getObstructions] {
+        set layer [$obstruction getTechLayer]
+        if {[$layer getName] ni {Metal1 Metal2 Metal3}} continue
+        set margin [$layer getSpacing [$master getWidth] [$master getHeight]]
+        set box [odb::Rect]
+        $box init [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]
+        [$inst getTransform] apply $box
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        set strips {}
+        if {$x0 == [$outline xMin] && $x0 > [$die xMin]} { lappend strips [list [expr {max($x0 - $margin, [$die xMin])}] $y0 $x0 $y1] }
+        if {$x1 == [$outline xMax] && $x1 < [$die xMax]} { lappend strips [list $x1 $y0 [expr {min($x1 + $margin, [$die xMax])}] $y1] }
+        if {$y0 == [$outline yMin] && $y0 > [$die yMin]} { lappend strips [list $x0 [expr {max($y0 - $margin, [$die yMin])}] $x1 $y0] }
+        if {$y1 == [$outline yMax] && $y1 < [$die yMax]} { lappend strips [list $x0 $y1 $x1 [expr {min($y1 + $margin, [$die yMax])}]] }
+        foreach strip $strips {
+            incr sides
+            set covered 0
+            foreach keepout [$block getObstructions] {
+                set other [$keepout getBBox]
+                if {[$other getTechLayer] ne $layer} continue
+                if {[contains [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]] $strip]} { set covered 1; break }
+            }
+            if {!$covered} { lappend faults "[$inst getName] on [$layer getName] at [lmap value $strip { um $value }]" }
+        }
+    }
+}
+if {[llength $faults]} {
+    check_fail "wide-metal keep-outs: [llength $faults] of $sides obstruction sides without one, such as [lindex $faults 0]"
+} else {
+    check_pass "wide-metal keep-outs: beside all $sides front-end obstruction sides on Metal1 to Metal3"
+}
+
 # BUMP PADS
 # A pad of the target size centred on every pixel on TopMetal2, joined by a TopMetal2 link to the
 # TopMetal1 via stack of its own front end.

@@ -3,7 +3,7 @@ design = "designs/double_column.json"
 
 [files]
 synth = "build/double_column/synth/double_column.v"
-def = "build/double_column/route.def"
+def = "build/double_column/final.def"
 gds = "build/double_column/final.gds"
 
 # MODES

@@ -73,6 +73,29 @@ if {[llength $frontends] != 2 * $pixel_rows} {
 set frontend_halo 1.92
 cut_rows -halo_width_x $frontend_halo -halo_width_y 0
 
+# The front ends' Metal1 to Metal3 obstructions are over 10 um wide, so a wire that runs beside one for
+# more than 10 um needs the wide-metal spacing of the LEF (0.6 um, rule M2.f), but the router keeps only
+# the minimum spacing to an obstruction. Each obstruction side on a front end's outline is therefore
+# extended by a routing keep-out of that spacing.
+set die [[ord::get_db_block] getDieArea]
+foreach entry $frontends {
+    set inst [lindex $entry 0]
+    set outline [$inst getBBox]
+    foreach obstruction [$frontend getObstructions] {
+        set layer [$obstruction getTechLayer]
+        if {[$layer getName] ni {Metal1 Metal2 Metal3}} continue
+        set margin [$layer getSpacing [$frontend getWidth] [$frontend getHeight]]
+        set box [odb::Rect]
+        $box init [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]
+        [$inst getTransform] apply $box
+        set x0 [expr {[$box xMin] == [$outline xMin] ? max([$box xMin] - $margin, [$die xMin]) : [$box xMin]}]
+        set y0 [expr {[$box yMin] == [$outline yMin] ? max([$box yMin] - $margin, [$die yMin]) : [$box yMin]}]
+        set x1 [expr {[$box xMax] == [$outline xMax] ? min([$box xMax] + $margin, [$die xMax]) : [$box xMax]}]
+        set y1 [expr {[$box yMax] == [$outline yMax] ? min([$box yMax] + $margin, [$die yMax]) : [$box yMax]}]
+        create_obstruction -layer [$layer getName] -region [lmap value [list $x0 $y0 $x1 $y1] { ord::dbu_to_microns $value }]
+    }
+}
+
 # BUMP PADS
 # Each 20 um TopMetal2 bump pad is centred on its pixel, so that pads of all double columns sit at the
 # pixel pitch, and a TopMetal2 link joins it to the front end's sensor via stack. Both are reserved here

@@ -20,11 +20,8 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer $top_signal_layer
 
-# FILL
-# Fill cells alone, since decap cells break rule M1.b.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
+# The database is saved ahead of extraction, which drops the router's patches.
+save_stage route
 
 # TIMING
 # One extraction with the platform's rules serves both corners.
@@ -33,4 +30,3 @@ write_spef $build/route.spef
 foreach corner $corners { read_spef -corner $corner $build/route.spef }
 report_stage route
 run_hook after_route
-save_stage route

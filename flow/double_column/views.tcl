@@ -15,27 +15,12 @@ if {[file exists $build/$stage.spef]} {
     estimate_parasitics -placement
 }
 
+# SCAN PORTS
+# The view serves both modes of the top and cannot hold scan_en, so scan arcs would be timed at the
+# core period in functional mode. The scan inputs get no arcs, and the shift paths inside the
+# partition are signed off at this level.
+set_false_path -from [get_ports {scan_en scan_in}]
+
 file mkdir $build/views
 write_timing_model -corner $::env(FLOW_CORNER) -library_name double_column_$::env(FLOW_CORNER) \
     $build/views/double_column_$::env(FLOW_CORNER).lib
-# ABSTRACT
-# Every layer that the block uses is closed over its whole area, and the reserved bump pads and links
-# are added as they are, so that the top's TopMetal2 straps can pass between the pad rows.
-if {$::env(FLOW_CORNER) eq "slow"} {
-    set lef $build/views/double_column.lef
-    write_abstract_lef -bloat_occupied_layers $lef
-    set reserved {}
-    foreach obstruction [[ord::get_db_block] getObstructions] {
-        set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] ne "TopMetal2"} continue
-        lappend reserved [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value \
-            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]]
-    }
-    set stream [open $lef]
-    set text [read $stream]
-    close $stream
-    set text [string map [list "  OBS\n" "  OBS\n    LAYER TopMetal2 ;\n[join $reserved \n]\n"] $text]
-    set stream [open $lef w]
-    puts -nonewline $stream $text
-    close $stream
-}
