@@ -37,3 +37,7 @@ PNR_UNMATCHED = '\[WARNING STA-0(36[0-9]|47[0-9])\]'
 
 # Line of the synthesis log that gives the cell count and area.
 SYNTH_SUMMARY = grep -h "FLOW-040"
+
+# Simulator command lines for the project's own checks; {files} and {top} are filled in by the caller.
+SIM_RTL = $(SIM) --threads $(TOOL_THREADS) --timescale 1ns/1ps --seed 1 -f {files} --top {top}
+SIM_GATES = $(SIM_RTL) -nospecify
