@@ -10,5 +10,6 @@ Viburnum-ROC is a 16 x 16 hybrid pixel readout chip in IHP SG13G2.
    interface
    units
    model_checking
+   checks
    integration
    design_review

@@ -1,0 +1,118 @@
+Project checks
+==============
+
+The sign-off command judges each level of Viburnum-ROC on its own. What spans
+both levels, or what it does not measure, is checked by seven short scripts of
+ours. Each one is a make target in ``scripts/checks.mk``, prints the database,
+netlist or report that it read with its date (the commit for RTL), and fails
+when an input, a section of it or a tool is missing. ``make -k checks`` runs
+them all.
+
+Every check has a bad input under ``tests/cases``, and ``make check-cases``
+shows each check failing on it. A case that passes fails that target.
+
+Checks
+------
+
+The status below is that of the latest run, on 2026-12-20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it measures
+     - Limit
+     - Target
+     - Status
+   * - Four-state reset
+     - A four-state simulation of the chip with every clock running, ``rst_n``
+       low for 400 ns and the other inputs held. Every value of the control
+       outputs (``lane_data``, ``lane_clk``, ``spi_miso``, ``buf_full``) and of
+       the control units is read from 50 ns before the release to 300 ns
+       after it. In a netlist the units' register outputs are read.
+     - no unknown value
+     - ``check-xreset``
+     - run on the RTL at ead3632 and on ``build/viburnum/synth/viburnum.v``
+       (15:13) with ``build/double_column/synth/double_column.v`` (14:56),
+       both pass
+   * - Flat utilization
+     - The double column's standard cells and front ends times the eight
+       copies, the top's standard cells and the eight SRAMs, over the top's
+       core area. Fill and decap cells are not counted.
+     - 56 +- 2%
+     - ``check-utilization``
+     - run on ``build/double_column/final.def`` (15:35) and
+       ``build/viburnum/route.def`` (15:31), fails at 59.0%
+   * - Hold-buffer area
+     - Area of the cells named ``holdN`` by hold repair and of every
+       ``sg13g2_dlygate*`` cell, over the standard-cell area, for each level
+       after the clock tree.
+     - 8%
+     - ``check-hold-buffers``
+     - run on the same databases, passes (double column 0.00%, top 0.91%)
+   * - Clock report
+     - Arrivals from the clock pads at the slow and fast corners, skew and
+       insertion in each domain, the SRAM and double column clock pins against
+       the flops that talk to them, hold slack at those pins, and the clock
+       trees. Written to ``build/checks/clock_report.rst``.
+     - skew 0.6 ns per domain, insertion 3.5 ns
+     - ``clock-report``
+     - run on ``build/viburnum/route.def`` with ``route.spef`` (15:31),
+       passes (worst skew 0.586 ns in ``clk_core`` at slow, insertion
+       1.826 ns)
+   * - IR drop of both levels
+     - The ``drop/NET`` items of the ir check in both levels' sign-off
+       reports, added for ``VDD``, ``VSS``, ``VDDA`` and ``VSSA``.
+     - 3% of the supply
+     - ``check-ir-sum``
+     - not run, since ``build/signoff/double_column/report.json`` does not
+       exist and the top's report (14:41) holds no ir check
+   * - Supply pad current
+     - DC current of each core supply pad, each I/O supply pad and each lane
+       pad, from the top's ``power_mw`` less ``pad_power_mw``, or else from the
+       specification's power estimate.
+     - the pad cells' DC limit in the PDK
+     - ``check-pad-em``
+     - run with the 39 mW estimate, since the top's report (14:41) has no
+       power check. Fails, because the PDK gives no DC current limit for its
+       pad cells
+   * - Scan shift
+     - A random pattern shifted through the four chains with ``test_mode`` and
+       ``scan_en`` high and all clocks in phase at 25 MHz, compared at
+       ``lane_data[3:0]``.
+     - every bit returns after exactly the chain's length
+     - ``check-scan-shift``
+     - run on ``build/viburnum/cts.v`` (15:41) and
+       ``build/double_column/final.v`` (15:35), passes (1738, 1738, 1737 and
+       1733 flops)
+
+Notes
+-----
+
+- The reset check reads every signal of ``clock_reset``, ``spi_slave``,
+  ``register_file``, ``config_loader``, ``frame_sequencer``,
+  ``end_of_column``, ``drain``, ``lane_serializer``, ``column_arbiter`` and the
+  ``buf_full`` flop. The drain's ``read_data`` and ``next_head`` are left out
+  because they carry the SRAM's output, which is unknown until the first read.
+- The netlists are simulated with the PDK's cell models and no specify blocks.
+  The scan chains flushed correctly in the simulator with these models, so no
+  delay on ``Q`` was needed.
+- A database counts only if it is newer than the level's ``place.def``, and a
+  netlist for scan only if it is newer than the chains that the flow wrote.
+- An SRAM clock pin is counted late by its internal clock delay, taken as the
+  middle of its address pins' setup and hold window in the SRAM's Liberty, at
+  the slews of the clock pin and the address pins. This is about 0.55 ns at
+  slow and 0.2 ns at fast. Its clock-to-output time is a data delay and is not
+  used.
+- A double column's clock pin is counted late by the ``max_clock_tree_path``
+  of the view that the top was built with.
+- Lockup latches stay out of the skew. They open on the other edge and only
+  matter in shift mode.
+- The I/O current is that of the nine lane pads driving 8 pF at 3.3 V, the
+  lanes at 50 MHz and ``lane_clk`` at 100 MHz. Each I/O supply is shown split
+  among all its pads and carried by the bottom side's own pads alone (two
+  ``IOVDD``, one ``IOVSS`` at 13.2 mA).
+- The PDK's pad views (Liberty, LEF, the README, the HTML reports and the PDF
+  datasheets) name no DC or electromigration limit. The pad check therefore
+  stays failed until a limit with a source is given to it
+  (``--limits FILE``). Its case uses a made-up table for that reason.

@@ -1,0 +1,105 @@
+# PROJECT CHECKS
+CHECKS = $(BUILD)/checks
+CHECK_OPENROAD ?= openroad
+CHECK_ENV = BUILD=$(abspath $(BUILD))
+
+# The top reads the same double column views as its flow.
+DOUBLE_COLUMN_LEF ?= $(BUILD)/viburnum/views/double_column.lef
+DOUBLE_COLUMN_LIB_SLOW ?= $(BUILD)/viburnum/views/double_column_slow.lib
+DOUBLE_COLUMN_LIB_FAST ?= $(BUILD)/viburnum/views/double_column_fast.lib
+VIBURNUM_ANALOG_PAD_LIB ?= $(BUILD)/viburnum/views/sg13g2_IOPadAnalog.lib
+
+# OpenROAD prints its own messages to stdout, so they go to a log and only the script's lines are shown.
+define openroad_python
+	@mkdir -p $(CHECKS)
+	@$(CHECK_ENV) DOUBLE_COLUMN_LEF=$(DOUBLE_COLUMN_LEF) $(CHECK_OPENROAD) -python -exit -no_splash -no_init $(1) \
+		> $(CHECKS)/$(2).log 2>&1; status=$$?; grep -v '^\[INFO\|swig/python' $(CHECKS)/$(2).log; exit $$status
+endef
+
+.PHONY: checks check-xreset check-xreset-rtl check-xreset-netlist check-utilization check-hold-buffers clock-report \
+	check-ir-sum check-pad-em check-scan-shift
+
+checks: check-xreset check-utilization check-hold-buffers clock-report check-ir-sum check-pad-em check-scan-shift
+
+# FOUR-STATE RESET
+check-xreset: check-xreset-rtl check-xreset-netlist
+
+check-xreset-rtl:
+	$(CHECK_ENV) python3 scripts/xreset.py --sim "$(SIM_RTL)" --out $(CHECKS)/xreset/rtl
+
+check-xreset-netlist:
+	$(CHECK_ENV) python3 scripts/xreset.py --sim "$(SIM_GATES)" --out $(CHECKS)/xreset/netlist \
+		--netlist $(BUILD)/viburnum/synth/viburnum.v $(BUILD)/double_column/synth/double_column.v
+
+# LAYOUT
+check-utilization:
+	$(call openroad_python,scripts/utilization.py,utilization)
+
+check-hold-buffers:
+	$(call openroad_python,scripts/hold_buffers.py,hold_buffers)
+
+clock-report:
+	$(CHECK_ENV) python3 scripts/clock_report.py --openroad "$(CHECK_OPENROAD)" --out $(CHECKS) \
+		--column-lef $(DOUBLE_COLUMN_LEF) --column-slow $(DOUBLE_COLUMN_LIB_SLOW) --column-fast $(DOUBLE_COLUMN_LIB_FAST) \
+		--analog-pad $(VIBURNUM_ANALOG_PAD_LIB)
+
+# SUPPLIES
+check-ir-sum:
+	python3 scripts/ir_sum.py $(BUILD)/signoff/double_column/report.json $(BUILD)/signoff/viburnum/report.json
+
+check-pad-em:
+	python3 scripts/pad_em.py --report $(BUILD)/signoff/viburnum/report.json
+
+# SCAN
+check-scan-shift:
+	$(CHECK_ENV) python3 scripts/scan_shift.py --sim "$(SIM_GATES)" --out $(CHECKS)/scan_shift
+
+# BAD INPUTS
+# Each check must fail on its case under tests/cases and name the fault. A case that passes fails here.
+CASES = $(CHECKS)/cases
+
+define expect_failure
+	@mkdir -p $(CASES)
+	@if $(2) > $(CASES)/$(1).log 2>&1; then cat $(CASES)/$(1).log; echo "FAIL case $(1): the check passed"; exit 1; fi
+	@grep -q -- "$(strip $(3))" $(CASES)/$(1).log || (cat $(CASES)/$(1).log; echo "FAIL case $(1): no '$(strip $(3))' in the output"; exit 1)
+	@grep "^FAIL" $(CASES)/$(1).log; echo "case $(1): failed as it should"
+endef
+
+.PHONY: check-cases case-xreset case-utilization case-hold-buffers case-clock-report case-ir-sum case-pad-em case-scan-shift
+check-cases: case-xreset case-utilization case-hold-buffers case-clock-report case-ir-sum case-pad-em case-scan-shift
+
+case-xreset:
+	mkdir -p $(CASES)/xreset
+	cp rtl/frame_sequencer.sv $(CASES)/xreset/frame_sequencer.sv
+	patch -s $(CASES)/xreset/frame_sequencer.sv tests/cases/xreset/frame_number_no_reset.patch
+	$(call expect_failure,xreset,$(CHECK_ENV) python3 scripts/xreset.py --sim "$(SIM_RTL)" --out $(CASES)/xreset \
+		--replace rtl/frame_sequencer.sv=$(CASES)/xreset/frame_sequencer.sv,unknown u_core.u_frame_sequencer.frame_number)
+
+case-utilization:
+	$(call expect_failure,utilization,$(MAKE) --no-print-directory check-utilization CHECKS=$(CASES) \
+		CHECK_ENV="$(CHECK_ENV) COLUMN_DEF=tests/cases/utilization/double_column.def TOP_DEF=tests/cases/utilization/viburnum.def",\
+		flat utilization 78.1 %)
+
+case-hold-buffers:
+	$(call expect_failure,hold_buffers,$(MAKE) --no-print-directory check-hold-buffers CHECKS=$(CASES) \
+		CHECK_ENV="$(CHECK_ENV) LEVELS=double_column COLUMN_DEF=tests/cases/hold_buffers/double_column.def",\
+		FAIL hold buffers: double_column)
+
+case-clock-report:
+	mkdir -p $(CASES)/clock_report
+	sed -f tests/cases/clock_report/late_column.sed $(DOUBLE_COLUMN_LIB_SLOW) > $(CASES)/clock_report/double_column_slow.lib
+	! cmp -s $(DOUBLE_COLUMN_LIB_SLOW) $(CASES)/clock_report/double_column_slow.lib
+	$(call expect_failure,clock_report,$(MAKE) --no-print-directory clock-report CHECKS=$(CASES)/clock_report \
+		DOUBLE_COLUMN_LIB_SLOW=$(CASES)/clock_report/double_column_slow.lib,clk_core at slow)
+
+case-ir-sum:
+	$(call expect_failure,ir_sum,python3 scripts/ir_sum.py tests/cases/ir_sum/double_column.json tests/cases/ir_sum/viburnum.json,\
+		FAIL ir sum: VDDA)
+
+case-pad-em:
+	$(call expect_failure,pad_em,python3 scripts/pad_em.py --report tests/cases/pad_em/report.json \
+		--limits tests/cases/pad_em/limits.txt,11.00 mA over 5.00 mA)
+
+case-scan-shift:
+	$(call expect_failure,scan_shift,$(CHECK_ENV) python3 scripts/scan_shift.py --sim "$(SIM_GATES)" --out $(CASES)/scan_shift \
+		--column-edit tests/cases/scan_shift/cut_chain.sed,did not flush)

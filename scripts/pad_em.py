@@ -1,0 +1,157 @@
+import argparse
+import glob
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from collections import Counter
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+KIT_IO = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_io")
+
+# SUPPLIES AND LOADS
+CORE_VOLTS = 1.2                    # power corner of the sign-off run
+CORE_VOLTS_MAX = 1.32               # fast corner, where the DC current is highest
+IO_VOLTS = 3.3
+BOARD_LOAD_F = 8e-12
+FRONTEND_AMPS = 25e-6
+FRONTENDS = 256
+ESTIMATE_MW = 39.0
+ESTIMATE_SOURCE = "the specification's power estimate (Power and supplies)"
+
+# Output pads on the board load, at their highest toggle rate.
+OUTPUT_TOGGLE_HZ = {"lane_data": 50e6, "lane_clk": 100e6}
+
+# Words by which a DC current limit would show in the pad views or their documents.
+LIMIT_WORDS = re.compile(r"electromigration|dc[ _]current|max_current|current[ _]limit|DCCURRENTDENSITY|\bImax\b", re.I)
+
+
+def fail(message):
+    print(f"FAIL pad EM: {message}")
+    sys.exit(1)
+
+
+def stamp(path):
+    return f"{os.path.relpath(path, ROOT)} ({time.strftime('%Y-%m-%d %H:%M', time.localtime(os.path.getmtime(path)))})"
+
+
+# TOP POWER
+def core_power(path):
+    if os.path.isfile(path):
+        with open(path) as handle:
+            report = json.load(handle)
+        power = report.get("checks", {}).get("power", {})
+        figures = {name: entry["value"] for name, entry in power.get("figures", {}).items()}
+        if power.get("status") == "pass" and "power_mw" in figures:
+            pads = figures.get("pad_power_mw", 0.0)
+            return figures["power_mw"] - pads, f"{stamp(path)}, power_mw {figures['power_mw']:.2f} less pad_power_mw {pads:.2f}"
+        print(f"{stamp(path)} has no passed power check")
+    else:
+        print(f"{path} is missing")
+    return ESTIMATE_MW, f"{ESTIMATE_SOURCE}, {ESTIMATE_MW:.0f} mW (estimate)"
+
+
+# PAD RING
+def pads():
+    with open(os.path.join(ROOT, "rtl", "viburnum.sv")) as handle:
+        found = re.findall(r"^\s*(?:\(\* keep \*\)\s*)?(sg13g2_IOPad\w+)\s+(u_pad_\w+)", handle.read(), re.M)
+    return Counter(master for master, _ in found), found
+
+
+# DC LIMITS
+def kit_limits():
+    views = glob.glob(os.path.join(KIT_IO, "lib", "*.lib")) + glob.glob(os.path.join(KIT_IO, "lef", "*.lef"))
+    views += glob.glob(os.path.join(KIT_IO, "doc", "*.md")) + glob.glob(os.path.join(KIT_IO, "doc", "*.html"))
+    documents = glob.glob(os.path.join(KIT_IO, "doc", "*.pdf"))
+    if not views:
+        fail(f"no pad views in {KIT_IO}")
+    if documents and not shutil.which("pdftotext"):
+        fail("pdftotext (poppler-utils) is needed to search the kit's pad documents")
+    hits = []
+    for path in views + documents:
+        if path.endswith(".pdf"):
+            text = subprocess.run(["pdftotext", path, "-"], capture_output=True, text=True).stdout
+        else:
+            with open(path, errors="replace") as handle:
+                text = handle.read()
+        # The HTML pages carry style sheets, whose words are not the kit's.
+        text = re.sub(r"<style.*?</style>", "", text, flags=re.S)
+        hits += [f"{os.path.basename(path)}: {line.strip()[:100]}" for line in text.splitlines() if LIMIT_WORDS.search(line)]
+    return views + documents, hits
+
+
+def table_limits(path):
+    limits = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 2)
+            if words and not line.startswith("#"):
+                limits[words[0]] = (float(words[1]), words[2].strip())
+    return limits
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--report", required=True, help="the top's report.json")
+parser.add_argument("--limits", help="table of MASTER LIMIT_MA SOURCE, for limits that the kit does not carry")
+args = parser.parse_args()
+
+power_mw, source = core_power(args.report)
+count, ring = pads()
+print(f"top power {power_mw:.2f} mW from {source}")
+for master in ["sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"]:
+    if count[master] == 0:
+        fail(f"rtl/viburnum.sv has no {master}")
+
+# CURRENTS
+core_ma = power_mw / CORE_VOLTS * CORE_VOLTS_MAX / CORE_VOLTS
+outputs = {name: BOARD_LOAD_F * IO_VOLTS * toggle * 1e3 for name, toggle in OUTPUT_TOGGLE_HZ.items()}
+lanes = sum(1 for master, name in ring if "lane_data" in name)
+io_ma = lanes * outputs["lane_data"] + outputs["lane_clk"]
+analog = sum(1 for m, n in ring if m == "sg13g2_IOPadAnalog" and "vdda" in n)
+rows = [
+    ("sg13g2_IOPadVdd", f"VDD, {count['sg13g2_IOPadVdd']} pads", core_ma / count["sg13g2_IOPadVdd"]),
+    ("sg13g2_IOPadVss", f"VSS, {count['sg13g2_IOPadVss']} pads", core_ma / count["sg13g2_IOPadVss"]),
+]
+
+# The lanes sit at the bottom, so the bottom's own I/O supply pads may carry all of their current.
+for master, rail in [("sg13g2_IOPadIOVdd", "IOVDD"), ("sg13g2_IOPadIOVss", "IOVSS")]:
+    bottom = sum(1 for m, n in ring if m == master and "_bottom_" in n) or count[master]
+    rows.append((master, f"{rail}, {count[master]} pads", io_ma / count[master]))
+    rows.append((master, f"{rail}, {bottom} at the bottom alone", io_ma / bottom))
+rows += [
+    ("sg13g2_IOPadAnalog", f"VDDA and VSSA, {analog} pads each", FRONTENDS * FRONTEND_AMPS * 1e3 / analog),
+    ("sg13g2_IOPadOut30mA", "lane_clk at 100 MHz", outputs["lane_clk"]),
+    ("sg13g2_IOPadOut30mA", "lane_data at 50 MHz", outputs["lane_data"]),
+]
+print(f"core {core_ma:.1f} mA at {CORE_VOLTS_MAX} V, I/O {io_ma:.1f} mA into {BOARD_LOAD_F * 1e12:.0f} pF at {IO_VOLTS} V")
+
+if args.limits:
+    limits = table_limits(args.limits)
+    print(f"limits from {stamp(args.limits)}")
+else:
+    searched, hits = kit_limits()
+    for hit in hits[:10]:
+        print(f"  {hit}")
+    limits = {}
+
+print(f"  {'pad':20s} {'case':28s} {'mA':>7s} {'limit mA':>9s}")
+over = []
+for master, case, current in rows:
+    limit = limits.get(master)
+    shown = f"{limit[0]:9.2f}" if limit else f"{'none':>9s}"
+    print(f"  {master:20s} {case:28s} {current:7.2f} {shown}")
+    if limit and current > limit[0]:
+        over.append(f"{master} ({case}) {current:.2f} mA over {limit[0]:.2f} mA of {limit[1]}")
+
+if not limits:
+    fail(f"the kit gives no DC current limit for its pad cells ({len(searched)} Liberty, LEF and document files "
+         f"in {KIT_IO} searched, {len(hits)} lines name one), so the currents above are unchecked")
+if over:
+    fail("; ".join(over))
+missing = sorted({master for master, _, _ in rows} - limits.keys())
+if missing:
+    fail(f"no limit for {', '.join(missing)}")
+print("PASS pad EM")
