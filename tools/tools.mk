@@ -41,3 +41,6 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 # Simulator command lines for the project's own checks; {files} and {top} are filled in by the caller.
 SIM_RTL = $(SIM) --threads $(TOOL_THREADS) --timescale 1ns/1ps --seed 1 -f {files} --top {top}
 SIM_GATES = $(SIM_RTL) -nospecify
+
+# Testbench run in the simulator: $(call SIM_BENCH,FILE_LIST,TOP,SEED,PLUSARGS)
+SIM_BENCH = $(SIM) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps --threads $(TOOL_THREADS) --cache $(BUILD)/sim-cache $(4)
