@@ -1,0 +1,77 @@
+# CHIP TESTBENCH
+# Each run starts from the project root, with the core clock period last, as
+# sign-off runs it. A run passes when it ends on BENCH PASS with no failure.
+
+BENCH_DIR = $(BUILD)/tb
+BENCH_TOP = viburnum_tb
+BENCH_SEED ?= 1
+BENCH_PERIOD_NS = 7.142
+BENCH_RUNS = workload full_frame resets_core resets_readout back_pressure spi config counters single_hit parity hold_edge
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_KIT = $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# The front-end stub is replaced by its model.
+BENCH_RTL = rtl/viburnum_pkg.sv $(filter-out rtl/viburnum_pkg.sv rtl/pixel_frontend.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS = tb/pixel_frontend_model.sv tb/sram_model.sv
+BENCH_SOURCES = tb/tb_pkg.sv $(BENCH_RTL) $(BENCH_KIT) $(BENCH_MODELS) \
+	tb/scoreboard_pkg.sv tb/reference_model.sv tb/lane_monitor.sv tb/viburnum_tb.sv
+
+BENCH_CHECK = grep -q '^BENCH PASS$$' $$log && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log
+
+.PHONY: bench bench-verilator bench-random
+
+$(BENCH_DIR)/files.f: $(BENCH_SOURCES)
+	mkdir -p $(@D)
+	printf '%s\n' $(BENCH_SOURCES) > $@
+
+# SIMULATOR
+# SIM_BENCH comes from tools/tools.mk: $(call SIM_BENCH,FILE_LIST,TOP,SEED,PLUSARGS).
+bench: $(BENCH_DIR)/files.f
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$run.log; start=$$(date +%s.%N); \
+	  $(call SIM_BENCH,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_SEED),+test=$$run +period_ns=$(BENCH_PERIOD_NS)) >$$log 2>&1; \
+	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	  if $(BENCH_CHECK); then passed=$$((passed + 1)); echo "$$run: pass ($$seconds s)"; \
+	  else failed=$$((failed + 1)); echo "$$run: FAIL ($$seconds s), see $$log"; grep -m 3 'BENCH FAIL' $$log; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# VERILATOR, AS SIGN-OFF BUILDS THE BENCH
+VERILATOR ?= verilator
+BENCH_VERILATOR = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-SPECIFYIGN -Wno-ZERODLY --top-module $(BENCH_TOP) -j $(THREADS)
+
+$(BENCH_DIR)/verilator/bench: $(BENCH_DIR)/files.f
+	$(BENCH_VERILATOR) --Mdir $(BENCH_DIR)/verilator -o bench -f $<
+
+# Random start states stand in for the gate-level runs: three seeds and all ones.
+$(BENCH_DIR)/random/bench: $(BENCH_DIR)/files.f
+	$(BENCH_VERILATOR) --x-assign unique --x-initial unique --Mdir $(BENCH_DIR)/random -o bench -f $<
+
+bench-verilator: $(BENCH_DIR)/verilator/bench
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/verilator-$$run.log; start=$$(date +%s.%N); \
+	  $< +test=$$run +period_ns=$(BENCH_PERIOD_NS) >$$log 2>&1; \
+	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	  if $(BENCH_CHECK); then passed=$$((passed + 1)); echo "$$run: pass ($$seconds s)"; \
+	  else failed=$$((failed + 1)); echo "$$run: FAIL ($$seconds s), see $$log"; grep -m 3 'BENCH FAIL' $$log; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+bench-random: $(BENCH_DIR)/random/bench
+	@passed=0; failed=0; \
+	for start in "2 1" "2 2" "2 3" "1 4"; do \
+	  set -- $$start; \
+	  for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/random-$$1-$$2-$$run.log; \
+	    $< +verilator+rand+reset+$$1 +verilator+seed+$$2 +seed=$$2 +test=$$run +period_ns=$(BENCH_PERIOD_NS) >$$log 2>&1; \
+	    if $(BENCH_CHECK); then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "$$run from start $$1 $$2: FAIL, see $$log"; grep -m 3 'BENCH FAIL' $$log; fi; \
+	  done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
