@@ -23,12 +23,17 @@ module superpixel
 );
 
   logic                       config_clk;
+  logic                       config_enable;
   logic [SUPERPIXEL_PIXELS:0] chain;
 
   // CONFIGURATION CLOCK
+  // The gate also opens while the chain is in reset, so that its flops see
+  // clock edges then and leave reset cleared even where the reset had no edge.
+  assign config_enable = config_shift | ~config_rst_n;
+
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (config_shift),
+    .enable      (config_enable),
     .test_enable (scan_en),
     .clk_gated   (config_clk)
   );
