@@ -52,11 +52,9 @@
       "tb/lane_monitor.sv",
       "tb/viburnum_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_core.g_dc[0].u_double_column",
     "plusargs": [
       "+test=workload",
@@ -69,7 +67,8 @@
       "+test=counters",
       "+test=single_hit",
       "+test=parity",
-      "+test=hold_edge"
+      "+test=hold_edge",
+      "+test=merge"
     ],
     "timescale": "1ns/1ps"
   },

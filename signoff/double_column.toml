@@ -15,6 +15,20 @@ sdc = ["constraints/double_column_func.sdc"]
 name = "shift"
 sdc = ["constraints/double_column_shift.sdc"]
 
+# CORNERS
+# The chip testbench runs this partition in place, so the pads of the top need their views too.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["build/viburnum/views/sg13g2_IOPadAnalog.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["build/viburnum/views/sg13g2_IOPadAnalog.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["build/viburnum/views/sg13g2_IOPadAnalog.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 # MACROS
 [[macro]]
 name = "pixel_frontend"
