@@ -1,0 +1,71 @@
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# The SRAM's bit-cell kit holds a few cells that are empty by design; every other cell must have layout.
+EMPTY_BY_DESIGN = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
+
+
+def read_routed(def_file, tech, layer_map, lefs, cells):
+    technology = db.Technology()
+    technology.load(os.path.abspath(tech))
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.map_file = os.path.abspath(layer_map)
+    config.read_lef_with_def = False
+
+    # The reader takes LEF paths from the DEF's own folder, and drops the vias of a LEF it can't find
+    # with a warning only.
+    folder = os.path.dirname(os.path.realpath(def_file))
+    config.lef_files = [os.path.relpath(os.path.realpath(lef), folder) for lef in lefs]
+    config.macro_resolution_mode = 2
+    config.macro_layout_files = [os.path.realpath(gds) for gds in cells]
+
+    layout = db.Layout()
+    layout.read(def_file, options)
+    return layout
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Merge a routed DEF with the layouts of its cells and macros.")
+    parser.add_argument("def_file")
+    parser.add_argument("gds")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--tech", required=True)
+    parser.add_argument("--layer-map", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--cells", nargs="+", required=True)
+    args = parser.parse_args()
+
+    layout = read_routed(args.def_file, args.tech, args.layer_map, args.lef, args.cells)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"gds: {args.def_file} has no cell {args.top}")
+
+    called = set(top.called_cells())
+    missing = sorted(
+        layout.cell(index).name
+        for index in called
+        if (layout.cell(index).is_ghost_cell() or layout.cell(index).is_empty())
+        and not EMPTY_BY_DESIGN.match(layout.cell(index).name)
+    )
+    if missing:
+        sys.exit(f"gds: {len(missing)} cells have no layout, such as {missing[:5]}")
+
+    # Cells of the libraries that the design never places are dropped.
+    unused = [cell.cell_index() for cell in layout.each_cell()
+              if cell.cell_index() not in called and cell.cell_index() != top.cell_index()]
+    if unused:
+        layout.delete_cells(unused)
+
+    save = db.SaveLayoutOptions()
+    save.write_context_info = False
+    layout.write(args.gds, save)
+    print(f"gds: {args.gds} holds {len(called)} cells under {args.top}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,135 @@
+include = "signoff/viburnum.limits.toml"
+design = "designs/viburnum.json"
+patience = 6
+
+[files]
+synth = "build/viburnum/synth/viburnum.v"
+def = "build/viburnum/route.def"
+gds = "build/viburnum/viburnum.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/viburnum_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/viburnum_shift.sdc"]
+
+# CORNERS
+# The kit's analog pad view carries a pad-to-pad arc of 1000 ns that stops synthesis; the flow writes
+# a copy of that one cell without the arc, read ahead of the kit's pad library.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["build/viburnum/views/sg13g2_IOPadAnalog.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["build/viburnum/views/sg13g2_IOPadAnalog.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["build/viburnum/views/sg13g2_IOPadAnalog.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_model.sv"]
+
+[[macro]]
+name = "pixel_frontend"
+lef = "views/pixel_frontend.lef"
+lib = { slow = "views/pixel_frontend_slow_1p08V_125C.lib", typical = "views/pixel_frontend_typ_1p20V_25C.lib", fast = "views/pixel_frontend_fast_1p32V_m40C.lib" }
+model = ["tb/pixel_frontend_model.sv"]
+
+[[macro]]
+name = "double_column"
+lef = "build/double_column/views/double_column.lef"
+gds = "build/double_column/views/double_column.gds"
+lib = { slow = "build/double_column/views/double_column_slow.lib", typical = "build/double_column/views/double_column_typ.lib", fast = "build/double_column/views/double_column_fast.lib" }
+
+# PORTS
+[[timing.port]]
+name = ["spi_miso", "buf_full"]
+load_ff = 8000
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift"]
+output_ns = [0.0, 22.0]
+
+[[timing.port]]
+name = ["lane_data[0]", "lane_data[1]", "lane_data[2]", "lane_data[3]"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.analog_port]]
+name = ["bias*"]
+reason = "front-end biases, wired through the analog pads to every front end"
+
+[[timing.macro_pin]]
+name = ["u_pad_bottom_lane_data_*/pad", "u_pad_bottom_lane_clk/pad", "u_pad_left_spi_miso/pad", "u_pad_right_buf_full/pad"]
+reason = "the board's 8 pF lies above the pads' Liberty limit and inside their delay tables"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["shutter"]
+reason = "the shutter is an asynchronous pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset, released by one synchronizer per domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_eoc*.u_end_of_column.write_pointer_gray", "u_core.u_drain.read_pointer_gray", "u_core.u_drain.parity_errors_gray"]
+reason = "Gray-coded pointers and count, one bit changes per source cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.request_toggle"]
+reason = "request toggle of the SPI handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data"]
+reason = "held from one complete transaction to the next and taken after the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_register_file.read_data"]
+reason = "holding register, written within 8 core cycles after a transaction and read by the SPI slave at the 8th edge of the next one"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*"]
+stage = "layout"
+reason = "scan flops and lockup latches are inserted and stitched after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "lockup latches between clock domains on the scan chains"
+
+# DECKS
+[decks]
+extra_rules = false
