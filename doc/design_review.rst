@@ -4,12 +4,21 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it and recomputing its budgets. Every fault below was shown with its
 failing case and then fixed in the plan, which :doc:`specification` now
-states. Rows 1 to 11 come from the first review, rows 12 to 16 from a second
-review of the changed plan. Nothing has run yet, so every cover is planned.
+states. Rows 1 to 11 come from the first review and rows 12 to 16 from a
+second review of the changed plan. Rows 17 to 20 are later changes of the
+architecture that runs forced, written in the same form, each with the case
+that failed at the old value.
+
+The status gives the result of the run that covers the row. The testbench
+runs named below are those of the chip testbench. They ran, and passed, in
+the whole sign-off run of the double column on 2026-12-20
+(``build/signoff/double_column/report.json``), on the RTL and on the
+synthesized and routed netlists of the partition from four start states. The
+top's own sign-off has run only its lock, design, coverage and mutant checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 20 8
+   :widths: 4 28 7 27 17 17
 
    * - No.
      - Failing case
@@ -27,9 +36,11 @@ review of the changed plan. Nothing has run yet, so every cover is planned.
        set with the last transfer, and the AND of the eight reaches the open
        registers in one cycle. Dead time 2 x ``ROWS`` + 6, fill
        2 x ``ROWS`` + 5, markers written while the next frame is open.
-     - testbench run full_frame with the worst shutter phase, the goals on
-       both figures, setup of the open path at slow
-     - planned
+     - testbench run full_frame at three shutter phases, the goals on both
+       figures, setup of the open loop at slow
+     - pass: 38 cycles dead and 37 fill. The loop's ends inside the partition
+       have 0.297 and 0.567 ns of setup slack. The goals are checked by the
+       top's sign-off, which has not run, and the loop has not been timed flat.
    * - 2
      - One hit in one column and a frame closed for a single cycle. The
        column's empty flag was 1 through the open frame, so its marker went
@@ -39,9 +50,9 @@ review of the changed plan. Nothing has run yet, so every cover is planned.
      - ``column_done`` is set in the column register stage only after the
        column's own close register has seen the close, and clears at the
        next open.
-     - testbench run single_cycle_close, with an assertion that no marker of
-       a frame precedes a hit of that frame in any buffer
-     - planned
+     - testbench run single_hit, and the check on every buffer write that a
+       frame's hits come before its marker
+     - pass
    * - 3
      - The first SPI access after a reset. A synchronizer on the SPI reset
        lost the first two bits, and with no edge while ``spi_cs_n`` was high
@@ -52,18 +63,19 @@ review of the changed plan. Nothing has run yet, so every cover is planned.
        register asynchronously. The clear is released without a synchronizer
        and checked as recovery.
      - testbench run spi, with a write and read-back in the first transaction
-       after each reset and after an aborted transaction
-     - planned
+       after each reset and after an aborted transaction, and the recovery
+       check at the top
+     - pass in the testbench. The top's timing sign-off has not run.
    * - 4
      - A core soft reset cleared its own register and the handshake that set
        it, so the reset started again or came out as a runt pulse.
      - serious
      - The register file and the handshake are on ``rst_n`` only. Each soft
        reset is a 16-cycle pulse from a counter outside the reset it drives.
-     - testbench run resets, each soft reset alone in mid-traffic and an
-       access in the first cycle after it, with an assertion on the pulse
-       length
-     - planned
+     - testbench runs resets_core and resets_readout, each soft reset alone
+       in mid-traffic with accesses in the first cycles after it, and checks
+       on the timing that the 16-cycle pulse gives
+     - pass
    * - 5
      - A readout soft reset in mid-frame with one column stalled. After the
        flush the stalled column wrote the rest of its frame while the others
@@ -72,9 +84,9 @@ review of the changed plan. Nothing has run yet, so every cover is planned.
      - After a buffer hold each end of column discards hits and writes no
        marker until the next frame opens, and the drain takes the frame
        number from the first word. Row 15 moves the end of the discard.
-     - testbench run resets, a readout soft reset while one buffer is full,
-       with frame order checked on every later frame
-     - planned
+     - testbench run resets_readout, a readout soft reset while buffer 3 is
+       full, with frame order checked on every later frame
+     - pass
    * - 6
      - A parity error in a marker, or a hit whose TOT reads 0. The merge lost
        its place for good, or the drain waited for a marker that never came.
@@ -82,18 +94,21 @@ review of the changed plan. Nothing has run yet, so every cover is planned.
      - A buffer's part of frame F ends at a valid marker of F or a valid word
        of a later frame. A word that fails parity is dropped, counted and
        never acted on.
-     - Murphi message model with a lost marker, testbench run parity with words
-       corrupted on the SRAM model's data path
-     - planned
+     - message model with one fault, with and without a hold, and testbench
+       run parity with words damaged on the SRAM model's read path
+     - pass in both models (:doc:`model_checking`, Results) and in the
+       testbench. The models' counterexamples are not yet part of a sign-off
+       run.
    * - 7
      - A mode-0 read leaves no SPI edge for a handshake between the address
        and the data, so read-back sampled live registers of other domains.
      - serious
      - A read takes two transactions. The request has the core copy the value
        into a holding register, and the next transaction shifts it out.
-     - testbench run spi, reading a counter that changes during the read,
-       and the sign-off crossings check
-     - planned
+     - testbench run spi, reading ``FRAME`` while it counts, and the
+       sign-off crossings check
+     - pass in the testbench. The crossings check has passed for the
+       partition only, since the top's has not run.
    * - 8
      - The utilization basis. The sign-off figure at the top counts each
        double column at its full footprint, so 1.90 mm2 over a 1,750 um core
@@ -102,8 +117,11 @@ review of the changed plan. Nothing has run yet, so every cover is planned.
      - The 56% is counted flat, from the cells of both levels, the SRAMs and
        the front ends, and measured by a script from both databases before
        the outline is frozen.
-     - floorplan check script in CI, die-area goal at RTL freeze
-     - planned
+     - flat utilization check, floorplan check in CI, die-area goal at RTL
+       freeze
+     - The check failed at 59.0% on the 1,750 um core and passes at 56.8%
+       on the enlarged one (row 19). RTL freeze is not yet declared, so the
+       die-area goal is not set.
    * - 9
      - The lane pads' Liberty allows 2.6 pF at slow, below the 8 pF board
        load, so the electrical check fails on the nine bottom pads.
@@ -111,15 +129,17 @@ review of the changed plan. Nothing has run yet, so every cover is planned.
      - The pads' outside pins are listed as macro pins with the board load as
        the reason. 8 pF lies inside their delay tables.
      - sign-off electrical check at the top
-     - planned
+     - not run
    * - 10
      - The cell and flop estimates did not add up. The top's units summed to
        4,500, and 20 flops a pixel give about 6,000 clock sinks, not 5,000.
      - minor
      - The top is 4,850 cells and the chip about 32,000, and 6,000 sinks are
        used in the clock and hold budgets.
-     - cell count of the first synthesis, hold-buffer area script
-     - planned
+     - cell count of the first synthesis, hold-buffer check
+     - pass: 30,618 cells and 6,946 flops (First synthesis and the choice of
+       ROWS). Hold and delay cells take 0.98% of the top's cell area and
+       0.05% of the partition's on the rerun at the enlarged core.
    * - 11
      - ``bias[2:0]`` entered each double column at its bottom edge, so each
        bias ran about 3 mm beside the core clock trunk from pads above the
@@ -128,7 +148,7 @@ review of the changed plan. Nothing has run yet, so every cover is planned.
      - The bias pins are on the double column's top edge, facing the bias
        pads.
      - pin-side check of the floorplan script
-     - planned
+     - pass (double column floorplan check, 2026-12-20 15:35)
    * - 12
      - Seven fully hit frames 50 cycles apart, then empty frames every 12
        cycles while the drain is behind. Empty columns wrote their
@@ -138,16 +158,17 @@ review of the changed plan. Nothing has run yet, so every cover is planned.
      - A column with nothing pending sets ``column_done`` only while
        ``hit_ready`` is high, so the marker's room is reserved before the
        next frame can open.
-     - testbench run backpressure
-     - planned
+     - testbench run back_pressure
+     - pass
    * - 13
      - Bump pads centred on the front ends. The pads of neighbouring double
        columns were 5 um apart and off the pixel pitch the sensor follows.
      - serious
      - Each bump pad is centred on its pixel at a uniform pitch, with a
        reserved TopMetal2 link to its front end.
-     - double-column floorplan check script
-     - planned
+     - double column floorplan check
+     - pass: 32 pads of 20 um at the 84 x 52.92 um pitch, each linked
+       (floorplan check, 2026-12-20 15:35)
    * - 14
      - The front-end abstract left the sensor input's path from the bump pad
        down to the front end open on Metal4, Metal5 and TopMetal1, so signal
@@ -155,8 +176,9 @@ review of the changed plan. Nothing has run yet, so every cover is planned.
      - serious
      - Obstructions with spacing at the via stack in the abstract, and the
        supply stripes kept clear of it.
-     - abstract and floorplan check scripts
-     - planned
+     - abstract and floorplan checks, and the sign-off macros check
+     - pass: stripes clear of the via stacks (floorplan check), and the
+       abstract matches its LEF (whole sign-off run)
    * - 15
      - A buffer hold that ends as frame F closes, with 32 hits pending in
        column 7 and the other columns empty. Column 7's last hit and marker
@@ -165,15 +187,70 @@ review of the changed plan. Nothing has run yet, so every cover is planned.
      - serious
      - The discard after a buffer hold ends one core cycle after the next
        frame opens.
-     - testbench run unequal_reset
-     - planned
+     - testbench run hold_edge, with the end of the hold moved across the
+       frame's close
+     - pass
    * - 16
      - The board had no way to find the word phase on the lanes.
      - serious
      - Sixteen training pairs after every readout reset. The five bytes of a
        pair all differ, so only one phase matches.
-     - testbench run resets, whose receiver aligns from the pins only
-     - planned
+     - every testbench run, whose lane decoder aligns from the pins only and
+       checks the 16 pairs after every readout reset
+     - pass
+   * - 17
+     - The pixel pitch at the plan's 75 to 80 um. The synthesized double
+       column is 56,210 um2, the scan flops add 10,500 um2 and placement
+       brings it to 69,140 um2. At 78 um the strip is 106 um wide and those
+       cells fill 81% of its rows, against the 70% that it was sized for.
+     - serious
+     - Pixel pitch 84 x 52.92 um, the double column 168 x 846.72 um and the
+       matrix 1,344 um wide, from the placed area at 70% of the strip. The
+       bump pads follow at 84 um.
+     - double column floorplan check, and the layout and whole sign-off runs
+       of the double column
+     - pass: 72.7% of the strip's rows placed, routed with no violation,
+       every check of the whole sign-off run passed except the figure record
+   * - 18
+     - The SRAM channels at the plan's 40 um. The first global route of the
+       top put 5% of the die over capacity, up to 216% at the channel mouths
+       under the band, where 550 nets crossed 664 tracks. With no reserve at
+       all 915 gcell edges still overflowed, so the channel itself was too
+       narrow.
+     - serious
+     - Channels of 64 um, a pair pitch of 343.94 um and an SRAM row of
+       1,370 um. Global routing keeps a tenth of Metal2 and no other
+       reserve.
+     - Chip top: SRAM channels widened to 64 um for global routing, and the
+       routed top
+     - pass: no gcell edge over its physical tracks and no router violation,
+       on the first routed top and on the rerun at the enlarged core
+   * - 19
+     - The plan's core of 1,750 x 1,750 um. The measured design gave 58.1%
+       flat at placement and 59.0% routed, outside 56 +- 2%, because a double
+       column with its front ends is 109,140 um2 instead of 102,800 and the
+       top gained scan flops and SRAM tie cells.
+     - serious
+     - Core of 3,714 sites by 472 rows, 1,782.72 x 1,784.16 um, sized from
+       the placed figure at 56%, and a die of 2,525 um.
+     - flat utilization check, floorplan check in CI
+     - pass: 56.8% on the rerun at the enlarged core. The rerun's GDS, DRC
+       and sign-off have not run yet.
+   * - 20
+     - The forwarded clock delayed by about the plan's 2 ns. Three
+       dlygate4sd3 in the ``lane_clk`` path gave -1.066 ns of hold at the
+       board at slow on the placement estimate. Hold repair with both corners
+       in one session also saw a false -1.017 ns on ``lane_data[0]`` and
+       loaded every lane with delay cells.
+     - serious
+     - The inverter shares the lane flops' clock leaf, and a kept chain of one
+       dlygate4sd3 and one dlygate4sd1 sets the offset, chosen on extracted
+       wires with one corner a session. The lane nets are kept from repair.
+     - lane check on the routed database (Chip top: forwarded clock against
+       the lane window), and the sign-off's lane timing at the top
+     - pass in the lane check: setup and hold margins of 1.034 and 1.126 ns
+       at slow and 0.762 and 2.266 ns at fast on the rerun. The sign-off's
+       lane timing has not run.
 
 The first review also recomputed the following and found them sound:
 
@@ -188,3 +265,7 @@ The first review also recomputed the following and found them sound:
   corners,
 - the IR split with the front-end current,
 - the limit of ``ROWS`` to 12 or 16.
+
+Runs later changed two of these. The SRAM pairs needed wider channels
+(row 18), and the forwarded clock needed far less delay than planned
+(row 20).

@@ -16,13 +16,29 @@ and in the registers is specified in :doc:`interface`, and the modules, their
 ports and their instance names in :doc:`units`. This note gives the
 floorplan, the clocking and the budgets, with the main sizes derived.
 
-No synthesis or layout run has produced figures yet. Figures marked
-(estimate) rest on the cell estimates below, on the front-end abstract, or on
-a first count of gate and wire delay from the PDK's libraries. They are
-replaced by measured values as the runs in ``runs/`` give them.
+Sizes and figures now come from runs where one has measured them, and each
+names its run: a run record by its title, or a report file with its date.
+The table of runs lists them all. Two runs are cited so often that they get
+short names here:
+
+- the whole sign-off run of the double column, on its routed database of
+  2026-12-20 (``build/signoff/double_column/report.json``), in which every
+  check passed except the figure record,
+- the rerun of the top at the enlarged core, whose reports and databases are
+  dated 2026-12-20 17:08 to 17:09 (``build/viburnum/``).
+
+Two kinds of figure are marked:
+
+- (estimate) for a figure that rests on the front-end abstract, on a
+  typical-only analysis, or on counts that no run has made,
+- (plan) for a figure that no run has measured yet and that still stands as
+  planned.
 
 Units
 -----
+
+The plan's cell estimates by unit are kept below for reference. The runs
+count cells by level only.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +46,7 @@ Units
    * - Unit
      - Level
      - Clock
-     - Cells (estimate)
+     - Cells (plan)
    * - ``pixel_frontend``
      - double column
      - none
@@ -84,10 +100,58 @@ Units
      - none
      - 250
 
-A double column comes to about 3,400 cells (32 x 95 + 4 x 15 + 300) and the
-top's own logic to about 4,850, so the chip holds about 32,000 cells
-(estimate). A pixel holds about 20 flops, so the core clock reaches about
-6,000 sinks, 5,120 of them in the pixels.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard cells
+     - Flops
+     - Cell area (um2)
+     - Run
+   * - double column, synthesized
+     - 3,154
+     - 724
+     - 56,210
+     - First synthesis and the choice of ROWS
+   * - double column, synthesized for sign-off
+     - 3,195
+     - 724
+     - 56,629
+     - whole sign-off run of the double column, and for the area
+       ``build/double_column/synth/area.txt`` (2026-12-20 17:08) less the
+       front ends
+   * - double column, routed (fill aside)
+     - 3,622
+     - 724
+     - 71,493
+     - same run
+   * - top's own logic, synthesized
+     - 5,386
+     - 1,154
+     - 95,667
+     - First synthesis and the choice of ROWS
+   * - top's own logic, routed (fill aside)
+     - 9,370
+     - 1,154 and 6 lockup latches
+     - 145,306
+     - flat utilization check on ``build/viburnum/route.def``
+       (2026-12-20 17:09)
+   * - chip, synthesized
+     - 30,618
+     - 6,946
+     - 545,347
+     - First synthesis and the choice of ROWS
+   * - chip, routed (fill aside)
+     - 38,346
+     - 6,946
+     - 717,248
+     - the two routed rows above, with eight double columns
+
+The double column came out 7% under the plan's 3,400 cells and the top 11%
+over its 4,850. The drain alone is 2,208 cells against 900, because it holds a
+synchronizer, a binary and a Gray read pointer for each of the eight buffers,
+the head register and a four-word output queue. Routing adds the scan flops'
+larger cells, the clock trees, repair buffers and antenna diodes.
 
 Matrix rows
 -----------
@@ -96,10 +160,10 @@ Matrix rows
 double column can hold at most 32 pixels, because the hit word carries a 5-bit
 pixel index. Of the accepted range of 12 to 20 rows this leaves 12 and 16.
 
-The first synthesis sets ``ROWS`` to whichever of the two gives a total cell
-count nearer 31,000. From the estimates, 16 rows give about 32,000 cells and
-12 rows about 26,000, so the plan's choice is 16 until that synthesis has run.
-Every size below is for ``ROWS`` = 16.
+``ROWS`` is the allowed value whose synthesized total comes nearest 31,000
+cells. The first synthesis gives 30,618 cells at 16 rows. At 12 rows each
+double column loses one of its four superpixels, about 790 cells, which gives
+about 24,300. ``ROWS`` is therefore 16, and every size below is for 16 rows.
 
 Pixel and double column
 -----------------------
@@ -114,18 +178,43 @@ The pitch in y is 14 cell rows, 14 x 3.78 um = 52.92 um. The front end is
 50 um tall, which leaves 2.92 um between front ends.
 
 The pitch in x is set by the digital strip, which must hold the cells of its
-pixels at about 70% placement density::
+pixels at about 70% density::
 
    p_x = 25 um + A_px / (0.70 x 52.92 um)
 
-Here ``A_px`` is the synthesized standard-cell area of a double column divided
-by its 2 x ``ROWS`` pixels, so it includes each pixel's share of the
-superpixel and the arbiter. The plan's range of 75 to 80 um corresponds to
-``A_px`` of 1,852 to 2,037 um2. We plan 78 um (estimate), which stands for
-``A_px`` = 1,963 um2, 62,800 um2 per double column or about 18.5 um2 per
-cell. The pitch is rounded to a multiple of 0.24 um, so that the double column
-is a whole number of 0.48 um placement sites. The first synthesis gives
-``A_px``, and the pitch is then fixed from the formula.
+Here ``A_px`` is the standard-cell area of a double column divided by its
+2 x ``ROWS`` pixels, so it includes each pixel's share of the superpixel and
+the arbiter. Scan flops are part of it, because every flop is swapped for its
+scan twin after the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Area (um2)
+     - ``p_x`` (um)
+   * - synthesized double column (First synthesis and the choice of ROWS)
+     - 56,210
+     - 72.4
+   * - with 724 scan flops, 14.5 um2 each larger (sg13g2_sdfrbpq_1 against
+       sg13g2_dfrbpq_1)
+     - 66,720
+     - 81.3
+   * - as placed, with placement buffers
+     - 69,140
+     - 83.3
+
+The pitch is 84 um, the placed figure rounded up to a whole micron. The
+double column is then 168 um or 350 placement sites wide. The plan's 75 to
+80 um assumed 18.5 um2 a cell before scan. At 78 um the strip would be 106 um
+wide and the placed cells would fill 81% of its rows.
+
+At 84 um the placed cells fill 69% of the strip as the formula counts it. The
+rows are narrower than the 118 um strip, 113.28 um, because they keep 1.92 um
+from each front end, and the first and last rows are removed. The floorplan
+check of the double column gives 72.7% of the rows (69,140 of 95,060 um2,
+``build/double_column/logs/check_floorplan.log``, 2026-12-20 15:35), and the
+routed partition fills 75% of them with 71,493 um2 (whole sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -134,16 +223,16 @@ is a whole number of 0.48 um placement sites. The first synthesis gives
      - Value
      - Basis
    * - pixel pitch
-     - 78 x 52.92 um
-     - x is an estimate
+     - 84 x 52.92 um
+     - placed area, as above
    * - double column
-     - 156 x 846.72 um
-     - 325 sites by 224 rows
+     - 168 x 846.72 um
+     - 350 sites by 224 rows (whole sign-off run)
    * - digital strip
-     - 106 um wide
-     - 156 um less two front ends of 25 um
+     - 118 um wide
+     - 168 um less two front ends of 25 um
    * - matrix
-     - 1,248 x 846.72 um, 1.057 mm2
+     - 1,344 x 846.72 um, 1.138 mm2
      - eight abutting double columns
    * - front ends
      - 256 of 25 x 50 um, 0.320 mm2
@@ -158,18 +247,18 @@ Bump pads
 
 Each pixel has a 20 um sensor bump pad on TopMetal2, centred on the pixel.
 The centres then lie at ``p_x / 2`` and ``3 p_x / 2`` inside each double
-column, so the pads form one uniform 78 x 52.92 um grid across double column
-boundaries, at the pitch the sensor follows. The gaps between pads are 58 um
+column, so the pads form one uniform 84 x 52.92 um grid across double column
+boundaries, at the pitch the sensor follows. The gaps between pads are 64 um
 in x and 32.92 um in y.
 
 The pad is joined to its front end by a reserved TopMetal2 link that runs
 from the pixel centre to the sensor via stack at the front end's centre,
-26.5 um at the planned pitch. The top's TopMetal2 straps run in the 32.92 um
-gaps between rows of pads, so they never cross a link.
+29.5 um apart. The top's TopMetal2 straps run in the 32.92 um gaps between
+rows of pads, so they never cross a link.
 
 Pads centred on the front ends would not work. The front ends of neighbouring
 double columns are 25 um apart centre to centre, which leaves 5 um between
-their pads, and the pad pitch would alternate between 131 um and 25 um.
+their pads, and the pad pitch would alternate between 143 um and 25 um.
 
 Front-end abstract
 ~~~~~~~~~~~~~~~~~~
@@ -194,36 +283,57 @@ Core
 ~~~~
 
 The core is sized for 56% utilization counted flat, that is the standard
-cells of both levels, the SRAMs and the front ends over the core area.
+cells of both levels, the SRAMs and the front ends over the core area. The
+figures below are those of the top's rerun at the enlarged core, measured by
+the flat utilization check on ``build/double_column/final.def`` (2026-12-20
+17:08) and ``build/viburnum/route.def`` (2026-12-20 17:09).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area
+     - Area (um2)
      - Basis
-   * - standard cells
-     - 0.64 mm2
-     - 32,000 cells at a mean of 20 um2, from about 6,400 scan flops of
-       63.5 um2 and the rest at about 9 um2 (estimate)
-   * - SRAMs
-     - 0.770 mm2
-     - 8 x 702.83 x 136.97 um
+   * - double column cells
+     - 571,942
+     - 8 x 71,493, routed, fill aside
    * - front ends
-     - 0.320 mm2
+     - 320,000
      - 256 x 25 x 50 um
+   * - top cells
+     - 145,306
+     - routed, fill aside
+   * - SRAMs
+     - 770,133
+     - 8 x 702.83 x 136.97 um
    * - total
-     - 1.73 mm2
+     - 1,807,382
      -
+   * - core
+     - 3,180,658
+     - 1,782.72 x 1,784.16 um
+   * - flat utilization
+     - 56.8%
+     - within 56 +- 2%
 
-The core area is 1.73 / 0.56 = 3.09 mm2, a side of 1,758 um. We plan a square
-core of 1,750 x 1,750 um (463 rows of 3.78 um), 56.5% flat at the estimate,
-and recompute the side from the synthesized area before the outline is
-frozen.
+The plan's core of 1,750 x 1,750 um did not hold the measured design. On the
+placed top the floorplan check gave 58.1% flat (1,779,335 um2,
+``build/viburnum/reports/floorplan_check.txt.log``, 2026-12-20 16:07), and the
+routed top 59.0% (flat utilization check, 2026-12-20, on the database of
+15:31). A double column with its front ends came to 109,140 um2 against the
+plan's 102,800, and the top added its scan flops and the SRAMs' tie cells.
 
-The sign-off figure at the top counts each double column at its full
-footprint, which gives about 62% at this outline. The flat figure is
-measured by a script of the project from the databases of both levels.
+We sized the new core from the placed figure, 1,779,335 um2 / 0.56 =
+3.177 mm2, and took the nearest square of whole sites and rows above it:
+3,714 sites of 0.48 um by 472 rows of 3.78 um. The core is 1.44 um taller
+than it is wide for that reason. The routed design measures 28,047 um2 more
+than the placed one it was sized from (the double column's routed cells, and
+the top's clock trees, repair buffers and antenna diodes), which brings the
+flat figure to 56.8%.
+
+The router counts each double column at its full footprint and reports
+2,053,431 um2, 65% of this core (``build/viburnum/reports/route.area.rpt``,
+2026-12-20 17:09). The 56% is the flat figure only.
 
 Die
 ~~~
@@ -238,12 +348,11 @@ bond pads and the seal ring.
      - um
      - Basis
    * - core
-     - 1,750
-     -
+     - 1,782.72 x 1,784.16
+     - as above
    * - core margin
-     - 50 per side
-     - core ring on TopMetal1 and TopMetal2 (two 5 um rings 2 um apart,
-       4.5 um from the core) and the wires from the pad pins
+     - 51 in x, 50 in y, per side
+     - core ring on TopMetal1 and TopMetal2 and the wires from the pad pins
    * - pad cells
      - 180 per side
      - sg13g2 I/O cells of 80 x 180 um, corner cells of 180 x 180 um
@@ -252,93 +361,134 @@ bond pads and the seal ring.
      - 70 x 70 um pads outside the I/O cells
    * - seal ring and edge
      - 70 per side
-     - the PDK's seal ring, drawn within about 36 um of the die edge
+     - the PDK's seal ring in the outer 70 um
    * - die
-     - 2,490
-     - 1,750 + 2 x 370
+     - 2,525 x 2,525
+     - 6.38 mm2
 
-The die is 2,490 x 2,490 um, 6.2 mm2 (estimate, as it follows the core). Each
-side has 2,490 - 2 x 320 = 1,850 um between its corner cells for 16 pads of
-80 um (1,280 um), which leaves 570 um of I/O filler per side.
+The pads stand 140 um inside the die edge. Each side has 2,525 - 2 x 320 =
+1,885 um between its corner cells for 16 pads of 80 um (1,280 um), which
+leaves 605 um of I/O filler per side, about 35 um between pads. The
+enlargement grew the die from the plan's 2,490 um by 35 um a side, 2.8% in
+area.
 
 Vertical stack
 ~~~~~~~~~~~~~~
 
-The core is arranged along the data flow, from the top down.
+The core is arranged along the data flow, from the top down. The heights are
+those of the rerun's floorplan (``build/viburnum/logs/floorplan.log``,
+2026-12-20 17:08).
 
 .. list-table::
    :header-rows: 1
 
    * - Band
      - Height (um)
+     - y in the die (um)
    * - matrix
      - 846.72
+     - 1,307.88 to 2,154.60
    * - end-of-column band
-     - 60
-   * - halo above the SRAMs
-     - 10
+     - 60.00
+     - 1,247.88 to 1,307.88
    * - SRAM row, SRAMs rotated by 90 degrees
      - 702.83
-   * - halo below the SRAMs
-     - 10
+     - 544.57 to 1,247.40
    * - drain band
-     - 60
-   * - total
-     - 1,689.55
-   * - core height (463 rows)
-     - 1,750.14
-   * - spare
-     - 60.59
+     - 174.13
+     - 370.44 to 544.57
+   * - total, with 0.48 um of row rounding under the band
+     - 1,784.16
+     -
 
-- The matrix is centred at the top of the core, under the sensor.
+- The matrix is centred at the top of the core, under the sensor, from
+  x = 590.40 to 1,934.40 um.
 - The end-of-column band holds the fan-out of the column registers, the close
-  and TOT-enable broadcast, and the sequencer's AND of the eight
-  ``column_done`` at its middle. It carries the core clock trunk from the left
-  pad.
-- The SRAM row holds the eight SRAMs, 136.97 x 702.83 um after rotation, in
-  four mirrored pairs (R90 on the left of a pair and MXR90 on the right). The
-  pins of a pair face a common 40 um channel with the pair's two
-  ``end_of_column`` units and their pointer synchronizers. The channel runs
-  the full height of the row, because the data pins are spread along the
-  whole 702.83 um edge while the clock and address pins sit near its middle
-  (``A_CLK`` at 366 um and ``B_CLK`` at 337 um along the edge).
+  and TOT-enable broadcast, and the AND of the eight ``column_done``. It
+  carries the core clock trunk from the left pad.
+- The SRAM row holds the eight SRAMs in four mirrored pairs, described below.
+  Rows keep 2 um from every macro, in place of the plan's 10 um halos.
 - The drain band holds the drain and the serializer next to the lane pads and
-  carries the readout clock trunk from the right pad.
-- The left side holds the sequencer, the SPI slave, the register file and the
-  config loader next to their pads. The right side holds the test logic.
+  carries the readout clock trunk from the right pad. It takes the height that
+  the plan kept as spare.
+- The left side, 186 um up to 20 um short of the SRAM row, holds the
+  sequencer, the SPI slave, the register file and the config loader in one
+  region next to their pads. The strip on the right, 206 um wide, has no
+  region of its own.
 
-Each SRAM stands under its own double column. A pair with its channel is
-2 x 136.97 + 40 = 313.94 um wide, which is 1.94 um more than its two double
-columns at the planned pitch. The pairs are therefore placed at a 320 um
-pitch, 6 um apart back to back, so the SRAM row is 1,274 um wide and extends
-13 um past the matrix on each side. No SRAM is then more than 12 um off its
-double column's centre line. From a pitch of 80 um on, the pair pitch is
-simply four pixel pitches. The core keeps 238 um on either side of the SRAM
-row for the side logic.
+SRAM row
+~~~~~~~~
+
+The SRAMs are 136.97 x 702.83 um after rotation, R90 on the left of a pair
+and MXR90 on the right, so that the pins of a pair face a common channel. The
+channel holds the pair's two ``end_of_column`` units and the drain's read
+pointers of those two buffers. It runs the full height of the row, because the
+data pins are spread along the whole 702.83 um edge while the clock and
+address pins sit near its middle (``A_CLK`` at 366 um and ``B_CLK`` at 337 um
+along the edge).
+
+The channels are 64 um wide. Everything between a pair and the rest of the
+core runs down its channel: 64 read-data wires to the drain band, the pointers
+both ways, the column outputs from the band, the resets and the frame number.
+Only Metal5 may cross an SRAM, and it runs across, so the channel's vertical
+tracks on Metal2 and Metal4 carry all of it. With the plan's 40 um channels the
+first global route overflowed along every channel, worst at the channel mouths
+under the band (Chip top: SRAM channels widened to 64 um for global routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - um
+   * - pair, 2 x 136.97 + 64
+     - 337.94
+   * - pair pitch, with 6 um between pairs
+     - 343.94
+   * - SRAM row, 4 x 343.94 - 6
+     - 1,369.76
+   * - overhang past the matrix, each side
+     - 12.88
+
+The pair pitch is 7.94 um more than two double columns (336 um). Each SRAM
+still lies at least 90% under its own double column, and no SRAM centre is
+more than 28.4 um off its double column's centre line (SRAMs 0 and 7).
+
+Global routing keeps a tenth of Metal2 for the cells' pins and no reserve on
+the other layers. In the rerun 8 gcell edges went over that reserve, all within
+their physical tracks, and detailed routing ended with no violation
+(``build/viburnum/logs/route.log``, 2026-12-20 17:09).
 
 .. code-block:: text
 
    +--------+---------------------------------------------+--------+
-   |        |   matrix, 8 double columns, 1,248 x 847     |        |
+   |        |   matrix, 8 double columns, 1,344 x 847     |        |
    |  left  +---------------------------------------------+ right  |
    |        |   end-of-column band, 60                    |        |
-   | seq,   +---------------------------------------------+ test   |
-   | SPI,   | [S0|ch|S1] [S2|ch|S3] [S4|ch|S5] [S6|ch|S7] | logic  |
-   | regs,  |   SRAM row, R90 pairs, 40 um channels, 703  |        |
+   | seq,   +---------------------------------------------+        |
+   | SPI,   | [S0|ch|S1] [S2|ch|S3] [S4|ch|S5] [S6|ch|S7] |        |
+   | regs,  |   SRAM row, R90 pairs, 64 um channels, 703  |        |
    | config +---------------------------------------------+        |
-   |        |   drain band, 60                            |        |
+   |        |   drain band, 174                           |        |
    +--------+---------------------------------------------+--------+
      clk_core enters on the left, clk_ro on the right, lanes at the bottom
 
 Routing and grid
 ~~~~~~~~~~~~~~~~
 
-Signals route on Metal1 to Metal5, and only on Metal5 over the SRAMs. The
+Signals route on Metal2 to Metal5, and only on Metal5 over the SRAMs. The
 grid uses Metal1 followpins, Metal5 straps, TopMetal1 and TopMetal2, with a
 TopMetal2 ring fed from the pads. The SRAMs' Metal4 supply pins are reached
 by Metal5 straps over them. The double columns carry their four supplies on
 TopMetal1 stripes, and the top's TopMetal2 straps cross them between the rows
 of bump pads.
+
+The analog pads bring their pad out on signal-type pins, so the grid does not
+join them by itself. Each ``VDDA`` and ``VSSA`` pad gets a Metal2 landing on
+its ``pad`` pin with a bar to ``padres``, a via stack up to TopMetal1, and a
+TopMetal1 strap under the ring to the top end of the nearest double column
+stripe of the same net (Chip top: front-end supply joined to its pads). The
+two rails therefore reach the double columns only through the partition's
+pins. A top-level strap with its own via to each stripe would remove that.
 
 Pads
 ~~~~
@@ -404,8 +554,8 @@ Clocks and resets
    * - ``lane_clk``
      - bottom, output
      - 10 ns
-     - generated from ``clk_ro``, inverted and delayed by about 2 ns, drives
-       only its pad
+     - generated from ``clk_ro``, inverted and delayed by two delay cells,
+       drives only its pad
 
 The three input clocks are mutually asynchronous. The TOT enable is a
 one-cycle tick in the core domain and not a divided clock, so a double column
@@ -546,48 +696,135 @@ slews:
      - 0.35
      - like a flop
 
-We count an SRAM clock pin at its arrival plus the centre of the data pins'
-window, 0.95 ns at slow and 0.33 ns at fast. To make the SRAM sample like the
-flops that talk to it, the tree brings ``A_CLK`` and ``B_CLK`` about 0.9 ns
-ahead of those flops at slow. At fast the tree's delays shrink to about half,
-so the advance is about 0.45 ns against 0.33 ns of internal delay, a skew of
-about 0.1 ns (estimate). The early clock turns the 0.35 ns hold of the enable
-pins into slack and costs them up to 1.3 ns of setup, which the enable paths
-have to spare.
+The tree counts an SRAM clock pin at its arrival plus the centre of the data
+pins' window, 0.95 ns at slow and 0.33 ns at fast, and balances it against
+the mean arrival at the flops of its clock, so that the SRAM samples like
+those flops. In the rerun the ``A_CLK`` pins arrive 0.88 to 0.89 ns from the
+pad at slow and the ``B_CLK`` pins 0.87 to 0.88 ns. Counted with their
+internal delay they sample between +0.026 and +0.063 ns of the mean register
+arrival at slow, and between -0.060 and -0.041 ns at fast
+(``build/viburnum/reports/route.clock.rpt``, 2026-12-20 17:09). The plan
+expected about 0.1 ns at fast.
+
+Port B has no data input, and the address pins of both ports sample earlier
+than ``A_DIN``. The project's clock report counts each SRAM clock pin at the
+middle of its address pins' window at the real slews, about 0.55 ns at slow
+and 0.2 ns at fast. It therefore sees the SRAM pins about 0.4 ns earlier than
+the tree does, and its skew is the larger of the two counts (Clock figures,
+below). Setup and hold at the SRAM pins are timed from the SRAM's Liberty and
+depend on neither count.
+
+The enable pins sample like a flop, so the early clock turns their 0.35 ns of
+hold into slack and costs them setup. The worst readout paths of the rerun end
+at the ``B_MEN`` pins, with 1.153 ns of setup slack at slow.
 
 The fast SRAM library is characterized at -55 C and the cells' at -40 C. The
 fast corner pairs the two, as the PDK has no other.
 
-Sinks and levels
-~~~~~~~~~~~~~~~~
+Trees
+~~~~~
+
+The core clock enters on the left at the height of the end-of-column band. Its
+trunk runs along the band to the middle of the matrix and splits twice into
+one tap above each of the four channels. Each tap drives three branches: the
+pair's two double columns, the pair's two ``A_CLK`` pins, and a tap for the
+channel's flops. The control region's flops hang on their own tap near the
+pad. The readout clock is the mirror image along the drain band from the right
+pad, with a tap under each channel for its two ``B_CLK`` pins, the channel's
+read pointers and the drain flops of that quarter. ``spi_sclk`` gets a plain
+tree from its pad.
+
+The tree builder fills in only below the taps, with clusters of at most 8
+sinks. Each branch is then measured at slow (registers by their mean arrival,
+a double column by its pin arrival plus the insertion of its timing view, an
+SRAM pin plus its internal delay), and early branches get delay cells at their
+root until they meet the latest branch of their clock. A stock tree from the
+pads left 0.75 ns of skew in each domain and needed 298 hold buffers (Chip
+top: designed clock trunks and branch balance).
 
 .. list-table::
    :header-rows: 1
 
    * - Domain
-     - Sinks (estimate)
-     - Buffer levels at fanout 8
-   * - core
-     - about 6,000
-     - 5 (8^4 = 4,096)
+     - Sinks
+     - Run
+   * - core, top registers
+     - 548, with 8 ``A_CLK`` pins and 8 double column pins
+     - ``route.clock.rpt`` of the rerun
    * - core, inside one double column
-     - about 665
-     - 4 (8^3 = 512)
+     - 724 flops and 4 configuration clock gates
+     - whole sign-off run of the double column
    * - readout
-     - about 500
-     - 3
+     - 541 registers, with 8 ``B_CLK`` pins
+     - ``route.clock.rpt`` of the rerun
    * - SPI
-     - under 50
-     - 2
+     - 71 registers
+     - ``route.clock.rpt`` of the rerun
 
-The core trunk enters from the left pad and runs along the end-of-column
-band. The top's tree takes each double column's clock pin as a sink with the
-partition's own insertion, read from its timing views, and each SRAM clock
-pin with its internal delay. Flops of both levels and the SRAMs then see one
-arrival. At slow we expect about 0.4 ns in the pad, 1.3 ns of trunk to the
-farthest double column and 1.2 ns inside it, 2.9 ns of the 3.5 ns allowed
-(estimate). The readout trunk enters from the right pad along the drain band
-and rises in each channel to ``B_CLK``.
+The chip's clocks reach 6,946 flops, 32 clock gates and 16 SRAM clock pins
+(First synthesis and the choice of ROWS). The top's trees have 318 clock
+cells, and no clock net drives more than 8 sinks.
+
+Inside the double column the registers see a mean arrival of 0.817 ns at slow
+and 0.336 ns at fast from the partition's clock pin, with 0.132 ns of skew at
+slow across its port registers (whole sign-off run). Its slow timing view
+gives 0.857 ns of insertion and its fast view 0.364 ns, and the top balances
+the partition's pin with those.
+
+Clock figures
+~~~~~~~~~~~~~
+
+Measured on the rerun's routed database with extracted parasitics, one row a
+count. The router's count takes registers only, with the SRAM and double column
+pins compared separately. The clock report counts every pin, the SRAM pins at
+their address window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Skew, registers (ns)
+     - Skew, clock report (ns)
+     - Insertion from the pad (ns)
+   * - ``clk_core``
+     - slow
+     - 0.160
+     - 0.590
+     - 1.850
+   * - ``clk_core``
+     - fast
+     - 0.061
+     - 0.291
+     - 0.792
+   * - ``clk_ro``
+     - slow
+     - 0.342
+     - 0.543
+     - 1.854
+   * - ``clk_ro``
+     - fast
+     - 0.143
+     - 0.260
+     - 0.809
+   * - ``spi_sclk``
+     - slow
+     - 0.026
+     - 0.014
+     - 0.732
+   * - ``spi_sclk``
+     - fast
+     - 0.013
+     - 0.005
+     - 0.315
+
+The register counts are from ``build/viburnum/reports/route.clock.rpt`` and
+the clock report's from the clock report script on ``build/viburnum/route.def``
+(both 2026-12-20 17:09). The insertion is the larger of the two counts. Every
+figure is inside the 0.6 ns and 3.5 ns limits, but by the clock report's count
+the core clock has 10 ps of skew to spare at slow. The double column pins,
+with their insertion, land within 0.007 ns of the mean register arrival at
+both corners. The plan had estimated 2.9 ns of insertion.
 
 Hold
 ~~~~
@@ -596,12 +833,31 @@ Hold is closed at the fast and slow corners. The short paths between
 different branches of the core tree are the configuration chain from one
 superpixel's gated clock to the next, the scan chains where they cross a
 partition or a domain, and the hop from the column register into the SRAM.
-We place the clock gates of a double column at one level of its tree, so
-that the configuration chain sees only the skew between gates.
+The clock gates of a double column sit at one level of its tree, so that the
+configuration chain sees only the skew between gates.
 
-The budget is 8% of 0.64 mm2, 0.051 mm2 (estimate). That is about 3,100
-delay cells of 16.3 um2 (sg13g2_dlygate4sd3_1), roughly one for every two
-clock sinks.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold WNS at fast (ns)
+     - Delay and hold cells
+     - Share of cell area
+   * - double column
+     - 0.062
+     - 4, 36 um2
+     - 0.05%
+   * - top
+     - 0.087
+     - 111, 1,417 um2
+     - 0.98%
+
+The partition's hold slack is from its whole sign-off run, the top's from the
+timing by clock of the rerun's routed database in both modes. The cell counts
+are from the hold-buffer check on the databases of 17:08 and 17:09 and include
+the branch-balance delay cells and the lane clock's chain. The limit is 8%.
+The plan had budgeted about 3,100 delay cells (0.051 mm2, estimate), which the
+designed trunks made unnecessary.
 
 Timing budgets
 --------------
@@ -610,9 +866,10 @@ Column cycle
 ~~~~~~~~~~~~
 
 Finding a double column's next hit and bringing it to the column register is
-one core cycle: a prefix OR up the column (superpixel flags skip empty
-superpixels), the AND-OR bus down, and the index encoder, about 1.8 mm of
-wire and about 15 gate levels.
+one core cycle. The arbiter picks the lowest hit inside each superpixel and
+then the lowest superpixel, so the path is two shallow levels of AND-OR down a
+column of 846.72 um rather than a chain of 32 pixels. The plan's budget at
+the slow corner was:
 
 .. list-table::
    :header-rows: 1
@@ -627,39 +884,151 @@ wire and about 15 gate levels.
      - 6.597
    * - clock to output and setup of the scan flops (PDK, slow)
      - 0.75
-   * - 15 gate levels at about 0.2 ns (estimate)
+   * - 15 gate levels at about 0.2 ns (plan)
      - 3.0
-   * - 1.8 mm of wire with repeaters (estimate)
+   * - 1.8 mm of wire with repeaters (plan)
      - 1.0
-   * - margin (estimate)
+   * - margin (plan)
      - 1.85
+
+Routed, the column register's data inputs (``hit_toa``, ``hit_tot``) have
+1.45 ns of setup slack at slow (``build/double_column/reports/final.setup_ends.rpt``,
+2026-12-20 17:08, the database that the whole sign-off run judged).
+
+Double column ports
+~~~~~~~~~~~~~~~~~~~
+
+Each port of the double column gets a share of the core period outside the
+partition, as an input or output delay counted from the mean clock arrival at
+the partition's registers. The skew between the top's flops and that mean is
+then the clock tree's concern and is measured by the clock report. Inputs are
+driven by an sg13g2_buf_4 and outputs carry 20 fF. The shares below are those
+of the partition's constraints and sign-off configuration, at 7.142 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Outside
+     - Inside
+     - Outside the partition
+   * - ``hit_valid``, ``hit_pixel``, ``hit_toa``, ``hit_tot``
+     - out
+     - 70% (5.00 ns)
+     - 30%
+     - down the band to the channel, the end of column's formatting and
+       parity, and port A of the SRAM
+   * - ``hit_ready``
+     - in
+     - 15% (1.07 ns)
+     - 85%
+     - a register in ``end_of_column`` and a short wire up to the column
+   * - ``column_done``
+     - out
+     - 80% (5.71 ns)
+     - 20%
+     - the open loop, below
+   * - ``all_done``
+     - in
+     - 80% (5.71 ns)
+     - 20%
+     - the open loop, below
+   * - ``shutter_sync``, ``tot_enable``
+     - in
+     - 40% (2.86 ns)
+     - 60%
+     - broadcast along the band from the sequencer to eight columns
+   * - ``config_shift``, ``config_in``
+     - in
+     - 40%
+     - 60%
+     - from the config loader on the left, along the band
+   * - ``config_out``
+     - out
+     - 60% (4.29 ns)
+     - 40%
+     - back to the config loader
+   * - ``rst_n``, ``config_rst_n``
+     - in
+     - 40%
+     - 60%
+     - from the reset synchronizers on the left, checked as recovery inside
+   * - ``scan_en``, ``scan_in`` in ``func``
+     - in
+     - 40%
+     - 60%
+     - from the previous element of the chain
+   * - ``scan_out`` in ``func``
+     - out
+     - 60%
+     - 40%
+     - to the next element of the chain
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - in, out
+     - 50% of 40 ns
+     - 50%
+     - the chain at the shift clock
+
+The hit word leaves the column register, so its inside share is clock to
+output and the wire to the bottom pins, and 70% is left for the top's single
+cycle into the SRAM. ``hit_ready`` comes from a register in the channel below
+the column, and inside it gates every grant of the column path, so the
+partition gets 85%. The broadcasts fan out to all 32 pixels of a column and
+get 60% inside.
+
+``column_done`` and ``all_done`` form one loop of one cycle. ``column_done``
+is registered in each column's arbiter, the top ANDs the eight, and the AND
+sets the open register in every column at the next edge. The period is split
+20/60/20:
+
+- 20% inside the launching column, from its arbiter register to its bottom
+  pin,
+- 60% at the top, from the outermost column's pin along the band to the AND
+  and back out to the farthest column, about 1.2 mm with the AND of eight,
+- 20% inside the receiving column, from its pin through a few gates to the
+  open register.
+
+``column_done`` therefore sees 80% outside (the top's 60% and the receiving
+column's 20%), and ``all_done`` sees 80% outside (the launching column's 20%
+and the top's 60%). The two ends are the partition's tightest paths. At slow,
+``all_done`` to the open state has 0.297 ns of setup slack and ``column_done``
+leaves with 0.567 ns (whole sign-off run of the double column). The top times
+the whole loop through the partition's timing views, and the rerun's worst
+core setup slack is 1.078 ns, so the loop has at least that. The loop has not
+been timed flat through both netlists.
+
+The front ends add two bounds without a clock. The path from each ``disc``
+pin to the first synchronizer stage is held under 1.0 ns, so that every pixel
+samples alike, and ``test_pulse`` must reach every front end's ``test`` pin
+within half a core period of the pin, so that one test pulse gives TOA values
+at most one count apart.
 
 Open path
 ~~~~~~~~~
 
 The AND of the eight ``column_done`` reaches the open register in every
-double column in one cycle over about 3.5 mm of wire. It is the only
-single-cycle path across the whole core, which is why the AND sits at the
-middle of the end-of-column band. It needs about 3.3 ns of the 6.6 ns
-(estimate), and it is timed with the others.
+double column in one cycle. It is the only single-cycle path across the whole
+matrix width, which is why the AND belongs at the middle of the end-of-column
+band. Its budget is the loop above.
 
 Column register to SRAM
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``end_of_column`` formats the column register's hit, adds the frame number
 and the parity bits, and drives port A, which samples at the next edge. With
-the SRAM clock early as above, this path is an ordinary flop-to-flop path of
-about 2.8 ns (estimate). Without that advance, every data and address pin would
-need about 1 ns of hold delay at slow.
+the SRAM clock early as above, this is an ordinary flop-to-flop path. In the
+rerun the worst port A input (``A_MEN``) has 2.52 ns of setup slack at slow,
+and the clock report gives 0.059 ns of hold slack into port A at fast, the
+smallest of the macro pins it lists.
 
 SRAM read
 ~~~~~~~~~
 
 ``B_DOUT`` is valid 5.25 ns after ``B_CLK`` at slow and 1.91 ns at fast. The
-drain captures it one cycle after the read. Of the (10 - 0.30) / 1.05 =
-9.24 ns, about 5.8 ns go to the SRAM and the wire down the channel, which
-leaves about 3 ns before the capture flop's setup. The advance of ``B_CLK``
-adds about 0.9 ns to that.
+drain loads its head register straight from the SRAM output of the buffer
+that is read next. In the rerun that register has 1.35 ns of setup slack at
+slow (``build/viburnum/reports/route.setup_ends.rpt``, 2026-12-20 17:09).
 
 Lanes
 ~~~~~
@@ -683,12 +1052,35 @@ forwarded clock's, from the lane flops' clock to the pins.
    * - window
      - -4.0 ns to 0.5 ns, centred at -1.75 ns
 
-We delay the forwarded clock by about 2 ns at slow, so ``d`` is about -2 ns,
-with 2.5 ns of setup and 2.0 ns of hold margin. At fast the delay is about
-half, which leaves 1.5 ns of setup and 3.0 ns of hold margin (estimate). The
-margins cover the skew between the nine pads and between the lane flops. The
-lane pads and ``lane_clk`` use the same IOPadOut30mA cell at the same 8 pF,
-so their pad delays (about 3.9 ns at slow) cancel.
+The inverter that makes ``lane_clk`` hangs on the lane flops' own clock leaf,
+so both leave the tree together, and a kept chain of one dlygate4sd3 and one
+dlygate4sd1 between the inverter and the ``lane_clk`` pad sets the offset. The
+lane nets are kept from repair. The two cells add about 0.6 ns and 0.3 ns,
+far less than the plan's 2 ns. On the placement estimate three dlygate4sd3
+gave -1.066 ns of hold at the board at slow. The chain's length was chosen on
+extracted wires, one corner a session, since with both corners in one session
+the generated clock's latency mixes them (Chip top: forwarded clock against
+the lane window).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed database
+     - Slow setup / hold (ns)
+     - Fast setup / hold (ns)
+   * - first routed top (Chip top: first routed layout and GDS)
+     - 0.885 / 1.246
+     - 0.707 / 2.324
+   * - rerun at the enlarged core (lane check, 2026-12-20 17:09)
+     - 1.034 / 1.126
+     - 0.762 / 2.266
+
+The chain centres the slow corner. The fast corner would want ``lane_clk``
+about 0.75 ns later, which the slow corner cannot give, so setup at fast is
+the smallest margin. The margins cover the skew between the nine pads and
+between the lane flops. The lane pads and ``lane_clk`` use the same
+IOPadOut30mA cell at the same 8 pF, so their pad delays (about 4.4 ns at
+slow) largely cancel. The window at the typical corner has not been checked.
 
 The pads' Liberty allows at most 2.63 pF at slow, below the 8 pF board load,
 but their delay tables reach 30 pF. Their outside pins are therefore listed as
@@ -703,13 +1095,15 @@ master's next rising edge.
 
 - Input setup: 50 - 20 - 1.5 = 28.5 ns for the pad and the path.
 - Input hold: the inputs may change at the rising edge itself, while the
-  slave's clock arrives after the pad and a two-level tree, so we expect about
-  1 ns of hold delay on ``spi_mosi`` and ``spi_cs_n`` (estimate).
+  slave's clock arrives after the pad and its tree.
 - Output: ``spi_miso`` is launched on the rising edge and the master samples
   it one full period later, which leaves 50 - 22 - 1.5 = 26.5 ns for the
   clock insertion, the flop and the pad.
 - ``spi_cs_n`` falling releases the slave's clear. The time to the first
   rising edge is checked as recovery, with the same 20 ns input delay.
+
+In the rerun the SPI domain has 5.737 ns of setup slack at slow and 0.132 ns
+of hold slack at fast.
 
 Frames and throughput
 ---------------------
@@ -756,6 +1150,11 @@ The dead time meets 2 x ``ROWS`` + 6 with no spare cycle, and the fill time
 is one cycle inside it. A fully hit frame is in the buffers 37 cycles after
 the shutter falls, within the 38 required. The last hits and markers of frame
 F are written while F+1 is already open.
+
+The testbench measures both. The run full_frame gives 37 cycles of fill and
+38 of dead time at the worst of three shutter phases, and the run workload
+2.5 readout cycles per word (whole sign-off run of the double column). The
+same runs pass on the synthesized and routed netlists of the partition.
 
 The lanes carry two 20-bit words every five readout cycles, one word per
 2.5 cycles or 40 Mwords/s. The columns can write 8 x 140 = 1,120 Mwords/s,
@@ -908,25 +1307,73 @@ the chains and their lockup latches to time.
 Scan
 ----
 
-There are four chains of about 1,500 flops, from ``scan_in[3:0]`` on the
-right to ``lane_data[3:0]`` at the bottom. Chain ``k`` passes through double
-columns ``2k`` and ``2k + 1`` (about 665 flops each) and then about 170 top
-flops (estimate). One load takes about 1,500 x 40 ns = 60 us.
+There are four chains from ``scan_in[3:0]`` on the right to
+``lane_data[3:0]`` at the bottom. Chain ``k`` runs through double columns
+``2k`` and ``2k + 1``, then through a share of the top's flops, and leaves
+through the serializer's test-mode input of ``lane_data[k]``.
 
-- Each double column carries its part of a chain from ``scan_in`` to
-  ``scan_out`` on its bottom edge, stitched by location after placement.
-- A lockup latch is placed wherever a chain changes clock domain.
-- A chain never ends on the first stage of a synchronizer. That flop may
-  capture a metastable value, which would drive the lane pad directly.
-- ``scan_en`` gets its own buffer tree.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Top flops
+     - Lockup latches
+     - Flops with both double columns (724 each)
+   * - 0
+     - 289
+     - 2
+     - 1,737
+   * - 1
+     - 289
+     - 2
+     - 1,737
+   * - 2
+     - 289
+     - 1
+     - 1,737
+   * - 3
+     - 287
+     - 1
+     - 1,735
+
+The counts are those of Chip top: scan chains through the double columns, and
+the rerun's stitching gives the same (``build/viburnum/scan_chains.txt``,
+2026-12-20 17:08). The plan's 1,500 flops a chain assumed 665 flops a double
+column. One load takes 1,737 x 40 ns = 69.5 us.
+
+- Each double column carries its 724 flops as one chain from ``scan_in`` to
+  ``scan_out`` on its bottom edge, stitched by location after placement, with
+  ``scan_en`` on a tree of its own.
+- The top's flops take their scan twins at the end of the floorplan. A flop in
+  channel ``k`` joins chain ``k``, and the rest (control region, drain,
+  serializer) are dealt out from left to right to even the lengths.
+- Within a chain the flops run by clock: core clock first, as in the double
+  columns, then ``spi_sclk``, then ``clk_ro``, which ends next to the lane
+  pads.
+- An sg13g2_dllrq_1, open while the launching clock is low, sits at each
+  change of clock.
+- A synchronizer's first stage is always followed by its second stage, so no
+  chain ends on a first stage, which could drive a metastable value onto a
+  lane pad.
+
+In ``func`` the latch's crossing into the next domain carries nothing, since
+``scan_en`` is 0, and it is bounded like the other crossings. In ``shift`` the
+three clocks are timed as one and the latches are timed normally.
+
+The scan shift check flushed all four chains on the top's clock-tree netlist
+of 2026-12-20 15:41 (:doc:`checks`). It has not been run on the rerun.
 
 Power and supplies
 ------------------
 
-Power estimate
-~~~~~~~~~~~~~~
+Power
+~~~~~
 
-At 1.2 V and 25 C, with the core clock free-running into every pixel:
+The double column's power comes from its whole sign-off run: 5.49 mW at the
+typical corner with the activity of the workload run, of which 0.96 mW is the
+32 front ends on ``VDDA`` as their Liberty states it. The activity comes from a
+run without cell delays, so glitches are left out. The top has no power figure
+yet, so its share below keeps the plan's basis.
 
 .. list-table::
    :header-rows: 1
@@ -934,32 +1381,26 @@ At 1.2 V and 25 C, with the core clock free-running into every pixel:
    * - Part
      - Basis
      - mW (estimate)
-   * - flop clock pins
-     - 6,000 flops at about 0.025 pJ a cycle (PDK Liberty) at 140 MHz
-     - 21
-   * - core clock nets and buffers
-     - about 45 pF at 140 MHz
-     - 9
-   * - core logic
-     - 32,000 cells, 5 fF a net, 10% activity
-     - 3
-   * - readout and SPI domains
-     - about 550 flops and their logic
-     - 2
-   * - SRAMs
-     - 40 Mwords/s written and read, 33.4 pJ and 26.0 pJ an access
-     - 2.4
-   * - leakage
-     - slow corner
-     - under 1
-   * - total
+   * - eight double columns on ``VDD``
+     - 8 x 4.53 mW measured at typical, of which 3.17 mW a column is in its
+       flops and 1.33 mW in its clock tree
+     - 36.2
+   * - top on ``VDD``
+     - 1,160 registers at 31 fJ a cycle as in the double column, 318 clock
+       cells, logic, and SRAM traffic of 40 Mwords/s (33.4 pJ a write,
+       26.0 pJ a read)
+     - about 10
+   * - total on ``VDD``
      -
-     - about 39
+     - about 46
+   * - front ends on ``VDDA``
+     - 256 x 25 uA at 1.2 V, from the abstract
+     - 7.7
 
-That is 32 mA at 1.2 V and about 36 mA at 1.32 V. A fully hit frame adds
-about 37 mW of SRAM writes for 33 cycles, which a DC figure averages out. The
-workload run gives the activity for the sign-off power and IR analysis, which
-replaces this table.
+That is about 38 mA at 1.2 V and 42 mA at 1.32 V on ``VDD``. The plan's
+estimate of 39 mW for the whole core was low, since the double columns alone
+take 36.2 mW. A fully hit frame adds about 37 mW of SRAM writes for 33
+cycles, which a DC figure averages out.
 
 IR drop
 ~~~~~~~
@@ -968,13 +1409,39 @@ The static drop is at most 3% per rail (36 mV at 1.2 V) for ``VDD``, ``VSS``,
 ``VDDA`` and ``VSSA``. The drops of the two levels add, so 1% (12 mV) is the
 double column's share and 2% (24 mV) the top's.
 
-The 256 front ends draw 256 x 25 uA = 6.4 mA from ``VDDA`` (7.7 mW), 0.8 mA
-per double column. For a line fed at one end with ``N`` equal loads ``I`` at
-pitch ``p`` (reference thesis, section 5.6.4), the drop is
-``I x r x p x N x (N + 1) / 2``. A 4 um TopMetal1 stripe (0.021 ohm/sq) per
-front-end column, fed only from the top, gives 25 uA x 5.25 mohm/um x
-52.92 um x 16 x 17 / 2 = 0.9 mV, under a tenth of the double column's share
-(estimate, resting on the abstract's current).
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Double column (mV)
+     - Top (mV)
+     - Sum (mV)
+   * - ``VDD``
+     - 0.96
+     - 5.2
+     - 6.1
+   * - ``VSS``
+     - 0.63
+     - 6.6
+     - 7.2
+   * - ``VDDA``
+     - 0.016
+     - 16.3
+     - 16.3
+   * - ``VSSA``
+     - 0.016
+     - 16.3
+     - 16.3
+
+The double column's drops are from the ir check of its whole sign-off run,
+static, with ideal supplies at its TopMetal1 pins. The top's are the router's
+own static estimate on the rerun, with each rail fed at its pads
+(``build/viburnum/logs/route.log``, 2026-12-20 17:09). Both rest on the
+front-end current of the abstract and on activity at one corner, so all are
+estimates. Every rail is inside its share. ``VDDA`` and ``VSSA`` take two
+thirds of the top's share because they enter through two pads each and reach
+the front ends only through the partitions' pins. The sign-off's ir check of
+the top and the project's check that adds the two levels have not run.
 
 Supply pads and electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -988,8 +1455,8 @@ Supply pads and electromigration
      - Per pad, equal share
    * - ``VDD``, ``VSS``
      - 10 + 10
-     - 36 mA
-     - 3.6 mA
+     - 42 mA
+     - 4.2 mA
    * - ``IOVDD``, ``IOVSS``
      - 6 + 6
      - 13.2 mA
@@ -1003,15 +1470,16 @@ The I/O current is that of nine pads driving 8 pF at 3.3 V, the lanes
 toggling every cycle (8 x 8 pF x 3.3 V x 50 MHz) and ``lane_clk`` at 100 MHz.
 It is drawn at the bottom, so the bottom's own three I/O supply pads carry
 most of it. If the ring carried none of it to other sides, the bottom's one
-``IOVSS`` pad would take the whole 13.2 mA. The pad's own DC
-electromigration limit is read from the PDK's I/O documentation and is still
-to be checked against these figures.
+``IOVSS`` pad would take the whole 13.2 mA. The PDK's pad views name no DC or
+electromigration limit, so the supply pad check stays failed until a limit
+with a source is given to it.
 
 Verification figures
 --------------------
 
 The testbench prints the figures below, and the specification's goals bind
-the worst run that prints each.
+the worst run that prints each. The measured values are from the whole
+sign-off run of the double column, whose testbench runs the whole chip.
 
 .. list-table::
    :header-rows: 1
@@ -1019,19 +1487,30 @@ the worst run that prints each.
    * - Figure
      - Goal
      - Run
+     - Measured
    * - ``rows``
      - equals ``ROWS``
      - every run
+     - 16
    * - ``frame_dead_cycles``
      - at most 2 x ``ROWS`` + 6
      - full_frame
+     - 38
    * - ``frame_fill_cycles``
      - at most 2 x ``ROWS`` + 6, the design gives 2 x ``ROWS`` + 5
      - full_frame
+     - 37
    * - ``readout_cycles_per_word``
      - at most 2.5 while the buffers are never empty
      - workload
+     - 2.5
 
 Scripts of the project check what the sign-off command does not measure:
 the flat utilization, the hold-buffer area, the scan chains, the pin sides
-and keep-outs, and the clock report of :doc:`integration`.
+and keep-outs, and the clock report of :doc:`integration`. They are described
+in :doc:`checks`.
+
+RTL freeze
+----------
+
+Not yet declared.

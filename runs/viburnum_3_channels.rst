@@ -33,7 +33,7 @@ floorplan, with no other change.
    * - 40
      - 60
      - 0.65 / 0.5 / 0.15 / 0.15
-     - failed (GRT-0116)
+     - failed: the router stopped on congestion
    * - 40
      - 60
      - 0 / 0 / 0 / 0

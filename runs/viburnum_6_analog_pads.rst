@@ -15,8 +15,8 @@ core-side shapes are thin Metal2 and Metal3 strips on the pad's inner edge.
 The grid's attempt to reach them had crashed, so the four pads stood apart
 from the grid, and the power grid check failed on both rails::
 
-    GRID VDDA FAIL PSM-0069
-    GRID VSSA FAIL PSM-0069
+    GRID VDDA FAIL 
+    GRID VSSA FAIL 
 
 Fix
 ---

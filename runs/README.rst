@@ -1,0 +1,289 @@
+Runs
+====
+
+Every run of Viburnum-ROC that decided something is listed here, failed ones
+too, with its figures. Setup is judged at the slow corner and hold at the fast
+one, in ``func``, by the worst endpoint over the clocks. The lanes are left out
+of those columns and judged by the lane check, below the table. Placement
+times with ideal clocks, the later stages with the clock trees, and the
+routed stage with extracted parasitics. A dash means that the run did not
+measure the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 12 8 6 9 12 10 10 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis, slow corner
+     - both
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 56,210 double column, 95,667 top
+     - `First synthesis and the choice of ROWS <001_first_synthesis.rst>`__
+   * - first build, placed
+     - double column
+     - placement
+     - 0.427
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Double column: first DRC and LVS of the filled layout
+       <double_column_1_drc_wide_metal.rst>`__
+   * - first build, clock tree
+     - double column
+     - clock tree
+     - 0.425
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - same
+   * - first build, routed, filled and streamed
+     - double column
+     - GDS, DRC and LVS
+     - 0.459
+     - 0
+     - 0.047
+     - \-
+     - 5 (M2.f)
+     - 71,008
+     - same
+   * - wide-metal keep-outs beside the front ends
+     - double column
+     - GDS, layout sign-off of 20 checks passed
+     - 0.373
+     - 0
+     - 0.045
+     - \-
+     - 0
+     - 71,213
+     - same, and `Double column: layout sign-off of the final database
+       <double_column_2_layout_signoff.rst>`__
+   * - rebuild after the configuration clock gate fix, placed
+     - double column
+     - placement
+     - 0.371
+     - 0
+     - 0.092
+     - \-
+     - \-
+     - \-
+     - none (``build/double_column/logs/place.log``, 2026-12-20 17:08)
+   * - same, clock tree
+     - double column
+     - clock tree
+     - 0.279
+     - 0
+     - 0.035
+     - \-
+     - \-
+     - \-
+     - none (``cts.log``, same date)
+   * - same, routed
+     - double column
+     - route and fill
+     - 0.278
+     - 0
+     - 0.045
+     - 1 gcell edge over the reserve, none over the tracks
+     - 0 (router)
+     - 71,493
+     - none (``route.log``, same date)
+   * - same, whole sign-off run
+     - double column
+     - sign-off: 28 checks passed, the figure record failed
+     - 0.297
+     - 0
+     - 0.062
+     - \-
+     - 0 (deck)
+     - 71,493
+     - none (``build/signoff/double_column/report.json``, 2026-12-20)
+   * - stock clock tree from the pads
+     - top
+     - clock tree, placement estimate
+     - -0.063
+     - \-
+     - 0.050
+     - \-
+     - \-
+     - \-
+     - `Chip top: designed clock trunks and branch balance
+       <viburnum_2_clock_trees.rst>`__
+   * - designed trunks, regions kept
+     - top
+     - clock tree, placement estimate
+     - -2.289
+     - \-
+     - 0.104
+     - \-
+     - \-
+     - \-
+     - same
+   * - designed trunks, regions released
+     - top
+     - clock tree, placement estimate
+     - 1.175
+     - \-
+     - 0.108
+     - \-
+     - \-
+     - \-
+     - same
+   * - 40 um SRAM channels
+     - top
+     - global route, failed
+     - \-
+     - \-
+     - \-
+     - 5% of the die over capacity, up to 216%
+     - \-
+     - \-
+     - `Chip top: SRAM channels widened to 64 um for global routing
+       <viburnum_3_channels.rst>`__
+   * - 64 um SRAM channels, reserve on Metal2 only
+     - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - none over the physical tracks
+     - \-
+     - \-
+     - same
+   * - first routed top, 1,750 um core, placed
+     - top
+     - placement
+     - 0.726
+     - 0
+     - -0.256 (TNS -23.06)
+     - \-
+     - \-
+     - \-
+     - `Chip top: first routed layout and GDS <viburnum_5_route.rst>`__
+   * - same, clock tree
+     - top
+     - clock tree
+     - 1.377
+     - 0
+     - 0.104
+     - \-
+     - \-
+     - \-
+     - same
+   * - same, global route
+     - top
+     - global route
+     - 0.804
+     - 0
+     - 0.104
+     - none over the physical tracks
+     - \-
+     - \-
+     - same
+   * - same, routed
+     - top
+     - detailed route, GDS with seal ring and metal fill
+     - 1.166
+     - 0
+     - 0.076
+     - none over the physical tracks, 5 gcell edges over the Metal2 reserve
+     - 0 (router), 1,045 (kit deck, main rules)
+     - 143,299 top cells
+     - same
+   * - rerun at the enlarged core, 2,525 um die, placed
+     - top
+     - placement
+     - 0.181
+     - 0
+     - -0.241 (TNS -23.74)
+     - \-
+     - \-
+     - 144,564 top cells
+     - none yet (``build/viburnum/place.odb``, 2026-12-20 17:08)
+   * - same, clock tree
+     - top
+     - clock tree
+     - 1.047
+     - 0
+     - 0.106
+     - \-
+     - \-
+     - 141,432 top cells
+     - none yet (``cts.odb``, 17:08)
+   * - same, global route
+     - top
+     - global route
+     - 0.846
+     - 0
+     - 0.106
+     - 8 gcell edges over the Metal2 reserve, none over the tracks
+     - \-
+     - 142,949 top cells
+     - none yet (``grt.odb``, 17:09)
+   * - same, routed
+     - top
+     - detailed route, GDS with seal ring and metal fill
+     - 1.078
+     - 0
+     - 0.087
+     - as at global route
+     - 0 (router), deck not run
+     - 142,949 top cells, 56.8% flat
+     - none yet (``route.odb``, 17:09, GDS 17:14)
+
+Notes on the columns:
+
+- The double column's rows up to the layout sign-off give the sign-off's
+  slack for the routed databases and the flow's own figure for placement and
+  clock tree. The rebuild's stage rows are the flow's figures with both
+  corners loaded, and the whole sign-off run's row is the sign-off's own.
+- The first routed top's figures are those of its record. The rerun's come
+  from the flow's timing script by clock on each stage's database, lanes
+  aside, run on 2026-12-20 after the rerun.
+- The top's area is that of its own standard cells, fill and antenna diodes
+  aside. The double column's is its routed cell area, fill aside.
+- DRC counts the router's markers, and where the kit's KLayout deck ran, its
+  markers. The deck's 1,045 markers on the first top are listed in its record.
+  None is a spacing, width or enclosure fault.
+
+The lane check judges ``lane_data`` against ``lane_clk`` at the board, one
+corner a session (`Chip top: forwarded clock against the lane window
+<viburnum_4_lane_window.rst>`__):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top
+     - Slow setup / hold (ns)
+     - Fast setup / hold (ns)
+   * - first routed top, 1,750 um core
+     - 0.885 / 1.246
+     - 0.707 / 2.324
+   * - rerun at the enlarged core
+     - 1.034 / 1.126
+     - 0.762 / 2.266
+
+The top's own sign-off has run only in parts: lock and design passed, coverage
+passed with 100% of lines and 99.4% of branches (2026-12-20 16:52), and
+mutants passed with 28 of 30 caught and 20 of 20 in control logic (2026-12-20
+17:04). Its layout, timing, power, ir, DRC and LVS checks have not run. The
+analog pads' supply feed has its own record, `Chip top: front-end supply
+joined to its pads <viburnum_6_analog_pads.rst>`__, and the scan chains theirs,
+`Chip top: scan chains through the double columns <viburnum_1_scan.rst>`__.
