@@ -44,3 +44,6 @@ SIM_GATES = $(SIM_RTL) -nospecify
 
 # Testbench run in the simulator: $(call SIM_BENCH,FILE_LIST,TOP,SEED,PLUSARGS)
 SIM_BENCH = $(SIM) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps --threads $(TOOL_THREADS) --cache $(BUILD)/sim-cache $(4)
+
+# Static timing outside the router, for flat timing across the levels.
+STA = sta -no_splash -exit
