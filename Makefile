@@ -1,0 +1,29 @@
+# Viburnum-ROC build. Tool commands live in tools/tools.mk; each area adds its targets below.
+
+BUILD ?= build
+THREADS ?= 4
+
+.PHONY: all test ci signoff clean
+all: signoff
+
+include tools/tools.mk
+-include flow/double_column.mk
+-include flow/viburnum.mk
+-include model/model.mk
+-include tb/bench.mk
+-include scripts/checks.mk
+
+clean:
+	rm -rf $(BUILD)/*
+
+# CI: each step's log is kept in build/ci, and the last line counts the steps.
+ci:
+	bash scripts/ci_steps.sh
+
+# SIGN-OFF
+# Every level from RTL to GDS, the sign-off command on each level, then the project's own checks.
+signoff: double_column-views viburnum-gds
+	signoff run signoff/double_column.toml -j $(THREADS)
+	signoff run signoff/viburnum.toml -j $(THREADS)
+	$(MAKE) -k checks
+-include scripts/flat_timing.mk
