@@ -34,7 +34,6 @@
     "top": "viburnum_tb",
     "files": [
       "rtl/reset_sync.sv",
-      "rtl/reset_sync.sv",
       "rtl/end_of_column.sv",
       "rtl/hit_buffer.sv",
       "rtl/frame_sequencer.sv",

@@ -6,7 +6,7 @@ BENCH_DIR = $(BUILD)/tb
 BENCH_TOP = viburnum_tb
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS = 7.142
-BENCH_RUNS = workload full_frame resets_core resets_readout back_pressure spi config counters single_hit parity hold_edge
+BENCH_RUNS = workload full_frame resets_core resets_readout back_pressure spi config counters single_hit parity hold_edge merge
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_KIT = $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \

@@ -1,13 +1,14 @@
 module lane_monitor (
   input logic       lane_clk,
   input logic [7:0] lane_data,
-  input logic       rst_n
+  input logic       rst_n,
+  input logic       test_mode
 );
 
   import tb_pkg::*;
   import scoreboard_pkg::*;
 
-  typedef enum int {LANES_RESET, LANES_SEARCH, LANES_TRAINING, LANES_WORDS} lane_state_t;
+  typedef enum int {LANES_RESET, LANES_SEARCH, LANES_TRAINING, LANES_WORDS, LANES_TEST} lane_state_t;
 
   typedef struct {
     logic [39:0] pair;
@@ -29,6 +30,7 @@ module lane_monitor (
   int search_nonzero = 0;
   realtime search_since = 0;
   bit search_late_reported = 1'b0;
+  bit training_cut = 1'b0;                          // test mode hid the start of the training
 
   // RETRAINING AFTER A READOUT SOFT RESET
   bit retrain_expected = 1'b0;
@@ -40,6 +42,8 @@ module lane_monitor (
   longint words_sent = 0;                           // hits and headers
   longint idle_count = 0;
   realtime last_word_time = 0;
+  longint header_count = 0;
+  int last_header_number = -1;
 
   // THROUGHPUT WINDOW
   int measure_from = -1;
@@ -99,6 +103,8 @@ module lane_monitor (
           if (word[15:14] != 2'd0)
             fail($sformatf("header %05h has bits 15:14 set", word));
           frame = int'(word[13:4]);
+          header_count++;
+          last_header_number = frame;
           if (frame == measure_from && measure_first_slot < 0) begin
             measure_first_slot = word_slots;
             measure_words_before = words_sent - 1;
@@ -126,7 +132,7 @@ module lane_monitor (
           fail($sformatf("more than %0d training pairs", TRAINING_PAIRS));
         return;
       end
-      if (training_count != TRAINING_PAIRS)
+      if (training_count != TRAINING_PAIRS && !(training_cut && training_count < TRAINING_PAIRS))
         fail($sformatf("%0d training pairs after reset, expected %0d", training_count, TRAINING_PAIRS));
       state = LANES_WORDS;
     end
@@ -175,6 +181,7 @@ module lane_monitor (
     foreach (recent[i])
       recent[i] = 8'h00;
     state = LANES_SEARCH;
+    training_cut = test_mode;
     search_nonzero = 0;
     search_since = $realtime;
     search_late_reported = 1'b0;
@@ -182,11 +189,32 @@ module lane_monitor (
   end
 
   // BYTES
+  // In test mode the lanes carry the scan outputs instead of words, so the
+  // words are given up until the next reset, and during a search the bytes
+  // count as zeros.
   always @(posedge lane_clk) begin
     logic [7:0] value;
     value = lane_data;
 
-    if (state == LANES_RESET) begin
+    if (test_mode) begin
+      if (checks_enabled && value[7:4] !== 4'h0)
+        fail($sformatf("lane_data[7:4] is %h in test mode", value[7:4]));
+      if (checks_enabled && !rst_n && value[3:0] !== 4'h0)
+        fail($sformatf("lane_data[3:0] is %h in test mode with every scan flop in reset", value[3:0]));
+      value = 8'h00;
+      if (state == LANES_TRAINING || state == LANES_WORDS) begin
+        close_current(1'b1);
+        held.delete();
+        retrain_expected = 1'b0;
+        state = LANES_TEST;
+      end else if (state == LANES_SEARCH) begin
+        training_cut = 1'b1;
+      end
+    end
+
+    if (state == LANES_TEST) begin
+      // nothing to decode until rst_n
+    end else if (state == LANES_RESET) begin
       if (checks_enabled && value !== 8'h00)
         fail($sformatf("lanes carry %02h while rst_n is low", value));
     end else begin
@@ -207,7 +235,8 @@ module lane_monitor (
           if (value != 8'h00)
             search_nonzero++;
           if (training_in_recent()) begin
-            if (search_nonzero != 5)
+            // A pair cut by the end of test mode leaves at most four bytes.
+            if (search_nonzero != 5 && !(training_cut && search_nonzero < 10))
               fail($sformatf("%0d non-zero bytes on the lanes before the first training pair", search_nonzero - 5));
             start_training();
           end else if (!search_late_reported && $realtime - search_since > TRAINING_TIMEOUT_NS) begin

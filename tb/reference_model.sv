@@ -1,6 +1,7 @@
 module reference_model (
   input logic clk_core,
   input logic rst_n,
+  input logic test_mode,
   input logic shutter,
   input logic test_pulse,
   input logic buf_full
@@ -239,15 +240,38 @@ module reference_model (
   end
 
   // CHIP RESET
+  // rst_n clears every register at once. In test mode it is also released at
+  // once, so a pulse between two core edges must still clear the model.
   always @(negedge rst_n) begin
     reset_first = 1'b0;
     reset_second = 1'b0;
     clear_chain();
     tot_divider = 0;
+    hold_in_reset();
+    note_history();
   end
 
   always @(negedge clk_core)
     buf_full_sample = buf_full;
+
+  // Registers held in reset by rst_n.
+  function automatic void hold_in_reset();
+    shutter_first = 1'b0;
+    shutter_sync = 1'b0;
+    frame_open = 1'b0;
+    foreach (column_done[d])
+      column_done[d] = 1'b1;
+    draining = 1'b0;
+    frame_number = 0;
+    opened_since_reset = 1'b0;
+    number_known = 1'b1;
+    certain = 1'b1;
+    reset_pending = 1'b0;
+    pulse_maybe = 1'b0;
+    hold_possible_until = -1;
+    done_edge = core_edge - 8;
+    clear_pixels(1'b1);
+  endfunction
 
   // FRAME PUSHES
   function automatic void push_frame(frame_kind_t kind, realtime earliest, realtime latest);
@@ -483,29 +507,14 @@ module reference_model (
     bit stall_possible;
 
     core_edge++;
-    active = reset_second;
+    active = reset_second || (test_mode && rst_n);
     reset_second = reset_first & rst_n;
     reset_first = rst_n;
     shutter_pin = shutter;
     sample_discs(sampled);
 
     if (!active) begin
-      // registers held in reset by rst_n
-      shutter_first = 1'b0;
-      shutter_sync = 1'b0;
-      frame_open = 1'b0;
-      foreach (column_done[d])
-        column_done[d] = 1'b1;
-      draining = 1'b0;
-      frame_number = 0;
-      opened_since_reset = 1'b0;
-      number_known = 1'b1;
-      certain = 1'b1;
-      reset_pending = 1'b0;
-      pulse_maybe = 1'b0;
-      hold_possible_until = -1;
-      done_edge = core_edge - 8;
-      clear_pixels(1'b1);
+      hold_in_reset();
     end else begin
       stall_possible = buf_full_sample || core_edge <= hold_possible_until;
       if (certain && stall_possible && (draining || core_edge - done_edge <= 4))

@@ -46,7 +46,6 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [31:0] memory [0:BUFFER_WORDS-1];
   logic [31:0] a_read;
   logic [31:0] b_read;
-  bit corruption_reported = 1'b0;
 
   // WHICH BUFFER
   // A hashed instance name gives no index, and then the first word written
@@ -107,20 +106,20 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       buffer_overwrites[buffer].push_back(entry);
     buffer_unread[buffer][address] = 1'b1;
 
-    if (corrupt_armed[buffer] && corrupt_address[buffer] == address)
-      corrupt_armed[buffer] = 1'b0;
-
+    corrupt_mask[buffer][address] = 32'd0;
     case (corrupt_select[buffer])
       CORRUPT_NEXT_HIT: chosen = is_hit(word);
       CORRUPT_NEXT_MARKER: chosen = is_marker(word);
       CORRUPT_NEXT_TOT_ONE: chosen = is_hit(word) && word[3:0] == 4'd1;
+      CORRUPT_NEXT_WORD: chosen = 1'b1;
       default: chosen = 1'b0;
     endcase
     if (chosen) begin
-      corrupt_select[buffer] = CORRUPT_NONE;
-      corrupt_address[buffer] = address;
-      corrupt_armed[buffer] = 1'b1;
-      corruption_reported = 1'b0;
+      corrupt_mask[buffer][address] = corrupt_bits[buffer];
+      corrupt_reported[buffer][address] = 1'b0;
+      corrupt_left[buffer]--;
+      if (corrupt_left[buffer] <= 0)
+        corrupt_select[buffer] = CORRUPT_NONE;
     end
   endtask
 
@@ -155,16 +154,16 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       word = memory[b_addr];
       if (buffer >= 0) begin
         buffer_unread[buffer][b_addr] = 1'b0;
-        if (corrupt_armed[buffer] && corrupt_address[buffer] == b_addr) begin
-          if (!corruption_reported) begin
+        if (corrupt_mask[buffer][b_addr] != 32'd0) begin
+          if (!corrupt_reported[buffer][b_addr]) begin
             entry.buffer = buffer;
             entry.address = b_addr;
             entry.data = word;
             entry.at = $realtime;
             corrupted_words.push_back(entry);
-            corruption_reported = 1'b1;
+            corrupt_reported[buffer][b_addr] = 1'b1;
           end
-          word = word ^ corrupt_bits[buffer];
+          word = word ^ corrupt_mask[buffer][b_addr];
         end
       end
       b_read <= word;

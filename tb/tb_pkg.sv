@@ -116,7 +116,8 @@ package tb_pkg;
     CORRUPT_NONE,
     CORRUPT_NEXT_HIT,
     CORRUPT_NEXT_MARKER,
-    CORRUPT_NEXT_TOT_ONE
+    CORRUPT_NEXT_TOT_ONE,
+    CORRUPT_NEXT_WORD
   } corrupt_kind_t;
 
   typedef struct {
@@ -136,10 +137,27 @@ package tb_pkg;
   bit sram_seen [COLUMNS] = '{default: 1'b0};
   buffer_write_t buffer_writes [COLUMNS][$];
   corrupt_kind_t corrupt_select [COLUMNS] = '{default: CORRUPT_NONE};
+  int corrupt_left [COLUMNS] = '{default: 0};       // words of the selected kind still to damage
   logic [31:0] corrupt_bits [COLUMNS] = '{default: 32'd0};
-  bit corrupt_armed [COLUMNS] = '{default: 1'b0};
-  logic [7:0] corrupt_address [COLUMNS] = '{default: 8'd0};
+  logic [31:0] corrupt_mask [COLUMNS][BUFFER_WORDS] = '{default: '{default: 32'd0}};
+  bit corrupt_reported [COLUMNS][BUFFER_WORDS] = '{default: '{default: 1'b0}};
   corrupted_word_t corrupted_words [$];
+
+  // The next count words of a kind written into a buffer read back with
+  // bits flipped, until each is written again.
+  function automatic void corrupt_next(int buffer, corrupt_kind_t kind, logic [31:0] bits, int count = 1);
+    corrupt_select[buffer] = kind;
+    corrupt_bits[buffer] = bits;
+    corrupt_left[buffer] = count;
+  endfunction
+
+  // A stuck bit repaired: nothing more is damaged in the buffer.
+  function automatic void corrupt_stop(int buffer);
+    corrupt_select[buffer] = CORRUPT_NONE;
+    corrupt_left[buffer] = 0;
+    for (int a = 0; a < BUFFER_WORDS; a++)
+      corrupt_mask[buffer][a] = 32'd0;
+  endfunction
 
   // A word written and not yet read, and writes that landed on one.
   bit buffer_unread [COLUMNS][BUFFER_WORDS] = '{default: '{default: 1'b0}};

@@ -46,6 +46,7 @@ module viburnum_tb;
   reference_model model (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .shutter(shutter),
     .test_pulse(test_pulse),
     .buf_full(buf_full)
@@ -54,7 +55,8 @@ module viburnum_tb;
   lane_monitor lanes (
     .lane_clk(lane_clk),
     .lane_data(lane_data),
-    .rst_n(rst_n)
+    .rst_n(rst_n),
+    .test_mode(test_mode)
   );
 
   // RUN SETTINGS
@@ -73,6 +75,15 @@ module viburnum_tb;
     #(1.37);
     forever #(READOUT_PERIOD_NS / 2.0) clk_ro = ~clk_ro;
   end
+
+  realtime last_core_rise = 0;
+  realtime last_readout_rise = 0;
+
+  always @(posedge clk_core)
+    last_core_rise = $realtime;
+
+  always @(posedge clk_ro)
+    last_readout_rise = $realtime;
 
   // EDGES AND DISCRIMINATOR EVENTS
   typedef struct {
@@ -209,6 +220,12 @@ module viburnum_tb;
   bit request_valid = 1'b0;
   realtime request_time = 0;
   logic [15:0] request_expected = 16'd0;            // static registers, as they were at the request
+  logic [7:0] request_full_allowed = 8'hFF;
+  bit request_exact = 1'b0;
+  logic [15:0] request_exact_value = 16'd0;
+  bit next_read_exact = 1'b0;
+  logic [15:0] next_read_value = 16'd0;
+  logic [15:0] last_returned = 16'd0;               // shifted out by the last complete transaction
   realtime last_spi_edge = 0;
   longint last_spi_core_edge = 0;
   int spi_last_edges = 0;                           // 24th edges so far, for processes timed from a write
@@ -219,6 +236,13 @@ module viburnum_tb;
   } level_change_t;
   level_change_t buf_full_changes[$];
   bit buf_full_seen = 1'b0;
+  logic [7:0] full_allowed = 8'hFF;                 // buffers that the running test lets fill
+
+  // PARITY_ERRORS starts again from 0 at each readout reset.
+  realtime parity_cleared_at = 0;
+
+  always @(negedge rst_n)
+    parity_cleared_at = $realtime;
 
   function automatic bit buf_full_steady(bit level, realtime from, realtime to);
     bit value = 1'b0;
@@ -242,10 +266,10 @@ module viburnum_tb;
     return value;
   endfunction
 
-  function automatic int corrupted_before(realtime at);
+  function automatic int corrupted_between(realtime from, realtime to);
     int count = 0;
     foreach (corrupted_words[k])
-      if (corrupted_words[k].at < at)
+      if (corrupted_words[k].at > from && corrupted_words[k].at < to)
         count++;
     return count;
   endfunction
@@ -260,7 +284,8 @@ module viburnum_tb;
     endcase
   endfunction
 
-  function automatic void check_read(logic [6:0] address, logic [15:0] value, realtime at, logic [15:0] expected);
+  function automatic void check_read(logic [6:0] address, logic [15:0] value, realtime at, logic [15:0] expected,
+                                     logic [7:0] may_be_full);
     realtime last = at + READ_CAPTURE_CYCLES * core_period_ns;
     int low;
     int high;
@@ -278,6 +303,8 @@ module viburnum_tb;
           fail($sformatf("STATUS[8] reads %0d, not the frame state", value[8]));
         if (value[7:0] != 0 && buf_full_steady(1'b0, at - 50.0, last + 50.0))
           fail($sformatf("STATUS[7:0] reads %02h while buf_full is low", value[7:0]));
+        if ((value[7:0] & ~may_be_full) != 0)
+          fail($sformatf("STATUS[7:0] reads %02h, but only buffers %02h can be full", value[7:0], may_be_full));
         if (value[7:0] == 0 && buf_full_steady(1'b1, at - 50.0, last + 50.0))
           fail("STATUS[7:0] reads 0 while buf_full is high");
       end
@@ -289,10 +316,14 @@ module viburnum_tb;
           fail($sformatf("FRAME reads %0d, which was not the frame number during the read", value[9:0]));
       end
       ADDR_PARITY_ERRORS: begin
-        // The drain counts a damaged word some cycles after reading it.
+        // The drain counts a damaged word some cycles after reading it. Words
+        // read while a readout reset may be starting can go either way, and a
+        // request in its first cycles may return any value.
         known = 1'b0;
-        low = corrupted_before(at - 300.0);
-        high = corrupted_before(last);
+        if (at >= parity_cleared_at && at < parity_cleared_at + HOLD_MAX_NS)
+          return;
+        low = corrupted_between(parity_cleared_at + HOLD_MAX_NS, at - 300.0);
+        high = corrupted_between(parity_cleared_at, last);
         matched = 1'b0;
         for (int count = low; count <= high; count++)
           if (value === 16'(count % 256))
@@ -319,6 +350,7 @@ module viburnum_tb;
           restart_buffer_checks();
         end
         if (data[1]) begin
+          parity_cleared_at = at;
           model.readout_reset_request();
           soft_reset_begin(RESET_READOUT, at);
           lanes.expect_retraining();
@@ -359,6 +391,9 @@ module viburnum_tb;
     bit previous_valid;
     realtime previous_time;
     logic [15:0] previous_expected;
+    logic [7:0] previous_full_allowed;
+    bit previous_exact;
+    logic [15:0] previous_exact_value;
     bit reset_seen;
 
     wait (spi_pending);
@@ -369,6 +404,9 @@ module viburnum_tb;
     previous_valid = request_valid;
     previous_time = request_time;
     previous_expected = request_expected;
+    previous_full_allowed = request_full_allowed;
+    previous_exact = request_exact;
+    previous_exact_value = request_exact_value;
     reset_seen = !rst_n;
 
     if (checks_enabled && rst_n && spi_miso !== 1'b0)
@@ -397,6 +435,9 @@ module viburnum_tb;
             request_valid = 1'b1;
             request_time = $realtime;
             request_expected = static_register(spi_next_address);
+            request_full_allowed = full_allowed;
+            request_exact = next_read_exact;
+            request_exact_value = next_read_value;
           end
         end
       end
@@ -407,8 +448,13 @@ module viburnum_tb;
     end
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    if (spi_next_bits >= 24 && previous_valid && !reset_seen && rst_n)
-      check_read(previous_address, returned, previous_time, previous_expected);
+    next_read_exact = 1'b0;
+    last_returned = returned;
+    if (spi_next_bits >= 24 && previous_valid && !reset_seen && rst_n) begin
+      check_read(previous_address, returned, previous_time, previous_expected, previous_full_allowed);
+      if (previous_exact && returned !== previous_exact_value)
+        fail($sformatf("register %02h reads %04h, expected %04h", previous_address, returned, previous_exact_value));
+    end
     #(SPI_PERIOD_NS);
     spi_pending = 1'b0;
   end
@@ -425,6 +471,14 @@ module viburnum_tb;
   task automatic spi_read_now(logic [6:0] address);
     spi_access(1'b0, address);
     spi_access(1'b0, ADDR_CHIP_ID);
+  endtask
+
+  // A read whose value the test knows exactly.
+  task automatic spi_read_expect(logic [6:0] address, logic [15:0] value);
+    wait (!spi_pending);
+    next_read_exact = 1'b1;
+    next_read_value = value;
+    spi_read_now(address);
   endtask
 
   // PIN CHECKS
@@ -496,10 +550,15 @@ module viburnum_tb;
       $display("WRITE at %0.1f ns: buffer %0d address %0d frame %0d %s", entry.at, b, entry.address, frame, word_text(word[19:0]));
     if (!rst_n)
       fail($sformatf("buffer %0d written while rst_n is low", b));
+    // A full buffer can wrap to address 0 between a reset write and the hold,
+    // so a restart stays allowed until the hold has surely begun.
+    if (restart_allowed[b] && entry.at > overwrite_quiet_until && entry.address != 8'd0)
+      restart_allowed[b] = 1'b0;
     if (restart_allowed[b] && entry.address == 8'd0) begin
       next_frame[b] = -1;
       next_address[b] = 0;
-      restart_allowed[b] = 1'b0;
+      if (entry.at > overwrite_quiet_until)
+        restart_allowed[b] = 1'b0;
     end
     if (next_address[b] >= 0 && int'(entry.address) != next_address[b])
       fail($sformatf("buffer %0d written at address %0d, expected %0d", b, entry.address, next_address[b]));
@@ -573,6 +632,24 @@ module viburnum_tb;
     next_edges(1, LATE_PHASE_NS);
     rst_n = 1'b1;
     next_edges(4);
+  endtask
+
+  // In test mode rst_n acts on every register directly. The pulse is placed
+  // where neither clock has an edge, so that a register whose reset is
+  // backed by a clocked clear is seen to lose it.
+  task automatic pulse_reset_in_test_mode();
+    localparam real PULSE_NS = 2.0;
+    do
+      @(posedge clk_core);
+    while (last_readout_rise + READOUT_PERIOD_NS - $realtime < PULSE_NS + 2.0);
+    #(1.0);
+    rst_n = 1'b0;
+    request_valid = 1'b0;
+    scratch_shadow = 16'd0;
+    control_shadow = 16'd0;
+    restart_buffer_checks();
+    #(PULSE_NS);
+    rst_n = 1'b1;
   endtask
 
   task automatic report_and_finish();
@@ -668,11 +745,14 @@ module viburnum_tb;
   endtask
 
   // LOOK-UPS AND CHECKS
+  // The frame on the lanes counts too, though no later header has closed it.
   function automatic observed_frame observed_number(int number);
     observed_frame found = null;
     foreach (history[i])
       if (history[i].number == number)
         found = history[i];
+    if (current != null && current.number == number)
+      found = current;
     return found;
   endfunction
 
@@ -1047,9 +1127,11 @@ module viburnum_tb;
     spi_access(1'b1, ADDR_SCRATCH, 16'h5A5A, 30);
     spi_read(ADDR_SCRATCH);
     spi_read(ADDR_CHIP_ID);
+    spi_read_expect(ADDR_STATUS, 16'h0000);
 
     // status with a frame open
     open_frame();
+    spi_read_expect(ADDR_STATUS, 16'h0300);
     spi_read(ADDR_STATUS);
     spi_read(ADDR_FRAME);
     spi_read(ADDR_CHIP_ID);
@@ -1101,6 +1183,7 @@ module viburnum_tb;
     int bits = CONFIG_FIELDS * model.pixels;
     int readback = 16;                              // +readback=160 reads the whole chain back
     int wrong;
+    int loaded;
     real widths [2];
 
     void'($value$plusargs("readback=%d", readback));
@@ -1172,30 +1255,41 @@ module viburnum_tb;
     spi_read(ADDR_CHIP_ID);
     next_edges(20);
     check_frontends("after read-back");
+
+    // rst_n in test mode, with no clock edge in the pulse, clears every chain
+    loaded = 0;
+    for (int d = 0; d < COLUMNS; d++)
+      for (int i = 0; i < model.pixels; i++)
+        if (model.trim(d, i) != 4'd0 && model.masked(d, i))
+          loaded++;
+    if (loaded == 0)
+      fail("bench: no front end holds both a trim and a mask bit before rst_n");
+    test_mode = 1'b1;
+    next_edges(4);
+    pulse_reset_in_test_mode();
+    next_edges(4);
+    test_mode = 1'b0;
+    check_frontends("after rst_n in test mode");
+    traffic_frame(20, 20, 6, 1'b0);
     finish_run();
   endtask
 
   // PARITY ERRORS ON THE READ PATH
   task automatic test_parity();
-    corrupt_bits[2] = 32'h0000_0080;                // TOA bit of a hit
-    corrupt_select[2] = CORRUPT_NEXT_HIT;
-    corrupt_bits[0] = 32'h0000_0001;                // TOT 1 becomes 0
-    corrupt_select[0] = CORRUPT_NEXT_TOT_ONE;
-    corrupt_bits[6] = 32'h0040_0000;                // frame number bit of a hit
-    corrupt_select[6] = CORRUPT_NEXT_HIT;
+    int placed;
+
+    corrupt_next(2, CORRUPT_NEXT_HIT, 32'h0000_0080);          // TOA bit of a hit
+    corrupt_next(0, CORRUPT_NEXT_TOT_ONE, 32'h0000_0001);      // TOT 1 becomes 0
+    corrupt_next(6, CORRUPT_NEXT_HIT, 32'h0040_0000);          // frame number bit of a hit
     fork
       begin
         for (int f = 0; f < 16; f++) begin
           open_frame();
-          if (f == 3) begin
-            corrupt_bits[5] = 32'h4000_0000;        // data parity bit of a marker
-            corrupt_select[5] = CORRUPT_NEXT_MARKER;
-          end
+          if (f == 3)
+            corrupt_next(5, CORRUPT_NEXT_MARKER, 32'h4000_0000);  // data parity bit of a marker
           if (f == 6) begin
-            corrupt_bits[7] = 32'h8000_0000;        // frame parity bit of a marker
-            corrupt_select[7] = CORRUPT_NEXT_MARKER;
-            corrupt_bits[3] = 32'h0000_0040;        // double column field of a marker
-            corrupt_select[3] = CORRUPT_NEXT_MARKER;
+            corrupt_next(7, CORRUPT_NEXT_MARKER, 32'h8000_0000);  // frame parity bit of a marker
+            corrupt_next(3, CORRUPT_NEXT_MARKER, 32'h0000_0040);  // double column field of a marker
           end
           schedule_pulse(0, f % model.pixels, core_edge + 1, 1);
           schedule_pulse(2, (f + 5) % model.pixels, core_edge + 2, 3);
@@ -1210,9 +1304,236 @@ module viburnum_tb;
           spi_read(ADDR_PARITY_ERRORS);
       end
     join
+    wait_closed();
+    wait_lanes_quiet();
+    spi_read_now(ADDR_PARITY_ERRORS);
+    placed = 6;
+
+    // every hit of a full frame damaged, so the count wraps past 255
+    for (int b = 0; b < COLUMNS; b++)
+      corrupt_next(b, CORRUPT_NEXT_HIT, 32'h0000_0100, model.pixels);
+    open_frame();
+    all_pixels_pulse(core_edge + 1, 2);
+    next_edges(6);
+    close_frame(1'b0);
+    placed += COLUMNS * model.pixels;
     finish_run();
-    if (corrupted_words.size() != 6)
-      fail($sformatf("%0d corrupted words were read, 6 were placed", corrupted_words.size()));
+    if (corrupted_words.size() != placed)
+      fail($sformatf("%0d corrupted words were read, %0d were placed", corrupted_words.size(), placed));
+    if (corrupted_words.size() < 256)
+      fail("bench: PARITY_ERRORS did not wrap");
+  endtask
+
+  // MERGE FAULTS
+  // PARITY_ERRORS is read between the parts, so each part adds a known count.
+  task automatic test_merge();
+    merge_drain_ahead();
+    merge_rollback();
+    merge_seven_markers();
+    merge_stuck_buffer();
+    merge_first_marker();
+    finish_run();
+  endtask
+
+  // DRAIN AHEAD OF THE SEQUENCER
+  task automatic merge_drain_ahead();
+    localparam int LOW_CYCLES = 2000;
+    localparam int SETTLE_CYCLES = 300;
+    frame_record frame;
+    longint fall;
+    longint words_before;
+    longint words_sent;
+    longint idle_before;
+    longint headers_before;
+    int number;
+    int slots;
+
+    wait_lanes_quiet();
+    words_before = lanes.words_sent;
+    open_frame();
+    number = model.frame_number;
+    random_hits(24, 20, 6);
+    next_edges(24);
+    close_frame(1'b0);
+    fall = core_edge;
+    next_edges(SHUTTER_SYNC_EDGES + 2);
+    frame = expected_frames[$];
+    if (frame.number != number)
+      fail($sformatf("bench: last expected frame is %0d, not %0d", frame.number, number));
+
+    // the header and hits go out, then idle words only
+    until_edge(fall + SETTLE_CYCLES);
+    words_sent = lanes.words_sent;
+    idle_before = lanes.idle_count;
+    if (words_sent - words_before != 1 + frame.hits.size() || lanes.last_header_number != number)
+      fail($sformatf("%0d words on the lanes after frame %0d closed (last header %0d), expected its header and %0d hits",
+                     words_sent - words_before, number, lanes.last_header_number, frame.hits.size()));
+    until_edge(fall + LOW_CYCLES);
+    slots = int'((LOW_CYCLES - SETTLE_CYCLES) * core_period_ns / (READOUT_CYCLES_PER_WORD * READOUT_PERIOD_NS));
+    if (lanes.words_sent != words_sent)
+      fail($sformatf("%0d words on the lanes while the shutter is low, after frame %0d was out",
+                     lanes.words_sent - words_sent, number));
+    if (lanes.idle_count - idle_before < slots - 4)
+      fail($sformatf("%0d idle words on the lanes in %0d word slots", lanes.idle_count - idle_before, slots));
+
+    // no header of the next frame while it is open
+    headers_before = lanes.header_count;
+    open_frame();
+    random_hits(16, 100, 6);
+    next_edges(150);
+    close_frame(1'b0);
+    next_edges(SHUTTER_SYNC_EDGES + 1);
+    if (lanes.header_count != headers_before)
+      fail($sformatf("header of frame %0d on the lanes before that frame closed", lanes.last_header_number));
+    wait_closed();
+  endtask
+
+  // LOST MARKER BEFORE A LATER FRAME'S HITS
+  // Column 2 loses its marker of F. Its two hits of F + 1 leave the column in
+  // consecutive cycles and reach the drain while it waits at buffer 2, so the
+  // drain leaves the first of them in the buffer and drops the one read
+  // behind it.
+  task automatic merge_rollback();
+    localparam int PIXEL = 6;
+    observed_frame later;
+    int number;
+
+    wait_closed();
+    wait_lanes_quiet();
+    corrupt_next(2, CORRUPT_NEXT_MARKER, 32'h4000_0000);
+    open_frame();
+    schedule_pulse(0, 3, core_edge + 1, 2);
+    schedule_pulse(1, 4, core_edge + 1, 2);
+    schedule_pulse(2, 1, core_edge + 2, 2);
+    schedule_pulse(2, 9, core_edge + 2, 2);
+    for (int d = 3; d < COLUMNS; d++)
+      for (int k = 0; k < 6; k++)
+        schedule_pulse(d, 5 * k + d % 5, core_edge + 1 + k, 3);
+    next_edges(12);
+    close_frame(1'b0);
+
+    open_frame();
+    number = model.frame_number;
+    schedule_pulse(2, PIXEL, core_edge + 1, 2);
+    schedule_pulse(2, PIXEL + 1, core_edge + 1, 2);
+    next_edges(8);
+    close_frame(1'b0);
+    wait_closed();
+    wait_lanes_quiet();
+
+    later = observed_number(number);
+    if (later == null || later.hits.size() != 2 || int'(later.hits[0][16:12]) != PIXEL || int'(later.hits[1][16:12]) != PIXEL + 1)
+      fail($sformatf("frame %0d does not hold exactly the two hits of double column 2 in order", number));
+    spi_read_now(ADDR_PARITY_ERRORS);
+  endtask
+
+  // SEVEN LOST MARKERS OF AN EMPTY COLUMN
+  // Columns 4 to 7 are fully hit for nine frames and column 3 has no hit. Its
+  // markers of the first seven fail parity, so the drain waits at buffer 3
+  // until the eighth frame closes, with 7 x 33 words in each of buffers 4 to 7.
+  task automatic merge_seven_markers();
+    localparam int FAULTY = 7;
+    int first;
+
+    wait_closed();
+    wait_lanes_quiet();
+    corrupt_next(3, CORRUPT_NEXT_MARKER, 32'h4000_0000, FAULTY);
+    full_allowed = 8'hF0;
+    for (int f = 0; f <= FAULTY; f++) begin
+      open_frame();
+      if (f == 0)
+        first = model.frame_number;
+      for (int d = 4; d < COLUMNS; d++)
+        all_pixels_pulse(core_edge + 1, 2, d);
+      next_edges(6);
+      close_frame(f < FAULTY);
+    end
+    next_edges(SHUTTER_SYNC_EDGES + 1);
+    if (lanes.last_header_number != first || current == null || current.hits.size() != 0)
+      fail($sformatf("lanes went past the part of frame %0d in buffer 3 before the eighth frame closed", first));
+    spi_read_now(ADDR_STATUS);
+    wait_closed();
+
+    open_frame();
+    for (int d = 4; d < COLUMNS; d++)
+      all_pixels_pulse(core_edge + 1, 2, d);
+    next_edges(6);
+    close_frame(1'b0);
+    wait_closed();
+    wait_lanes_quiet();
+    full_allowed = 8'hFF;
+    spi_read_now(ADDR_PARITY_ERRORS);
+  endtask
+
+  // BUFFER THAT FAILS EVERY WORD
+  // A stuck bit in buffer 2 stops the readout for good. Column 5 then fills
+  // its buffer and stalls, so buf_full stays high and no frame opens with the
+  // shutter high. A readout soft reset brings the chip back.
+  task automatic merge_stuck_buffer();
+    realtime since;
+    longint words;
+
+    wait_closed();
+    wait_lanes_quiet();
+    model.allow_uncertain_hits = 1'b1;
+    full_allowed = 8'h20;
+    corrupt_next(2, CORRUPT_NEXT_WORD, 32'h0001_0000, 1 << 20);
+    shutter_to(1'b1);
+    while (!buf_full) begin
+      next_edges(45);
+      all_pixels_pulse(core_edge + 1, 2, 5);
+      next_edges(6);
+      close_frame(1'b1);
+    end
+    next_edges(100);
+    since = $realtime;
+    words = lanes.words_sent;
+    spi_read_expect(ADDR_STATUS, 16'h0220);
+    next_edges(300);
+    if (!buf_full_steady(1'b1, since, $realtime))
+      fail("buf_full fell while buffer 2 fails every word");
+    if (lanes.words_sent != words)
+      fail("words on the lanes while the drain waits at a buffer that fails every word");
+
+    shutter = 1'b0;
+    corrupt_stop(2);
+    spi_write(ADDR_SOFT_RESET, 16'h0002);
+    full_allowed = 8'hFF;
+    wait_closed();
+    model.allow_uncertain_hits = 1'b0;
+    spi_read_now(ADDR_FRAME);
+    model.set_frame_number(int'(last_returned[9:0]), 1'b1);
+  endtask
+
+  // LOST FIRST MARKER AFTER A HOLD
+  // The first frame after the readout reset has no hit in column 0 and its
+  // marker there fails parity. The drain starts at the next frame and drops
+  // the other buffers' words of this one.
+  task automatic merge_first_marker();
+    frame_record lost;
+    int number;
+
+    corrupt_next(0, CORRUPT_NEXT_MARKER, 32'h8000_0000);
+    open_frame();
+    number = model.frame_number;
+    for (int d = 1; d < COLUMNS; d++) begin
+      schedule_pulse(d, 3 * d, core_edge + 1 + d, 2);
+      schedule_pulse(d, 3 * d + 1, core_edge + 2, 4);
+    end
+    next_edges(12);
+    close_frame(1'b0);
+    next_edges(SHUTTER_SYNC_EDGES + 2);
+    lost = expected_frames[$];
+    if (lost.number != number)
+      fail($sformatf("bench: last expected frame is %0d, not %0d", lost.number, number));
+    lost.dropped = 1'b1;
+    for (int f = 0; f < 3; f++)
+      traffic_frame(30, 24, 6, 1'b0);
+    wait_closed();
+    wait_lanes_quiet();
+    if (observed_number(number) != null)
+      fail($sformatf("frame %0d reached the lanes although its marker in buffer 0 was the first word after the hold and failed", number));
+    spi_read_expect(ADDR_PARITY_ERRORS, 16'd1);
   endtask
 
   // BACK-PRESSURE
@@ -1373,6 +1694,43 @@ module viburnum_tb;
         fail($sformatf("frame 0 opened %0d edges after the soft reset write, outside %0d to %0d", opened_after,
                        1 + SOFT_RESET_CYCLES + SHUTTER_SYNC_EDGES + 1, READ_CAPTURE_CYCLES + SOFT_RESET_CYCLES + 2 + SHUTTER_SYNC_EDGES + 2));
     end
+
+    test_mode_reset();
+  endtask
+
+  // RST_N IN TEST MODE
+  // The lanes switch to the scan outputs in mid-readout. With the shutter
+  // high, a short rst_n pulse clears every register and releases it at once,
+  // so the frame opens at the third core edge after the release. The model
+  // follows the bypass, and a sweep of rises tells that edge. test_mode falls
+  // once every synchronizer has caught up, which cuts the first training pair.
+  task automatic test_mode_reset();
+    longint release_edge;
+
+    wait_closed();
+    open_frame();
+    all_pixels_pulse(core_edge + 1, 2);
+    next_edges(6);
+    close_frame(1'b0);
+    next_edges(150);
+    test_mode = 1'b1;
+    next_edges(20);
+    shutter = 1'b1;
+
+    pulse_reset_in_test_mode();
+    release_edge = core_edge;
+    for (int k = 0; k < 2 * COLUMNS; k++)
+      schedule_pulse(k % COLUMNS, 20 + k / COLUMNS, release_edge + 1 + k % COLUMNS, 2);
+    next_edges(4);
+    test_mode = 1'b0;
+
+    next_edges(40);
+    close_frame(1'b0);
+    wait_closed();
+    spi_write(ADDR_SCRATCH, 16'h7E57);
+    spi_read(ADDR_SCRATCH);
+    traffic_frame(30, 30, 8, 1'b0);
+    finish_run();
   endtask
 
   // READOUT SOFT RESET WITH ONE BUFFER FULL, AND IN MID-TRAFFIC
@@ -1401,6 +1759,8 @@ module viburnum_tb;
       begin
         wait (buf_full_seen);
         next_edges(200);
+        full_allowed = 8'h08;
+        spi_read_now(ADDR_STATUS);
         seen = spi_last_edges;
         fork
           spi_write(ADDR_SOFT_RESET, 16'h0002);
@@ -1416,6 +1776,7 @@ module viburnum_tb;
         spi_write(ADDR_SCRATCH, 16'h6B6B);
         spi_read(ADDR_SCRATCH);
         spi_read(ADDR_CHIP_ID);
+        full_allowed = 8'hFF;
       end
     join
     wait_closed();
@@ -1463,7 +1824,95 @@ module viburnum_tb;
       next_edges(12);
       close_frame(1'b0);
     end
+    hold_end_frame(1'b0);
+    hold_end_frame(1'b1);
     finish_run();
+  endtask
+
+  // HOLD END AT A KNOWN EDGE
+  // The lanes fall to 0 at the core edge that starts a readout soft reset.
+  // The 16-cycle pulse, the release of the readout domain at the second
+  // clk_ro edge after it and the two core edges of the hold synchronizer
+  // then give the edge at which the hold ends. A frame that opens one edge
+  // before it is lost, and one that opens one edge after it arrives whole.
+  bit reset_drop_armed = 1'b0;
+  longint reset_drop_edge = -1;
+  realtime reset_drop_time = 0;
+
+  always @(lane_data) begin
+    if (reset_drop_armed && lane_data === 8'h00 && $realtime == last_core_rise && $realtime != last_readout_rise) begin
+      reset_drop_armed = 1'b0;
+      reset_drop_edge = core_edge;
+      reset_drop_time = $realtime;
+    end
+  end
+
+  task automatic hold_end_frame(bit after_end);
+    realtime pulse_end;
+    realtime readout_release;
+    longint hold_end_edge;
+    longint open_edge;
+    longint limit;
+    frame_record frame;
+    int number;
+    int seen;
+    bit found = 1'b0;
+
+    // Lanes that happen to carry a zero byte hide the reset, so it is tried again.
+    for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+      wait_closed();
+      open_frame();
+      for (int d = 0; d < COLUMNS - 1; d++)
+        all_pixels_pulse(core_edge + 1, 2, d);
+      next_edges(6);
+      close_frame(1'b0);
+      wait_closed();
+      next_edges(20);
+
+      reset_drop_edge = -1;
+      seen = spi_last_edges;
+      fork
+        spi_write(ADDR_SOFT_RESET, 16'h0002);
+        begin
+          wait (spi_last_edges == seen + 1);
+          reset_drop_armed = 1'b1;
+          limit = core_edge + READ_CAPTURE_CYCLES + 4;
+          while (reset_drop_edge < 0 && core_edge < limit)
+            next_edges(1, LATE_PHASE_NS);
+          reset_drop_armed = 1'b0;
+          if (reset_drop_edge >= 0) begin
+            found = 1'b1;
+            pulse_end = reset_drop_time + SOFT_RESET_CYCLES * core_period_ns;
+            readout_release = last_readout_rise + READOUT_PERIOD_NS * ($floor((pulse_end - last_readout_rise) / READOUT_PERIOD_NS) + 2.0);
+            hold_end_edge = reset_drop_edge + longint'($floor((readout_release - reset_drop_time) / core_period_ns)) + 2;
+            open_edge = after_end ? hold_end_edge + 1 : hold_end_edge - 1;
+            until_edge(open_edge - SHUTTER_SYNC_EDGES - 1);
+            shutter = 1'b1;
+          end
+        end
+      join
+    end
+    if (!found) begin
+      fail("bench: no readout soft reset seen on the lanes");
+      return;
+    end
+
+    wait_open();
+    number = model.frame_number;
+    if (model.open_edge != open_edge)
+      fail($sformatf("bench: frame %0d opened at edge %0d, not %0d", number, model.open_edge, open_edge));
+    random_hits(24, 30, 6);
+    next_edges(50);
+    close_frame(1'b0);
+    next_edges(SHUTTER_SYNC_EDGES + 2);
+    frame = expected_frames[$];
+    if (frame.number != number)
+      fail($sformatf("bench: last expected frame is %0d, not %0d", frame.number, number));
+    frame.dropped = !after_end;
+    frame.droppable = 1'b0;
+    note($sformatf("readout soft reset at edge %0d, hold ends at edge %0d, frame %0d opens at edge %0d",
+                   reset_drop_edge, hold_end_edge, number, open_edge));
+    traffic_frame(20, 24, 6, 1'b0);
   endtask
 
   // WATCHDOG
@@ -1472,15 +1921,16 @@ module viburnum_tb;
     case (name)
       "workload": return 150.0e3;
       "full_frame": return 60.0e3;
-      "resets_core": return 80.0e3;
+      "resets_core": return 100.0e3;
       "resets_readout": return 60.0e3;
       "back_pressure": return 300.0e3;
       "spi": return 200.0e3;
       "config": return 800.0e3;
       "counters": return 300.0e3;
       "single_hit": return 30.0e3;
-      "parity": return 50.0e3;
-      "hold_edge": return 80.0e3;
+      "parity": return 60.0e3;
+      "hold_edge": return 120.0e3;
+      "merge": return 200.0e3;
       default: return 100.0e3;
     endcase
   endfunction
@@ -1514,6 +1964,7 @@ module viburnum_tb;
       "single_hit": test_single_hit();
       "parity": test_parity();
       "hold_edge": test_hold_edge();
+      "merge": test_merge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_and_finish();
