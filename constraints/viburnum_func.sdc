@@ -33,30 +33,24 @@ set_input_transition 0.5 [all_inputs]
 set_load 8.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
-# PORT BUDGETS
-# Budgets of ports timed against an input clock count from the mean arrival at its registers, once the
-# tree is built.
-source /opt/signoff/sdc.tcl
-set spi_outside [at_mean_arrival spi_sclk]
-set core_outside [at_mean_arrival clk_core]
-
 # LANES
 set_output_delay -clock lane_clk -max 4.5 [get_ports {lane_data[*]}]
 set_output_delay -clock lane_clk -min -1.0 [get_ports {lane_data[*]}]
 
 # SPI, MODE 0
 # The slave samples spi_mosi on the rising edge and launches spi_miso on the
-# rising edge too, so the master takes spi_miso one full period later.
-set_input_delay {*}$spi_outside -max 20.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$spi_outside -min 0.0 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}$spi_outside -max 22.0 [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
+# rising edge too, so the master takes spi_miso one full period later. Budgets
+# are the board's, at the pad pins, against the ideal clock edge.
+set_input_delay -clock spi_sclk -max 20.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_sclk -max 22.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # SCAN INPUTS
 # scan_en is 0, so the scan inputs reach no register in functional operation.
 # They keep a budget on the core clock all the same.
-set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_core -max 2.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
 
 # ASYNCHRONOUS INPUTS
 # rst_n asserts every domain at once and is released by each domain's own

@@ -31,27 +31,21 @@ set_input_transition 0.5 [all_inputs]
 set_load 8.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
-# PORT BUDGETS
-# Budgets count from the mean arrival at the registers of their clock, once the tree is built.
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set spi_outside [at_mean_arrival spi_sclk]
-set readout_outside [at_mean_arrival clk_ro]
-
 # SCAN PORTS
 # lane_data[3:0] carry the chain outputs in test mode, lane_data[7:4] are 0. Each
-# chain enters a double column and ends on a readout flop.
-set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$readout_outside -max 10.0 [get_ports {lane_data[0] lane_data[1] lane_data[2] lane_data[3]}]
-set_output_delay {*}$readout_outside -min 0.0 [get_ports {lane_data[0] lane_data[1] lane_data[2] lane_data[3]}]
+# chain enters a double column and ends on a readout flop. Budgets are the
+# tester's, at the pad pins, against the ideal clock edge.
+set_input_delay -clock clk_core -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk_ro -max 10.0 [get_ports {lane_data[0] lane_data[1] lane_data[2] lane_data[3]}]
+set_output_delay -clock clk_ro -min 0.0 [get_ports {lane_data[0] lane_data[1] lane_data[2] lane_data[3]}]
 
 # SPI
 # The SPI pins keep their functional budgets while the chains shift.
-set_input_delay {*}$spi_outside -max 20.0 [get_ports spi_mosi]
-set_input_delay {*}$spi_outside -min 0.0 [get_ports spi_mosi]
-set_output_delay {*}$spi_outside -max 22.0 [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -max 20.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_mosi]
+set_output_delay -clock spi_sclk -max 22.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # ASYNCHRONOUS INPUTS
 # The shutter is a level sampled by the sequencer's two-flop synchronizer. No

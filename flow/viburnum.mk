@@ -12,14 +12,18 @@ DOUBLE_COLUMN_LIB_SLOW ?= $(VIBURNUM_BUILD)/views/double_column_slow.lib
 DOUBLE_COLUMN_LIB_FAST ?= $(VIBURNUM_BUILD)/views/double_column_fast.lib
 DOUBLE_COLUMN_GDS ?= $(VIBURNUM_BUILD)/views/double_column.gds
 VIBURNUM_ANALOG_PAD_LIB = $(VIBURNUM_BUILD)/views/sg13g2_IOPadAnalog.lib
+VIBURNUM_PAD_CORNERS = slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C
+VIBURNUM_KIT_PAD_LIBS = $(foreach corner,$(VIBURNUM_PAD_CORNERS),$(VIBURNUM_KIT)/sg13g2_io/lib/sg13g2_io_$(corner).lib)
+VIBURNUM_PAD_LIBS = $(foreach corner,$(VIBURNUM_PAD_CORNERS),$(VIBURNUM_BUILD)/views/sg13g2_io_$(corner)_no_analog.lib)
 VIBURNUM_LANE_STAGE ?= cts
 
 # The first Liberty file sets the time unit and the SRAM's comes last. The
-# analog pad's own view stands before the kit's pad library, so it wins.
+# pads come from the analog pad's own view and a copy of the kit's pad library
+# without that cell.
 VIBURNUM_SYNTH_LIBERTY = \
 	$(VIBURNUM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(VIBURNUM_ANALOG_PAD_LIB) \
-	$(VIBURNUM_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(VIBURNUM_BUILD)/views/sg13g2_io_slow_1p08V_3p0V_125C_no_analog.lib \
 	$(DOUBLE_COLUMN_LIB_SLOW) \
 	$(VIBURNUM_KIT)/sg13g2_sram/lib/$(VIBURNUM_SRAM)_slow_1p08V_125C.lib
 VIBURNUM_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
@@ -31,7 +35,7 @@ VIBURNUM_STAGE_ENV = FLOW_BUILD=$(VIBURNUM_BUILD) FLOW_NETLIST=$(VIBURNUM_BUILD)
 
 .PHONY: viburnum-views viburnum-synth viburnum-floorplan viburnum-pdn viburnum-place viburnum-cts viburnum-grt \
 	viburnum-route viburnum-lanes viburnum-timing viburnum-gds viburnum-picture viburnum-check
-viburnum-views: $(DOUBLE_COLUMN_LEF) $(DOUBLE_COLUMN_LIB_SLOW) $(DOUBLE_COLUMN_LIB_FAST) $(VIBURNUM_ANALOG_PAD_LIB)
+viburnum-views: $(DOUBLE_COLUMN_LEF) $(DOUBLE_COLUMN_LIB_SLOW) $(DOUBLE_COLUMN_LIB_FAST) $(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS)
 viburnum-synth: $(VIBURNUM_BUILD)/synth/viburnum.v
 viburnum-floorplan: $(VIBURNUM_BUILD)/floorplan.odb
 viburnum-pdn: $(VIBURNUM_BUILD)/pdn.odb
@@ -54,23 +58,23 @@ $(VIBURNUM_BUILD)/views/double_column_slow.lib $(VIBURNUM_BUILD)/views/double_co
 $(VIBURNUM_BUILD)/views/double_column.gds: $(VIBURNUM_BUILD)/views/double_column.lef scripts/frontend_gds.py
 	python3 scripts/frontend_gds.py $< $@ --macro double_column --layer-map $(VIBURNUM_LAYER_MAP)
 
-$(VIBURNUM_ANALOG_PAD_LIB): flow/viburnum/analog_pad_view.tcl
-	tclsh flow/viburnum/analog_pad_view.tcl $(VIBURNUM_BUILD)/views
+$(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS) &: flow/viburnum/analog_pad_view.tcl
+	tclsh flow/viburnum/analog_pad_view.tcl $(VIBURNUM_BUILD)/views $(VIBURNUM_KIT_PAD_LIBS)
 
 # SYNTHESIS
 # The double column is a hardened partition, so synthesis takes it from its
 # Liberty as a box.
-$(VIBURNUM_BUILD)/synth/viburnum.v: $(VIBURNUM_RTL) constraints/viburnum_func.sdc $(DOUBLE_COLUMN_LIB_SLOW) $(VIBURNUM_ANALOG_PAD_LIB)
+$(VIBURNUM_BUILD)/synth/viburnum.v: $(VIBURNUM_RTL) constraints/viburnum_func.sdc $(DOUBLE_COLUMN_LIB_SLOW) $(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS)
 	mkdir -p $(VIBURNUM_BUILD)/synth
 	SYNTH_TOP=viburnum SYNTH_OUT=$(VIBURNUM_BUILD)/synth SYNTH_RTL="$(VIBURNUM_RTL)" \
 	SYNTH_LIBERTY="$(VIBURNUM_SYNTH_LIBERTY)" SYNTH_LEF=$(VIBURNUM_PLATFORM)/lef/sg13g2_tech.lef \
 	SYNTH_DONT_USE="$(VIBURNUM_DONT_USE)" SYNTH_BLACKBOX=double_column \
-	SYNTH_SDC=constraints/viburnum_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_SDC=constraints/viburnum_func.sdc \
 	$(SYNTH) > $(VIBURNUM_BUILD)/synth/synth.log 2>&1 || (tail -20 $(VIBURNUM_BUILD)/synth/synth.log; exit 1)
-	grep -h "FLOW-040" $(VIBURNUM_BUILD)/synth/synth.log
+	$(SYNTH_SUMMARY) $(VIBURNUM_BUILD)/synth/synth.log
 
 # LAYOUT
-$(VIBURNUM_BUILD)/floorplan.odb: $(VIBURNUM_BUILD)/synth/viburnum.v $(DOUBLE_COLUMN_LEF) $(DOUBLE_COLUMN_LIB_FAST) constraints/viburnum_func.sdc \
+$(VIBURNUM_BUILD)/floorplan.odb: $(VIBURNUM_BUILD)/synth/viburnum.v $(DOUBLE_COLUMN_LEF) $(DOUBLE_COLUMN_LIB_FAST) $(VIBURNUM_PAD_LIBS) constraints/viburnum_func.sdc \
 		flow/viburnum/setup.tcl flow/viburnum/floorplan.tcl flow/viburnum/scan.tcl flow/viburnum/regions.tcl
 	mkdir -p $(VIBURNUM_BUILD)/logs
 	$(VIBURNUM_STAGE_ENV) $(PNR) -log $(VIBURNUM_BUILD)/logs/floorplan.log flow/viburnum/floorplan.tcl
@@ -102,30 +106,33 @@ viburnum-timing: $(foreach stage,$(VIBURNUM_TIMING_STAGES),$(VIBURNUM_BUILD)/$(s
 	done
 
 # GDS
-# The routed DEF is streamed with every cell's own layout, then the kit's scripts add the seal ring in the
-# outer 70 um and the metal fill. Activ and poly fill are left out: on a die of this size that step runs
-# for half an hour and more.
+# The routed DEF is streamed with every cell's own layout and the bond pads, then the kit's scripts add the
+# seal ring in the outer 70 um and the metal fill. The kit's Activ and poly fill runs for half an hour and
+# more on a die of this size, so our own script adds those, with Metal4 over the matrix.
 VIBURNUM_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 VIBURNUM_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 VIBURNUM_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 VIBURNUM_LEFS = $(VIBURNUM_PLATFORM)/lef/sg13g2_tech.lef $(VIBURNUM_PLATFORM)/lef/sg13g2_stdcell.lef \
-	$(VIBURNUM_PLATFORM)/lef/sg13g2_io.lef $(VIBURNUM_PLATFORM)/lef/bondpad_70x70.lef \
-	$(VIBURNUM_KIT)/sg13g2_sram/lef/$(VIBURNUM_SRAM).lef $(DOUBLE_COLUMN_LEF)
+	$(VIBURNUM_PLATFORM)/lef/sg13g2_io.lef $(VIBURNUM_KIT)/sg13g2_sram/lef/$(VIBURNUM_SRAM).lef $(DOUBLE_COLUMN_LEF)
 VIBURNUM_CELL_GDS = $(VIBURNUM_PLATFORM)/gds/sg13g2_stdcell.gds $(VIBURNUM_PLATFORM)/gds/sg13g2_io.gds \
-	$(VIBURNUM_PLATFORM)/gds/bondpad_70x70.gds $(VIBURNUM_KIT)/sg13g2_sram/gds/$(VIBURNUM_SRAM).gds $(DOUBLE_COLUMN_GDS)
+	$(VIBURNUM_KIT)/sg13g2_sram/gds/$(VIBURNUM_SRAM).gds $(DOUBLE_COLUMN_GDS)
+VIBURNUM_BOND_PAD = $(VIBURNUM_PLATFORM)/gds/bondpad_70x70.gds
 
-$(VIBURNUM_BUILD)/viburnum.gds: $(VIBURNUM_BUILD)/route.odb $(DOUBLE_COLUMN_GDS) flow/viburnum/gds.py
+$(VIBURNUM_BUILD)/viburnum.gds: $(VIBURNUM_BUILD)/route.odb $(DOUBLE_COLUMN_GDS) flow/viburnum/gds.py flow/viburnum/fill.py
 	python3 flow/viburnum/gds.py $(VIBURNUM_BUILD)/route.def $(VIBURNUM_BUILD)/viburnum_cells.gds --top viburnum \
 		--tech $(VIBURNUM_PLATFORM)/sg13g2.lyt --layer-map $(VIBURNUM_LAYER_MAP) --lef $(VIBURNUM_LEFS) \
-		--cells $(VIBURNUM_CELL_GDS) > $(VIBURNUM_BUILD)/logs/stream.log 2>&1 \
+		--cells $(VIBURNUM_CELL_GDS) --bond-pad $(VIBURNUM_BOND_PAD) > $(VIBURNUM_BUILD)/logs/stream.log 2>&1 \
 		|| { tail -5 $(VIBURNUM_BUILD)/logs/stream.log; exit 1; }
 	die=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(VIBURNUM_BUILD)/route.def); \
 	$(VIBURNUM_KLAYOUT) -r $(VIBURNUM_KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
 		-rd input=$(VIBURNUM_BUILD)/viburnum_cells.gds -rd output=$(VIBURNUM_BUILD)/viburnum_sealed.gds \
 		> $(VIBURNUM_BUILD)/logs/sealring.log 2>&1 || { tail -5 $(VIBURNUM_BUILD)/logs/sealring.log; exit 1; }
-	$(VIBURNUM_KLAYOUT) -r $(VIBURNUM_KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
-		$(VIBURNUM_BUILD)/viburnum_sealed.gds > $(VIBURNUM_BUILD)/logs/filler.log 2>&1 \
-		|| { tail -5 $(VIBURNUM_BUILD)/logs/filler.log; rm -f $@; exit 1; }
+	$(VIBURNUM_KLAYOUT) -r $(VIBURNUM_KIT_SCRIPTS)/filler.py -rd output_file=$(VIBURNUM_BUILD)/viburnum_metal_fill.gds \
+		-rd no_activ $(VIBURNUM_BUILD)/viburnum_sealed.gds > $(VIBURNUM_BUILD)/logs/filler.log 2>&1 \
+		|| { tail -5 $(VIBURNUM_BUILD)/logs/filler.log; exit 1; }
+	python3 flow/viburnum/fill.py $(VIBURNUM_BUILD)/viburnum_metal_fill.gds $@ --top viburnum --partition double_column \
+		> $(VIBURNUM_BUILD)/logs/fill.log 2>&1 || { tail -5 $(VIBURNUM_BUILD)/logs/fill.log; rm -f $@; exit 1; }
+	cat $(VIBURNUM_BUILD)/logs/fill.log
 
 # PICTURE
 $(VIBURNUM_BUILD)/layout.png: $(VIBURNUM_BUILD)/route.odb flow/common/picture.tcl

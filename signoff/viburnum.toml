@@ -17,19 +17,19 @@ name = "shift"
 sdc = ["constraints/viburnum_shift.sdc"]
 
 # CORNERS
-# The kit's analog pad view carries a pad-to-pad arc of 1000 ns that stops synthesis; the flow writes
-# a copy of that one cell without the arc, read ahead of the kit's pad library.
+# The kit's analog pad view carries a pad-to-pad arc of 1000 ns that stops synthesis. The flow writes
+# that cell's own view without the arc, and a copy of each corner's pad library without the cell.
 [[corner]]
 name = "slow_1p08V_125C"
-extra_lib = ["build/viburnum/views/sg13g2_IOPadAnalog.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+extra_lib = ["build/viburnum/views/sg13g2_IOPadAnalog.lib", "build/viburnum/views/sg13g2_io_slow_1p08V_3p0V_125C_no_analog.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
-extra_lib = ["build/viburnum/views/sg13g2_IOPadAnalog.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+extra_lib = ["build/viburnum/views/sg13g2_IOPadAnalog.lib", "build/viburnum/views/sg13g2_io_typ_1p2V_3p3V_25C_no_analog.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
-extra_lib = ["build/viburnum/views/sg13g2_IOPadAnalog.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+extra_lib = ["build/viburnum/views/sg13g2_IOPadAnalog.lib", "build/viburnum/views/sg13g2_io_fast_1p32V_3p6V_m40C_no_analog.lib"]
 
 # MACROS
 [[macro]]
@@ -41,6 +41,27 @@ name = "pixel_frontend"
 lef = "views/pixel_frontend.lef"
 lib = { slow = "views/pixel_frontend_slow_1p08V_125C.lib", typical = "views/pixel_frontend_typ_1p20V_25C.lib", fast = "views/pixel_frontend_fast_1p32V_m40C.lib" }
 model = ["tb/pixel_frontend_model.sv"]
+
+# The pad ring's corner and filler cells are the kit's, placed with the pads.
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler1000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 
 [[macro]]
 name = "double_column"
@@ -92,11 +113,26 @@ scheme = "synchroniser"
 from = ["shutter"]
 reason = "the shutter is an asynchronous pin"
 
+# The SPI slave is cleared by rst_n, and by spi_cs_n high, without a synchronizer: spi_sclk is idle
+# while either is active, so the release meets no clock edge, and the time from spi_cs_n falling to
+# the first edge is timed as recovery.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+modes = ["func"]
+reason = "the SPI slave's clear is released while its clock is idle, as the interface requires of the master"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "chip reset, released by one synchronizer per domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.u_core_sync.second_stage", "u_core.u_clock_reset.u_readout_sync.second_stage", "u_core.u_register_file.readout_soft_reset"]
+reason = "either domain's reset, the readout soft reset among them, asserts both buffer holds at once, and each hold is released by a synchronizer of its own domain"
 
 [[crossing]]
 scheme = "synchroniser"

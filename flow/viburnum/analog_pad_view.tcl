@@ -1,4 +1,4 @@
-lassign $argv out_dir
+set kit_libs [lassign $argv out_dir]
 file mkdir $out_dir
 
 # The kit's views give sg13g2_IOPadAnalog an arc from pad to pad of 1000 ns,
@@ -25,3 +25,29 @@ puts $lib {library (sg13g2_io_analog) {
   }
 }}
 close $lib
+
+# KIT PAD LIBRARIES
+# Each corner's pad library is copied without its analog pad, so that no
+# cell is defined twice where both are read.
+foreach kit_lib $kit_libs {
+    set stream [open $kit_lib]
+    set text [read $stream]
+    close $stream
+    if {![regexp -indices {\n[ \t]*cell[ \t]*\([ \t]*"?sg13g2_IOPadAnalog"?[ \t]*\)[ \t]*\{} $text found]} {
+        error "analog pad view: no sg13g2_IOPadAnalog in $kit_lib"
+    }
+    lassign $found start at
+    set depth 1
+    while {$depth > 0} {
+        incr at
+        if {$at >= [string length $text]} { error "analog pad view: unbalanced cell in $kit_lib" }
+        switch -- [string index $text $at] {
+            "\{" { incr depth }
+            "\}" { incr depth -1 }
+        }
+    }
+    set copy [file join $out_dir [file rootname [file tail $kit_lib]]_no_analog.lib]
+    set stream [open $copy w]
+    puts -nonewline $stream [string range $text 0 $start-1][string range $text $at+1 end]
+    close $stream
+}

@@ -50,14 +50,14 @@ proc move_load {iterm net} {
     $iterm connect $net
 }
 
-# A buffer of a designed trunk, placed on the row grid at the given place. The instance and its output
-# net share the name.
+# A buffer of a designed trunk, placed on the row grid at the given place. The output net takes the name
+# and the instance takes it with a u_clock_ prefix, because a netlist can't give a cell and a wire one name.
 proc clock_cell {name master x y input} {
     set block [ord::get_db_block]
     lassign [microns_box [$block getCoreArea]] core_x0 core_y0
     set x [expr {$core_x0 + round(($x - $core_x0) / 0.48) * 0.48}]
     set y [expr {$core_y0 + floor(($y - $core_y0) / 3.78) * 3.78}]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] u_clock_$name]
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
@@ -175,7 +175,7 @@ proc balance_branches {clock branches scene} {
             set root [driver_of [lindex [dict get $branches $name] 1]]
             lassign [instance_location $root] x y
             set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins [$root getName]/A] \
-                -buffer_name ${clock}_${name}_delay -net_name ${clock}_${name}_delay -location [list $x $y]]
+                -buffer_name u_clock_${clock}_${name}_delay -net_name ${clock}_${name}_delay -location [list $x $y]]
             lappend ::designed_clock_cells [sta::sta_to_db_inst $inst]
             incr added
         }

@@ -94,8 +94,8 @@ for {set half 0} {$half < 2} {incr half} {
     }
 }
 
-# The forwarded clock's inverter and the lane flops share one leaf, so that lane_data and lane_clk
-# leave the tree together and only the delay chain below sets their offset.
+# The forwarded clock's inverter and the lane flops hang on two leaves of one tap, so that lane_data and
+# lane_clk leave the tree together and only the delay chain below sets their offset.
 set lane_pad_net [pad_net u_pad_bottom_lane_clk c2p]
 set lane_inverter [driver_of $lane_pad_net]
 set lane_flops {}
@@ -107,8 +107,21 @@ lassign [instance_location [[lindex $lane_flops 0] getInst]] lane_x lane_y
 set lane_k 0
 foreach x $channel_x { if {abs($x - $lane_x) < abs([lindex $channel_x $lane_k] - $lane_x)} { set lane_k [lsearch $channel_x $x] } }
 set lane_root [dict get $readout_taps drain_$lane_k]
-set lane_leaves [list [clock_cell clk_ro_lanes_0 sg13g2_buf_4 $lane_x $lane_y $lane_root] \
-    [clock_cell clk_ro_lanes_1 sg13g2_buf_4 $lane_x $lane_y $lane_root]]
+
+# The lane flops sit by their pads along the bottom edge. Each leaf takes the four flops of one half, the
+# first also the inverter, and stands at their middle. Both leaves at the first flop left 1.3 mm of wire
+# and a clock slew of 182 ps at the typical corner.
+set lane_flops [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+}}} $lane_flops]
+set lane_leaves {}
+foreach half {0 1} {
+    set insts [lmap iterm [lrange $lane_flops [expr {4 * $half}] [expr {4 * $half + 3}]] { $iterm getInst }]
+    if {$half == 0} { lappend insts $lane_inverter }
+    set places [lmap inst $insts { instance_location $inst }]
+    lappend lane_leaves [clock_cell clk_ro_lanes_$half sg13g2_buf_8 [mean [lmap place $places { lindex $place 0 }]] \
+        [mean [lmap place $places { lindex $place 1 }]] $lane_root]
+}
 
 foreach iterm $readout_sinks {
     set inst [$iterm getInst]
@@ -169,7 +182,7 @@ balance_branches clk_core $core_branches slow
 balance_branches clk_ro $readout_branches slow
 
 # FORWARDED CLOCK
-# The inverter shares the lane flops' leaf, so lane_clk trails lane_data by the inverter and the delay
+# The inverter shares a leaf with four lane flops, so lane_clk trails lane_data by the inverter and the delay
 # cells below. The chain's length comes from the lane check on extracted wires, one corner a session:
 # with a single dlygate4sd1 the routed window was 0.53 ns early at the slow corner and 0.97 ns at the fast
 # one, and these two cells add about 0.6 ns and 0.3 ns. The chain is kept as built.
@@ -178,24 +191,18 @@ lassign [instance_location [$block findInst u_pad_bottom_lane_clk]] lane_pad_x
 set step 0
 foreach cell $lane_delay_cells {
     insert_buffer -buffer_cell $cell -load_pins [get_pins u_pad_bottom_lane_clk/c2p] \
-        -buffer_name lane_clk_delay_$step -net_name lane_clk_delay_$step \
+        -buffer_name u_lane_clk_delay_$step -net_name lane_clk_delay_$step \
         -location [list [expr {$lane_pad_x + 40.0}] [expr {$core_y0 + 2.0}]]
     incr step
 }
 foreach inst [$block getInsts] {
-    if {[string match lane_clk_delay_* [$inst getName]]} {
+    if {[string match u_lane_clk_delay_* [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
         set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
     }
 }
 dont_touch_trunks
 estimate_parasitics -placement
-
-# PORT BUDGETS
-# With the trees built the constraints are read again, so that port budgets count from the mean arrival.
-set ::clock_tree_built 1
-read_modes
-set_propagated_clock [all_clocks]
 
 # REPAIR
 # Hold is repaired in both modes at both corners. The margin covers the SRAM inputs, whose hold the

@@ -39,7 +39,7 @@ set core_sites 3714
 set core_rows 472
 set die_size 2525.0
 set pad_offset 140.0
-lassign [master_size sg13g2_IOPadIn] pad_width pad_depth
+lassign [master_size sg13g2_IOPadIn] - pad_depth
 
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
@@ -113,10 +113,47 @@ set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Fi
 foreach row [dict keys $pad_sides] { place_io_fill -row $row {*}$io_fillers }
 connect_by_abutment
 
-# The kit's 70 um bond pad sits centred on each pad's outer edge.
-lassign [master_size bondpad_70x70] bond_size
-place_bondpad -bond bondpad_70x70 {*}$listed -offset [list [expr {($pad_width - $bond_size) / 2}] [expr {-$bond_size}]]
 remove_io_rows
+global_connect
+
+# PAD PINS
+# Each port is a Metal5 pin on its pad's outer edge, where the pad's own pin
+# stacks Metal2 to TopMetal2. The 70 um bond pads are drawn outside that edge in
+# the GDS alone, so that no port of the database lies above Metal5.
+set pin_layer [[ord::get_db_tech] findLayer Metal5]
+set pins 0
+foreach name $listed {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set edge {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "Metal5" || [$box yMin] != 0 || [microns [$box yMax]] > 5.0} continue
+                set edge [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {$edge eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { error "floorplan: $name/[[$iterm getMTerm] getName] has no net" }
+        $net setSpecial
+        set bterms [$net getBTerms]
+        if {[llength $bterms] == 0} {
+            set type [expr {[string match *VSS* [$net getName]] ? "GROUND" : "POWER"}]
+            $net setSigType $type
+            set bterm [odb::dbBTerm_create $net [$net getName]]
+            $bterm setIoType INOUT
+            $bterm setSigType $type
+        } else {
+            set bterm [lindex $bterms 0]
+        }
+        [$inst getTransform] apply $edge
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $pin_layer [$edge xMin] [$edge yMin] [$edge xMax] [$edge yMax]
+        $bpin setPlacementStatus FIRM
+        incr pins
+    }
+}
+if {$pins != [llength $listed]} { error "floorplan: $pins pad pins for [llength $listed] pads" }
 
 # MATRIX
 # Eight abutting double columns, centred at the top of the core under the
@@ -196,6 +233,23 @@ dict for {index inst} $srams {
 # pair's outer edges, take no cells.
 set macro_halo 2.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10.0
+
+# The rows beside the matrix, and right of the SRAM row, are removed. No unit
+# is placed there, and the GDS needs the free area for its Activ and GatPoly
+# fill, which may not lie over a cell.
+set matrix_right [expr {$matrix_left + 8 * $column_width}]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }] x0 y0 x1 y1
+    set beside_matrix [expr {$y1 > $matrix_bottom - $macro_halo && ($x1 <= $matrix_left || $x0 >= $matrix_right)}]
+    set beside_srams [expr {$x0 >= $row_right && $y0 >= $sram_bottom - $macro_halo && $y1 <= $sram_top}]
+    if {$beside_matrix || $beside_srams} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "FLOORPLAN $removed rows beside the matrix and the SRAM row removed"
 
 # REGIONS
 # Each channel takes its pair's two end-of-column units and the drain's read

@@ -6,6 +6,8 @@ import sys
 import klayout.db as db
 
 # The SRAM's bit-cell kit holds a few cells that are empty by design; every other cell must have layout.
+BOND_PAD = "bondpad_70x70"
+IO_PAD = re.compile(r"sg13g2_IOPad")
 EMPTY_BY_DESIGN = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
 
 
@@ -29,6 +31,50 @@ def read_routed(def_file, tech, layer_map, lefs, cells):
     return layout
 
 
+def add_bond_pads(layout, top, bond_gds, size):
+    """Draws the bond pad's shapes into the top cell outside the outer edge of every I/O pad."""
+    bond = db.Layout()
+    bond.read(bond_gds)
+    if bond.dbu != layout.dbu:
+        sys.exit(f"gds: {bond_gds} has a database unit of {bond.dbu}, the design {layout.dbu}")
+    cell = bond.cell(BOND_PAD)
+    if cell is None:
+        sys.exit(f"gds: {bond_gds} has no cell {BOND_PAD}")
+
+    pads = [inst.bbox() for inst in top.each_inst() if IO_PAD.match(inst.cell.name)]
+    if not pads:
+        sys.exit("gds: the design has no I/O pads")
+    ring = db.Box()
+    for box in pads:
+        ring += box
+    side = int(round(size / layout.dbu))
+
+    # The pad's own pin spans the middle of its outer edge, where the bond pad abuts it.
+    places = []
+    for box in pads:
+        middle = box.center()
+        if box.bottom == ring.bottom:
+            places.append((middle.x - side // 2, box.bottom - side))
+        elif box.top == ring.top:
+            places.append((middle.x - side // 2, box.top))
+        elif box.left == ring.left:
+            places.append((box.left - side, middle.y - side // 2))
+        elif box.right == ring.right:
+            places.append((box.right, middle.y - side // 2))
+        else:
+            sys.exit(f"gds: the pad at {box} is on no edge of the ring")
+
+    origin = cell.bbox().p1
+    for index in bond.layer_indexes():
+        shapes = db.Region(cell.begin_shapes_rec(index))
+        if shapes.is_empty():
+            continue
+        target = top.shapes(layout.layer(bond.get_info(index)))
+        for x, y in places:
+            target.insert(shapes.moved(x - origin.x, y - origin.y))
+    return len(places)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Merge a routed DEF with the layouts of its cells and macros.")
     parser.add_argument("def_file")
@@ -38,6 +84,8 @@ def main():
     parser.add_argument("--layer-map", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--cells", nargs="+", required=True)
+    parser.add_argument("--bond-pad", required=True, help="GDS of the bond pad drawn at every I/O pad")
+    parser.add_argument("--bond-pad-size", type=float, default=70.0)
     args = parser.parse_args()
 
     layout = read_routed(args.def_file, args.tech, args.layer_map, args.lef, args.cells)
@@ -61,10 +109,12 @@ def main():
     if unused:
         layout.delete_cells(unused)
 
+    bonded = add_bond_pads(layout, top, args.bond_pad, args.bond_pad_size)
+
     save = db.SaveLayoutOptions()
     save.write_context_info = False
     layout.write(args.gds, save)
-    print(f"gds: {args.gds} holds {len(called)} cells under {args.top}")
+    print(f"gds: {args.gds} holds {len(called)} cells under {args.top}, and {bonded} bond pads")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,6 @@
 source flow/viburnum/setup.tcl
 source flow/viburnum/clock_tree.tcl
 load_stage cts
-set ::clock_tree_built 1
 read_modes
 set_propagated_clock [all_clocks]
 run_hook after_constraints

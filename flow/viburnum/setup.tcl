@@ -10,22 +10,23 @@ set corners {slow fast}
 set kit_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
 # MACROS
-# Pads, the SRAMs and the eight double columns. The analog pad's own view comes
-# before the kit's pad library, whose arc for it is unusable.
+# Pads, the SRAMs and the eight double columns. The analog pad has a view of its
+# own, since the kit's arc for it is unusable, and the kit's pad libraries are
+# read from copies without that cell.
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set column_master double_column
 set macro_lefs [list \
     $platform_dir/lef/sg13g2_io.lef \
-    $platform_dir/lef/bondpad_70x70.lef \
     $kit_dir/sg13g2_sram/lef/$sram_master.lef \
     $::env(VIBURNUM_DOUBLE_COLUMN_LEF)]
+set pad_views [file dirname $::env(VIBURNUM_ANALOG_PAD_LIB)]
 set macro_liberty [dict create \
     slow [list $::env(VIBURNUM_ANALOG_PAD_LIB) \
-        $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+        $pad_views/sg13g2_io_slow_1p08V_3p0V_125C_no_analog.lib \
         $::env(VIBURNUM_DOUBLE_COLUMN_SLOW) \
         $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
     fast [list $::env(VIBURNUM_ANALOG_PAD_LIB) \
-        $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+        $pad_views/sg13g2_io_fast_1p32V_3p6V_m40C_no_analog.lib \
         $::env(VIBURNUM_DOUBLE_COLUMN_FAST) \
         $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
 
