@@ -34,7 +34,15 @@ srams = [i for i in top.getInsts() if i.getMaster().getName() == layout_db.SRAM]
 copies = [i for i in top.getInsts() if i.getMaster().getName() == "double_column"]
 top_cell_area = sum(layout_db.area(top, i) for i in top_cells)
 sram_area = sum(layout_db.area(top, i) for i in srams)
+# Rows beside the matrix and the SRAM row are cut for fill, so the core is the
+# outline of the remaining rows together with the macros that stand in it.
 core = top.getCoreArea()
+edges = [(core.xMin(), core.yMin(), core.xMax(), core.yMax())]
+for block in copies + srams:
+    outline = block.getBBox()
+    edges.append((outline.xMin(), outline.yMin(), outline.xMax(), outline.yMax()))
+core = layout_db.odb.Rect(min(e[0] for e in edges), min(e[1] for e in edges),
+                          max(e[2] for e in edges), max(e[3] for e in edges))
 core_area = layout_db.microns2(top, core.dx(), core.dy())
 if not (column_cells and frontends and top_cells and srams and copies) or core_area == 0:
     fail("a level holds no cells, front ends, SRAMs or double columns")
