@@ -43,6 +43,7 @@ viburnum-place: $(VIBURNUM_BUILD)/place.odb
 viburnum-cts: $(VIBURNUM_BUILD)/cts.odb
 viburnum-grt: $(VIBURNUM_BUILD)/grt.odb
 viburnum-route: $(VIBURNUM_BUILD)/route.odb
+viburnum-eco: $(VIBURNUM_BUILD)/eco.odb
 viburnum-gds: $(VIBURNUM_BUILD)/viburnum.gds
 viburnum-picture: $(VIBURNUM_BUILD)/layout.png
 viburnum-lanes: $(VIBURNUM_BUILD)/reports/$(VIBURNUM_LANE_STAGE).lanes.txt
@@ -95,6 +96,11 @@ $(VIBURNUM_BUILD)/grt.odb: $(VIBURNUM_BUILD)/cts.odb flow/viburnum/global_route.
 $(VIBURNUM_BUILD)/route.odb: $(VIBURNUM_BUILD)/grt.odb flow/viburnum/route.tcl flow/viburnum/clock_tree.tcl
 	$(VIBURNUM_STAGE_ENV) $(PNR) -log $(VIBURNUM_BUILD)/logs/route.log flow/viburnum/route.tcl
 
+# ECO
+# Fixed changes on the routed database, each with its reason in the script.
+$(VIBURNUM_BUILD)/eco.odb: $(VIBURNUM_BUILD)/route.odb flow/viburnum/eco.tcl flow/viburnum/clock_tree.tcl
+	$(VIBURNUM_STAGE_ENV) $(PNR) -log $(VIBURNUM_BUILD)/logs/eco.log flow/viburnum/eco.tcl
+
 # TIMING
 # Setup at slow and hold at fast by clock and mode, for each saved stage.
 VIBURNUM_TIMING_STAGES ?= place cts grt route
@@ -106,7 +112,7 @@ viburnum-timing: $(foreach stage,$(VIBURNUM_TIMING_STAGES),$(VIBURNUM_BUILD)/$(s
 	done
 
 # GDS
-# The routed DEF is streamed with every cell's own layout and the bond pads, then the kit's scripts add the
+# The DEF after the ECO stage is streamed with every cell's own layout and the bond pads, then the kit's scripts add the
 # seal ring in the outer 70 um and the metal fill. The kit's Activ and poly fill runs for half an hour and
 # more on a die of this size, so our own script adds those, with Metal4 over the matrix.
 VIBURNUM_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -118,12 +124,12 @@ VIBURNUM_CELL_GDS = $(VIBURNUM_PLATFORM)/gds/sg13g2_stdcell.gds $(VIBURNUM_PLATF
 	$(VIBURNUM_KIT)/sg13g2_sram/gds/$(VIBURNUM_SRAM).gds $(DOUBLE_COLUMN_GDS)
 VIBURNUM_BOND_PAD = $(VIBURNUM_PLATFORM)/gds/bondpad_70x70.gds
 
-$(VIBURNUM_BUILD)/viburnum.gds: $(VIBURNUM_BUILD)/route.odb $(DOUBLE_COLUMN_GDS) flow/viburnum/gds.py flow/viburnum/fill.py
-	python3 flow/viburnum/gds.py $(VIBURNUM_BUILD)/route.def $(VIBURNUM_BUILD)/viburnum_cells.gds --top viburnum \
+$(VIBURNUM_BUILD)/viburnum.gds: $(VIBURNUM_BUILD)/eco.odb $(DOUBLE_COLUMN_GDS) flow/viburnum/gds.py flow/viburnum/fill.py
+	python3 flow/viburnum/gds.py $(VIBURNUM_BUILD)/eco.def $(VIBURNUM_BUILD)/viburnum_cells.gds --top viburnum \
 		--tech $(VIBURNUM_PLATFORM)/sg13g2.lyt --layer-map $(VIBURNUM_LAYER_MAP) --lef $(VIBURNUM_LEFS) \
 		--cells $(VIBURNUM_CELL_GDS) --bond-pad $(VIBURNUM_BOND_PAD) > $(VIBURNUM_BUILD)/logs/stream.log 2>&1 \
 		|| { tail -5 $(VIBURNUM_BUILD)/logs/stream.log; exit 1; }
-	die=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(VIBURNUM_BUILD)/route.def); \
+	die=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(VIBURNUM_BUILD)/eco.def); \
 	$(VIBURNUM_KLAYOUT) -r $(VIBURNUM_KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
 		-rd input=$(VIBURNUM_BUILD)/viburnum_cells.gds -rd output=$(VIBURNUM_BUILD)/viburnum_sealed.gds \
 		> $(VIBURNUM_BUILD)/logs/sealring.log 2>&1 || { tail -5 $(VIBURNUM_BUILD)/logs/sealring.log; exit 1; }
@@ -135,8 +141,8 @@ $(VIBURNUM_BUILD)/viburnum.gds: $(VIBURNUM_BUILD)/route.odb $(DOUBLE_COLUMN_GDS)
 	cat $(VIBURNUM_BUILD)/logs/fill.log
 
 # PICTURE
-$(VIBURNUM_BUILD)/layout.png: $(VIBURNUM_BUILD)/route.odb flow/common/picture.tcl
-	FLOW_DEF=$(VIBURNUM_BUILD)/route.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=800 FLOW_LEFS="$(VIBURNUM_LEFS)" \
+$(VIBURNUM_BUILD)/layout.png: $(VIBURNUM_BUILD)/eco.odb flow/common/picture.tcl
+	FLOW_DEF=$(VIBURNUM_BUILD)/eco.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=800 FLOW_LEFS="$(VIBURNUM_LEFS)" \
 		$(VIEW) flow/common/picture.tcl > $(VIBURNUM_BUILD)/logs/picture.log 2>&1 \
 		|| { tail -5 $(VIBURNUM_BUILD)/logs/picture.log; exit 1; }
 

@@ -3,7 +3,8 @@
 FLAT_TOP_DIR = $(BUILD)/viburnum
 FLAT_COLUMN_DIR = $(BUILD)/double_column
 FLAT_PAD_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$(1).lib
-FLAT_RUN = FLAT_TOP=$(FLAT_TOP_DIR) FLAT_COLUMN=$(FLAT_COLUMN_DIR) $(STA) scripts/flat_timing.tcl
+FLAT_STAGE ?= eco
+FLAT_RUN = FLAT_STAGE=$(FLAT_STAGE) FLAT_TOP=$(FLAT_TOP_DIR) FLAT_COLUMN=$(FLAT_COLUMN_DIR) $(STA) scripts/flat_timing.tcl
 
 .PHONY: check-flat-timing case-flat-timing
 check-flat-timing:

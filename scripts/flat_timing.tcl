@@ -4,6 +4,7 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set top_dir $::env(FLAT_TOP)
 set column_dir $::env(FLAT_COLUMN)
+set stage $::env(FLAT_STAGE)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner_names {slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}}
 lassign [dict get $corner_names $corner] cells pads sram
@@ -16,11 +17,11 @@ read_liberty views/pixel_frontend_$cells.lib
 
 # NETLISTS
 read_verilog $column_dir/final.v
-read_verilog $top_dir/route.v
+read_verilog $top_dir/$stage.v
 link_design viburnum
 
 # PARASITICS
-read_spef $top_dir/route.spef
+read_spef $top_dir/$stage.spef
 set columns [get_cells -hierarchical -filter "ref_name == double_column" *]
 foreach column $columns {
     read_spef -path [get_full_name $column] $column_dir/final.spef
@@ -45,5 +46,5 @@ report_worst_slack -$check -digits 3
 report_tns -digits 3
 set worst [expr {[sta::worst_slack_cmd $check] * 1e9}]
 set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
-puts "$verdict flat timing $mode $corner $check: worst slack [format %.3f $worst] ns, from $top_dir/route.v and $column_dir/final.v"
+puts "$verdict flat timing $mode $corner $check: worst slack [format %.3f $worst] ns, from $top_dir/$stage.v and $column_dir/final.v"
 if {$verdict eq "FAIL"} { exit 1 }

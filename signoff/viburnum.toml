@@ -4,7 +4,7 @@ patience = 6
 
 [files]
 synth = "build/viburnum/synth/viburnum.v"
-def = "build/viburnum/route.def"
+def = "build/viburnum/eco.def"
 gds = "build/viburnum/viburnum.gds"
 
 # MODES
