@@ -27,3 +27,7 @@ signoff: double_column-views viburnum-gds
 	signoff run signoff/viburnum.toml -j $(THREADS)
 	$(MAKE) -k checks
 -include scripts/flat_timing.mk
+
+# README picture, scaled from the routed top's picture.
+doc/layout.png: $(BUILD)/viburnum/layout.png
+	convert $< -resize 400x400 $@

@@ -247,6 +247,26 @@ measure the figure.
      - 0 (router), deck not run
      - 142,949 top cells, 56.8% flat
      - none yet (``route.odb``, 17:09, GDS 17:14)
+   * - sign-off fixes: trunk names, pad views, pin budgets, bond pads in the GDS, fill, lane leaves
+     - top
+     - detailed route, GDS with seal ring, metal, Activ and poly fill
+     - 0.826
+     - 0
+     - 0.117
+     - none over the tracks
+     - 0 (router), deck not run to the end
+     - 150,599 top cells, 57.0% flat
+     - `Chip top: sign-off of the layout checks <viburnum_8_layout_signoff.rst>`__
+   * - scan input hold ECO
+     - top
+     - ECO on the routed database, GDS
+     - 0.822 (flat 0.942)
+     - 0
+     - 0.039 (flat 0.073, was -0.502)
+     - none
+     - 0 (router), deck not run
+     - 150,599 top cells and 12 delay cells
+     - `Chip top: hold ECO on the scan inputs <viburnum_9_scan_in_hold_eco.rst>`__
 
 Notes on the columns:
 
@@ -280,10 +300,10 @@ corner a session (`Chip top: forwarded clock against the lane window
      - 1.034 / 1.126
      - 0.762 / 2.266
 
-The top's own sign-off has run only in parts: lock and design passed, coverage
-passed with 100% of lines and 99.4% of branches (2026-12-20 16:52), and
-mutants passed with 28 of 30 caught and 20 of 20 in control logic (2026-12-20
-17:04). Its layout, timing, power, ir, DRC and LVS checks have not run. The
+The top's own sign-off has run only in parts, never whole. On the database
+with the sign-off fixes every layout, timing and logic check passed but DRC
+and LVS, which did not run to the end, and bench, coverage (100% of lines and
+branches), power and gate-level simulation passed (2026-12-20 18:45 to 18:55). The
 analog pads' supply feed has its own record, `Chip top: front-end supply
 joined to its pads <viburnum_6_analog_pads.rst>`__, and the scan chains theirs,
 `Chip top: scan chains through the double columns <viburnum_1_scan.rst>`__.
