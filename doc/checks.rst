@@ -32,8 +32,7 @@ The status below is that of the latest run, on 2026-12-20.
        after it. In a netlist the units' register outputs are read.
      - no unknown value
      - ``check-xreset``
-     - run on the RTL at ead3632 and on ``build/viburnum/synth/viburnum.v``
-       (15:13) with ``build/double_column/synth/double_column.v`` (14:56),
+     - run on the RTL at 5d51ef6 and on the synthesized netlists of 18:51,
        both pass
    * - Flat utilization
      - The double column's standard cells and front ends times the eight
@@ -41,15 +40,16 @@ The status below is that of the latest run, on 2026-12-20.
        core area. Fill and decap cells are not counted.
      - 56 +- 2%
      - ``check-utilization``
-     - run on ``build/double_column/final.def`` (15:35) and
-       ``build/viburnum/route.def`` (15:31), fails at 59.0%
+     - run on ``build/double_column/final.def`` (18:19) and
+       ``build/viburnum/route.def`` (18:34), passes at 57.0% of the
+       1,782.72 x 1,784.16 um core (59.0% on the first 1,750 um core)
    * - Hold-buffer area
      - Area of the cells named ``holdN`` by hold repair and of every
        ``sg13g2_dlygate*`` cell, over the standard-cell area, for each level
        after the clock tree.
      - 8%
      - ``check-hold-buffers``
-     - run on the same databases, passes (double column 0.00%, top 0.91%)
+     - run on the same databases, passes (double column 0.05%, top 3.6%)
    * - Clock report
      - Arrivals from the clock pads at the slow and fast corners, skew and
        insertion in each domain, the SRAM and double column clock pins against
@@ -57,34 +57,44 @@ The status below is that of the latest run, on 2026-12-20.
        trees. Written to ``build/checks/clock_report.rst``.
      - skew 0.6 ns per domain, insertion 3.5 ns
      - ``clock-report``
-     - run on ``build/viburnum/route.def`` with ``route.spef`` (15:31),
-       passes (worst skew 0.586 ns in ``clk_core`` at slow, insertion
-       1.826 ns)
+     - run on ``build/viburnum/route.def`` with ``route.spef`` (18:34),
+       passes (skew 0.413 ns in ``clk_core`` and 0.444 ns in ``clk_ro`` at
+       slow, insertion 1.905 and 1.928 ns)
    * - IR drop of both levels
      - The ``drop/NET`` items of the ir check in both levels' sign-off
        reports, added for ``VDD``, ``VSS``, ``VDDA`` and ``VSSA``.
      - 3% of the supply
      - ``check-ir-sum``
-     - not run, since ``build/signoff/double_column/report.json`` does not
-       exist and the top's report (14:41) holds no ir check
+     - fails: the double column's report (18:17) passes its ir check, but the
+       top has no ir figure yet
    * - Supply pad current
      - DC current of each core supply pad, each I/O supply pad and each lane
        pad, from the top's ``power_mw`` less ``pad_power_mw``, or else from the
        specification's power estimate.
      - the pad cells' DC limit in the PDK
      - ``check-pad-em``
-     - run with the 39 mW estimate, since the top's report (14:41) has no
-       power check. Fails, because the PDK gives no DC current limit for its
-       pad cells
+     - run with the specification's power estimate, since the top has no
+       whole sign-off report yet. Fails, because the PDK gives no DC current
+       limit for its pad cells
    * - Scan shift
      - A random pattern shifted through the four chains with ``test_mode`` and
        ``scan_en`` high and all clocks in phase at 25 MHz, compared at
        ``lane_data[3:0]``.
      - every bit returns after exactly the chain's length
      - ``check-scan-shift``
-     - run on ``build/viburnum/cts.v`` (15:41) and
-       ``build/double_column/final.v`` (15:35), passes (1738, 1738, 1737 and
-       1733 flops)
+     - run on the top's routed netlist (18:34) and
+       ``build/double_column/final.v`` (18:19), passes (1,738, 1,738, 1,737
+       and 1,733 flops with lockup latches)
+   * - Flat timing
+     - The top's netlist after its ECO stage, with every double column's own
+       routed netlist and parasitics in place of its timing view, in each mode
+       at the slow (setup) and fast (hold) corners.
+     - slack >= 0
+     - ``check-flat-timing``
+     - run on ``build/viburnum/eco.v`` with ``eco.spef`` and
+       ``build/double_column/final.v`` (18:52), passes (setup +0.942 ns, hold
+       +0.073 ns); before the ECO, hold failed by 0.502 ns at the four
+       ``scan_in`` pins
 
 Notes
 -----
