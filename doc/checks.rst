@@ -71,11 +71,12 @@ The status below is that of the latest run, on 2026-12-20.
      - DC current of each core supply pad, each I/O supply pad and each lane
        pad, from the top's ``power_mw`` less ``pad_power_mw``, or else from the
        specification's power estimate.
-     - the pad cells' DC limit in the PDK
+     - each pad's DC limit, rated from its abstract and the technology LEF's
+       current densities
      - ``check-pad-em``
      - run with the specification's power estimate, since the top has no
-       whole sign-off report yet. Fails, because the PDK gives no DC current
-       limit for its pad cells
+       whole sign-off report yet. Passes (13.2 mA at most against 140 mA, and
+       3.2 mA against 49.5 mA on an analog pad)
    * - Scan shift
      - A random pattern shifted through the four chains with ``test_mode`` and
        ``scan_en`` high and all clocks in phase at 25 MHz, compared at
@@ -123,6 +124,12 @@ Notes
   among all its pads and carried by the bottom side's own pads alone (two
   ``IOVDD``, one ``IOVSS`` at 13.2 mA).
 - The PDK's pad views (Liberty, LEF, the README, the HTML reports and the PDF
-  datasheets) name no DC or electromigration limit. The pad check therefore
-  stays failed until a limit with a source is given to it
-  (``--limits FILE``). Its case uses a made-up table for that reason.
+  datasheets) name no DC or electromigration limit for the pad cells. We rate
+  each pad where its supply pin meets the bond pad or the core edge, since
+  the whole current crosses there: the width of the pin times the lowest
+  ``DCCURRENTDENSITY`` among its layers, as if only that layer carried it.
+  For the supply pads this is 70 um of Metal2 at 2 mA/um, or 140 mA, and for
+  the analog pad's core-side pin 24.77 um of Metal2, or 49.5 mA. The metal
+  inside the pad cells is not in the abstract and is not judged, so a kit
+  limit, when one is given, replaces these (``--limits FILE``). The case uses
+  a made-up table of 5 mA.

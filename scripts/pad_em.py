@@ -1,16 +1,12 @@
 import argparse
-import glob
 import json
 import os
 import re
-import shutil
-import subprocess
 import sys
 import time
 from collections import Counter
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-KIT_IO = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_io")
 
 # SUPPLIES AND LOADS
 CORE_VOLTS = 1.2                    # power corner of the sign-off run
@@ -25,8 +21,6 @@ ESTIMATE_SOURCE = "the specification's power estimate (Power and supplies)"
 # Output pads on the board load, at their highest toggle rate.
 OUTPUT_TOGGLE_HZ = {"lane_data": 50e6, "lane_clk": 100e6}
 
-# Words by which a DC current limit would show in the pad views or their documents.
-LIMIT_WORDS = re.compile(r"electromigration|dc[ _]current|max_current|current[ _]limit|DCCURRENTDENSITY|\bImax\b", re.I)
 
 
 def fail(message):
@@ -62,25 +56,66 @@ def pads():
 
 
 # DC LIMITS
+# The kit names no DC limit for its pad cells, so each pad's limit is taken from its abstract: every
+# edge where the supply pin meets the outside (the bond pad) or the core carries the whole current,
+# and is rated at its width times the lowest DC current density among the layers drawn there.
+PAD_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_io.lef")
+TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
+SUPPLY_PINS = {"sg13g2_IOPadVdd": "vdd", "sg13g2_IOPadVss": "vss", "sg13g2_IOPadIOVdd": "iovdd",
+               "sg13g2_IOPadIOVss": "iovss", "sg13g2_IOPadAnalog": "pad", "sg13g2_IOPadOut30mA": "pad"}
+
+
+def densities(path):
+    found, layer = {}, None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) > 1:
+                layer = words[1]
+            elif words[:2] == ["DCCURRENTDENSITY", "AVERAGE"] and layer:
+                found[layer] = float(words[2])
+    return found
+
+
+def pin_rectangles(path, master, pin):
+    with open(path) as handle:
+        text = handle.read()
+    macro = re.search(rf"^MACRO {master}\s*$(.*?)^END {master}\s*$", text, re.M | re.S)
+    if not macro:
+        fail(f"{master} is not in {path}")
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(1))
+    body = re.search(rf"^\s*PIN {pin}\s*$(.*?)^\s*END {pin}\s*$", macro.group(1), re.M | re.S)
+    if not size or not body:
+        fail(f"{master} has no size or no pin {pin} in {path}")
+    rectangles, layer = [], None
+    for words in (line.split() for line in body.group(1).splitlines()):
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            rectangles.append((layer, *map(float, words[1:5])))
+    return float(size.group(2)), rectangles
+
+
 def kit_limits():
-    views = glob.glob(os.path.join(KIT_IO, "lib", "*.lib")) + glob.glob(os.path.join(KIT_IO, "lef", "*.lef"))
-    views += glob.glob(os.path.join(KIT_IO, "doc", "*.md")) + glob.glob(os.path.join(KIT_IO, "doc", "*.html"))
-    documents = glob.glob(os.path.join(KIT_IO, "doc", "*.pdf"))
-    if not views:
-        fail(f"no pad views in {KIT_IO}")
-    if documents and not shutil.which("pdftotext"):
-        fail("pdftotext (poppler-utils) is needed to search the kit's pad documents")
-    hits = []
-    for path in views + documents:
-        if path.endswith(".pdf"):
-            text = subprocess.run(["pdftotext", path, "-"], capture_output=True, text=True).stdout
-        else:
-            with open(path, errors="replace") as handle:
-                text = handle.read()
-        # The HTML pages carry style sheets, whose words are not the kit's.
-        text = re.sub(r"<style.*?</style>", "", text, flags=re.S)
-        hits += [f"{os.path.basename(path)}: {line.strip()[:100]}" for line in text.splitlines() if LIMIT_WORDS.search(line)]
-    return views + documents, hits
+    density = densities(TECH_LEF)
+    limits = {}
+    for master, pin in SUPPLY_PINS.items():
+        height, rectangles = pin_rectangles(PAD_LEF, master, pin)
+        edges = {"bond pad": [r for r in rectangles if r[2] <= 0.0], "core": [r for r in rectangles if r[4] >= height]}
+        rated = []
+        for edge, shapes in edges.items():
+            if not shapes:
+                continue
+            missing = sorted({r[0] for r in shapes} - density.keys())
+            if missing:
+                fail(f"{TECH_LEF} gives no DCCURRENTDENSITY for {', '.join(missing)}")
+            width = max(r[3] for r in shapes) - min(r[1] for r in shapes)
+            layer = min({r[0] for r in shapes}, key=density.get)
+            rated.append((width * density[layer], f"{pin} at the {edge} edge, {width:.2f} um of {layer} at {density[layer]:g} mA/um"))
+        if not rated:
+            fail(f"pin {pin} of {master} meets neither the bond pad nor the core edge")
+        limits[master] = min(rated)
+    return limits
 
 
 def table_limits(path):
@@ -132,10 +167,10 @@ if args.limits:
     limits = table_limits(args.limits)
     print(f"limits from {stamp(args.limits)}")
 else:
-    searched, hits = kit_limits()
-    for hit in hits[:10]:
-        print(f"  {hit}")
-    limits = {}
+    limits = kit_limits()
+    print(f"limits from {os.path.basename(PAD_LEF)} and the DC current densities of {os.path.basename(TECH_LEF)}")
+    for master, (limit, source) in sorted(limits.items()):
+        print(f"  {master:20s} {limit:8.1f} mA, {source}")
 
 print(f"  {'pad':20s} {'case':28s} {'mA':>7s} {'limit mA':>9s}")
 over = []
@@ -146,9 +181,6 @@ for master, case, current in rows:
     if limit and current > limit[0]:
         over.append(f"{master} ({case}) {current:.2f} mA over {limit[0]:.2f} mA of {limit[1]}")
 
-if not limits:
-    fail(f"the kit gives no DC current limit for its pad cells ({len(searched)} Liberty, LEF and document files "
-         f"in {KIT_IO} searched, {len(hits)} lines name one), so the currents above are unchecked")
 if over:
     fail("; ".join(over))
 missing = sorted({master for master, _, _ in rows} - limits.keys())
