@@ -1470,9 +1470,16 @@ The I/O current is that of nine pads driving 8 pF at 3.3 V, the lanes
 toggling every cycle (8 x 8 pF x 3.3 V x 50 MHz) and ``lane_clk`` at 100 MHz.
 It is drawn at the bottom, so the bottom's own three I/O supply pads carry
 most of it. If the ring carried none of it to other sides, the bottom's one
-``IOVSS`` pad would take the whole 13.2 mA. The PDK's pad views name no DC or
-electromigration limit, so the supply pad check stays failed until a limit
-with a source is given to it.
+``IOVSS`` pad would take the whole 13.2 mA.
+
+The PDK's pad views name no DC or electromigration limit for the pad cells.
+We rate each pad where its supply pin meets the bond pad or the core edge,
+at the pin's width times the lowest DC current density of the technology
+LEF among its layers. That gives 70 um of Metal2 at 2 mA/um, 140 mA, for the
+core and I/O supply pads, and 24.77 um of Metal2, 49.5 mA, for the analog
+pad's core-side pin. The worst case above, 13.2 mA, is under a tenth of its
+rating. The metal inside the pad cells is not in their abstract and is not
+judged.
 
 Verification figures
 --------------------
@@ -1513,4 +1520,26 @@ in :doc:`checks`.
 RTL freeze
 ----------
 
-Not yet declared.
+The RTL is frozen at ``ROWS`` = 16, as last changed in commit ``abbb43b``
+(the configuration clock gate opened while the chain is in reset). Both
+levels were taken through layout, GDS and sign-off from it, and the outline
+below is frozen with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - die
+     - 2,525 x 2,525 um, 6,375,625 um2, square
+   * - core
+     - 1,782.72 x 1,784.16 um at (371.04, 370.44), 3,714 sites by 472 rows
+   * - double column
+     - 168 x 846.72 um, 142,249 um2
+   * - flat utilization
+     - 57.0% on the top after its ECO stage, inside 56 +- 2%
+
+The sign-off configuration of each level carries its die area as a goal,
+so that a run on another outline fails. A later RTL change needs a reason
+from a report, a review finding or a failing test, and is recorded in the
+runs with that reason.
