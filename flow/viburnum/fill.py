@@ -121,10 +121,12 @@ def main():
     # METAL4
     # The kit's metal fill leaves the matrix short of Metal4 between the pixels' wires. Squares of 2 um,
     # then of 1 um, 0.6 um from every Metal4 shape, make up the difference over the partitions.
+    # Metal4 just outside the partitions counts too: a 1 um square at the matrix's edge came 0.38 um
+    # from a top-level wire (M4Fil.c) when only shapes over the matrix were read.
     matrix = partitions.bbox()
     metal4 = db.Region()
     for layer in METAL4:
-        metal4 += region(layout, top, layer, box=matrix)
+        metal4 += region(layout, top, layer, box=matrix.enlarged(um(layout, 2.0), um(layout, 2.0)))
     metal4_fill = db.Region()
     for size in (2.0, 1.0):
         taken = (metal4 + metal4_fill).sized(um(layout, 0.6))

@@ -229,10 +229,13 @@ dict for {index inst} $srams {
 }
 
 # ROWS
-# Rows keep 2 um from every macro. The slivers left between pairs, and beside a
-# pair's outer edges, take no cells.
+# Rows keep 2 um from every macro, and 3 um at the sides. The SRAM's n-well
+# reaches 0.225 um past its pin edge, and a cell's n-well 1.87 um away broke
+# the 1.8 um p-well width between wells of different nets (NW.b1). The slivers
+# left between pairs, and beside a pair's outer edges, take no cells.
 set macro_halo 2.0
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10.0
+set macro_side_halo 3.0
+cut_rows -halo_width_x $macro_side_halo -halo_width_y $macro_halo -row_min_width 10.0
 
 # The rows beside the matrix, and right of the SRAM row, are removed. No unit
 # is placed there, and the GDS needs the free area for its Activ and GatPoly

@@ -5,9 +5,14 @@ import sys
 
 import klayout.db as db
 
-# The SRAM's bit-cell kit holds a few cells that are empty by design; every other cell must have layout.
+# BOND PADS
 BOND_PAD = "bondpad_70x70"
+EXIT_LENGTH = 7.0                  # um of full-width metal beyond the opening
+TOP_VIA2 = (133, 0)
+PAD_METALS = {(10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (134, 0)}   # Metal2 to TopMetal2
 IO_PAD = re.compile(r"sg13g2_IOPad")
+
+# The SRAM's bit-cell kit holds a few cells that are empty by design; every other cell must have layout.
 EMPTY_BY_DESIGN = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
 
 
@@ -32,7 +37,7 @@ def read_routed(def_file, tech, layer_map, lefs, cells):
 
 
 def add_bond_pads(layout, top, bond_gds, size):
-    """Draws the bond pad's shapes into the top cell outside the outer edge of every I/O pad."""
+    """Draws a bond pad with its exit metal outside the outer edge of every I/O pad."""
     bond = db.Layout()
     bond.read(bond_gds)
     if bond.dbu != layout.dbu:
@@ -48,30 +53,42 @@ def add_bond_pads(layout, top, bond_gds, size):
     for box in pads:
         ring += box
     side = int(round(size / layout.dbu))
+    exit_length = int(round(EXIT_LENGTH / layout.dbu))
 
-    # The pad's own pin spans the middle of its outer edge, where the bond pad abuts it.
+    # The pad's own pin spans the middle of its outer edge. Its metal ends 3 um
+    # into the pad, short of the 7 um that the deck asks beyond the bond pad's
+    # opening (Pad.fR), so the bond pad stands 7 um out on a strip of every metal.
     places = []
     for box in pads:
         middle = box.center()
         if box.bottom == ring.bottom:
-            places.append((middle.x - side // 2, box.bottom - side))
+            strip = db.Box(middle.x - side // 2, box.bottom - exit_length, middle.x + side // 2, box.bottom)
+            places.append((strip.left, strip.bottom - side, strip))
         elif box.top == ring.top:
-            places.append((middle.x - side // 2, box.top))
+            strip = db.Box(middle.x - side // 2, box.top, middle.x + side // 2, box.top + exit_length)
+            places.append((strip.left, strip.top, strip))
         elif box.left == ring.left:
-            places.append((box.left - side, middle.y - side // 2))
+            strip = db.Box(box.left - exit_length, middle.y - side // 2, box.left, middle.y + side // 2)
+            places.append((strip.left - side, strip.bottom, strip))
         elif box.right == ring.right:
-            places.append((box.right, middle.y - side // 2))
+            strip = db.Box(box.right, middle.y - side // 2, box.right + exit_length, middle.y + side // 2)
+            places.append((strip.right, strip.bottom, strip))
         else:
             sys.exit(f"gds: the pad at {box} is on no edge of the ring")
 
+    # TopVia2 stays out, since the deck allows none under the opening (Pad.kR).
+    # The pad's own pin joins TopMetal2 to the metals below.
     origin = cell.bbox().p1
     for index in bond.layer_indexes():
+        info = bond.get_info(index)
         shapes = db.Region(cell.begin_shapes_rec(index))
-        if shapes.is_empty():
+        if shapes.is_empty() or (info.layer, info.datatype) == TOP_VIA2:
             continue
-        target = top.shapes(layout.layer(bond.get_info(index)))
-        for x, y in places:
+        target = top.shapes(layout.layer(info))
+        for x, y, strip in places:
             target.insert(shapes.moved(x - origin.x, y - origin.y))
+            if (info.layer, info.datatype) in PAD_METALS:
+                target.insert(strip)
     return len(places)
 
 
