@@ -19,7 +19,8 @@ endef
 .PHONY: checks check-xreset check-xreset-rtl check-xreset-netlist check-utilization check-hold-buffers clock-report \
 	check-ir-sum check-pad-em check-scan-shift
 
-checks: check-xreset check-utilization check-hold-buffers clock-report check-ir-sum check-pad-em check-scan-shift
+checks: check-xreset check-utilization check-hold-buffers clock-report check-ir-sum check-pad-em check-scan-shift \
+	check-flat-timing
 
 # FOUR-STATE RESET
 check-xreset: check-xreset-rtl check-xreset-netlist

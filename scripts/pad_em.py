@@ -110,7 +110,7 @@ def kit_limits():
             if missing:
                 fail(f"{TECH_LEF} gives no DCCURRENTDENSITY for {', '.join(missing)}")
             width = max(r[3] for r in shapes) - min(r[1] for r in shapes)
-            layer = min({r[0] for r in shapes}, key=density.get)
+            layer = min(sorted({r[0] for r in shapes}), key=density.get)
             rated.append((width * density[layer], f"{pin} at the {edge} edge, {width:.2f} um of {layer} at {density[layer]:g} mA/um"))
         if not rated:
             fail(f"pin {pin} of {master} meets neither the bond pad nor the core edge")
