@@ -2,7 +2,7 @@ Project checks
 ==============
 
 The sign-off command judges each level of Viburnum-ROC on its own. What spans
-both levels, or what it does not measure, is checked by seven short scripts of
+both levels, or what it does not measure, is checked by eight short scripts of
 ours. Each one is a make target in ``scripts/checks.mk``, prints the database,
 netlist or report that it read with its date (the commit for RTL), and fails
 when an input, a section of it or a tool is missing. ``make -k checks`` runs
@@ -14,7 +14,9 @@ shows each check failing on it. A case that passes fails that target.
 Checks
 ------
 
-The status below is that of the latest run, on 2026-12-20.
+The status below is that of the latest run, on 2026-12-20, on the databases
+of the top's rerun with the DRC fixes (commit 846e615, routed 20:43) and the
+double column of 19:06. ``make -k checks`` passed every check.
 
 .. list-table::
    :header-rows: 1
@@ -32,16 +34,16 @@ The status below is that of the latest run, on 2026-12-20.
        after it. In a netlist the units' register outputs are read.
      - no unknown value
      - ``check-xreset``
-     - run on the RTL at 5d51ef6 and on the synthesized netlists of 18:51,
-       both pass
+     - run on the RTL at 02d3044 and on the synthesized netlists of 19:05 and
+       19:06, both pass
    * - Flat utilization
      - The double column's standard cells and front ends times the eight
        copies, the top's standard cells and the eight SRAMs, over the top's
        core area. Fill and decap cells are not counted.
      - 56 +- 2%
      - ``check-utilization``
-     - run on ``build/double_column/final.def`` (18:19) and
-       ``build/viburnum/route.def`` (18:34), passes at 57.0% of the
+     - run on ``build/double_column/final.def`` (19:06) and
+       ``build/viburnum/route.def`` (20:43), passes at 57.0% of the
        1,782.72 x 1,784.16 um core (59.0% on the first 1,750 um core)
    * - Hold-buffer area
      - Area of the cells named ``holdN`` by hold repair and of every
@@ -49,7 +51,7 @@ The status below is that of the latest run, on 2026-12-20.
        after the clock tree.
      - 8%
      - ``check-hold-buffers``
-     - run on the same databases, passes (double column 0.05%, top 3.6%)
+     - run on the same databases, passes (double column 0.05%, top 3.62%)
    * - Clock report
      - Arrivals from the clock pads at the slow and fast corners, skew and
        insertion in each domain, the SRAM and double column clock pins against
@@ -57,16 +59,17 @@ The status below is that of the latest run, on 2026-12-20.
        trees. Written to ``build/checks/clock_report.rst``.
      - skew 0.6 ns per domain, insertion 3.5 ns
      - ``clock-report``
-     - run on ``build/viburnum/route.def`` with ``route.spef`` (18:34),
-       passes (skew 0.413 ns in ``clk_core`` and 0.444 ns in ``clk_ro`` at
-       slow, insertion 1.905 and 1.928 ns)
+     - run on ``build/viburnum/route.def`` with ``route.spef`` (20:43),
+       passes (skew 0.439 ns in ``clk_core`` and 0.475 ns in ``clk_ro`` at
+       slow, insertion 1.910 and 1.944 ns)
    * - IR drop of both levels
      - The ``drop/NET`` items of the ir check in both levels' sign-off
        reports, added for ``VDD``, ``VSS``, ``VDDA`` and ``VSSA``.
      - 3% of the supply
      - ``check-ir-sum``
-     - fails: the double column's report (18:17) passes its ir check, but the
-       top has no ir figure yet
+     - run on the whole sign-off reports of the double column (19:53) and
+       the top (21:19), passes (``VDD`` 0.46%, ``VSS`` 0.48%, ``VDDA`` 1.89%,
+       ``VSSA`` 1.94%)
    * - Supply pad current
      - DC current of each core supply pad, each I/O supply pad and each lane
        pad, from the top's ``power_mw`` less ``pad_power_mw``, or else from the
@@ -74,28 +77,29 @@ The status below is that of the latest run, on 2026-12-20.
      - each pad's DC limit, rated from its abstract and the technology LEF's
        current densities
      - ``check-pad-em``
-     - run with the specification's power estimate, since the top has no
-       whole sign-off report yet. Passes (13.2 mA at most against 140 mA, and
-       3.2 mA against 49.5 mA on an analog pad)
+     - run on the top's whole sign-off report (21:19, 52.8 mW without the
+       pads), passes (4.8 mA a core supply pad and 13.2 mA at most on an I/O
+       supply pad against 140 mA, 3.2 mA against 49.5 mA on an analog pad)
    * - Scan shift
      - A random pattern shifted through the four chains with ``test_mode`` and
        ``scan_en`` high and all clocks in phase at 25 MHz, compared at
        ``lane_data[3:0]``.
      - every bit returns after exactly the chain's length
      - ``check-scan-shift``
-     - run on the top's routed netlist (18:34) and
-       ``build/double_column/final.v`` (18:19), passes (1,738, 1,738, 1,737
-       and 1,733 flops with lockup latches)
+     - run on the top's routed netlist (20:43) and
+       ``build/double_column/final.v`` (19:06), passes (1,737, 1,737, 1,737
+       and 1,735 flops with lockup latches)
    * - Flat timing
      - The top's netlist after its ECO stage, with every double column's own
        routed netlist and parasitics in place of its timing view, in each mode
        at the slow (setup) and fast (hold) corners.
      - slack >= 0
      - ``check-flat-timing``
-     - run on ``build/viburnum/eco.v`` with ``eco.spef`` and
-       ``build/double_column/final.v`` (18:52), passes (setup +0.942 ns, hold
-       +0.073 ns); before the ECO, hold failed by 0.502 ns at the four
-       ``scan_in`` pins
+     - run on ``build/viburnum/eco.v`` with ``eco.spef`` (20:43) and
+       ``build/double_column/final.v`` (19:06), passes (``func`` setup
+       +0.826 ns, hold +0.073 ns, ``shift`` setup +3.225 ns, hold +0.073 ns).
+       Before the ECO stage, hold failed by 0.502 ns at the four ``scan_in``
+       pins
 
 Notes
 -----

@@ -13,8 +13,9 @@ The status gives the result of the run that covers the row. The testbench
 runs named below are those of the chip testbench. They ran, and passed, in
 the whole sign-off run of the double column on 2026-12-20
 (``build/signoff/double_column/report.json``), on the RTL and on the
-synthesized and routed netlists of the partition from four start states. The
-top's own sign-off has run only its lock, design, coverage and mutant checks.
+synthesized and routed netlists of the partition from four start states, and
+again in the top's whole sign-off run of 2026-12-20 21:19, which passed
+(``runs/viburnum_10_signoff_pass.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +39,10 @@ top's own sign-off has run only its lock, design, coverage and mutant checks.
        2 x ``ROWS`` + 5, markers written while the next frame is open.
      - testbench run full_frame at three shutter phases, the goals on both
        figures, setup of the open loop at slow
-     - pass: 38 cycles dead and 37 fill. The loop's ends inside the partition
-       have 0.297 and 0.567 ns of setup slack. The goals are checked by the
-       top's sign-off, which has not run, and the loop has not been timed flat.
+     - pass: 38 cycles dead and 37 fill, and both goals pass in the top's
+       sign-off. The loop's ends inside the partition have 0.297 and 0.567 ns
+       of setup slack, and flat timing across the levels passes at +0.826 ns
+       (it reports the worst path, not this loop alone).
    * - 2
      - One hit in one column and a frame closed for a single cycle. The
        column's empty flag was 1 through the open frame, so its marker went
@@ -65,7 +67,8 @@ top's own sign-off has run only its lock, design, coverage and mutant checks.
      - testbench run spi, with a write and read-back in the first transaction
        after each reset and after an aborted transaction, and the recovery
        check at the top
-     - pass in the testbench. The top's timing sign-off has not run.
+     - pass in the testbench, and the top's sign-off passes its recovery and
+       crossings checks.
    * - 4
      - A core soft reset cleared its own register and the handshake that set
        it, so the reset started again or came out as a runt pulse.
@@ -107,8 +110,7 @@ top's own sign-off has run only its lock, design, coverage and mutant checks.
        into a holding register, and the next transaction shifts it out.
      - testbench run spi, reading ``FRAME`` while it counts, and the
        sign-off crossings check
-     - pass in the testbench. The crossings check has passed for the
-       partition only, since the top's has not run.
+     - pass in the testbench and in the crossings check of both levels.
    * - 8
      - The utilization basis. The sign-off figure at the top counts each
        double column at its full footprint, so 1.90 mm2 over a 1,750 um core
@@ -119,9 +121,10 @@ top's own sign-off has run only its lock, design, coverage and mutant checks.
        the outline is frozen.
      - flat utilization check, floorplan check in CI, die-area goal at RTL
        freeze
-     - The check failed at 59.0% on the 1,750 um core and passes at 56.8%
-       on the enlarged one (row 19). RTL freeze is not yet declared, so the
-       die-area goal is not set.
+     - pass: the check failed at 59.0% on the 1,750 um core and passes at
+       57.0% on the enlarged one (row 19). The die-area goal holds 2,525 x
+       2,525 um at the top and 168 x 846.72 um at the partition since RTL
+       freeze, and passes in both sign-off runs.
    * - 9
      - The lane pads' Liberty allows 2.6 pF at slow, below the 8 pF board
        load, so the electrical check fails on the nine bottom pads.
@@ -234,8 +237,8 @@ top's own sign-off has run only its lock, design, coverage and mutant checks.
      - Core of 3,714 sites by 472 rows, 1,782.72 x 1,784.16 um, sized from
        the placed figure at 56%, and a die of 2,525 um.
      - flat utilization check, floorplan check in CI
-     - pass: 56.8% on the rerun at the enlarged core. The rerun's GDS, DRC
-       and sign-off have not run yet.
+     - pass: 57.0% on the routed top at the enlarged core, whose GDS passes
+       DRC and LVS in the top's whole sign-off run.
    * - 20
      - The forwarded clock delayed by about the plan's 2 ns. Three
        dlygate4sd3 in the ``lane_clk`` path gave -1.066 ns of hold at the
@@ -250,7 +253,7 @@ top's own sign-off has run only its lock, design, coverage and mutant checks.
        the lane window), and the sign-off's lane timing at the top
      - pass in the lane check: setup and hold margins of 1.034 and 1.126 ns
        at slow and 0.762 and 2.266 ns at fast on the rerun. The sign-off's
-       lane timing has not run.
+       port budgets on the lanes pass in the top's whole run.
 
 The first review also recomputed the following and found them sound:
 

@@ -357,16 +357,20 @@ bond pads and the seal ring.
      - 180 per side
      - sg13g2 I/O cells of 80 x 180 um, corner cells of 180 x 180 um
    * - bond pads
-     - 70 per side
-     - 70 x 70 um pads outside the I/O cells
+     - 77 per side
+     - 70 x 70 um pads on 7 um of exit metal outside the I/O cells
    * - seal ring and edge
-     - 70 per side
-     - the PDK's seal ring in the outer 70 um
+     - 63 per side
+     - the PDK's seal ring, 32.2 to 36.4 um from the edge
    * - die
      - 2,525 x 2,525
      - 6.38 mm2
 
-The pads stand 140 um inside the die edge. Each side has 2,525 - 2 x 320 =
+The pads stand 140 um inside the die edge. A bond pad's opening keeps
+28.7 um from the seal ring, above the 25 um that the PDK recommends for wire
+bonding. The I/O cell's pad metal ends 3 um inside the cell, so the 7 um of
+exit metal that the PDK asks beyond the opening is drawn between the two, and
+no TopVia2 lies under the opening. Each side has 2,525 - 2 x 320 =
 1,885 um between its corner cells for 16 pads of 80 um (1,280 um), which
 leaves 605 um of I/O filler per side, about 35 um between pads. The
 enlargement grew the die from the plan's 2,490 um by 35 um a side, 2.8% in
@@ -1360,8 +1364,8 @@ In ``func`` the latch's crossing into the next domain carries nothing, since
 ``scan_en`` is 0, and it is bounded like the other crossings. In ``shift`` the
 three clocks are timed as one and the latches are timed normally.
 
-The scan shift check flushed all four chains on the top's clock-tree netlist
-of 2026-12-20 15:41 (:doc:`checks`). It has not been run on the rerun.
+The scan shift check flushed all four chains on the top's routed netlist of
+2026-12-20 20:43 (:doc:`checks`).
 
 Power and supplies
 ------------------
@@ -1372,8 +1376,8 @@ Power
 The double column's power comes from its whole sign-off run: 5.49 mW at the
 typical corner with the activity of the workload run, of which 0.96 mW is the
 32 front ends on ``VDDA`` as their Liberty states it. The activity comes from a
-run without cell delays, so glitches are left out. The top has no power figure
-yet, so its share below keeps the plan's basis.
+run without cell delays, so glitches are left out. The table below is the
+estimate that the supplies were sized from.
 
 .. list-table::
    :header-rows: 1
@@ -1402,6 +1406,12 @@ estimate of 39 mW for the whole core was low, since the double columns alone
 take 36.2 mW. A fully hit frame adds about 37 mW of SRAM writes for 33
 cycles, which a DC figure averages out.
 
+The top's whole sign-off run (2026-12-20 21:19) measured 92.78 mW at the
+typical corner on the workload run. Of that, 39.95 mW is the pads, 44.13 mW
+the eight double columns at their own run's figure (front ends included),
+and the rest the top's own cells and SRAMs. Without the pads the core takes
+52.8 mW, above the estimate of 46 mW on ``VDD`` plus the front ends.
+
 IR drop
 ~~~~~~~
 
@@ -1418,30 +1428,30 @@ double column's share and 2% (24 mV) the top's.
      - Sum (mV)
    * - ``VDD``
      - 0.96
-     - 5.2
-     - 6.1
+     - 4.6
+     - 5.6
    * - ``VSS``
      - 0.63
-     - 6.6
-     - 7.2
+     - 5.1
+     - 5.8
    * - ``VDDA``
      - 0.016
-     - 16.3
-     - 16.3
+     - 22.7
+     - 22.7
    * - ``VSSA``
      - 0.016
-     - 16.3
-     - 16.3
+     - 23.3
+     - 23.3
 
-The double column's drops are from the ir check of its whole sign-off run,
-static, with ideal supplies at its TopMetal1 pins. The top's are the router's
-own static estimate on the rerun, with each rail fed at its pads
-(``build/viburnum/logs/route.log``, 2026-12-20 17:09). Both rest on the
-front-end current of the abstract and on activity at one corner, so all are
-estimates. Every rail is inside its share. ``VDDA`` and ``VSSA`` take two
-thirds of the top's share because they enter through two pads each and reach
-the front ends only through the partitions' pins. The sign-off's ir check of
-the top and the project's check that adds the two levels have not run.
+Each level's drops are from the ir check of its whole sign-off run, static,
+the double column's with ideal supplies at its TopMetal1 pins and the top's
+with each rail fed at its pads (runs of 2026-12-20 19:53 and 21:19). The IR
+sum check adds them per rail. Both rest on the front-end current of the
+abstract and on activity at one corner, so all are estimates. Every rail is
+inside its share, but ``VDDA`` and ``VSSA`` use 1.89% and 1.94% of the top's
+2%, because they enter through two pads each and reach the front ends only
+through the partitions' pins. More analog supply pads are the remedy if the
+front-end current grows.
 
 Supply pads and electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1479,7 +1489,8 @@ LEF among its layers. That gives 70 um of Metal2 at 2 mA/um, 140 mA, for the
 core and I/O supply pads, and 24.77 um of Metal2, 49.5 mA, for the analog
 pad's core-side pin. The worst case above, 13.2 mA, is under a tenth of its
 rating. The metal inside the pad cells is not in their abstract and is not
-judged.
+judged. With the top's measured 52.8 mW, a core supply pad carries 4.8 mA at
+1.32 V (pad check on the whole sign-off report of 2026-12-20 21:19).
 
 Verification figures
 --------------------

@@ -267,6 +267,38 @@ measure the figure.
      - 0 (router), deck not run
      - 150,599 top cells and 12 delay cells
      - `Chip top: hold ECO on the scan inputs <viburnum_9_scan_in_hold_eco.rst>`__
+   * - whole sign-off run at the frozen outline
+     - double column
+     - sign-off: SIGNOFF PASS, 30 checks
+     - 0.297
+     - 0
+     - 0.062
+     - \-
+     - 0 (deck)
+     - 71,493
+     - `Double column: whole sign-off run at RTL freeze
+       <double_column_4_frozen_outline.rst>`__
+   * - first whole sign-off run of the top
+     - top
+     - sign-off: DRC failed in 9 rules, two stale pending rows
+     - 0.826
+     - 0
+     - 0.117
+     - \-
+     - 10,553 (deck, extra rules included)
+     - 150,790
+     - `Chip top: first whole sign-off runs, DRC fixes and SIGNOFF PASS
+       <viburnum_10_signoff_pass.rst>`__
+   * - DRC fixes (SRAM side halo, Metal4 fill, bond pad exit metal), whole sign-off run
+     - top
+     - sign-off: SIGNOFF PASS, 30 checks
+     - 0.713
+     - 0
+     - 0.119
+     - none over the tracks
+     - 0 (deck, extra rules included)
+     - 149,946
+     - same
 
 Notes on the columns:
 
@@ -300,10 +332,8 @@ corner a session (`Chip top: forwarded clock against the lane window
      - 1.034 / 1.126
      - 0.762 / 2.266
 
-The top's own sign-off has run only in parts, never whole. On the database
-with the sign-off fixes every layout, timing and logic check passed but DRC
-and LVS, which did not run to the end, and bench, coverage (100% of lines and
-branches), power and gate-level simulation passed (2026-12-20 18:45 to 18:55). The
+The top's own sign-off ran in parts until the whole runs of
+``runs/viburnum_10_signoff_pass.rst``, the second of which passed. The
 analog pads' supply feed has its own record, `Chip top: front-end supply
 joined to its pads <viburnum_6_analog_pads.rst>`__, and the scan chains theirs,
 `Chip top: scan chains through the double columns <viburnum_1_scan.rst>`__.
