@@ -299,6 +299,16 @@ measure the figure.
      - 0 (deck, extra rules included)
      - 149,946
      - same
+   * - ``make signoff`` from a clean checkout of b762218
+     - both
+     - RTL to GDS, both sign-off runs and the project's checks: SIGNOFF PASS at both levels, 59 minutes
+     - 0.297 / 0.713
+     - 0
+     - 0.062 / 0.119
+     - none over the tracks
+     - 0 (deck)
+     - 71,493 / 149,946
+     - same
 
 Notes on the columns:
 

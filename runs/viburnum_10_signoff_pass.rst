@@ -96,5 +96,17 @@ Not checked, or noted by the run
   configuration leaves them out above 10,000.
 - Power comes from a run without cell delays, and the front ends' power and
   current are their abstract's.
-- The 1.5-minute flow time holds with the top's build folder already laid
-  out. ``make signoff`` has not been run from a clean checkout in one piece.
+- The flow's 1.5 minutes were measured with the top's build folder already
+  laid out.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a fresh clone of commit b762218 with an empty build
+directory (2026-12-20 21:25 to 22:24, 4 threads) rebuilt both levels from the
+RTL, ran both sign-off runs and the project's checks. Both runs ended on
+SIGNOFF PASS and every check passed. The record check found all 19 figures
+of the double column and 21 items of the top equal to ``runs/signoff.csv``,
+so the build repeats. The clone stood outside the project's folder, where the
+specification's lock copies are not found, so ``lock`` was not applicable
+there. It passes in the project's folder.
