@@ -1550,7 +1550,7 @@ below is frozen with it.
    * - flat utilization
      - 57.0% on the top after its ECO stage, inside 56 +- 2%
 
-The sign-off configuration of each level carries its die area as a goal,
-so that a run on another outline fails. A later RTL change needs a reason
+The specification's limits carry each level's die area as a goal, so that
+a run on another outline fails. A later RTL change needs a reason
 from a report, a review finding or a failing test, and is recorded in the
 runs with that reason.

@@ -21,3 +21,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0                   # scan shift, 25 MHz
 uncertainty_ns = [0.05, 1.2]
+
+# FROZEN OUTLINE
+# 168 x 846.72 um, two pixels of 84 um by 16 rows of 52.92 um, frozen with the RTL.
+[[goal]]
+figure = "die_area_um2"
+min = 142248
+max = 142250

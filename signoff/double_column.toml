@@ -123,9 +123,3 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
-# FROZEN OUTLINE
-# Frozen at RTL freeze, 168 x 846.72 um.
-[[goal]]
-figure = "die_area_um2"
-min = 142248
-max = 142250

@@ -81,3 +81,10 @@ max = 0
 figure = "frame_fill_margin_cycles"
 value = "bench_max_frame_fill_cycles - 2 * bench_rows - 6"
 max = 0
+
+# FROZEN OUTLINE
+# Square die of 2,525 um from 56% flat utilization, frozen with the RTL.
+[[goal]]
+figure = "die_area_um2"
+min = 6375624
+max = 6375626

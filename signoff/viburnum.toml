@@ -170,9 +170,3 @@ reason = "lockup latches between clock domains on the scan chains"
 [decks]
 extra_rules = false
 
-# FROZEN OUTLINE
-# Frozen at RTL freeze, a square die of 2,525 um.
-[[goal]]
-figure = "die_area_um2"
-min = 6375624
-max = 6375626
