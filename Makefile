@@ -22,7 +22,7 @@ ci:
 
 # SIGN-OFF
 # Every level from RTL to GDS, the sign-off command on each level, then the project's own checks.
-signoff: double_column-views viburnum-gds
+signoff: frontend-views double_column-views viburnum-gds
 	signoff run signoff/double_column.toml -j $(THREADS)
 	signoff run signoff/viburnum.toml -j $(THREADS)
 	$(MAKE) -k checks

@@ -204,3 +204,11 @@ double_column-check-bad: $(DC_BUILD)/place.odb
 	! $(DC_STAGE_ENV) FLOW_STAGE=place FLOW_EDIT=tests/cases/double_column_no_wide_keepout.tcl \
 		$(PNR) -log $(DC_BUILD)/logs/check_no_wide_keepout.log scripts/check_floorplan.tcl > /dev/null
 	grep -h "^CHECK FAIL" $(DC_BUILD)/logs/check_no_wide_keepout.log
+
+# FRONT-END VIEWS
+# A fresh build of the committed Liberty files, which the sign-off compares with them.
+FRONTEND_LIBS = $(addprefix $(BUILD)/views/pixel_frontend_,slow_1p08V_125C.lib typ_1p20V_25C.lib fast_1p32V_m40C.lib)
+.PHONY: frontend-views
+frontend-views: $(FRONTEND_LIBS)
+$(FRONTEND_LIBS) &: scripts/frontend_views.py
+	python3 scripts/frontend_views.py --out $(BUILD)/views

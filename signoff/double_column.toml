@@ -36,6 +36,11 @@ lef = "views/pixel_frontend.lef"
 lib = { slow = "views/pixel_frontend_slow_1p08V_125C.lib", typical = "views/pixel_frontend_typ_1p20V_25C.lib", fast = "views/pixel_frontend_fast_1p32V_m40C.lib" }
 model = ["tb/pixel_frontend_model.sv"]
 
+# The front end's Liberty files are generated, and each run compares them with a fresh build.
+[[rebuilt]]
+committed = "views/pixel_frontend_*.lib"
+built = "build/views/pixel_frontend_*.lib"
+
 # The chip testbench runs this partition in place, next to the top's SRAMs.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

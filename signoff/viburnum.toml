@@ -42,6 +42,11 @@ lef = "views/pixel_frontend.lef"
 lib = { slow = "views/pixel_frontend_slow_1p08V_125C.lib", typical = "views/pixel_frontend_typ_1p20V_25C.lib", fast = "views/pixel_frontend_fast_1p32V_m40C.lib" }
 model = ["tb/pixel_frontend_model.sv"]
 
+# The front end's Liberty files are generated, and each run compares them with a fresh build.
+[[rebuilt]]
+committed = "views/pixel_frontend_*.lib"
+built = "build/views/pixel_frontend_*.lib"
+
 # The pad ring's corner and filler cells are the kit's, placed with the pads.
 [[macro]]
 name = "sg13g2_Corner"
