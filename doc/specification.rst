@@ -1187,6 +1187,66 @@ The frame number has 10 bits. A buffer holds at most 252 markers, so the
 frames in one buffer span fewer than half of the 1,024 numbers, and the drain
 compares frame numbers modulo 1,024 without doubt.
 
+Hit buffer SRAM
+~~~~~~~~~~~~~~~
+
+Each buffer is one RM_IHPSG13_2P_256x32_c2_bm_bist. Port A writes on the
+core clock, with ``A_MEN`` and ``A_WEN`` both driven by the write enable and
+``A_REN`` tied to 0. Port B reads on the readout clock, with ``B_MEN`` and
+``B_REN`` both driven by the read enable and ``B_WEN`` tied to 0. The
+macro's datasheet states that the two ports have no conflict handling, and
+the PDK's behavioural model checks none. The design relies on the macro as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Case
+     - Macro (datasheet and PDK model)
+     - What the design relies on
+   * - read on port B
+     - the word at ``B_ADDR`` on ``B_DOUT`` after the edge
+     - ``B_DOUT`` valid at the next ``clk_ro`` edge, which loads the
+       drain's head register from it (SRAM read, above)
+   * - port B idle (``B_MEN`` and ``B_REN`` at 0)
+     - ``B_DOUT`` keeps the last word read, as in the datasheet's
+       no-operation cycle
+     - relied on: the drain leaves a buffer's next word at its SRAM output
+       (``fetched``) for any number of idle cycles and takes it later
+   * - write with the read enable of the same port high (write-through)
+     - the written word appears on ``DOUT``
+     - never used: ``A_REN`` and ``B_WEN`` are tied to 0, and ``A_DOUT`` is
+       left open
+   * - port B reads the word that port A writes at the same time
+     - undefined in the macro. The model returns the old word when the two
+       edges fall in one time step and the new word when the write comes
+       first.
+     - never happens. A word is read only after its write pointer has passed
+       the two-flop synchronizer of ``clk_ro``, so at least two readout
+       periods after its write, and the write side never reaches the word
+       being read (Buffers and back-pressure). The closest approach
+       measured is 20.0 ns from a write to a read of the word and 95.8 ns
+       from a read to the next write of it (Testbench with the PDK's SRAM
+       model).
+   * - bit masks ``A_BM``, ``B_BM``
+     - a bit is written where its mask bit is 1
+     - tied to all ones, so every write stores the whole word
+   * - BIST pins
+     - with ``A_BIST_EN`` or ``B_BIST_EN`` at 1 every input of the port
+       comes from its BIST pins, and no access is allowed in the cycle before
+       or after the enable changes
+     - ``A_BIST_EN``, ``B_BIST_EN`` and all BIST inputs tied to 0, so the
+       functional pins always act
+   * - ``A_DLY``, ``B_DLY``
+     - must be tied to 1. Neither model looks at them.
+     - tied to 1 in ``hit_buffer``. No simulation shows a wrong tie.
+   * - content at power-up and ``B_DOUT`` before the first read
+     - unknown
+     - not relied on. The drain reads only words written since the last
+       buffer hold and takes ``B_DOUT`` only after a read. A word never
+       written also fails parity (:doc:`interface`, Words).
+
 Lane word phase
 ~~~~~~~~~~~~~~~
 

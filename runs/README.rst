@@ -309,6 +309,17 @@ measure the figure.
      - 0 (deck)
      - 71,493 / 149,946
      - same
+   * - testbench with the PDK's SRAM model in place of the project's
+     - top
+     - RTL simulation: 12 of 12 runs pass in the simulator and in Verilator,
+       48 of 48 from random start states, same figures
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Testbench with the PDK's SRAM model <sram_pdk_model.rst>`__
 
 Notes on the columns:
 

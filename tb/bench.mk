@@ -19,13 +19,41 @@ BENCH_MODELS = tb/pixel_frontend_model.sv tb/sram_model.sv
 BENCH_SOURCES = tb/tb_pkg.sv $(BENCH_RTL) $(BENCH_KIT) $(BENCH_MODELS) \
 	tb/scoreboard_pkg.sv tb/reference_model.sv tb/lane_monitor.sv tb/viburnum_tb.sv
 
+# SRAM MODEL
+# BENCH_SRAM=pdk builds the bench in a folder of its own with the PDK's model of the macro,
+# under a wrapper that keeps the write log and the read-path damage.
+BENCH_SRAM ?= project
+KIT_SRAM = $(KIT_REF)/sg13g2_sram/verilog
+KIT_SRAM_MACRO = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+ifeq ($(BENCH_SRAM),pdk)
+BENCH_DIR = $(BUILD)/tb_sram_pdk
+BENCH_MODELS = tb/pixel_frontend_model.sv $(BENCH_DIR)/sram/$(KIT_SRAM_MACRO)_kit.v \
+	$(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/sram_pdk_wrapper.sv
+
+# FUNCTIONAL leaves out the kit's specify block. In a zero-delay run every input of the macro
+# changes in the time step of its clock edge, so the simulator flags the block's 1 ns hold
+# checks at every access. Verilator ignores the block and gives the same results either way.
+BENCH_DEFINES = +define+FUNCTIONAL
+
+# The design instantiates the macro by the kit's name, which the wrapper takes, so the kit's
+# module is renamed in a copy. The grep fails the build if the kit's file no longer matches.
+$(BENCH_DIR)/sram/$(KIT_SRAM_MACRO)_kit.v: $(KIT_SRAM)/$(KIT_SRAM_MACRO).v
+	mkdir -p $(@D)
+	sed 's/^module $(KIT_SRAM_MACRO) (/module $(KIT_SRAM_MACRO)_kit (/' $< > $@.tmp
+	grep -q '^module $(KIT_SRAM_MACRO)_kit ($$' $@.tmp
+	mv $@.tmp $@
+else ifneq ($(BENCH_SRAM),project)
+$(error BENCH_SRAM is project or pdk, not $(BENCH_SRAM))
+endif
+
 BENCH_CHECK = grep -q '^BENCH PASS$$' $$log && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log
 
 .PHONY: bench bench-verilator bench-random
 
 $(BENCH_DIR)/files.f: $(BENCH_SOURCES)
 	mkdir -p $(@D)
-	printf '%s\n' $(BENCH_SOURCES) > $@
+	printf '%s\n' $(BENCH_DEFINES) $(BENCH_SOURCES) > $@
 
 # SIMULATOR
 # SIM_BENCH comes from tools/tools.mk: $(call SIM_BENCH,FILE_LIST,TOP,SEED,PLUSARGS).
