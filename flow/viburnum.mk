@@ -15,7 +15,7 @@ VIBURNUM_ANALOG_PAD_LIB = $(VIBURNUM_BUILD)/views/sg13g2_IOPadAnalog.lib
 VIBURNUM_PAD_CORNERS = slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C
 VIBURNUM_KIT_PAD_LIBS = $(foreach corner,$(VIBURNUM_PAD_CORNERS),$(VIBURNUM_KIT)/sg13g2_io/lib/sg13g2_io_$(corner).lib)
 VIBURNUM_PAD_LIBS = $(foreach corner,$(VIBURNUM_PAD_CORNERS),$(VIBURNUM_BUILD)/views/sg13g2_io_$(corner)_no_analog.lib)
-VIBURNUM_LANE_STAGE ?= cts
+VIBURNUM_LANE_STAGE ?= eco
 
 # The first Liberty file sets the time unit and the SRAM's comes last. The
 # pads come from the analog pad's own view and a copy of the kit's pad library
@@ -97,7 +97,7 @@ $(VIBURNUM_BUILD)/route.odb: $(VIBURNUM_BUILD)/grt.odb flow/viburnum/route.tcl f
 	$(VIBURNUM_STAGE_ENV) $(PNR) -log $(VIBURNUM_BUILD)/logs/route.log flow/viburnum/route.tcl
 
 # ECO
-# Fixed changes on the routed database, each with its reason in the script.
+# Repairs of the misses that remain on the routed database with its extracted wires.
 $(VIBURNUM_BUILD)/eco.odb: $(VIBURNUM_BUILD)/route.odb flow/viburnum/eco.tcl flow/viburnum/clock_tree.tcl
 	$(VIBURNUM_STAGE_ENV) $(PNR) -log $(VIBURNUM_BUILD)/logs/eco.log flow/viburnum/eco.tcl
 
@@ -170,3 +170,11 @@ $(VIBURNUM_BUILD)/reports/floorplan_check.txt: $(VIBURNUM_BUILD)/place.odb scrip
 	$(VIBURNUM_CHECK_ENV) VIBURNUM_CHECK_STAGE=top VIBURNUM_CHECK_DB=$(VIBURNUM_BUILD)/place.odb \
 		$(PNR) -log $@.log scripts/viburnum_floorplan_check.tcl
 	grep "CHECK" $@.log > $@
+
+# The floorplan check must fail on a bias net with a buffer in it.
+.PHONY: viburnum-check-bad
+viburnum-check-bad: $(VIBURNUM_BUILD)/place.odb
+	! $(VIBURNUM_CHECK_ENV) VIBURNUM_CHECK_STAGE=top VIBURNUM_CHECK_DB=$(VIBURNUM_BUILD)/place.odb \
+		VIBURNUM_CHECK_EDIT=tests/cases/viburnum_buffered_bias.tcl \
+		$(PNR) -log $(VIBURNUM_BUILD)/reports/floorplan_check_bad.log scripts/viburnum_floorplan_check.tcl > /dev/null
+	grep -h "^CHECK FAIL biases" $(VIBURNUM_BUILD)/reports/floorplan_check_bad.log

@@ -16,10 +16,10 @@ if {[file exists $build/$stage.spef]} {
 }
 
 # SCAN PORTS
-# The view serves both modes of the top and cannot hold scan_en, so scan arcs would be timed at the
-# core period in functional mode. The scan inputs get no arcs, and the shift paths inside the
-# partition are signed off at this level.
-set_false_path -from [get_ports {scan_en scan_in}]
+# The view is written from the functional constraints, where scan_en is left free, so that each port
+# keeps the arcs of the registers behind it in both modes: scan_in to the first scan flop, scan_en to
+# every scan flop's enable and clock gate, and the last flop to scan_out. The setup and hold of these
+# arcs hold whatever scan_en is, and the top times and repairs them in each of its modes.
 
 file mkdir $build/views
 write_timing_model -corner $::env(FLOW_CORNER) -library_name double_column_$::env(FLOW_CORNER) \

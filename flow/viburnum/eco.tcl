@@ -4,34 +4,39 @@ load_stage route
 read_modes
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
+read_spef $build/route.spef
 
-# SCAN INPUT HOLD
-# The partition's timing view has no arcs on scan_in, so hold repair at the top never saw the path
-# from each scan_in pad to the first flop of its chain. Flat timing at the fast corner misses it by
-# up to 0.50 ns, so each pin gets a fixed chain of delay cells in front of its double column.
-set hold_cell sg13g2_dlygate4sd3_1
-set hold_stages 3
-remove_fillers
-global_route -start_incremental
-foreach chain {0 1 2 3} {
-    set column [expr {2 * $chain}]
-    set load [get_pins "u_core.g_dc\\\[$column\\\].u_double_column/scan_in"]
-    if {[llength $load] != 1} { error "eco: no scan_in pin on double column $column" }
-    for {set stage 0} {$stage < $hold_stages} {incr stage} {
-        set cell [insert_buffer -buffer_cell $hold_cell -load_pins $load \
-            -buffer_name u_scan_in_hold_${chain}_$stage -net_name scan_in_hold_${chain}_$stage]
-        set_dont_touch $cell
-    }
+# MISSES ON THE ROUTED DATABASE
+# Only misses that remain with the extracted wires are mended here. The margin is small, so that the
+# stage changes nothing on a database that the earlier repairs have closed.
+set hold_margin 0.02
+proc eco_slacks {} {
+    list [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]
 }
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $build/reports/eco.drc.rpt
-check_antennas -report_file $build/reports/eco.antenna.rpt
+proc logic_cells {} {
+    llength [lsearch -all -inline -not -glob [lmap cell [get_cells *] { get_property $cell ref_name }] sg13g2_fill_*]
+}
+lassign [eco_slacks] setup_before hold_before
+set cells_before [logic_cells]
+puts "ECO before: setup $setup_before ns, hold $hold_before ns"
 
-# FILL
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
+if {$setup_before < 0 || $hold_before < $hold_margin} {
+    report_checks -path_delay min -format end -group_path_count 10
+    report_checks -path_delay max -format end -group_path_count 5
+    remove_fillers
+    global_route -start_incremental
+    if {$setup_before < 0} { repair_timing -setup -setup_margin 0.0 }
+    if {$hold_before < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/eco.drc.rpt
+    check_antennas -report_file $build/reports/eco.antenna.rpt
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+} else {
+    puts "ECO no work: the routed database meets setup and the hold margin of $hold_margin ns"
+}
 save_stage eco
 
 # PARASITICS
@@ -40,4 +45,6 @@ run_hook before_extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
 write_spef $build/eco.spef
 read_spef $build/eco.spef
+lassign [eco_slacks] setup_after hold_after
+puts "ECO after: setup $setup_after ns, hold $hold_after ns, [expr {[logic_cells] - $cells_before}] cells added"
 report_stage eco
