@@ -34,6 +34,7 @@ if {$stage eq "column"} {
 
 read_db $::env(VIBURNUM_CHECK_DB)
 set block [ord::get_db_block]
+if {[info exists ::env(VIBURNUM_CHECK_EDIT)]} { source $::env(VIBURNUM_CHECK_EDIT) }
 set core [box_microns [$block getCoreArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 set die [box_microns [$block getDieArea]]
@@ -110,6 +111,28 @@ foreach inst $columns {
 }
 if {[llength $columns] != 8} { lappend wrong "[llength $columns] double columns" }
 if {[llength $wrong]} { check_fail "matrix: [join $wrong {, }]" } else { check_pass "matrix: 8 abutting double columns at the top" }
+
+# BIASES
+# Each bias pad drives the bias pins of the eight double columns by a bare wire. Antenna diodes may
+# hang on it, but no cell may buffer it.
+set wrong {}
+set bias_pads [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_pad_top_bias_*]
+foreach name $bias_pads {
+    set net [[[$block findInst $name] findITerm padres] getNet]
+    if {$net eq "NULL"} { lappend wrong "$name unconnected"; continue }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq "double_column" && [string match bias* [[$iterm getMTerm] getName]]} {
+            incr loads
+        } elseif {[$iterm getInst] ne [$block findInst $name] && [$master getName] ne "sg13g2_antennanp"} {
+            lappend wrong "[[$iterm getInst] getName] ([$master getName]) on [$net getName]"
+        }
+    }
+    if {$loads != 8} { lappend wrong "[$net getName] reaches $loads double columns" }
+}
+if {[llength $bias_pads] != 3} { lappend wrong "[llength $bias_pads] bias pads" }
+if {[llength $wrong]} { check_fail "biases: [join [lrange $wrong 0 9] {, }]" } else { check_pass "biases: three bare nets, each to eight double columns" }
 
 # SRAMS
 # Each SRAM lies under the matrix with its pins facing the SRAM of its pair

@@ -155,6 +155,13 @@ foreach name $listed {
 }
 if {$pins != [llength $listed]} { error "floorplan: $pins pad pins for [llength $listed] pads" }
 
+# ANALOG BIASES
+# The bias pads feed every front end as analog levels, so repair must never buffer or resize their nets.
+foreach pad [get_cells {u_pad_top_bias_*}] {
+    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $pad]/padres]]
+}
+if {[llength [get_cells {u_pad_top_bias_*}]] != 3} { error "floorplan: not three bias pads" }
+
 # MATRIX
 # Eight abutting double columns, centred at the top of the core under the
 # sensor, with their signal pins down towards the end of column.

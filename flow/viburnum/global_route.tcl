@@ -15,7 +15,11 @@ set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
     set inst [odb::dbInst_create [ord::get_db_block] $::diode "partition_antenna_$::diodes"]
+    # The bias nets are closed to repair, but take their diodes like any other net.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
     incr ::diodes
