@@ -4,10 +4,19 @@ FLAT_TOP_DIR = $(BUILD)/viburnum
 FLAT_COLUMN_DIR = $(BUILD)/double_column
 FLAT_PAD_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$(1).lib
 FLAT_STAGE ?= eco
-FLAT_RUN = FLAT_STAGE=$(FLAT_STAGE) FLAT_TOP=$(FLAT_TOP_DIR) FLAT_COLUMN=$(FLAT_COLUMN_DIR) $(STA) scripts/flat_timing.tcl
+FLAT_SPEF = $(BUILD)/checks/flat/chip.spef
+FLAT_RUN = FLAT_STAGE=$(FLAT_STAGE) FLAT_TOP=$(FLAT_TOP_DIR) FLAT_COLUMN=$(FLAT_COLUMN_DIR) FLAT_SPEF=$(FLAT_SPEF) \
+	$(STA) scripts/flat_timing.tcl
+FLAT_INSTANCES = $(foreach index,0 1 2 3 4 5 6 7,'u_core\.g_dc\[$(index)\]\.u_double_column')
+
+# The chip's parasitics, with each double column's port nets joined to the top's nets.
+$(FLAT_SPEF): $(FLAT_TOP_DIR)/$(FLAT_STAGE).spef $(FLAT_COLUMN_DIR)/final.spef scripts/stitch_spef.py
+	@mkdir -p $(@D)
+	python3 scripts/stitch_spef.py --top $(FLAT_TOP_DIR)/$(FLAT_STAGE).spef --block $(FLAT_COLUMN_DIR)/final.spef \
+		--instances $(FLAT_INSTANCES) --out $@
 
 .PHONY: check-flat-timing case-flat-timing
-check-flat-timing:
+check-flat-timing: $(FLAT_SPEF)
 	@mkdir -p $(BUILD)/checks
 	FLAT_MODE=func FLAT_CORNER=slow FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,slow_1p08V_3p0V_125C)" $(FLAT_RUN) > $(BUILD)/checks/flat_func_slow.log 2>&1 \
 		&& grep -h "flat timing" $(BUILD)/checks/flat_func_slow.log || { tail -3 $(BUILD)/checks/flat_func_slow.log; exit 1; }
@@ -19,8 +28,51 @@ check-flat-timing:
 		&& grep -h "flat timing" $(BUILD)/checks/flat_shift_fast.log || { tail -3 $(BUILD)/checks/flat_shift_fast.log; exit 1; }
 
 # A core clock of 4 ns must fail.
-case-flat-timing:
+case-flat-timing: $(FLAT_SPEF)
 	@mkdir -p $(BUILD)/checks
 	! FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_timing/fast_core_clock.sdc \
 		FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,slow_1p08V_3p0V_125C)" $(FLAT_RUN) > $(BUILD)/checks/flat_case.log 2>&1
 	grep -h "FAIL flat timing" $(BUILD)/checks/flat_case.log
+
+# PORT TIMING
+# The worst slack at every double column pin, with the partition's timing view against flat timing, each
+# mode at both corners. The test pulse is bounded by path delays on both sides of the pin, so its
+# budget is split and neither run times it whole.
+PORT_RUN = PORT_STAGE=$(FLAT_STAGE) PORT_TOP=$(FLAT_TOP_DIR) PORT_COLUMN=$(FLAT_COLUMN_DIR) PORT_SPEF=$(FLAT_SPEF) \
+	$(STA) scripts/port_timing.tcl
+PORT_PAD_CORNER_slow = slow_1p08V_3p0V_125C
+PORT_PAD_CORNER_fast = fast_1p32V_3p6V_m40C
+PORT_CASES = func-slow func-fast shift-slow shift-fast
+
+.PHONY: check-port-timing $(addprefix port-timing-,$(PORT_CASES))
+check-port-timing: $(addprefix port-timing-,$(PORT_CASES))
+$(addprefix port-timing-,$(PORT_CASES)): port-timing-%: $(FLAT_SPEF)
+	@mkdir -p $(BUILD)/checks/port_timing
+	@set -e; mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	for view in view flat; do \
+		PORT_MODE=$$mode PORT_CORNER=$$corner PORT_VIEW=$$view PORT_OUT=$(BUILD)/checks/port_timing/$$view-$*.csv \
+		PORT_PAD_LIBS="$(call FLAT_PAD_LIBS,$(PORT_PAD_CORNER_$(word 2,$(subst -, ,$*))))" $(PORT_RUN) \
+			> $(BUILD)/checks/port_timing/$$view-$*.log 2>&1 || { tail -3 $(BUILD)/checks/port_timing/$$view-$*.log; exit 1; }; \
+	done; \
+	python3 scripts/port_timing_compare.py --label "$$mode $$corner" --split test_pulse \
+		--view $(BUILD)/checks/port_timing/view-$*.csv --flat $(BUILD)/checks/port_timing/flat-$*.csv \
+		| tee $(BUILD)/checks/port_timing/$*.txt | grep -v "^port timing"
+
+# A scan input whose hold the view hides must fail.
+.PHONY: case-port-timing
+case-port-timing:
+	! python3 scripts/port_timing_compare.py --label case --view tests/cases/port_timing/view.csv \
+		--flat tests/cases/port_timing/flat.csv > $(BUILD)/checks/port_timing_case.log
+	grep -h "FAIL port timing" $(BUILD)/checks/port_timing_case.log
+
+check-cases: case-flat-timing case-port-timing double_column-check-bad viburnum-check-bad
+
+# A top net on a block pin that the block's SPEF lacks must stop the stitch.
+.PHONY: case-stitch-spef
+case-stitch-spef:
+	@mkdir -p $(BUILD)/checks
+	! python3 scripts/stitch_spef.py --top tests/cases/stitch_spef/top.spef --block tests/cases/stitch_spef/block.spef \
+		--instances u_block --out $(BUILD)/checks/stitch_case.spef > $(BUILD)/checks/stitch_case.log 2>&1
+	grep -h "FAIL stitch" $(BUILD)/checks/stitch_case.log
+
+check-cases: case-stitch-spef

@@ -21,11 +21,10 @@ read_verilog $top_dir/$stage.v
 link_design viburnum
 
 # PARASITICS
-read_spef $top_dir/$stage.spef
+# One SPEF of the chip, in which each port net of a double column joins its top net. Read under the
+# instance's path, the block's SPEF would lose the wires of its port nets.
+read_spef $::env(FLAT_SPEF)
 set columns [get_cells -hierarchical -filter "ref_name == double_column" *]
-foreach column $columns {
-    read_spef -path [get_full_name $column] $column_dir/final.spef
-}
 if {[llength $columns] != 8} {
     puts "FAIL flat timing: [llength $columns] double columns in the top's netlist, not 8"
     exit 1
