@@ -115,6 +115,7 @@ $(DC_BUILD)/final.odb: $(DC_BUILD)/route.odb $(DC_BUILD)/stamps/final
 	@grep -h "^STAGE" $(DC_BUILD)/logs/final.log
 
 # GDS
+# The reserved bump pads and links are marked TopMetal2 no-fill, so that the top's fill keeps out of them.
 # The front end is a black box with no layout yet. Its stand-in carries the outline, the labelled pins
 # and the obstructions as metal, so that the decks check the wiring against its pins and keep-outs.
 $(DC_BUILD)/pixel_frontend.gds: views/pixel_frontend.lef scripts/frontend_gds.py
@@ -123,7 +124,8 @@ $(DC_BUILD)/pixel_frontend.gds: views/pixel_frontend.lef scripts/frontend_gds.py
 $(DC_BUILD)/final.gds: $(DC_BUILD)/final.odb $(DC_BUILD)/pixel_frontend.gds flow/common/stream.py
 	python3 flow/common/stream.py $(DC_BUILD)/final.def $@ --top double_column --tech $(DC_PLATFORM)/sg13g2.lyt \
 		--layer-map $(DC_KIT_LAYER_MAP) --lef $(DC_LEFS) \
-		--cells $(DC_PLATFORM)/gds/sg13g2_stdcell.gds $(DC_BUILD)/pixel_frontend.gds > $(DC_BUILD)/logs/stream.log 2>&1 \
+		--cells $(DC_PLATFORM)/gds/sg13g2_stdcell.gds $(DC_BUILD)/pixel_frontend.gds --nofill TopMetal2 134/23 \
+		> $(DC_BUILD)/logs/stream.log 2>&1 \
 		|| { tail -5 $(DC_BUILD)/logs/stream.log; rm -f $@; exit 1; }
 	@tail -1 $(DC_BUILD)/logs/stream.log
 

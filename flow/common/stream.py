@@ -25,6 +25,18 @@ def def_via_count(def_file):
     return count
 
 
+def def_blockages(def_file, layer_name):
+    """Return the boxes, in DEF units, of the DEF's routing blockages on one layer."""
+    text = open(def_file).read()
+    section = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    boxes = []
+    for line in (section.group(1).split(";") if section else []):
+        match = re.match(rf"\s*-\s+LAYER\s+{re.escape(layer_name)}\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if match:
+            boxes.append(tuple(int(value) for value in match.groups()))
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the cells' own layouts.")
     parser.add_argument("def_file", metavar="DEF")
@@ -34,6 +46,8 @@ def main():
     parser.add_argument("--layer-map", required=True, help="the kit's LEF/DEF layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--cells", nargs="+", required=True, help="GDS files of every cell and macro")
+    parser.add_argument("--nofill", nargs=2, metavar=("LAYER", "GDS_LAYER"),
+                        help="mark the DEF's blockages on LAYER with GDS_LAYER (layer/datatype), which fill avoids")
     args = parser.parse_args()
 
     # READER
@@ -80,10 +94,24 @@ def main():
     if placed != expected:
         sys.exit(f"stream: {placed} vias in the layout for {expected} in {args.def_file}")
 
+    # NO-FILL MARKERS
+    # Reserved areas are empty in the layout, so the fill at the top would take them unless marked.
+    marked = 0
+    if args.nofill:
+        layer_name, gds_layer = args.nofill
+        number, datatype = (int(value) for value in gds_layer.split("/"))
+        units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", open(args.def_file).read(), re.M).group(1))
+        shapes = top.shapes(layout.layer(number, datatype))
+        for x0, y0, x1, y1 in def_blockages(args.def_file, layer_name):
+            shapes.insert(db.DBox(x0 / units, y0 / units, x1 / units, y1 / units))
+            marked += 1
+        if not marked:
+            sys.exit(f"stream: no {layer_name} blockage in {args.def_file} to mark")
+
     options = db.SaveLayoutOptions()
     options.write_context_info = False
     layout.write(args.gds, options)
-    print(f"stream: wrote {args.gds}, {len(used)} cells under {args.top}")
+    print(f"stream: wrote {args.gds}, {len(used)} cells under {args.top}" + (f", {marked} no-fill areas" if marked else ""))
 
 
 if __name__ == "__main__":
