@@ -27,6 +27,7 @@ signoff: frontend-views double_column-views viburnum-gds
 	signoff run signoff/viburnum.toml -j $(THREADS)
 	$(MAKE) -k checks
 -include scripts/flat_timing.mk
+-include scripts/handoff.mk
 
 # README picture, scaled from the routed top's picture.
 doc/layout.png: $(BUILD)/viburnum/layout.png

@@ -2,7 +2,7 @@ Project checks
 ==============
 
 The sign-off command judges each level of Viburnum-ROC on its own. What spans
-both levels, or what it does not measure, is checked by eight short scripts of
+both levels, or what it does not measure, is checked by ten short scripts of
 ours. Each one is a make target in ``scripts/checks.mk``, prints the database,
 netlist or report that it read with its date (the commit for RTL), and fails
 when an input, a section of it or a tool is missing. ``make -k checks`` runs
@@ -53,15 +53,21 @@ double column of 19:06. ``make -k checks`` passed every check.
      - ``check-hold-buffers``
      - run on the same databases, passes (double column 0.05%, top 3.62%)
    * - Clock report
-     - Arrivals from the clock pads at the slow and fast corners, skew and
-       insertion in each domain, the SRAM and double column clock pins against
-       the flops that talk to them, hold slack at those pins, and the clock
-       trees. Written to ``build/checks/clock_report.rst``.
-     - skew 0.6 ns per domain, insertion 3.5 ns
+     - Arrivals from the clock pads at the slow and fast corners on the top
+       after its ECO stage, with the sign-off's extraction of that database.
+       Skew and insertion in each domain, every SRAM and double column clock
+       pin against the flops that launch into it or capture from it, hold
+       slack at those pins, and the clock trees. Written to
+       ``build/checks/clock_report.rst``, which names its command and
+       database.
+     - skew 0.6 ns per domain and between a macro pin and its flops,
+       insertion 3.5 ns, hold slack at the macros >= 0
      - ``clock-report``
-     - run on ``build/viburnum/route.def`` with ``route.spef`` (20:43),
-       passes (skew 0.439 ns in ``clk_core`` and 0.475 ns in ``clk_ro`` at
-       slow, insertion 1.910 and 1.944 ns)
+     - run on a copy of the signed top (``eco.def`` of 21:25), passes (skew
+       0.442 ns in ``clk_core`` and 0.511 ns in ``clk_ro`` at slow,
+       insertion 1.963 and 2.004 ns, largest gap between a macro pin and its
+       flops 0.507 ns). The earlier run on ``build/viburnum/route.def`` with
+       ``route.spef`` (20:43) gave 0.439 and 0.475 ns of skew
    * - IR drop of both levels
      - The ``drop/NET`` items of the ir check in both levels' sign-off
        reports, added for ``VDD``, ``VSS``, ``VDDA`` and ``VSSA``.
@@ -100,6 +106,33 @@ double column of 19:06. ``make -k checks`` passed every check.
        +0.826 ns, hold +0.073 ns, ``shift`` setup +3.225 ns, hold +0.073 ns).
        Before the ECO stage, hold failed by 0.502 ns at the four ``scan_in``
        pins
+   * - Plain SDC
+     - Each level's SDC in each mode, sourced on its routed netlist (the
+       double column's final stage, the top after its ECO stage) with the
+       sign-off's extraction at the slow, typical and fast corners, one corner
+       a session, and written back by the timer with every budget as a plain
+       number. Each file is then read alone on the same database. The worst
+       setup and hold slack of every clock and check, and of every port, must
+       match those of the source SDC, and the source SDC must give the
+       sign-off's worst slacks. Written to ``build/checks/plain_sdc``.
+     - 1 ps
+     - ``check-plain-sdc``
+     - run on a copy of the signed databases (double column 21:24, top
+       21:25), passes in all twelve files (63 budgets of the double column
+       in ``func`` and 61 in ``shift`` made plain, none in the top)
+   * - Sensor bump map
+     - The centre of every pixel's bump pad in die coordinates, from the
+       placement of the double columns in the top's DEF, of the front ends in
+       the double column's DEF, the sensor via stack in the front end's LEF and
+       the TopMetal2 pads and links that the double column reserves. Written
+       to ``build/checks/bump_map.csv`` with the double column, side, row,
+       pixel index, matrix column and matrix row.
+     - 256 distinct pads, each centred on its pixel and joined to a via stack
+       inside its front end, on the pixel pitch in the specification's
+       numbering
+     - ``check-bump-map``
+     - run on the same copy, passes (matrix column 0, row 0 at 632.400,
+       1,334.340 um and column 15, row 15 at 1,892.400, 2,128.140 um)
 
 Notes
 -----
@@ -123,6 +156,24 @@ Notes
   of the view that the top was built with.
 - Lockup latches stay out of the skew. They open on the other edge and only
   matter in shift mode.
+- The flops that talk to a macro are found in the timing graph through the
+  arcs that ``func`` leaves enabled, so scan paths are not among them. A
+  double column's flops include the other double columns, whose
+  ``column_done`` outputs meet in the AND that drives every ``all_done``.
+- The sign-off reads the standard cells from the flow platform's Liberty, an
+  older revision than the PDK's with slightly different delays. The clock
+  report and the plain SDC read the same one, so that their sessions time the
+  database as the sign-off does.
+- A budget that the SDC counts from the mean clock arrival names a register
+  near that mean as its reference pin. The plain SDC gives it from the ideal
+  clock edge instead, with that register's late arrival added to a ``-max``
+  value and its early arrival to a ``-min`` value, and taken off for an
+  output, as the timer counts a reference pin. The arrival differs by corner,
+  so there is one file a mode and corner.
+- The bump pad is not over its front end. It is centred on its pixel, beside
+  the sensor via stack at the front end's centre, and joined to it by a
+  TopMetal2 link. The map therefore gives the pad's centre and holds the via
+  stack inside the front end.
 - The I/O current is that of the nine lane pads driving 8 pF at 3.3 V, the
   lanes at 50 MHz and ``lane_clk`` at 100 MHz. Each I/O supply is shown split
   among all its pads and carried by the bottom side's own pads alone (two

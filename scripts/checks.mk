@@ -17,10 +17,10 @@ define openroad_python
 endef
 
 .PHONY: checks check-xreset check-xreset-rtl check-xreset-netlist check-utilization check-hold-buffers clock-report \
-	check-ir-sum check-pad-em check-scan-shift
+	check-ir-sum check-pad-em check-scan-shift check-plain-sdc check-bump-map
 
 checks: check-xreset check-utilization check-hold-buffers clock-report check-ir-sum check-pad-em check-scan-shift \
-	check-flat-timing
+	check-flat-timing check-plain-sdc check-bump-map
 
 # FOUR-STATE RESET
 check-xreset: check-xreset-rtl check-xreset-netlist
@@ -39,10 +39,24 @@ check-utilization:
 check-hold-buffers:
 	$(call openroad_python,scripts/hold_buffers.py,hold_buffers)
 
+# The top after its ECO stage, with the sign-off's parasitics of that database.
 clock-report:
 	$(CHECK_ENV) python3 scripts/clock_report.py --openroad "$(CHECK_OPENROAD)" --out $(CHECKS) \
 		--column-lef $(DOUBLE_COLUMN_LEF) --column-slow $(DOUBLE_COLUMN_LIB_SLOW) --column-fast $(DOUBLE_COLUMN_LIB_FAST) \
-		--analog-pad $(VIBURNUM_ANALOG_PAD_LIB)
+		--analog-pad $(VIBURNUM_ANALOG_PAD_LIB) --def $(BUILD)/viburnum/eco.def --signoff $(BUILD)/signoff \
+		--command "make clock-report BUILD=$(BUILD)"
+
+# HAND-OFF VIEWS
+# Both levels' constraints without the sign-off's procedures, one file a mode and corner, each timed
+# against its source. The bump map is read from both levels' layouts.
+check-plain-sdc:
+	python3 scripts/plain_sdc.py --timer "$(STA)" --build $(BUILD) --out $(CHECKS)/plain_sdc \
+		--column-views $(dir $(DOUBLE_COLUMN_LIB_SLOW)) --signoff $(BUILD)/signoff
+
+check-bump-map:
+	@mkdir -p $(CHECKS)
+	python3 scripts/bump_map.py --top-def $(BUILD)/viburnum/eco.def --column-def $(BUILD)/double_column/final.def \
+		--frontend-lef views/pixel_frontend.lef --out $(CHECKS)/bump_map.csv
 
 # SUPPLIES
 check-ir-sum:
@@ -66,8 +80,10 @@ define expect_failure
 	@grep "^FAIL" $(CASES)/$(1).log; echo "case $(1): failed as it should"
 endef
 
-.PHONY: check-cases case-xreset case-utilization case-hold-buffers case-clock-report case-ir-sum case-pad-em case-scan-shift
-check-cases: case-xreset case-utilization case-hold-buffers case-clock-report case-ir-sum case-pad-em case-scan-shift
+.PHONY: check-cases case-xreset case-utilization case-hold-buffers case-clock-report case-ir-sum case-pad-em case-scan-shift \
+	case-plain-sdc case-bump-map
+check-cases: case-xreset case-utilization case-hold-buffers case-clock-report case-ir-sum case-pad-em case-scan-shift \
+	case-plain-sdc case-bump-map
 
 case-xreset:
 	mkdir -p $(CASES)/xreset
@@ -104,3 +120,30 @@ case-pad-em:
 case-scan-shift:
 	$(call expect_failure,scan_shift,$(CHECK_ENV) python3 scripts/scan_shift.py --sim "$(SIM_GATES)" --out $(CASES)/scan_shift \
 		--column-edit tests/cases/scan_shift/cut_chain.sed,did not flush)
+
+# One budget of the plain SDC left as the source gives it, without the clock arrival.
+case-plain-sdc:
+	$(call expect_failure,plain_sdc,python3 scripts/plain_sdc.py --timer "$(STA)" --build $(BUILD) \
+		--out $(CASES)/plain_sdc --column-views $(dir $(DOUBLE_COLUMN_LIB_SLOW)) --signoff $(BUILD)/signoff \
+		--levels double_column --modes func --corners slow --edit tests/cases/plain_sdc/all_done_without_arrival.sed,\
+		port all_done max)
+
+# Double column 3 mirrored in place, which swaps its two pixel columns.
+case-bump-map:
+	$(call expect_failure,bump_map,python3 scripts/bump_map.py --top-def tests/cases/bump_map/mirrored_column.def \
+		--column-def $(BUILD)/double_column/final.def --frontend-lef views/pixel_frontend.lef \
+		--out $(CASES)/bump_map.csv,matrix column 6 row 0)
+
+# BUMP KEEP-OUT
+# The top's fill must stay out of the 256 reserved bump pads and their 256 links.
+.PHONY: check-bump-keepout case-bump-keepout
+check-bump-keepout:
+	$(PYTHON_EXE) scripts/bump_keepout.py $(BUILD)/viburnum/viburnum.gds --top viburnum --areas 512
+
+case-bump-keepout:
+	@mkdir -p $(CASES)
+	$(PYTHON_EXE) tests/cases/bump_keepout/make_case.py $(CASES)/bump_keepout.gds
+	$(call expect_failure,bump-keepout,$(PYTHON_EXE) scripts/bump_keepout.py $(CASES)/bump_keepout.gds --top viburnum --areas 2,fill shapes)
+
+checks: check-bump-keepout
+check-cases: case-bump-keepout

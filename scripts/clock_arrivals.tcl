@@ -12,12 +12,7 @@ foreach lib $::env(CLOCK_LIBS) { read_liberty $lib }
 read_def $::env(CLOCK_DEF)
 read_sdc constraints/viburnum_func.sdc
 set_propagated_clock [all_clocks]
-if {$::env(CLOCK_SPEF) ne ""} {
-    read_spef $::env(CLOCK_SPEF)
-} else {
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
-}
+read_spef $::env(CLOCK_SPEF)
 
 # ARRIVALS
 # Late arrival and slew of the rising edge at every register clock pin, macros' pins included. A
@@ -39,19 +34,52 @@ foreach pin [get_pins -of_objects [get_cells *u_sram]] {
     puts $out [join [list address [get_full_name $pin] - - [get_property $pin slew_max_rise]] \t]
 }
 
-# HOLD AT THE MACROS
-# Worst hold slack into each macro port's inputs and out of its clock pin.
+# A register's clock pin for one of its pins. An SRAM pin belongs to the clock of its port.
+proc clock_pin_of {pin} {
+    set clock_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+    if {[llength $clock_pins] < 2} { return $clock_pins }
+    set port [string index [get_property $pin lib_pin_name] 0]
+    foreach clock_pin $clock_pins {
+        if {[string index [get_property $clock_pin lib_pin_name] 0] eq $port} { return $clock_pin }
+    }
+}
+
+# MACROS AND THEIR FLOPS
+# Registers that launch into each macro port's inputs or capture from its outputs, through enabled
+# arcs only, so that the scan paths held off by the mode's case analysis are left out. Then the worst
+# hold slack into the port's inputs and out of its clock pin.
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     if {$master ni {double_column RM_IHPSG13_2P_256x32_c2_bm_bist}} continue
     foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
         set port [string index [get_property $clock_pin lib_pin_name] 0]
         set inputs {}
-        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set outputs {}
+        foreach pin [get_pins -of_objects $cell] {
             set name [get_property $pin lib_pin_name]
             if {$pin eq $clock_pin || ($master ne "double_column" && [string index $name 0] ne $port)} continue
-            lappend inputs $pin
+            switch [get_property $pin direction] {
+                input { lappend inputs $pin }
+                output { lappend outputs $pin }
+            }
         }
+        set clocks [get_full_name [get_property $clock_pin clocks]]
+        set partners {}
+        foreach start [get_fanin -to $inputs -flat -startpoints_only -trace_arcs enabled] {
+            if {[get_property $start is_register_clock]} { dict set partners $start launch }
+        }
+        foreach end [get_fanout -from $outputs -flat -endpoints_only -trace_arcs enabled] {
+            if {[get_property $end is_port]} continue
+            foreach flop [clock_pin_of $end] {
+                set launches [expr {[dict exists $partners $flop] && [dict get $partners $flop] ne "capture"}]
+                dict set partners $flop [expr {$launches ? "both" : "capture"}]
+            }
+        }
+        dict for {flop kind} $partners {
+            if {$flop eq $clock_pin || [lsort [get_full_name [get_property $flop clocks]]] ne [lsort $clocks]} continue
+            puts $out [join [list partner [get_full_name $clock_pin] [get_full_name $flop] $kind -] \t]
+        }
+
         # Each search frees the paths of the one before, so a slack is read before the next.
         foreach kind {hold_in hold_out} {
             if {$kind eq "hold_in"} {

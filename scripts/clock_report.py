@@ -1,8 +1,11 @@
 import argparse
 import bisect
 import csv
+import hashlib
+import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -10,12 +13,22 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.abspath(os.environ.get("BUILD", os.path.join(ROOT, "build")))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Cells, pads, SRAM and the sign-off's name of each corner. The cells' Liberty is the flow platform's,
+# as the sign-off reads it, and the pads' is the flow's copy without the analog pad.
 CORNERS = {
-    "slow": ["sg13g2_stdcell_slow_1p08V_125C", "sg13g2_io_slow_1p08V_3p0V_125C", f"{SRAM}_slow_1p08V_125C"],
-    "fast": ["sg13g2_stdcell_fast_1p32V_m40C", "sg13g2_io_fast_1p32V_3p6V_m40C", f"{SRAM}_fast_1p32V_m55C"],
+    "slow": ["sg13g2_stdcell_slow_1p08V_125C", "sg13g2_io_slow_1p08V_3p0V_125C_no_analog", f"{SRAM}_slow_1p08V_125C",
+             "slow_1p08V_125C"],
+    "fast": ["sg13g2_stdcell_fast_1p32V_m40C", "sg13g2_io_fast_1p32V_3p6V_m40C_no_analog", f"{SRAM}_fast_1p32V_m55C",
+             "fast_1p32V_m40C"],
 }
 DOMAINS = ["clk_core", "clk_ro", "spi_sclk"]
+STAGES = ["floorplan", "pdn", "place", "cts", "grt", "route", "eco"]
+
+# The specification's clock tree limits, which the sign-off does not hold: skew within a domain, with
+# SRAM clock pins counted with their internal delay, and insertion from the clock pad.
 SKEW_LIMIT = 0.6
 INSERTION_LIMIT = 3.5
 
@@ -28,8 +41,22 @@ def fail(message):
     sys.exit(1)
 
 
+def shown(path):
+    path = os.path.abspath(path)
+    return os.path.relpath(path, ROOT) if path.startswith(ROOT + os.sep) else path
+
+
+def date(path):
+    return time.strftime('%Y-%m-%d %H:%M', time.localtime(os.path.getmtime(path)))
+
+
 def stamp(path):
-    return f"{os.path.relpath(path, ROOT)} ({time.strftime('%Y-%m-%d %H:%M', time.localtime(os.path.getmtime(path)))})"
+    return f"{shown(path)} ({date(path)})"
+
+
+def digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
 
 
 # LIBERTY TABLES
@@ -123,22 +150,45 @@ def sram_delay(path):
 
 
 # DATABASE
-def newest(level, stages):
-    found = [os.path.join(BUILD, level, f"{stage}.def") for stage in stages]
-    found = [path for path in found if os.path.isfile(path)]
-    if not found:
-        fail(f"no {' or '.join(s + '.def' for s in stages)} in {os.path.join(BUILD, level)}, so the tree is not built")
-    path = max(found, key=os.path.getmtime)
-    placed = os.path.join(BUILD, level, "place.def")
-    if os.path.isfile(placed) and os.path.getmtime(placed) > os.path.getmtime(path):
-        fail(f"{path} is older than {placed}, so the tree has not been built on this placement")
-    return path
+# A stage counts only if no earlier stage was written after it.
+def database(args):
+    design = os.path.abspath(args.design or os.path.join(BUILD, "viburnum", "eco.def"))
+    if not os.path.isfile(design):
+        fail(f"{design} is missing")
+    stage = os.path.splitext(os.path.basename(design))[0]
+    for earlier in STAGES[:STAGES.index(stage)] if stage in STAGES else []:
+        path = os.path.join(os.path.dirname(design), f"{earlier}.def")
+        if os.path.isfile(path) and os.path.getmtime(path) > os.path.getmtime(design):
+            fail(f"{design} is older than {path}, so it was not built on this layout")
+    return design
+
+
+# The sign-off's extraction of a corner counts only if its report names this DEF's digest.
+def parasitics(args, design, corner):
+    if args.parasitics == "stage":
+        spef = os.path.splitext(design)[0] + ".spef"
+        if not os.path.isfile(spef) or os.path.getmtime(spef) < os.path.getmtime(design) - 60:
+            fail(f"{spef} is missing or older than {design}")
+        return spef
+    signoff = os.path.abspath(args.signoff or os.path.join(BUILD, "signoff"))
+    report = os.path.join(signoff, "viburnum", "report.json")
+    spef = os.path.join(signoff, "viburnum", "parasitics", f"{CORNERS[corner][3]}.spef")
+    for path in (report, spef):
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+    with open(report) as handle:
+        inputs = json.load(handle).get("inputs", {})
+    judged = [value for name, value in inputs.items() if name.endswith(f"/viburnum/{os.path.basename(design)}")]
+    if judged != [digest(design)]:
+        fail(f"{report} was not made on {design}, so its parasitics belong to another layout")
+    return spef
 
 
 def arrivals(args, corner, design, spef):
     column_lib = args.column_slow if corner == "slow" else args.column_fast
-    libs = [os.path.join(KIT, "sg13g2_stdcell", "lib", CORNERS[corner][0] + ".lib"), args.analog_pad,
-            os.path.join(KIT, "sg13g2_io", "lib", CORNERS[corner][1] + ".lib"), column_lib,
+    pad_views = os.path.dirname(os.path.abspath(args.analog_pad))
+    libs = [os.path.join(PLATFORM, "lib", CORNERS[corner][0] + ".lib"), args.analog_pad,
+            os.path.join(pad_views, CORNERS[corner][1] + ".lib"), column_lib,
             os.path.join(KIT, "sg13g2_sram", "lib", CORNERS[corner][2] + ".lib")]
     for path in libs + [args.column_lef]:
         if not os.path.isfile(path):
@@ -147,7 +197,7 @@ def arrivals(args, corner, design, spef):
     log = os.path.join(args.out, f"clock_{corner}.log")
     if os.path.exists(out):
         os.remove(out)
-    environment = dict(os.environ, CLOCK_DEF=design, CLOCK_SPEF=spef or "", CLOCK_OUT=out,
+    environment = dict(os.environ, CLOCK_DEF=design, CLOCK_SPEF=spef, CLOCK_OUT=out,
                        CLOCK_LEFS=f"{KIT}/sg13g2_sram/lef/{SRAM}.lef {args.column_lef}", CLOCK_LIBS=" ".join(libs))
     command = args.openroad.split() + ["-exit", "-no_splash", "-no_init", os.path.join(ROOT, "scripts", "clock_arrivals.tcl")]
     with open(log, "w") as handle:
@@ -159,9 +209,17 @@ def arrivals(args, corner, design, spef):
         fail(f"the {corner} timing session stopped (exit {result.returncode}), see {log}")
     with open(out) as handle:
         rows = list(csv.reader(handle, delimiter="\t"))
-    if not rows:
-        fail(f"the {corner} session found no clock pins")
+    if not rows or any(len(row) != 5 for row in rows):
+        fail(f"the {corner} session found no clock pins, or wrote an unparsed line to {out}")
     return rows, column_lib
+
+
+def table(header, rows):
+    text = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        text.append(f"   * - {row[0]}")
+        text += [f"     - {cell}" for cell in row[1:]]
+    return text + [""]
 
 
 def main():
@@ -171,27 +229,35 @@ def main():
     parser.add_argument("--column-lef", required=True)
     parser.add_argument("--column-slow", required=True)
     parser.add_argument("--column-fast", required=True)
-    parser.add_argument("--analog-pad", required=True)
+    parser.add_argument("--analog-pad", required=True, help="the analog pad's view, beside the pad libraries without it")
+    parser.add_argument("--def", dest="design", help="the top's DEF (default BUILD/viburnum/eco.def, after the ECO stage)")
+    parser.add_argument("--parasitics", choices=["signoff", "stage"], default="signoff",
+                        help="the sign-off's extraction of each corner (default), or the stage's own SPEF")
+    parser.add_argument("--signoff", help="the sign-off's output folder (default BUILD/signoff)")
+    parser.add_argument("--command", help="the command line that the report names")
     args = parser.parse_args()
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
+    command = args.command or "python3 " + " ".join(shlex.quote(word) for word in sys.argv)
 
-    # The stage's SPEF counts only if it was written with its DEF.
-    design = newest("viburnum", ["final", "route", "cts"])
-    spef = os.path.splitext(design)[0] + ".spef"
-    spef = spef if os.path.isfile(spef) and os.path.getmtime(spef) >= os.path.getmtime(design) - 60 else None
-    print(f"clock report on {stamp(design)}, " + (f"parasitics {stamp(spef)}" if spef else "parasitics estimated from placement"))
+    design = database(args)
+    spefs = {corner: parasitics(args, design, corner) for corner in CORNERS}
+    print(f"clock report on {stamp(design)}, parasitics {', '.join(stamp(spef) for spef in spefs.values())}")
 
     sinks = []
     views = []
     hold = {}
+    partners = {}
     trees = []
     for corner in CORNERS:
-        rows, column_lib = arrivals(args, corner, design, spef)
+        rows, column_lib = arrivals(args, corner, design, spefs[corner])
         hold.update({(kind, pin, corner): slack for kind, pin, _, slack, _ in rows if kind.startswith("hold_")})
+        for kind, pin, flop, relation, _ in rows:
+            if kind == "partner":
+                partners.setdefault((pin, corner), {})[flop] = relation
         if corner == "slow":
             trees = [(net, master, int(loads), clocks) for kind, net, master, loads, clocks in rows if kind == "tree"]
-        views.append(stamp(column_lib))
+        views.append(f"``{shown(column_lib)}`` ({date(column_lib)})")
         insertion = column_insertion(column_lib)
         delay = sram_delay(os.path.join(KIT, "sg13g2_sram", "lib", CORNERS[corner][2] + ".lib"))
         address = {}
@@ -226,32 +292,40 @@ def main():
             verdict = "pass" if skew <= SKEW_LIMIT and late["effective"] <= INSERTION_LIMIT else "FAIL"
             if verdict != "pass":
                 failed.append(f"{domain} at {corner}")
-            domain_rows.append([domain, corner, str(len(chosen)), f"{early['effective']:.3f}", f"{late['effective']:.3f}",
-                                f"{skew:.3f}", late["pin"], verdict])
+            domain_rows.append([f"``{domain}``", corner, str(len(chosen)), f"{early['effective']:.3f}",
+                                f"{late['effective']:.3f}", f"{skew:.3f}", f"``{late['pin']}``", verdict])
             print(f"  {domain:9s} {corner}: {len(chosen)} pins, insertion {late['effective']:.3f} ns, skew {skew:.3f} ns  {verdict}")
 
-    # MACROS AND THEIR FLOPS
-    macro_rows = []
+    # MACROS AGAINST THEIR FLOPS
+    # Flops that launch into the macro port or capture from it, with the macros among them counted at
+    # their own internal delay like every other sink.
+    macro_rows = {"double_column": [], SRAM: []}
+    by_pin = {(s["pin"], s["corner"]): s for s in sinks}
     for s in sinks:
-        if s["master"] not in ("double_column", SRAM):
+        if s["master"] not in macro_rows:
             continue
-        index = re.search(r"g_(?:eoc|dc)\[(\d+)\]", s["pin"]).group(1)
-        if s["pin"].endswith("/B_CLK"):
-            partners = ["u_core.u_drain."]
-        elif s["master"] == SRAM:
-            partners = [f"u_core.g_eoc[{index}].u_end_of_column.", f"u_core.g_dc[{index}].u_double_column/"]
-        else:
-            partners = [f"u_core.g_eoc[{index}].u_end_of_column.", "u_core.u_frame_sequencer.", "u_core.u_config_loader.",
-                        "u_core.u_register_file."]
-        flops = [f["effective"] for f in sinks if f["corner"] == s["corner"] and f["pin"] != s["pin"]
-                 and any(f["pin"].startswith(p) for p in partners)]
+        related = partners.get((s["pin"], s["corner"]), {})
+        flops = [by_pin[(pin, s["corner"])] for pin in related if (pin, s["corner"]) in by_pin]
         if not flops:
-            fail(f"no flops found that talk to {s['pin']}")
-        worst = max(abs(s["effective"] - min(flops)), abs(s["effective"] - max(flops)))
+            fail(f"no flops found that talk to {s['pin']} at {s['corner']}")
+        farthest = max(flops, key=lambda f: abs(f["effective"] - s["effective"]))
+        gap = abs(farthest["effective"] - s["effective"])
+        launching = sum(1 for f in flops if related[f["pin"]] in ("launch", "both"))
+        capturing = sum(1 for f in flops if related[f["pin"]] in ("capture", "both"))
         slacks = [hold.get((kind, s["pin"], s["corner"]), "none") for kind in ("hold_in", "hold_out")]
-        macro_rows.append([s["pin"], s["corner"], f"{s['arrival']:.3f}", f"{s['internal']:.3f}", f"{s['effective']:.3f}",
-                           f"{min(flops):.3f} to {max(flops):.3f}", f"{worst:.3f}",
-                           *[slack if slack == "none" else f"{float(slack):.3f}" for slack in slacks]])
+        slacks = [slack if slack == "none" else float(slack) for slack in slacks]
+        verdict = "pass" if gap <= SKEW_LIMIT and all(slack == "none" or slack >= 0 for slack in slacks) else "FAIL"
+        if verdict != "pass":
+            failed.append(f"{s['pin']} at {s['corner']}")
+        macro_rows[s["master"]].append(
+            [f"``{s['pin']}``", s["corner"], f"{s['arrival']:.3f}", f"{s['internal']:.3f}", f"{s['effective']:.3f}",
+             f"{launching} / {capturing}", f"{min(f['effective'] for f in flops):.3f} to {max(f['effective'] for f in flops):.3f}",
+             f"{gap:.3f}", f"``{farthest['pin']}``", *[slack if slack == "none" else f"{slack:.3f}" for slack in slacks], verdict])
+    for master, rows in macro_rows.items():
+        if not rows:
+            fail(f"no clock pin of {master} in {design}")
+        worst = max(float(row[7]) for row in rows)
+        print(f"  {len(rows)} clock pins of {master} against their flops, largest gap {worst:.3f} ns")
 
     # CLOCK TREES
     tree_rows = []
@@ -261,40 +335,51 @@ def main():
             fail(f"no clock net of {domain} in {design}")
         widest = max(nets, key=lambda tree: tree[2])
         cells = sum(1 for tree in nets if not tree[1].startswith("sg13g2_IOPad"))
-        tree_rows.append([domain, str(len(nets)), str(cells), str(widest[2]), widest[0]])
+        tree_rows.append([f"``{domain}``", str(len(nets)), str(cells), str(widest[2]), f"``{widest[0]}``"])
 
     # REPORT
-    def table(header, rows):
-        text = [".. list-table::", "   :header-rows: 1", ""]
-        for row in [header] + rows:
-            text.append(f"   * - {row[0]}")
-            text += [f"     - {cell}" for cell in row[1:]]
-        return text + [""]
-
+    parasitics_text = (f"the sign-off's extraction of each corner, ``{shown(spefs['slow'])}`` and ``{os.path.basename(spefs['fast'])}``"
+                       if args.parasitics == "signoff" else f"the stage's own extraction, ``{shown(spefs['slow'])}``")
+    macro_header = ["Clock pin", "Corner", "Pin", "Internal", "Effective", "Flops (launch / capture)", "Flops' arrivals",
+                    "Largest gap", "Farthest flop", "Hold in", "Hold out", "Verdict"]
     lines = ["Clock report", "============", "",
-             f"Database {stamp(design)}, " + (f"parasitics {stamp(spef)}." if spef else "parasitics estimated from placement (no SPEF)."),
-             f"Double column views {', '.join(views)}.", "",
-             "Arrivals are late rising edges from the clock pad's pin, in ns, one corner a session. A double column's clk pin",
-             "adds its view's max_clock_tree_path at the pin's slew. An SRAM clock pin adds the middle of its address pins'",
-             "setup and hold window from the SRAM Liberty, at the clock and address slews, as its internal clock delay.",
-             f"The limits are a skew of {SKEW_LIMIT} ns per domain and an insertion of {INSERTION_LIMIT} ns.", "",
-             "Domains", "-------", ""]
-    lines += table(["Domain", "Corner", "Pins", "Earliest", "Latest", "Skew", "Latest pin", "Verdict"], domain_rows)
-    lines += ["Macros against their flops", "--------------------------", "",
-              "The flops of an SRAM's port A are its end of column and its double column, those of port B the drain, and",
-              "those of a double column its end of column, the sequencer, the configuration loader and the registers.",
-              "Hold slack is the worst into the port's inputs and out of its clock pin.", ""]
-    lines += table(["Clock pin", "Corner", "Pin", "Internal", "Effective", "Flops", "Worst gap", "Hold in", "Hold out"],
-                   macro_rows)
+             f"This file is generated by ``{command}`` (``scripts/clock_report.py``). Do not edit it.", "",
+             f"Database ``{shown(design)}`` ({date(design)}, SHA-256 {digest(design)[:16]}), "
+             f"with {parasitics_text}. The double column is timed from its views {' and '.join(views)}.", "",
+             "Every arrival is the late rising edge in ns from the clock's pad pin, in ``func`` with the clocks propagated, "
+             "one corner a session. A double column's ``clk`` pin adds its view's ``max_clock_tree_path`` at the pin's slew. "
+             "An SRAM clock pin adds the middle of its address pins' setup and hold window from the SRAM Liberty, at the "
+             "clock and address slews, as its internal clock delay. The sum is the effective arrival.", "",
+             "Limits", "------", ""]
+    lines += table(["Figure", "Limit", "Source"], [
+        ["skew within a domain, effective arrivals", f"{SKEW_LIMIT} ns", "specification, Clock tree"],
+        ["insertion from the clock pad, effective arrivals", f"{INSERTION_LIMIT} ns", "specification, Clock tree"],
+        ["gap between a macro clock pin and a flop that talks to it", f"{SKEW_LIMIT} ns", "the skew limit, as both are sinks of one domain"],
+        ["hold slack into a macro port and out of its clock pin", "0 ns or more", "sign-off"],
+    ])
+    lines += ["The sign-off's limit files hold neither skew nor insertion. Its own clock check holds the registers on "
+              "each level's port paths near their mean arrival, and is reported there.", "",
+              "Domains", "-------", ""]
+    lines += table(["Domain", "Corner", "Pins", "Earliest", "Latest (insertion)", "Skew", "Latest pin", "Verdict"], domain_rows)
+    lines += ["SRAM clock pins", "---------------", "",
+              "The flops of a port are found in the timing graph: those that launch into its inputs and those that "
+              "capture from its outputs, in the same domain. Port A is written from the end of column and its double "
+              "column, and port B read by the drain. Hold slack is the worst into the port's inputs and out of its "
+              "clock pin.", ""]
+    lines += table(macro_header, macro_rows[SRAM])
+    lines += ["Double column clock pins", "------------------------", "",
+              "The flops of a double column are found in the same way. They include the other double columns, whose "
+              "``column_done`` outputs meet in the AND that drives every ``all_done`` input.", ""]
+    lines += table(macro_header, macro_rows["double_column"])
     lines += ["Clock trees", "-----------", ""]
     lines += table(["Domain", "Clock nets", "Driving cells", "Largest fanout", "On net"], tree_rows)
     report = os.path.join(args.out, "clock_report.rst")
     with open(report, "w") as handle:
         handle.write("\n".join(lines))
-    print(f"wrote {os.path.relpath(report, ROOT)}")
+    print(f"wrote {shown(report)}")
 
     if failed:
-        fail(f"{', '.join(failed)} over {SKEW_LIMIT} ns of skew or {INSERTION_LIMIT} ns of insertion")
+        fail(f"{', '.join(failed)} over the limits")
     print("PASS clock report")
 
 

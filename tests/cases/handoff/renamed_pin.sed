@@ -1,0 +1,1 @@
+s/pin("test_mode")/pin("test_mod")/

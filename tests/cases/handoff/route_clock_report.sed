@@ -1,0 +1,1 @@
+s|viburnum/eco\.|viburnum/route.|g

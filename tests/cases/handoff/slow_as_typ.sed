@@ -1,0 +1,1 @@
+s/^library (viburnum_slow)/library (viburnum_typ)/
