@@ -65,6 +65,15 @@ module reference_model (
   int shutter_low_edges = 0;
   int shutter_high_edges = 0;
 
+  // DISCRIMINATORS AFTER A CORE SOFT RESET
+  // The pins do not show the edge at which a core soft reset ends, so every
+  // discriminator is logged from the request on and the first frame after
+  // the reset is predicted once a test has found the edge that opened it.
+  localparam int RELEASE_LOG_EDGES = 160;
+  typedef bit [COLUMNS * MAX_PIXELS - 1:0] disc_vector_t;
+  disc_vector_t release_log[$];
+  longint release_log_first = -1;                   // edge of the first sample
+
   // REGISTER HISTORY FOR READ-BACK
   typedef struct {
     realtime at;
@@ -211,7 +220,67 @@ module reference_model (
     opened_since_reset = 1'b0;
     number_known = 1'b0;
     clear_pixels(1'b0);
+    release_log.delete();
+    release_log_first = core_edge + 1;
     note_history();
+  endfunction
+
+  // The frame that opened at edge open_at after a core soft reset and closed
+  // at edge close_at. Every pixel's synchronizer is clear after the edge
+  // three before the opening, which is the last edge in reset.
+  function automatic void release_frame(longint open_at, longint close_at, ref hit_expect_t hits[$]);
+    bit first [COLUMNS][MAX_PIXELS];
+    bit sync [COLUMNS][MAX_PIXELS];
+    bit last [COLUMNS][MAX_PIXELS];
+    bit recorded [COLUMNS][MAX_PIXELS];
+    bit stopped [COLUMNS][MAX_PIXELS];
+    int toa_count [COLUMNS][MAX_PIXELS];
+    int ticks [COLUMNS][MAX_PIXELS];
+    disc_vector_t sample;
+    longint index;
+    hit_expect_t entry;
+
+    hits.delete();
+    if (release_log_first < 0 || open_at - 2 < release_log_first || close_at - release_log_first >= release_log.size()) begin
+      fail($sformatf("bench: edges %0d to %0d are not in the log after the core soft reset", open_at - 2, close_at));
+      return;
+    end
+    for (int d = 0; d < COLUMNS; d++) begin
+      for (int i = 0; i < MAX_PIXELS; i++) begin
+        first[d][i] = 1'b0;
+        sync[d][i] = 1'b0;
+        last[d][i] = 1'b0;
+        recorded[d][i] = 1'b0;
+        stopped[d][i] = 1'b0;
+        toa_count[d][i] = 0;
+        ticks[d][i] = 0;
+      end
+    end
+
+    for (longint e = open_at - 2; e <= close_at; e++) begin
+      index = e - release_log_first;
+      sample = release_log[index];
+      for (int d = 0; d < COLUMNS; d++) begin
+        for (int i = 0; i < pixels; i++) begin
+          if (e > open_at)
+            pixel_open_edge(sync[d][i], last[d][i], masked(d, i), recorded[d][i], toa_count[d][i], ticks[d][i], stopped[d][i]);
+          last[d][i] = sync[d][i];
+          sync[d][i] = first[d][i];
+          first[d][i] = sample[MAX_PIXELS * d + i];
+        end
+      end
+    end
+
+    for (int d = 0; d < COLUMNS; d++) begin
+      for (int i = 0; i < pixels; i++) begin
+        if (recorded[d][i]) begin
+          entry.tot_low = tot_low(ticks[d][i]);
+          entry.tot_high = tot_high(ticks[d][i]);
+          entry.word = hit_word(d, i, toa_count[d][i], entry.tot_low);
+          hits.push_back(entry);
+        end
+      end
+    end
   endfunction
 
   function automatic void readout_reset_request();
@@ -323,6 +392,14 @@ module reference_model (
         sampled[d][i] = disc_level[d][i] || test_active[d][i];
   endfunction
 
+  function automatic void log_discs(const ref bit sampled [COLUMNS][MAX_PIXELS]);
+    disc_vector_t sample;
+    for (int d = 0; d < COLUMNS; d++)
+      for (int i = 0; i < MAX_PIXELS; i++)
+        sample[MAX_PIXELS * d + i] = sampled[d][i];
+    release_log.push_back(sample);
+  endfunction
+
   function automatic void shift_discs(const ref bit sampled [COLUMNS][MAX_PIXELS]);
     for (int d = 0; d < COLUMNS; d++) begin
       for (int i = 0; i < MAX_PIXELS; i++) begin
@@ -333,41 +410,41 @@ module reference_model (
     end
   endfunction
 
+  // An edge of one pixel while the frame is open. The first synchronized
+  // rise records the hit, and later edges count TOA and TOT.
+  function automatic void pixel_open_edge(bit q, bit last, bit is_masked, inout bit recorded, inout int toa_count,
+                                          inout int ticks, inout bit stopped);
+    if (recorded) begin
+      if (toa_count < TOA_LIMIT)
+        toa_count++;
+      if (!stopped) begin
+        if (q)
+          ticks++;
+        else
+          stopped = 1'b1;
+      end
+    end else if (q && !last && !is_masked) begin
+      recorded = 1'b1;
+      toa_count = 0;
+      ticks = 0;
+      stopped = 1'b0;
+    end
+  endfunction
+
   function automatic void exact_edge(bit shutter_pin, const ref bit sampled [COLUMNS][MAX_PIXELS]);
     bit open_before = frame_open;
     bit all_done = 1'b1;
     bit next_open;
-    bit q;
-    bit rise;
     int lowest;
 
     foreach (column_done[d])
       all_done &= column_done[d];
 
     // pixels record and count while the frame is open
-    if (open_before) begin
-      for (int d = 0; d < COLUMNS; d++) begin
-        for (int i = 0; i < pixels; i++) begin
-          q = disc_sync[d][i];
-          rise = q && !disc_last[d][i];
-          if (hit[d][i]) begin
-            if (toa[d][i] < TOA_LIMIT)
-              toa[d][i]++;
-            if (!tot_stopped[d][i]) begin
-              if (q)
-                tot_ticks[d][i]++;
-              else
-                tot_stopped[d][i] = 1'b1;
-            end
-          end else if (rise && !masked(d, i)) begin
-            hit[d][i] = 1'b1;
-            toa[d][i] = 0;
-            tot_ticks[d][i] = 0;
-            tot_stopped[d][i] = 1'b0;
-          end
-        end
-      end
-    end
+    if (open_before)
+      for (int d = 0; d < COLUMNS; d++)
+        for (int i = 0; i < pixels; i++)
+          pixel_open_edge(disc_sync[d][i], disc_last[d][i], masked(d, i), hit[d][i], toa[d][i], tot_ticks[d][i], tot_stopped[d][i]);
 
     // columns send their lowest pending pixel while the frame is closed
     if (!open_before) begin
@@ -512,6 +589,8 @@ module reference_model (
     reset_first = rst_n;
     shutter_pin = shutter;
     sample_discs(sampled);
+    if (release_log_first >= 0 && core_edge >= release_log_first && release_log.size() < RELEASE_LOG_EDGES)
+      log_discs(sampled);
 
     if (!active) begin
       hold_in_reset();

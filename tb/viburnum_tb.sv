@@ -1580,10 +1580,76 @@ module viburnum_tb;
     finish_run();
   endtask
 
+  // DISCRIMINATORS ACROSS A CORE RESET
+  // A pixel held high rises before the reset and stays high across its
+  // release, and may fall and rise again later, just after edge again. Only
+  // that second rise can give a hit, recorded three edges later if the frame
+  // was open after the edge before.
+  typedef struct {
+    int column;
+    int pixel;
+    longint again;                                  // -1 for no second rise
+  } held_disc_t;
+
+  held_disc_t held_discs[$];
+
+  function automatic void hold_high(int column, int pixel);
+    longint rise_edge = core_edge + 1;
+    if (disc_free_after[column][pixel] > rise_edge)
+      rise_edge = disc_free_after[column][pixel];
+    disc_events.push_back('{at: rise_edge, column: column, pixel: pixel, level: 1'b1});
+    disc_free_after[column][pixel] = 64'h7FFF_FFFF_FFFF_FFFF;
+    held_discs.push_back('{column: column, pixel: pixel, again: -1});
+  endfunction
+
+  // The k-th held pixel falls just after edge fall and, unless again is
+  // negative, rises again just after edge again for width edges.
+  function automatic void let_go(int k, longint fall, longint again, int width = 3);
+    int column = held_discs[k].column;
+    int pixel = held_discs[k].pixel;
+    disc_events.push_back('{at: fall, column: column, pixel: pixel, level: 1'b0});
+    disc_free_after[column][pixel] = fall + 1;
+    held_discs[k].again = again;
+    if (again >= 0)
+      schedule_pulse(column, pixel, again, width);
+  endfunction
+
+  function automatic void check_held(frame_record first, longint open_at, longint close_at, string moment);
+    observed_frame frame;
+    longint hit_edge;
+    bit expected;
+    bit recorded;
+    int toa;
+    if (first == null || first.number != 0) begin
+      fail($sformatf("bench: %s: no frame 0 expected", moment));
+      return;
+    end
+    frame = find_observed(first);
+    if (frame == null) begin
+      fail($sformatf("%s: frame 0 never reached the lanes", moment));
+      return;
+    end
+    foreach (held_discs[k]) begin
+      hit_edge = held_discs[k].again + DISC_TO_HIT_EDGES;
+      expected = held_discs[k].again >= 0 && hit_edge > open_at && hit_edge <= close_at;
+      recorded = observed_has(frame, held_discs[k].column, held_discs[k].pixel, toa);
+      if (recorded && !expected)
+        fail($sformatf("%s: double column %0d pixel %0d recorded with TOA %0d, but it rose before frame %0d opened at edge %0d",
+                       moment, held_discs[k].column, held_discs[k].pixel, toa, frame.number, open_at));
+      else if (!recorded && expected)
+        fail($sformatf("%s: double column %0d pixel %0d rose after edge %0d in frame %0d and was not recorded",
+                       moment, held_discs[k].column, held_discs[k].pixel, held_discs[k].again, frame.number));
+      else if (recorded && toa != int'(close_at - hit_edge))
+        fail($sformatf("%s: double column %0d pixel %0d has TOA %0d, expected %0d",
+                       moment, held_discs[k].column, held_discs[k].pixel, toa, close_at - hit_edge));
+    end
+  endfunction
+
   // CHIP RESET AND CORE SOFT RESET IN MID-TRAFFIC
   task automatic test_resets_core();
     longint release_edge;
     longint request_edge;
+    longint open_at;
     longint close_edge;
     localparam int SWEEP = 40;
     int sweep_first = 1;
@@ -1591,8 +1657,10 @@ module viburnum_tb;
     int first_recorded;
     int toa;
     int opened_after;
+    frame_record first_record;
     frame_record frame_zero_record;
     observed_frame frame0;
+    hit_expect_t predicted[$];
 
     // rst_n while a frame is open and the drain is busy
     for (int f = 0; f < 5; f++)
@@ -1606,18 +1674,42 @@ module viburnum_tb;
     control_shadow = 16'd0;
     restart_buffer_checks();
     all_pixels_pulse(core_edge + 3, 4, 5);
+    held_discs.delete();
+    hold_high(2, 14);
+    hold_high(3, 15);
+    hold_high(6, 16);
     spi_write(ADDR_SCRATCH, 16'hBEEF);
     next_edges(1, LATE_PHASE_NS);
     rst_n = 1'b1;
     release_edge = core_edge;
     schedule_pulse(0, 4, release_edge + 2, 3);      // first cycle out of reset, frame not yet open
     schedule_pulse(1, 4, release_edge + 3, 3);
-    spi_write(ADDR_SCRATCH, 16'hA5C3);
-    spi_read(ADDR_SCRATCH);
-    spi_read(ADDR_CHIP_ID);
-    close_frame(1'b1);
+
+    // frame 0 opens after the reset and shutter synchronizers
+    open_at = release_edge + 2 + SHUTTER_SYNC_EDGES + 1;
+    close_edge = release_edge + 40 + SHUTTER_SYNC_EDGES + 1;
+    let_go(0, open_at - 2, open_at + 1);
+    let_go(1, open_at + 2, open_at + 6);
+    let_go(2, close_edge + 2, -1);
+    fork
+      begin
+        spi_write(ADDR_SCRATCH, 16'hA5C3);
+        spi_read(ADDR_SCRATCH);
+        spi_read(ADDR_CHIP_ID);
+      end
+      begin
+        until_edge(open_at);
+        if (!model.frame_open || model.open_edge != open_at)
+          fail($sformatf("bench: frame 0 after rst_n not opened at edge %0d", open_at));
+        until_edge(release_edge + 39);
+        close_frame(1'b1);
+        until_edge(close_edge);
+        first_record = expected_frames.size() > 0 ? expected_frames[$] : null;
+      end
+    join
     for (int f = 0; f < 4; f++)
       traffic_frame(30, 30, 10, 1'b1);
+    check_held(first_record, open_at, close_edge, "rst_n release");
 
     // core soft reset while a frame is open and the drain is busy
     for (int k = 0; k < 4; k++)
@@ -1629,6 +1721,10 @@ module viburnum_tb;
     open_frame();
     random_hits(40, 30, 10);
     next_edges(10);
+    held_discs.delete();
+    hold_high(2, 14);
+    hold_high(3, 15);
+    hold_high(6, 16);
     model.resync_blocked = 1'b1;
     model.allow_uncertain_hits = 1'b1;
     seen = spi_last_edges;
@@ -1638,6 +1734,14 @@ module viburnum_tb;
         wait (spi_last_edges == seen + 1);
         for (int k = 0; k < SWEEP; k++)
           schedule_pulse(k % COLUMNS, 8 + k / COLUMNS, last_spi_core_edge + sweep_first + k, 2);
+
+        // Frame 0 opens 20 to 30 edges after the write. The first pixel
+        // falls and rises again while the core is surely still in reset and
+        // stays high past the close, the second does so once the frame is
+        // surely open, and the third falls after the close.
+        let_go(0, last_spi_core_edge + 10, last_spi_core_edge + 14, 70);
+        let_go(1, last_spi_core_edge + 32, last_spi_core_edge + 36);
+        let_go(2, last_spi_core_edge + 80, -1);
       end
     join
     request_edge = last_spi_core_edge;
@@ -1683,8 +1787,6 @@ module viburnum_tb;
         fail($sformatf("frame 0 sweep: pixel %0d recorded, later pixel %0d not", first_recorded, k));
       end
     end
-    if (frame0.hits.size() != (first_recorded < 0 ? 0 : SWEEP - first_recorded))
-      fail($sformatf("frame 0 after the core soft reset holds %0d hits, %0d from the sweep", frame0.hits.size(), SWEEP - first_recorded));
     if (first_recorded <= 0) begin
       fail($sformatf("frame 0 sweep found no boundary (first recorded %0d)", first_recorded));
     end else begin
@@ -1693,6 +1795,12 @@ module viburnum_tb;
       if (opened_after < 1 + SOFT_RESET_CYCLES + SHUTTER_SYNC_EDGES + 1 || opened_after > READ_CAPTURE_CYCLES + SOFT_RESET_CYCLES + 2 + SHUTTER_SYNC_EDGES + 2)
         fail($sformatf("frame 0 opened %0d edges after the soft reset write, outside %0d to %0d", opened_after,
                        1 + SOFT_RESET_CYCLES + SHUTTER_SYNC_EDGES + 1, READ_CAPTURE_CYCLES + SOFT_RESET_CYCLES + 2 + SHUTTER_SYNC_EDGES + 2));
+
+      // every hit of frame 0, as the model gives it from that opening
+      model.release_frame(request_edge + opened_after, close_edge, predicted);
+      frame_zero_record.hits = predicted;
+      compare_hits(frame_zero_record, frame0, 1'b0);
+      check_held(frame_zero_record, request_edge + opened_after, close_edge, "core soft reset");
     end
 
     test_mode_reset();
@@ -1706,6 +1814,9 @@ module viburnum_tb;
   // once every synchronizer has caught up, which cuts the first training pair.
   task automatic test_mode_reset();
     longint release_edge;
+    longint open_at;
+    longint close_edge;
+    frame_record first_record;
 
     wait_closed();
     open_frame();
@@ -1714,23 +1825,45 @@ module viburnum_tb;
     close_frame(1'b0);
     next_edges(150);
     test_mode = 1'b1;
+    held_discs.delete();
+    hold_high(2, 14);
+    hold_high(3, 15);
+    hold_high(6, 16);
     next_edges(20);
     shutter = 1'b1;
 
     pulse_reset_in_test_mode();
     release_edge = core_edge;
+    open_at = release_edge + SHUTTER_SYNC_EDGES + 1;
     for (int k = 0; k < 2 * COLUMNS; k++)
       schedule_pulse(k % COLUMNS, 20 + k / COLUMNS, release_edge + 1 + k % COLUMNS, 2);
+    let_go(0, open_at - 2, open_at + 1);
+    let_go(1, open_at + 2, open_at + 6);
+    let_go(2, open_at + 64, -1);
+
+    // a rise after rst_n returns and before the next edge
+    #(2.0);
+    disc_level[5][18] = 1'b1;
+    disc_events.push_back('{at: release_edge + 3, column: 5, pixel: 18, level: 1'b0});
+    disc_free_after[5][18] = release_edge + 4;
+    held_discs.push_back('{column: 5, pixel: 18, again: release_edge});
+
     next_edges(4);
     test_mode = 1'b0;
+    if (!model.frame_open || model.open_edge != open_at)
+      fail($sformatf("bench: frame 0 after the test-mode pulse not opened at edge %0d", open_at));
 
     next_edges(40);
     close_frame(1'b0);
+    close_edge = core_edge + SHUTTER_SYNC_EDGES + 1;
+    until_edge(close_edge);
+    first_record = expected_frames.size() > 0 ? expected_frames[$] : null;
     wait_closed();
     spi_write(ADDR_SCRATCH, 16'h7E57);
     spi_read(ADDR_SCRATCH);
     traffic_frame(30, 30, 8, 1'b0);
     finish_run();
+    check_held(first_record, open_at, close_edge, "test-mode rst_n pulse");
   endtask
 
   // READOUT SOFT RESET WITH ONE BUFFER FULL, AND IN MID-TRAFFIC
