@@ -22,9 +22,11 @@ ci:
 
 # SIGN-OFF
 # Every level from RTL to GDS, the sign-off command on each level, then the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 signoff: frontend-views double_column-views viburnum-gds
-	signoff run signoff/double_column.toml -j $(THREADS)
-	signoff run signoff/viburnum.toml -j $(THREADS)
+	signoff run signoff/double_column.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/viburnum.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k checks
 -include scripts/flat_timing.mk
 -include scripts/handoff.mk

@@ -34,4 +34,4 @@ viburnum,power_mw,92.7813
 viburnum,setup_slack_ns,0.713366
 viburnum,synth_cells,5448
 viburnum,timed_endpoints,6730
-viburnum,wire_length_um,821469
+viburnum,wire_length_um,804705

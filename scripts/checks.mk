@@ -20,7 +20,7 @@ endef
 	check-ir-sum check-pad-em check-scan-shift check-plain-sdc check-bump-map
 
 checks: check-xreset check-utilization check-hold-buffers clock-report check-ir-sum check-pad-em check-scan-shift \
-	check-flat-timing check-plain-sdc check-bump-map
+	check-flat-timing check-plain-sdc check-bump-map viburnum-lanes
 
 # FOUR-STATE RESET
 check-xreset: check-xreset-rtl check-xreset-netlist
