@@ -2,8 +2,8 @@ Project checks
 ==============
 
 The sign-off command judges each level of Viburnum-ROC on its own. What spans
-both levels, or what it does not measure, is checked by ten short scripts of
-ours. Each one is a make target in ``scripts/checks.mk``, prints the database,
+both levels, or what it does not measure, is checked by twelve short scripts
+of ours. Each one is a make target in ``scripts/checks.mk``, prints the database,
 netlist or report that it read with its date (the commit for RTL), and fails
 when an input, a section of it or a tool is missing. ``make -k checks`` runs
 them all.
@@ -14,9 +14,10 @@ shows each check failing on it. A case that passes fails that target.
 Checks
 ------
 
-The status below is that of the latest run, on 2026-12-20, on the databases
-of the top's rerun with the DRC fixes (commit 846e615, routed 20:43) and the
-double column of 19:06. ``make -k checks`` passed every check.
+The status below is that of the release build (Release 1.0): ``make
+signoff`` from a clean checkout of commit 5358340, whose last step ran ``make
+-k checks`` on the databases it had just built and signed. Every check passed,
+and ``make check-cases`` showed every check failing on its case.
 
 .. list-table::
    :header-rows: 1
@@ -34,24 +35,23 @@ double column of 19:06. ``make -k checks`` passed every check.
        after it. In a netlist the units' register outputs are read.
      - no unknown value
      - ``check-xreset``
-     - run on the RTL at 02d3044 and on the synthesized netlists of 19:05 and
-       19:06, both pass
+     - passes on the RTL and on both synthesized netlists
    * - Flat utilization
      - The double column's standard cells and front ends times the eight
        copies, the top's standard cells and the eight SRAMs, over the top's
        core area. Fill and decap cells are not counted.
      - 56 +- 2%
      - ``check-utilization``
-     - run on ``build/double_column/final.def`` (19:06) and
-       ``build/viburnum/route.def`` (20:43), passes at 57.0% of the
-       1,782.72 x 1,784.16 um core (59.0% on the first 1,750 um core)
+     - passes at 57.0% of the 1,782.72 x 1,784.16 um core (59.0% on the
+       first 1,750 um core). It reads the top's ``route.def``, which the ECO
+       stage left unchanged
    * - Hold-buffer area
      - Area of the cells named ``holdN`` by hold repair and of every
        ``sg13g2_dlygate*`` cell, over the standard-cell area, for each level
        after the clock tree.
      - 8%
      - ``check-hold-buffers``
-     - run on the same databases, passes (double column 0.05%, top 3.62%)
+     - passes (double column 0.05%, top 3.70%)
    * - Clock report
      - Arrivals from the clock pads at the slow and fast corners on the top
        after its ECO stage, with the sign-off's extraction of that database.
@@ -63,19 +63,15 @@ double column of 19:06. ``make -k checks`` passed every check.
      - skew 0.6 ns per domain and between a macro pin and its flops,
        insertion 3.5 ns, hold slack at the macros >= 0
      - ``clock-report``
-     - run on a copy of the signed top (``eco.def`` of 21:25), passes (skew
-       0.442 ns in ``clk_core`` and 0.511 ns in ``clk_ro`` at slow,
-       insertion 1.963 and 2.004 ns, largest gap between a macro pin and its
-       flops 0.507 ns). The earlier run on ``build/viburnum/route.def`` with
-       ``route.spef`` (20:43) gave 0.439 and 0.475 ns of skew
+     - passes (skew 0.441 ns in ``clk_core`` and 0.481 ns in ``clk_ro`` at
+       slow, insertion 1.959 and 2.007 ns). The report is committed as
+       :doc:`clock_report`
    * - IR drop of both levels
      - The ``drop/NET`` items of the ir check in both levels' sign-off
        reports, added for ``VDD``, ``VSS``, ``VDDA`` and ``VSSA``.
      - 3% of the supply
      - ``check-ir-sum``
-     - run on the whole sign-off reports of the double column (19:53) and
-       the top (21:19), passes (``VDD`` 0.46%, ``VSS`` 0.48%, ``VDDA`` 1.89%,
-       ``VSSA`` 1.94%)
+     - passes (``VDD`` 0.46%, ``VSS`` 0.48%, ``VDDA`` 1.89%, ``VSSA`` 1.94%)
    * - Supply pad current
      - DC current of each core supply pad, each I/O supply pad and each lane
        pad, from the top's ``power_mw`` less ``pad_power_mw``, or else from the
@@ -83,29 +79,27 @@ double column of 19:06. ``make -k checks`` passed every check.
      - each pad's DC limit, rated from its abstract and the technology LEF's
        current densities
      - ``check-pad-em``
-     - run on the top's whole sign-off report (21:19, 52.8 mW without the
-       pads), passes (4.8 mA a core supply pad and 13.2 mA at most on an I/O
-       supply pad against 140 mA, 3.2 mA against 49.5 mA on an analog pad)
+     - passes with 53.0 mW without the pads (4.85 mA a core supply pad and
+       13.2 mA at most on an I/O supply pad against 140 mA, 3.2 mA against
+       49.5 mA on an analog pad)
    * - Scan shift
      - A random pattern shifted through the four chains with ``test_mode`` and
        ``scan_en`` high and all clocks in phase at 25 MHz, compared at
        ``lane_data[3:0]``.
      - every bit returns after exactly the chain's length
      - ``check-scan-shift``
-     - run on the top's routed netlist (20:43) and
-       ``build/double_column/final.v`` (19:06), passes (1,737, 1,737, 1,737
-       and 1,735 flops with lockup latches)
+     - passes (1,737, 1,737, 1,737 and 1,735 flops with lockup latches)
    * - Flat timing
      - The top's netlist after its ECO stage, with every double column's own
-       routed netlist and parasitics in place of its timing view, in each mode
-       at the slow (setup) and fast (hold) corners.
+       routed netlist in place of its timing view, in each mode at the slow
+       (setup) and fast (hold) corners. The parasitics are one SPEF of the
+       chip, in which ``scripts/stitch_spef.py`` joins each double column's
+       port nets to the top's nets.
      - slack >= 0
      - ``check-flat-timing``
-     - run on ``build/viburnum/eco.v`` with ``eco.spef`` (20:43) and
-       ``build/double_column/final.v`` (19:06), passes (``func`` setup
-       +0.826 ns, hold +0.073 ns, ``shift`` setup +3.225 ns, hold +0.073 ns).
-       Before the ECO stage, hold failed by 0.502 ns at the four ``scan_in``
-       pins
+     - passes (``func`` setup +0.754 ns, hold +0.015 ns, ``shift`` setup
+       +4.275 ns, hold +0.015 ns). Before the views carried scan arcs, hold
+       failed by 0.502 ns at the four ``scan_in`` pins
    * - Plain SDC
      - Each level's SDC in each mode, sourced on its routed netlist (the
        double column's final stage, the top after its ECO stage) with the
@@ -117,9 +111,8 @@ double column of 19:06. ``make -k checks`` passed every check.
        sign-off's worst slacks. Written to ``build/checks/plain_sdc``.
      - 1 ps
      - ``check-plain-sdc``
-     - run on a copy of the signed databases (double column 21:24, top
-       21:25), passes in all twelve files (63 budgets of the double column
-       in ``func`` and 61 in ``shift`` made plain, none in the top)
+     - passes in all twelve files (63 budgets of the double column in
+       ``func`` and 61 in ``shift`` made plain, none in the top)
    * - Sensor bump map
      - The centre of every pixel's bump pad in die coordinates, from the
        placement of the double columns in the top's DEF, of the front ends in
@@ -131,8 +124,28 @@ double column of 19:06. ``make -k checks`` passed every check.
        inside its front end, on the pixel pitch in the specification's
        numbering
      - ``check-bump-map``
-     - run on the same copy, passes (matrix column 0, row 0 at 632.400,
-       1,334.340 um and column 15, row 15 at 1,892.400, 2,128.140 um)
+     - passes (matrix column 0, row 0 at 632.400, 1,334.340 um and column 15,
+       row 15 at 1,892.400, 2,128.140 um)
+   * - Bump keep-out
+     - TopMetal2 fill in the chip's GDS inside the areas that the double
+       column marks TopMetal2 no-fill, its reserved bump pads and links.
+     - 512 areas, no fill inside
+     - ``check-bump-keepout``
+     - passes (512 areas, no fill inside)
+   * - Lanes at the board
+     - ``lane_data`` against ``lane_clk`` at the board's 8 pF, one corner a
+       session, on the top after its ECO stage.
+     - 4.5 ns setup and 1.0 ns hold at the board, as margins >= 0
+     - ``viburnum-lanes``
+     - passes (setup 1.064 ns and hold 1.271 ns at slow, 0.748 ns and
+       2.332 ns at fast)
+
+The port timing comparison (``make check-port-timing``) is not among the
+checks. It times the top with the double columns' views and flat with the
+stitched SPEF, and compares the worst setup and hold slack through each of
+their 35 signal pins, in both modes at slow and fast, against 10 ps. On the
+release build it fails, with gaps up to 43 ps at fast and 113 ps at slow
+(``runs/viburnum_11_scan_arcs.rst``). It is listed as open in the README.
 
 Notes
 -----

@@ -7,15 +7,16 @@ failing case and then fixed in the plan, which :doc:`specification` now
 states. Rows 1 to 11 come from the first review and rows 12 to 16 from a
 second review of the changed plan. Rows 17 to 20 are later changes of the
 architecture that runs forced, written in the same form, each with the case
-that failed at the old value.
+that failed at the old value. Rows 21 to 23 are faults that a review of the
+signed layout found, fixed in the flow.
 
 The status gives the result of the run that covers the row. The testbench
 runs named below are those of the chip testbench. They ran, and passed, in
 the whole sign-off run of the double column on 2026-12-20
 (``build/signoff/double_column/report.json``), on the RTL and on the
 synthesized and routed netlists of the partition from four start states, and
-again in the top's whole sign-off run of 2026-12-20 21:19, which passed
-(``runs/viburnum_10_signoff_pass.rst``).
+again in both whole sign-off runs of the release build of commit 5358340,
+which passed (Release 1.0, ``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +133,7 @@ again in the top's whole sign-off run of 2026-12-20 21:19, which passed
      - The pads' outside pins are listed as macro pins with the board load as
        the reason. 8 pF lies inside their delay tables.
      - sign-off electrical check at the top
-     - not run
+     - pass: 19 of 19 items in the top's whole run of the release build
    * - 10
      - The cell and flop estimates did not add up. The top's units summed to
        4,500, and 20 flops a pixel give about 6,000 clock sinks, not 5,000.
@@ -141,8 +142,8 @@ again in the top's whole sign-off run of 2026-12-20 21:19, which passed
        used in the clock and hold budgets.
      - cell count of the first synthesis, hold-buffer check
      - pass: 30,618 cells and 6,946 flops (First synthesis and the choice of
-       ROWS). Hold and delay cells take 0.98% of the top's cell area and
-       0.05% of the partition's on the rerun at the enlarged core.
+       ROWS). Hold and delay cells take 3.70% of the top's cell area and
+       0.05% of the partition's in the release build.
    * - 11
      - ``bias[2:0]`` entered each double column at its bottom edge, so each
        bias ran about 3 mm beside the core clock trunk from pads above the
@@ -171,7 +172,9 @@ again in the top's whole sign-off run of 2026-12-20 21:19, which passed
        reserved TopMetal2 link to its front end.
      - double column floorplan check
      - pass: 32 pads of 20 um at the 84 x 52.92 um pitch, each linked
-       (floorplan check, 2026-12-20 15:35)
+       (floorplan check, 2026-12-20 15:35). The 512 reserved pad and link
+       areas are free of fill in the chip's GDS (bump keep-out check,
+       release build).
    * - 14
      - The front-end abstract left the sensor input's path from the bump pad
        down to the front end open on Metal4, Metal5 and TopMetal1, so signal
@@ -251,9 +254,39 @@ again in the top's whole sign-off run of 2026-12-20 21:19, which passed
        wires with one corner a session. The lane nets are kept from repair.
      - lane check on the routed database (Chip top: forwarded clock against
        the lane window), and the sign-off's lane timing at the top
-     - pass in the lane check: setup and hold margins of 1.034 and 1.126 ns
-       at slow and 0.762 and 2.266 ns at fast on the rerun. The sign-off's
-       port budgets on the lanes pass in the top's whole run.
+     - pass in the lane check: setup and hold margins of 1.064 and 1.271 ns
+       at slow and 0.748 and 2.332 ns at fast on the ECO database of the
+       release build. The sign-off's port budgets on the lanes pass in the
+       top's whole run.
+   * - 21
+     - The partition's timing views were written with a false path from
+       ``scan_en`` and ``scan_in``. The top's hold repair never saw the path
+       from each ``scan_in`` pad into its first double column, and flat
+       timing found -0.502 ns there at fast.
+     - serious
+     - The views keep the scan arcs, and the top's own hold repair meets the
+       scan paths. The ECO stage mends only what is left on the routed
+       database.
+     - top's whole sign-off run, flat timing, port timing comparison
+     - pass: +0.039 ns in the top's sign-off and +0.015 ns flat on
+       ``scan_in[2]``, and the ECO stage had no work (release build). The
+       view and flat timing agree within 6 ps at the scan pins at fast; other
+       pins differ by more (open, ``runs/viburnum_11_scan_arcs.rst``).
+   * - 22
+     - Repair put three or four buffers on ``bias[0]`` and ``bias[2]``
+       between the analog pad and the double columns.
+     - serious
+     - The bias nets are closed to repair from the floorplan on.
+     - top floorplan check, which fails on a buffered bias
+     - pass: three bare nets, each to eight double columns (release build)
+   * - 23
+     - The top's TopMetal2 fill lay inside every reserved bump pad, about
+       124 um2 of each 400 um2 site.
+     - serious
+     - The partition's stream marks its reserved pads and links with the
+       kit's TopMetal2 no-fill layer.
+     - bump keep-out check on the chip's GDS
+     - pass: 512 areas, no fill inside (release build)
 
 The first review also recomputed the following and found them sound:
 

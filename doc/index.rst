@@ -12,4 +12,5 @@ Viburnum-ROC is a 16 x 16 hybrid pixel readout chip in IHP SG13G2.
    model_checking
    checks
    integration
+   clock_report
    design_review

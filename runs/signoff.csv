@@ -20,18 +20,18 @@ viburnum,bench_frame_dead_cycles,38
 viburnum,bench_frame_fill_cycles,37
 viburnum,bench_readout_cycles_per_word,2.5
 viburnum,bench_rows,16
-viburnum,cell_area_um2,149946
+viburnum,cell_area_um2,150339
 viburnum,core_area_um2,1.66445e+06
 viburnum,die_area_um2,6.37562e+06
 viburnum,excepted_endpoints,612
 viburnum,exceptions,40
 viburnum,frame_dead_margin_cycles,0
 viburnum,frame_fill_margin_cycles,-1
-viburnum,hold_slack_ns,0.119203
+viburnum,hold_slack_ns,0.038797
 viburnum,max_delays_ns,17.142
 viburnum,period_ns,7.142
-viburnum,power_mw,92.7813
-viburnum,setup_slack_ns,0.713366
+viburnum,power_mw,92.9037
+viburnum,setup_slack_ns,0.754063
 viburnum,synth_cells,5448
-viburnum,timed_endpoints,6730
+viburnum,timed_endpoints,6746
 viburnum,wire_length_um,804705
