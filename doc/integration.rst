@@ -1,185 +1,141 @@
 Integration notes
 =================
 
-Viburnum-ROC is delivered as a complete die for chip-on-board assembly, with
-64 wire-bonded pads around a 16 x 16 pixel matrix and a sensor bump-bonded on
-top of the matrix. The die is 2,525 um square, with a core of 1,782.72 x
-1,784.16 um. Its GDS carries the seal ring and metal fill. The floorplan,
-clocking and budgets are in :doc:`specification`, and the pins and registers
-in :doc:`interface`.
+Viburnum-ROC is a 16 x 16 hybrid pixel readout chip in IHP SG13G2, delivered
+as a bare die for chip-on-board assembly. The die is 2,525 um square, with a
+seal ring, metal fill and 64 wire-bonded pads, 16 on each side. The sensor is
+bump-bonded over the pixel matrix, which fills the top of the core from
+(590.40, 1,307.88) to (1,934.40, 2,154.60) um. All coordinates in these notes
+are die coordinates in um, with the origin at the lower-left corner of the die
+as seen from above (the layout view).
 
-The design is not signed off. The double column has passed every check of the
-sign-off command except the figure record. The top has been routed and
-streamed at the enlarged core, but its own sign-off has run only the lock,
-design, coverage and mutant checks. What is still missing is listed at the end.
+The pins, words, registers and resets are specified in the Viburnum-ROC
+interface, and the floorplan, clocking and budgets in the Viburnum-ROC
+specification. These notes collect what the board, package, sensor and analog
+teams take from the layout.
 
-Hand-off views
---------------
+The design is signed off at commit 5358340. ``make signoff`` from a clean
+checkout of that commit rebuilt both levels from the RTL to GDS, both sign-off
+runs ended on ``SIGNOFF PASS`` (30 checks passed on the double column and 31
+on the top), and the project's checks passed on the same databases (run record
+"Release 1.0"). We call it run R, the release 1.0 build. Its figures are those
+in ``runs/signoff.csv``. Figures that change from one sign-off run to the next
+(timing margins, power, IR drop, clock arrivals) are marked (R) wherever they
+appear.
 
-The views are built by make from the routed databases of both levels
-(``make double_column-views`` and ``make viburnum-gds``). Paths are those of
-a build from the project's root.
+Hand-off set
+------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Path
-     - Content
-   * - chip GDS
-     - ``build/viburnum/viburnum.gds``
-     - the routed top merged with the kit's cell, pad, bond pad and SRAM
-       layouts and the double column's GDS, the kit's seal ring in the outer
-       70 um, and metal fill on Metal1 to TopMetal2. No Activ or poly fill.
-   * - double column GDS
-     - ``build/double_column/views/double_column.gds``
-     - the filled partition, with the front ends as their stand-in layout
-   * - double column LEF
-     - ``build/double_column/views/double_column.lef``
-     - the abstract that the top is built with: outline, signal pins on the
-       bottom edge, biases on the top edge, the four supply pins, and the
-       reserved bump pads and links as TopMetal2 obstructions
-   * - double column Liberty
-     - ``build/double_column/views/double_column_slow.lib``,
-       ``double_column_typ.lib``, ``double_column_fast.lib``
-     - pin timing of the routed partition, one corner a session, from its
-       constraints without port drivers. The scan inputs, ``test_pulse`` and
-       the biases have no timing arcs.
-   * - netlists
-     - ``build/double_column/final.v``, ``build/viburnum/route.v``
-     - routed gate-level Verilog of each level, with the SRAMs, pads, front
-       ends and double columns as instances
-   * - SPEF
-     - ``build/double_column/final.spef``, ``build/viburnum/route.spef``
-     - one extraction of each level with the kit's nominal rules. The
-       sign-off takes 1.12 and 0.88 times its capacitance for the slow and
-       fast corners.
-   * - SDC
-     - ``constraints/double_column_func.sdc``, ``double_column_shift.sdc``,
-       ``viburnum_func.sdc``, ``viburnum_shift.sdc``
-     - clocks, port budgets and exceptions by level and mode, as written.
-       The partition's budgets count from the mean clock arrival at its
-       registers, which a procedure of the installed sign-off command gives.
-   * - front-end abstract
-     - ``views/pixel_frontend.lef``, ``views/pixel_frontend_*.lib``
-       (slow, typical and fast), ``rtl/pixel_frontend.sv``
-     - LEF, Liberty and Verilog stub of ``pixel_frontend``
-   * - analog pad view
-     - ``build/viburnum/views/sg13g2_IOPadAnalog.lib``
-     - our Liberty for the analog pad, read before the kit's pad library,
-       whose arc for this pad is unusable
-   * - scan chains
-     - ``build/viburnum/scan_chains.txt``,
-       ``build/double_column/reports/scan_chain.txt``
-     - chain, position, instance, kind and clock of every element
-   * - clock report
-     - ``build/checks/clock_report.rst`` (``make clock-report``)
-     - see below
-   * - picture
-     - ``build/viburnum/layout.png``
-     - the routed top
-
-The GDS, netlist, SPEF and picture of the top now in ``build/viburnum`` are
-those of the rerun at the enlarged core (route 17:09, GDS 17:14, on
-2026-12-20). The tools that run each step are listed in ``tools/README.rst``.
-
-Front-end abstract
-------------------
-
-The front end is a black box in our flow. The analog team's layout and
-netlist replace it in the GDS merge and in LVS, so they must match the
-abstract exactly.
+``make handoff`` writes the hand-off set to ``build/handoff/`` from the
+signed databases of both levels, which are the double column's final stage and
+the top after its ECO stage. It rebuilds no layout, so ``make signoff`` and
+``make clock-report`` must have run first, and it stops if any of their
+outputs is missing. For run R, ``make handoff`` built the set from the signed
+databases, 37 files with ``README.txt`` and ``manifest.csv`` beside them. The
+set's README gives the work tree as modified in one path. That path is
+``runs/signoff.csv``, which the sign-off's ``--record`` rewrites during
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 60
 
-   * - Pin
-     - Dir
-     - Function
-   * - ``disc``
-     - out
-     - discriminator, asynchronous, synchronized in the pixel
-   * - ``trim[3:0]``
-     - in
-     - threshold trim from the configuration chain
-   * - ``mask``
-     - in
-     - pixel mask from the configuration chain
-   * - ``test``
-     - in
-     - test pulse, ``test_pulse`` gated by the mask bit
-   * - ``bias[2:0]``
-     - analog
-     - biases from the top pads, common to every front end
-   * - ``VDDA``, ``VSSA``
-     - supply
-     - front-end supply, 25 uA per front end
+   * - File
+     - Contents
+   * - ``viburnum.gds``
+     - The chip with seal ring, fill and the 64 bond pads. It holds the
+       layouts of the kit's cells and pads, the SRAMs and the double columns,
+       so it needs no other GDS.
+   * - ``viburnum.lef``
+     - The die outline with one TopMetal2 pin over each bond pad, named after
+       the port or supply net of its pad, and the rest of the die as an
+       obstruction on every layer. It serves the package and bonding diagram.
+   * - ``viburnum_slow.lib``, ``viburnum_typ.lib``, ``viburnum_fast.lib``
+     - The chip's timing at its pads in ``func``, at each corner with the
+       sign-off's parasitics of that corner, for the board's timing of the
+       lanes and the SPI bus. Exceptions that name a ``-through`` or ``-to``
+       point are left out of the model (the bound on ``buf_full``, for one).
+   * - ``viburnum.v``, ``viburnum_supply.v``
+     - The chip's netlist after its ECO stage, plain and with supply pins,
+       fill and decap cells included.
+   * - ``viburnum.spef``
+     - The chip's parasitics, one extraction for all corners (Parasitics,
+       below).
+   * - ``viburnum_func_slow.sdc``, ``viburnum_func_typ.sdc``,
+       ``viburnum_func_fast.sdc``, ``viburnum_shift_slow.sdc``,
+       ``viburnum_shift_typ.sdc``, ``viburnum_shift_fast.sdc``
+     - The chip's constraints in each mode and corner, with every budget as a
+       plain number and no procedure of the sign-off command, so that any
+       timer reads them. Budgets counted from the mean clock arrival differ by
+       corner, so there is one file a corner.
+   * - ``double_column.gds``, ``double_column.lef``,
+       ``double_column_slow.lib``, ``double_column_typ.lib``,
+       ``double_column_fast.lib``
+     - The hardened partition as the top reads it (Double column timing view,
+       below).
+   * - ``double_column.v``, ``double_column_supply.v``,
+       ``double_column.spef``, ``double_column_func_slow.sdc`` to
+       ``double_column_shift_fast.sdc``
+     - The double column's netlists, parasitics and six constraint files, as
+       for the chip.
+   * - ``pixel_frontend.lef``, ``pixel_frontend_slow_1p08V_125C.lib``,
+       ``pixel_frontend_typ_1p20V_25C.lib``,
+       ``pixel_frontend_fast_1p32V_m40C.lib``, ``pixel_frontend.sv``
+     - The front-end abstract and Verilog stub, which are the contract with
+       the analog team (Front-end contract, below).
+   * - ``viburnum_scan_chains.txt``
+     - The chip's four scan chains in shift order, with the chain, position,
+       instance, kind and clock of each element. Each double column is one
+       element of kind ``partition``.
+   * - ``double_column_scan_chain.txt``
+     - The double column's own chain in shift order, one flop a line.
+   * - ``clock_report.rst``
+     - The Clock report of the top after its ECO stage, with the arrival at
+       every SRAM clock pin and at each double column against the flops that
+       talk to them, and the skew and insertion of each domain at the slow
+       and fast corners (Clocks, below).
+   * - ``bump_map.csv``
+     - The centre of every pixel's sensor bump pad (Bump map, below).
+   * - ``manifest.csv``
+     - The size, sha256 and source of every file, with the commit. A source
+       that the sign-off judged must still have the hash that it recorded.
+   * - ``README.txt``
+     - The commit, the sign-off verdict of each level, how each corner's
+       parasitics are timed, and the list of files.
 
-- The outline is 25 x 50 um. Each double column places a column of front ends
-  on each outer edge, one per 52.92 um row, at a pixel pitch of 84 um. The
-  right column is the mirror image of the left, so the signal pins face the
-  digital strip in both.
-- Metal1 to Metal3 are blocked over the whole outline. The double column keeps
-  a routing keep-out of 0.6 um beside every outer side of those obstructions,
-  since the kit's wide-metal spacing applies to them. Metal4 and Metal5 are
-  open to routing except at the sensor via stack.
-- The sensor via stack is at the centre of the outline. Metal4, Metal5 and
-  TopMetal1 carry obstructions over it, as large as the stack plus each
-  layer's spacing. The double column's supply stripes stay clear of it.
-- The 20 um bump pad is not part of the front end. It is drawn on TopMetal2,
-  centred on the pixel, and a reserved TopMetal2 link joins it to the top of
-  the via stack, 29.5 um away, where the sensor input lands.
-- ``VDDA`` and ``VSSA`` are reached from TopMetal1 stripes along the double
-  column. The biases enter the double column at its top edge.
+Parasitics
+~~~~~~~~~~
 
-The front end's current and the timing in the abstract's Liberty are the
-analog team's figures, so every result that depends on them is an estimate
-until their layout is in. The stand-in GDS (``build/double_column/pixel_frontend.gds``)
-has the outline, labelled pins and the obstructions drawn as metal, and no
-devices.
+The sign-off extracts each level once, with the flow platform's RC rules, and
+times the corners by scaling that extraction's capacitance by 1.12 at slow,
+1 at typical and 0.88 at fast, with the resistance unscaled. The hand-off set
+therefore holds one SPEF for each level, the unscaled extraction, and its
+README gives the ``*C_UNIT`` line to set for each corner. The PDK also ships
+OpenRCX rules at min, nom and max (``libs.tech/librelane/openrcx``), but on
+the double column they give 2.2 to 2.8 times the total capacitance of the
+platform's rules (54.8, 62.4 and 69.6 pF against 24.5 pF over 3,669 nets), so
+we do not use them.
 
 Bond pads
 ---------
 
-Every pad is a cell of the PDK's sg13g2 I/O library with a 70 x 70 um bond
-pad outside it. The pads stand 140 um inside the die edge, about 35 um apart,
-with I/O filler between them and sg13g2_Corner cells at the corners. The
-order is that of the floorplan script, left to right on the top and bottom
-and bottom to top on the sides.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Side
-     - Pads in order
-   * - bottom
-     - ``VDD``, ``IOVDD``, ``lane_data[0]``, ``lane_data[1]``,
-       ``lane_data[2]``, ``IOVSS``, ``lane_data[3]``, ``VSS``, ``lane_clk``,
-       ``VDD``, ``lane_data[4]``, ``IOVDD``, ``lane_data[5]``,
-       ``lane_data[6]``, ``lane_data[7]``, ``VSS``
-   * - left
-     - ``IOVSS``, ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``,
-       ``rst_n``, ``VDD``, ``clk_core``, ``VSS``, ``shutter``, ``VDD``,
-       ``IOVDD``, ``test_pulse``, ``VSS``, ``IOVSS``, ``VDD``
-   * - right
-     - ``VSS``, ``clk_ro``, ``VDD``, ``IOVDD``, ``buf_full``, ``VSS``,
-       ``scan_en``, ``test_mode``, ``IOVSS``, ``scan_in[0]``, ``scan_in[1]``,
-       ``VDD``, ``scan_in[2]``, ``scan_in[3]``, ``IOVDD``, ``VSS``
-   * - top
-     - ``VDD``, ``VSS``, ``IOVDD``, ``VDD``, ``VSSA``, ``VDDA``,
-       ``bias[0]``, ``bias[1]``, ``bias[2]``, ``VDDA``, ``VSSA``, ``VSS``,
-       ``IOVSS``, ``VDD``, ``VSS``, ``IOVSS``
+Each side carries 16 I/O cells of the kit's sg13g2 pad library (80 x 180 um)
+at a pitch of 115 um, between sg13g2_Corner cells, with I/O filler in the
+gaps. The cells stand 140 um inside the die edge. Each bond pad is the kit's
+70 x 70 um pad, drawn outside its I/O cell on 7 um of exit metal, so its
+centre lies 42 um outside the cell's outer edge and 98 um from the die edge.
+Its passivation opening is 65.7 um square.
 
 .. list-table::
    :header-rows: 1
 
    * - Pads
-     - Cell
+     - I/O cell
    * - ``lane_data[7:0]``, ``lane_clk``
      - sg13g2_IOPadOut30mA
    * - ``spi_miso``, ``buf_full``
      - sg13g2_IOPadOut16mA
-   * - the other 14 signal inputs
+   * - the 14 digital inputs
      - sg13g2_IOPadIn
    * - ``bias[2:0]``, ``VDDA`` x2, ``VSSA`` x2
      - sg13g2_IOPadAnalog
@@ -188,9 +144,87 @@ and bottom to top on the sides.
    * - ``IOVDD`` x6, ``IOVSS`` x6
      - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
 
-The analog pads bring their pad out on signal-type pins. ``VDDA`` and
-``VSSA`` are joined to the double columns' TopMetal1 stripes by a strap of
-their own from each pad.
+The pads are numbered anticlockwise from the bottom-left corner. The cell
+origin is the lower-left corner of the placed cell, with the orientation of
+the DEF. The table below is generated by ``scripts/pad_table.py`` from the
+top's DEF after its ECO stage in run R (``build/viburnum/eco.def``) and from
+the bond pad rule of the GDS merge (``flow/viburnum/gds.py``). The bond pad
+centres agree with the passivation openings in the GDS of run R to within
+0.01 um. The script prints the table between its two comments, and the
+block is replaced whole rather than edited.
+
+.. Generated by scripts/pad_table.py from build/viburnum/eco.def. Do not edit.
+
+.. csv-table::
+   :header: "No.", "Pad", "Kind", "Side", "I/O cell", "Cell origin (um)", "Orientation", "Bond pad x (um)", "Bond pad y (um)"
+   :widths: 5 14 14 8 20 18 10 11 11
+
+   1, ``VDD``, core supply, bottom, sg13g2_IOPadVdd, "355.00, 140.00", N, 395.00, 98.00
+   2, ``IOVDD``, I/O supply, bottom, sg13g2_IOPadIOVdd, "470.00, 140.00", N, 510.00, 98.00
+   3, ``lane_data[0]``, output, bottom, sg13g2_IOPadOut30mA, "585.00, 140.00", N, 625.00, 98.00
+   4, ``lane_data[1]``, output, bottom, sg13g2_IOPadOut30mA, "700.00, 140.00", N, 740.00, 98.00
+   5, ``lane_data[2]``, output, bottom, sg13g2_IOPadOut30mA, "815.00, 140.00", N, 855.00, 98.00
+   6, ``IOVSS``, I/O supply, bottom, sg13g2_IOPadIOVss, "930.00, 140.00", N, 970.00, 98.00
+   7, ``lane_data[3]``, output, bottom, sg13g2_IOPadOut30mA, "1045.00, 140.00", N, 1085.00, 98.00
+   8, ``VSS``, core supply, bottom, sg13g2_IOPadVss, "1160.00, 140.00", N, 1200.00, 98.00
+   9, ``lane_clk``, output, bottom, sg13g2_IOPadOut30mA, "1275.00, 140.00", N, 1315.00, 98.00
+   10, ``VDD``, core supply, bottom, sg13g2_IOPadVdd, "1390.00, 140.00", N, 1430.00, 98.00
+   11, ``lane_data[4]``, output, bottom, sg13g2_IOPadOut30mA, "1505.00, 140.00", N, 1545.00, 98.00
+   12, ``IOVDD``, I/O supply, bottom, sg13g2_IOPadIOVdd, "1620.00, 140.00", N, 1660.00, 98.00
+   13, ``lane_data[5]``, output, bottom, sg13g2_IOPadOut30mA, "1735.00, 140.00", N, 1775.00, 98.00
+   14, ``lane_data[6]``, output, bottom, sg13g2_IOPadOut30mA, "1850.00, 140.00", N, 1890.00, 98.00
+   15, ``lane_data[7]``, output, bottom, sg13g2_IOPadOut30mA, "1965.00, 140.00", N, 2005.00, 98.00
+   16, ``VSS``, core supply, bottom, sg13g2_IOPadVss, "2080.00, 140.00", N, 2120.00, 98.00
+   17, ``VSS``, core supply, right, sg13g2_IOPadVss, "2205.00, 355.00", W, 2427.00, 395.00
+   18, ``clk_ro``, input, right, sg13g2_IOPadIn, "2205.00, 470.00", W, 2427.00, 510.00
+   19, ``VDD``, core supply, right, sg13g2_IOPadVdd, "2205.00, 585.00", W, 2427.00, 625.00
+   20, ``IOVDD``, I/O supply, right, sg13g2_IOPadIOVdd, "2205.00, 700.00", W, 2427.00, 740.00
+   21, ``buf_full``, output, right, sg13g2_IOPadOut16mA, "2205.00, 815.00", W, 2427.00, 855.00
+   22, ``VSS``, core supply, right, sg13g2_IOPadVss, "2205.00, 930.00", W, 2427.00, 970.00
+   23, ``scan_en``, input, right, sg13g2_IOPadIn, "2205.00, 1045.00", W, 2427.00, 1085.00
+   24, ``test_mode``, input, right, sg13g2_IOPadIn, "2205.00, 1160.00", W, 2427.00, 1200.00
+   25, ``IOVSS``, I/O supply, right, sg13g2_IOPadIOVss, "2205.00, 1275.00", W, 2427.00, 1315.00
+   26, ``scan_in[0]``, input, right, sg13g2_IOPadIn, "2205.00, 1390.00", W, 2427.00, 1430.00
+   27, ``scan_in[1]``, input, right, sg13g2_IOPadIn, "2205.00, 1505.00", W, 2427.00, 1545.00
+   28, ``VDD``, core supply, right, sg13g2_IOPadVdd, "2205.00, 1620.00", W, 2427.00, 1660.00
+   29, ``scan_in[2]``, input, right, sg13g2_IOPadIn, "2205.00, 1735.00", W, 2427.00, 1775.00
+   30, ``scan_in[3]``, input, right, sg13g2_IOPadIn, "2205.00, 1850.00", W, 2427.00, 1890.00
+   31, ``IOVDD``, I/O supply, right, sg13g2_IOPadIOVdd, "2205.00, 1965.00", W, 2427.00, 2005.00
+   32, ``VSS``, core supply, right, sg13g2_IOPadVss, "2205.00, 2080.00", W, 2427.00, 2120.00
+   33, ``IOVSS``, I/O supply, top, sg13g2_IOPadIOVss, "2080.00, 2205.00", FS, 2120.00, 2427.00
+   34, ``VSS``, core supply, top, sg13g2_IOPadVss, "1965.00, 2205.00", FS, 2005.00, 2427.00
+   35, ``VDD``, core supply, top, sg13g2_IOPadVdd, "1850.00, 2205.00", FS, 1890.00, 2427.00
+   36, ``IOVSS``, I/O supply, top, sg13g2_IOPadIOVss, "1735.00, 2205.00", FS, 1775.00, 2427.00
+   37, ``VSS``, core supply, top, sg13g2_IOPadVss, "1620.00, 2205.00", FS, 1660.00, 2427.00
+   38, ``VSSA``, front-end supply, top, sg13g2_IOPadAnalog, "1505.00, 2205.00", FS, 1545.00, 2427.00
+   39, ``VDDA``, front-end supply, top, sg13g2_IOPadAnalog, "1390.00, 2205.00", FS, 1430.00, 2427.00
+   40, ``bias[2]``, analog input, top, sg13g2_IOPadAnalog, "1275.00, 2205.00", FS, 1315.00, 2427.00
+   41, ``bias[1]``, analog input, top, sg13g2_IOPadAnalog, "1160.00, 2205.00", FS, 1200.00, 2427.00
+   42, ``bias[0]``, analog input, top, sg13g2_IOPadAnalog, "1045.00, 2205.00", FS, 1085.00, 2427.00
+   43, ``VDDA``, front-end supply, top, sg13g2_IOPadAnalog, "930.00, 2205.00", FS, 970.00, 2427.00
+   44, ``VSSA``, front-end supply, top, sg13g2_IOPadAnalog, "815.00, 2205.00", FS, 855.00, 2427.00
+   45, ``VDD``, core supply, top, sg13g2_IOPadVdd, "700.00, 2205.00", FS, 740.00, 2427.00
+   46, ``IOVDD``, I/O supply, top, sg13g2_IOPadIOVdd, "585.00, 2205.00", FS, 625.00, 2427.00
+   47, ``VSS``, core supply, top, sg13g2_IOPadVss, "470.00, 2205.00", FS, 510.00, 2427.00
+   48, ``VDD``, core supply, top, sg13g2_IOPadVdd, "355.00, 2205.00", FS, 395.00, 2427.00
+   49, ``VDD``, core supply, left, sg13g2_IOPadVdd, "140.00, 2080.00", FW, 98.00, 2120.00
+   50, ``IOVSS``, I/O supply, left, sg13g2_IOPadIOVss, "140.00, 1965.00", FW, 98.00, 2005.00
+   51, ``VSS``, core supply, left, sg13g2_IOPadVss, "140.00, 1850.00", FW, 98.00, 1890.00
+   52, ``test_pulse``, input, left, sg13g2_IOPadIn, "140.00, 1735.00", FW, 98.00, 1775.00
+   53, ``IOVDD``, I/O supply, left, sg13g2_IOPadIOVdd, "140.00, 1620.00", FW, 98.00, 1660.00
+   54, ``VDD``, core supply, left, sg13g2_IOPadVdd, "140.00, 1505.00", FW, 98.00, 1545.00
+   55, ``shutter``, input, left, sg13g2_IOPadIn, "140.00, 1390.00", FW, 98.00, 1430.00
+   56, ``VSS``, core supply, left, sg13g2_IOPadVss, "140.00, 1275.00", FW, 98.00, 1315.00
+   57, ``clk_core``, input, left, sg13g2_IOPadIn, "140.00, 1160.00", FW, 98.00, 1200.00
+   58, ``VDD``, core supply, left, sg13g2_IOPadVdd, "140.00, 1045.00", FW, 98.00, 1085.00
+   59, ``rst_n``, input, left, sg13g2_IOPadIn, "140.00, 930.00", FW, 98.00, 970.00
+   60, ``spi_sclk``, input, left, sg13g2_IOPadIn, "140.00, 815.00", FW, 98.00, 855.00
+   61, ``spi_cs_n``, input, left, sg13g2_IOPadIn, "140.00, 700.00", FW, 98.00, 740.00
+   62, ``spi_mosi``, input, left, sg13g2_IOPadIn, "140.00, 585.00", FW, 98.00, 625.00
+   63, ``spi_miso``, output, left, sg13g2_IOPadOut16mA, "140.00, 470.00", FW, 98.00, 510.00
+   64, ``IOVSS``, I/O supply, left, sg13g2_IOPadIOVss, "140.00, 355.00", FW, 98.00, 395.00
+
+.. End of the generated table.
 
 Supplies
 --------
@@ -199,139 +233,601 @@ Supplies
    :header-rows: 1
 
    * - Rail
-     - Nominal
-     - Pads
-     - Current (estimate)
+     - Voltage
+     - Pads (bottom, right, top, left)
+     - DC current
+     - Basis
    * - ``VDD``, ``VSS``
-     - 1.2 V (1.08 V to 1.32 V)
-     - 10 + 10
-     - about 42 mA at 1.32 V
-   * - ``IOVDD``, ``IOVSS``
-     - 3.3 V (3.0 V to 3.6 V)
-     - 6 + 6
-     - 13.2 mA with the lanes toggling at 8 pF
+     - 1.2 V (1.08 to 1.32 V)
+     - 10 (2, 2, 3, 3) and 10 (2, 3, 3, 2)
+     - 37.7 mA at 1.2 V (R)
+     - the core's 52.96 mW (R) less the front ends' 7.68 mW
    * - ``VDDA``, ``VSSA``
      - 1.2 V
-     - 2 + 2
-     - 6.4 mA for 256 front ends
+     - 2 and 2, top
+     - 6.4 mA (estimate)
+     - 256 front ends at 25 uA, from their abstract
+   * - ``IOVDD``, ``IOVSS``
+     - 3.3 V (3.0 to 3.6 V)
+     - 6 (2, 2, 1, 1) and 6 (1, 1, 2, 2)
+     - 13.2 mA (estimate)
+     - eight lanes toggling at 50 MHz and ``lane_clk`` at 100 MHz into 8 pF
 
-The core current rests on the double column's power at the typical corner
-and on an estimate for the top, as derived in :doc:`specification` (Power and
-supplies). The lanes and ``lane_clk`` swing to ``IOVDD``. The PDK gives no DC
-electromigration limit for its pad cells, so the supply pads have not been
-checked against these currents.
+The power comes from the power check of run R, at the typical corner on the
+testbench's workload run. The chip takes 92.90 mW (R), of which 39.94 mW (R)
+is in the pad cells, 43.88 mW (R) in the eight double columns with their front
+ends, and 9.08 mW (R) in the top's cells and SRAMs. The power check does
+not split the pads' share between ``VDD`` and ``IOVDD``. At 3.3 V it would be
+12.1 mA, close to the 13.2 mA above.
+
+The kit names no DC limit for its pad cells, so the pad check rates each
+supply pad at 140 mA (70 um of Metal2 at 2 mA/um) and the analog pad at
+49.5 mA. It counts the whole 52.96 mW (R) on ``VDD`` and scales it to 1.32 V,
+which gives 4.85 mA (R) on each core supply pad. The worst I/O case is the
+bottom side's single ``IOVSS`` pad carrying the whole 13.2 mA, and each analog
+supply pad carries 3.2 mA.
+
+The static IR drop is limited to 3% per rail, 1% inside the double column and
+2% at the top, because the drops of the two levels add. The sum is that of the
+IR sum check on both sign-off reports of run R.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Double column
+     - Top
+     - Sum
+   * - ``VDD``
+     - 0.96 mV (R)
+     - 4.60 mV (R)
+     - 5.56 mV, 0.46% (R)
+   * - ``VSS``
+     - 0.63 mV (R)
+     - 5.13 mV (R)
+     - 5.76 mV, 0.48% (R)
+   * - ``VDDA``
+     - 0.016 mV (R)
+     - 22.7 mV (R)
+     - 22.7 mV, 1.89% (R)
+   * - ``VSSA``
+     - 0.016 mV (R)
+     - 23.3 mV (R)
+     - 23.3 mV, 1.94% (R)
+
+``VDDA`` and ``VSSA`` enter through two pads each on the top side and reach the
+double columns through their TopMetal1 stripes. The ir check's log of the top
+gives 43.9 mW drawn from ``VDDA``, which is the eight double columns' whole
+power, where the front ends take 7.68 mW. Their drops of 1.89% and 1.94% are
+therefore well above what the front ends' current alone would cause.
 
 Clocks
 ------
+
+The three input clocks are mutually asynchronous. Both modes are timed with a
+derate of 0.95 (early) and 1.05 (late), and all inputs are driven with a
+0.5 ns transition.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Pad
-     - Frequency
-     - Note
+     - Period
+     - Uncertainty, setup / hold
+     - Insertion, slow / fast
+     - Skew, slow / fast
    * - ``clk_core``
-     - left
-     - 140 MHz
-     - from the board
+     - 57, left
+     - 7.142 ns (140 MHz)
+     - 0.215 / 0.05 ns
+     - 1.959 / 0.826 ns (R)
+     - 0.441 / 0.204 ns (R)
    * - ``clk_ro``
-     - right
-     - 100 MHz
-     - from the board, asynchronous to ``clk_core``
+     - 18, right
+     - 10 ns (100 MHz)
+     - 0.30 / 0.05 ns
+     - 2.007 / 0.850 ns (R)
+     - 0.481 / 0.219 ns (R)
    * - ``spi_sclk``
-     - left
-     - up to 20 MHz
-     - idle low, mode 0
+     - 60, left
+     - 50 ns (20 MHz), idle low
+     - 1.5 / 0.05 ns
+     - 0.714 / 0.302 ns (R)
+     - 0.016 / 0.009 ns (R)
    * - ``lane_clk``
-     - bottom
-     - 100 MHz
-     - output, ``clk_ro`` inverted and delayed by two delay cells
+     - 9, bottom, output
+     - 10 ns, ``clk_ro`` inverted
+     - 0.30 / 0.05 ns
+     - \-
+     - \-
+   * - all three inputs in ``shift``
+     - as above
+     - 40 ns (25 MHz), in phase
+     - 1.2 / 0.05 ns
+     - \-
+     - \-
 
-The three input clocks may come from unrelated sources. In test mode the
-tester drives all three at 25 MHz in phase.
+The limits are 0.6 ns of skew in each domain and 3.5 ns of insertion from the
+pad. The insertion and skew are those of the Clock report of run R, which
+``make clock-report`` writes. It counts an SRAM clock pin with its internal
+delay and a double column's clock pin with the insertion of its timing view,
+and gives every arrival. For the macro clock pins it gives:
 
-At the board the lanes meet 4.5 ns of setup and 1.0 ns of hold against the
-rising edge of ``lane_clk`` at the pins, with 8 pF on every lane and on
-``lane_clk``. On the routed top the chip leaves 1.034 ns of setup and 1.126 ns
-of hold margin at slow, and 0.762 and 2.266 ns at fast (lane check on
-``build/viburnum/route.odb``, 2026-12-20 17:09). The board must match the lane
-traces to ``lane_clk`` itself, because the chip's budget ends at its pins.
-After every readout reset the chip sends sixteen training pairs, from which
-the board finds the word phase.
+.. list-table::
+   :header-rows: 1
 
-The SPI master must present ``spi_mosi`` and ``spi_cs_n`` within 20 ns after
-the rising edge of ``spi_sclk`` and allow 22 ns of its own delay and setup on
-``spi_miso``. It should hold ``spi_cs_n`` high while ``rst_n`` rises.
+   * - Pins
+     - Arrival at the pin, slow / fast
+     - With internal delay, slow / fast
+     - Largest gap to their flops, slow / fast
+     - Worst hold into the macro, slow / fast
+   * - eight ``A_CLK`` (core)
+     - 0.977 to 0.990 / 0.423 to 0.428 ns (R)
+     - 1.518 to 1.609 / 0.622 to 0.653 ns (R)
+     - 0.409 / 0.194 ns (R)
+     - 0.904 / 0.332 ns (R)
+   * - eight ``B_CLK`` (readout)
+     - 0.970 to 0.982 / 0.421 to 0.424 ns (R)
+     - 1.526 to 1.562 / 0.631 to 0.640 ns (R)
+     - 0.481 / 0.219 ns (R)
+     - 1.139 / 0.440 ns (R)
+   * - eight double column ``clk``
+     - 1.014 to 1.026 / 0.438 to 0.443 ns (R)
+     - 1.875 to 1.888 / 0.805 to 0.810 ns (R)
+     - 0.357 / 0.183 ns (R)
+     - 0.166 / 0.039 ns (R)
 
-Test mode
----------
+Port budgets
+~~~~~~~~~~~~
 
-1. Hold ``rst_n`` high and ``spi_cs_n`` low, and raise ``test_mode``, which
-   stays high throughout. The reset synchronizers are then bypassed, so
-   ``rst_n`` acts directly, and ``spi_cs_n`` high would clear the SPI slave.
+All outputs drive 8 pF. The budgets are those at the pads, from the
+constraints of each mode and the top's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Reference
+     - Budget
+   * - ``lane_data[7:0]``
+     - ``func``
+     - rising edge of ``lane_clk`` at its pin
+     - output delay 4.5 ns (setup at the board) and -1.0 ns (hold)
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``func`` (``spi_mosi`` also ``shift``)
+     - rising edge of ``spi_sclk``
+     - input delay 0 to 20 ns
+   * - ``spi_miso``
+     - ``func``, ``shift``
+     - rising edge of ``spi_sclk``
+     - output delay 0 to 22 ns, sampled by the master one period later
+   * - ``buf_full``
+     - ``func``, ``shift``
+     - none
+     - at most 10 ns from its flop, a level read without a clock
+   * - ``rst_n``, ``shutter``
+     - ``func`` (``shutter`` also ``shift``)
+     - none
+     - asynchronous, wire to the synchronizers at most 7.142 ns
+   * - ``test_pulse``
+     - ``func``, ``shift``
+     - none
+     - at most 7.142 ns from the pad to the double columns, then 3.571 ns
+       from a double column's pin to its front ends
+   * - ``scan_in[3:0]``
+     - ``func``
+     - ``clk_core``
+     - input delay 0 to 2 ns, reaching no register
+   * - ``scan_in[3:0]``
+     - ``shift``
+     - ``clk_core``
+     - input delay 0 to 10 ns
+   * - ``lane_data[3:0]``
+     - ``shift``
+     - ``clk_ro``
+     - output delay 0 to 10 ns
+
+``lane_clk`` is ``clk_ro`` inverted at the lane flops' clock leaf and
+delayed by a dlygate4sd3 and a dlygate4sd1, so the board samples the lanes on
+its rising edge in the middle of the eye. The chip's budget ends at its pins.
+The margins below are all that the board has for the skew between its lane
+traces and ``lane_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Slow
+     - Typical
+     - Fast
+   * - lanes, setup at the board
+     - 1.145 ns (R)
+     - 0.918 ns (R)
+     - 0.754 ns (R)
+   * - lanes, hold at the board
+     - 1.228 ns (R)
+     - 1.914 ns (R)
+     - 2.369 ns (R)
+   * - chip, setup in ``func``
+     - 1.048 ns (R)
+     - 0.918 ns (R)
+     - 0.754 ns (R)
+   * - chip, hold in ``func``
+     - 0.166 ns (R)
+     - 0.070 ns (R)
+     - 0.039 ns (R)
+   * - double column, setup / hold
+     - 0.297 ns (R)
+     - \-
+     - 0.062 ns (R)
+   * - flat across both levels, setup / hold
+     - 0.754 ns (R)
+     - \-
+     - 0.015 ns (R)
+
+The chip's worst setup path at slow runs in ``clk_core`` from an end of
+column's read pointer synchronizer to its ``buffer_full`` register, and at the
+typical and fast corners it is the lane output. The SPI master must also hold
+``spi_cs_n`` high for at least one ``spi_sclk`` period between transactions.
+
+Resets
+------
+
+``rst_n`` low clears all domains at once. Bring the chip up in this order:
+
+1. Power the supplies with ``rst_n`` low, ``test_mode`` and ``scan_en`` low,
+   ``spi_cs_n`` high and ``shutter`` low.
+2. Start ``clk_core`` and ``clk_ro``. ``spi_sclk`` stays idle low.
+3. Release ``rst_n`` with both clocks running and ``spi_cs_n`` high. The core
+   and readout domains leave reset two edges of their own clock later, and the
+   SPI slave at once. The buffers stay held until both domains are out of
+   reset.
+4. The lanes carry 0 while the readout domain is in reset, then sixteen
+   training pairs, then frame headers and idle words. The board takes the word
+   phase from the training pair (Viburnum-ROC interface, Lanes).
+5. Configure over SPI. The configuration chains come out of ``rst_n`` with
+   all pixels unmasked and at trim 0, and 160 writes to ``CONFIG_SHIFT`` load
+   them. Then raise ``shutter`` to open the first frame.
+
+The four-state reset check of run R held ``rst_n`` low for 400 ns with every
+clock running. No shorter reset pulse has been simulated.
+
+Two soft resets are started over SPI through ``SOFT_RESET`` (0x02). Each is a
+pulse of 16 core cycles (114 ns), and a write of the same reset while it runs
+is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Lanes
+   * - ``rst_n``
+     - everything
+     - nothing
+     - 0, then training pairs
+   * - core soft reset, bit 0
+     - pixels' hits, column logic, end of column, sequencer, frame number,
+       both sides of every buffer, the drain's frame state
+     - registers, configuration chains, the lanes' word phase
+     - idle words after the words already in the serializer (at most four)
+   * - readout soft reset, bit 1
+     - drain, lane serializer, both sides of every buffer
+     - the whole core domain
+     - 0, then training pairs
+
+The hits of the frames that pass during a soft reset are lost and their
+headers are not sent.
+
+Test and scan
+-------------
+
+In test mode ``lane_data[3:0]`` carry the four scan chain outputs and
+``lane_data[7:4]`` are 0. A test runs as follows:
+
+1. Hold ``rst_n`` high and ``spi_cs_n`` low, and raise ``test_mode`` for the
+   whole test. The reset synchronizers are then bypassed, so ``rst_n`` acts on
+   all registers at once, and ``spi_cs_n`` high would clear the SPI slave's
+   flops in the chains.
 2. Raise ``scan_en`` and drive ``clk_core``, ``clk_ro`` and ``spi_sclk`` at
    25 MHz, in phase.
-3. Shift through ``scan_in[3:0]``. The chain outputs appear on
-   ``lane_data[3:0]``, and ``lane_data[7:4]`` are 0. The chains hold 1,737,
-   1,737, 1,737 and 1,735 flops, and the order of each is in
-   ``build/viburnum/scan_chains.txt`` and, for the double columns,
-   ``build/double_column/reports/scan_chain.txt``.
+3. Shift through ``scan_in[3:0]`` and read ``lane_data[3:0]``. One load takes
+   1,737 x 40 ns = 69.5 us.
 4. Capture with ``scan_en`` low at the shift clock, with the flops that take
    data from another domain masked.
-5. Leave test mode with ``rst_n`` low, then release it for functional use.
+5. Leave test mode with ``rst_n`` low, then bring the chip up as above.
 
-Clock report
-------------
+.. list-table::
+   :header-rows: 1
 
-The clock report comes from the routed top with its extracted parasitics at
-the slow and fast corners in ``func``, one corner a session. It holds:
+   * - Chain
+     - In
+     - Out
+     - Double columns
+     - Top flops
+     - Lockup latches
+     - Flops in all
+   * - 0
+     - ``scan_in[0]``
+     - ``lane_data[0]``
+     - 0 and 1
+     - 289
+     - 2
+     - 1,737
+   * - 1
+     - ``scan_in[1]``
+     - ``lane_data[1]``
+     - 2 and 3
+     - 289
+     - 2
+     - 1,737
+   * - 2
+     - ``scan_in[2]``
+     - ``lane_data[2]``
+     - 4 and 5
+     - 289
+     - 1
+     - 1,737
+   * - 3
+     - ``scan_in[3]``
+     - ``lane_data[3]``
+     - 6 and 7
+     - 287
+     - 1
+     - 1,735
 
-- the arrival at every SRAM clock pin (``A_CLK`` and ``B_CLK`` of the eight
-  SRAMs), the internal delay counted for it, and the gap to the flops that
-  talk to that port, that is the double column's column register and the
-  ``end_of_column`` flops for port A, and the drain's address and data flops
-  for port B,
-- the arrival at each double column's clock pin, the partition's insertion
-  from its timing view, and the gap to the top flops that talk to it
-  (``end_of_column``, ``frame_sequencer``, ``config_loader`` and
-  ``register_file``),
-- hold slack into each of those macros and out of them,
-- the largest insertion from the pad and the skew in each domain, against
-  3.5 ns and 0.6 ns,
-- the clock nets, their driving cells and the largest fanout in each domain.
+The counts are those of the scan chain list of run R, with 724 flops in each
+double column. Within a chain the top's flops run ``clk_core`` first, then
+``spi_sclk``, then ``clk_ro``, with a lockup latch at each change of clock. The
+scan shift check of run R flushed all four chains on the routed netlists. In
+``shift`` the top has 4.153 ns (R) of setup slack at slow and 0.039 ns (R) of
+hold slack at fast.
 
-The report counts an SRAM clock pin at the middle of its address pins'
-window, while the clock tree balances it at the middle of the data pins'
-window. Its skew is therefore the larger of the two counts given in
-:doc:`specification` (Clock figures). On the rerun's database it gives
-0.590 ns of skew and 1.850 ns of insertion for ``clk_core`` at slow, and
-0.543 ns and 1.743 ns for ``clk_ro``, all inside the limits. The file now in
-``build/checks`` is still that of the earlier routed top (database of
-2026-12-20 15:31), with 0.586 ns and 1.826 ns for ``clk_core``. The hold-buffer
-area is reported by its own check, 0.98% of the top's cell area on the rerun.
+Double column timing view
+-------------------------
 
-Not yet delivered
------------------
+The top times each double column through its timing view, the Liberty model
+that the double column's flow writes at each corner from its routed database
+(``double_column_slow.lib``, ``double_column_typ.lib`` and
+``double_column_fast.lib`` in the hand-off set). The view is written from the
+functional constraints with ``scan_en`` left free, so ``scan_in``,
+``scan_en`` and ``scan_out`` keep the arcs of their registers in both modes.
+The top's hold repair therefore sees the path from each ``scan_in`` pad into
+its first double column and the hop between columns.
 
-- DRC of the rerun's GDS. The kit's deck on the earlier top's GDS (die of
-  2,490 um) found no spacing, width or enclosure fault, and 1,045 markers of
-  other rules: 1,028 of Pad.fR between the kit's bond pads and its I/O cells,
-  AFil.g and GFil.g for the missing Activ and poly fill, 3 of M4Fil.h for
-  Metal4 density over the matrix, and 12 of metal1_pin_Offgrid inside the
-  kit's clamp cells (Chip top: first routed layout and GDS).
-- Activ and poly fill.
-- LVS of the top, and the sign-off command's layout, timing, power and ir
-  checks of the top, including its lane timing at the pins and the goals on
-  dead time, fill time and word rate.
-- The project's check that adds the IR drop of both levels, which needs the
-  top's sign-off report.
-- The check of the supply pads against a DC current limit, for which the PDK
-  gives no figure.
-- Timing of the open loop flat through both netlists.
-- The figure record of the double column's sign-off, the only check that
-  failed in its whole run.
-- Views of the top as a block (LEF, Liberty) and SDC written from the routed
-  database. The constraints are delivered as the source files above.
-- The analog team's front-end layout and netlist.
-- The frozen outline. RTL freeze is not yet declared.
+Four ports are still not timed through the view:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Reason
+   * - ``clk``
+     - The clock. The view gives its insertion as the clock tree path, which
+       the Clock report adds at the pin.
+   * - ``bias[2:0]``
+     - Analog, with no arc. The sign-off configurations of both levels
+       declare them analog ports.
+   * - ``test_pulse``
+     - No arc, because the pulse is bounded by path delays on both sides of
+       the pin. The top bounds the pad to the pin (7.142 ns) and the double
+       column bounds the pin to every front end (3.571 ns), so no single run
+       times it whole.
+   * - ``scan_en``
+     - The view carries its arcs, but the top holds it by case analysis in
+       both modes (0 in ``func``, 1 in ``shift``), so they are never
+       exercised. A capture mode that switches ``scan_en`` would need them.
+
+``make check-port-timing`` (``scripts/port_timing.tcl``) times the top in each
+mode at the slow and fast corners twice, once with the views and once flat,
+with each double column's own netlist and the chip's stitched SPEF. It
+compares the worst setup and hold slack through every pin of every double
+column and fails where the two differ by more than 10 ps. In its latest run,
+after the views gained their scan arcs, two ports differ by more at the fast
+corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Port
+     - Largest difference
+     - Cause
+   * - ``all_done``
+     - 43 ps, the view pessimistic
+     - A path that leaves a double column and comes back into the same one
+       loses, in the view, the clock reconvergence credit of that column's
+       own tree.
+   * - ``config_shift``
+     - 43 ps either way, on paths with more than 1.4 ns of slack
+     - The pin feeds the configuration clock gate, and the view lumps the
+       whole internal port net, coupling included, into the pin's
+       capacitance.
+
+The check fails at the slow corner too, with larger differences at more pins.
+The run record of the final run gives the figures of every pin, mode and
+corner.
+
+Front-end contract
+------------------
+
+The front end (``pixel_frontend``) is a black box in our flow. Its abstract is
+a LEF, a Liberty file at each corner and a Verilog stub, written by the
+project. The analog team's layout and netlist replace the stand-in and must
+match the abstract.
+
+Each double column places 32 front ends, one at each end of each 52.92 um
+row, on its outer edges at y = 1.46 um within the row. The left one is placed
+R0 and the right one MY at x = 143 um, so the signal pins of both face the
+digital strip. The outline is 25 x 50 um. Pin shapes are given for R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Layer and shape (um)
+     - Load
+     - Note
+   * - ``disc``
+     - out
+     - Metal3, x 23.8 to 25, y 17.54 to 17.74
+     - at most 0.1 pF
+     - asynchronous, no timing arc, at most 1.0 ns of wire to its
+       synchronizer
+   * - ``trim[3:0]``
+     - in
+     - Metal3, x 23.8 to 25, 0.2 um tall at y 20.06, 22.58, 25.10, 27.62
+     - 3 fF each
+     - static, from the configuration chain
+   * - ``mask``
+     - in
+     - Metal3, x 23.8 to 25, y 30.14 to 30.34
+     - 4 fF
+     - static, from the configuration chain
+   * - ``test``
+     - in
+     - Metal3, x 23.8 to 25, y 32.66 to 32.86
+     - 5 fF
+     - ``test_pulse`` gated by the mask bit, within 3.571 ns of the double
+       column's pin
+   * - ``bias[2:0]``
+     - analog
+     - Metal4, full height, x 1.14 to 1.74, 3.06 to 3.66, 4.98 to 5.58
+     - 5 fF each
+     - common to all 256 front ends, from the top pads
+   * - ``VSSA``
+     - ground
+     - Metal5, x 0.5 to 24.5, y 2 to 5
+     - \-
+     -
+   * - ``VDDA``
+     - supply
+     - Metal5, x 0.5 to 24.5, y 45 to 48
+     - 25 uA
+     - 30 uW at 1.2 V in the Liberty
+
+The abstract reserves these shapes for the front end. The double column routes
+over the rest of the outline on Metal3 (at the pins), Metal4 and Metal5, and
+runs its ``VDDA`` and ``VSSA`` stripes on TopMetal1 beside the via stack, so
+the analog layout must keep its metal inside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Reserved for the front end (um)
+   * - Metal1, Metal2
+     - the whole outline
+   * - Metal3
+     - the whole outline except x 23.38 to 25, y 17.12 to 33.28, where only
+       the pins lie
+   * - Metal4
+     - the bias pins and the via stack, x 9.5 to 15.5, y 22 to 28
+   * - Metal5
+     - the supply pins and the via stack
+   * - TopMetal1
+     - the via stack
+   * - TopMetal2
+     - x 2.5 to 22.5, y 15 to 35, centred on the via stack
+
+The sensor input climbs from the bump through the via stack at the centre of
+the outline, (12.5, 25). The 20 um bump pad is not part of the front end. It
+sits on TopMetal2 at the centre of the pixel, 29.5 um from the stack, and a
+6 um TopMetal2 link joins the two. The double column reserves both as
+TopMetal2 blockages, and its GDS marks each of them with the PDK's TopMetal2
+no-fill layer (134/23), so the top's fill keeps out of them.
+``make check-bump-keepout`` (``scripts/bump_keepout.py``) counts the 512
+reserved areas (256 pads and 256 links) in the chip GDS and fails if any fill
+lies inside one. The double column also keeps 0.6 um of routing clearance
+outside the front end's Metal1 to Metal3 edges, for the wide-metal spacing.
+
+The stand-in layout is the cell ``pixel_frontend`` inside the double column's
+GDS. It holds the outline, each pin as drawn metal with its pin shape and
+label, and the obstructions drawn as metal, and no devices. The analog
+team's GDS replaces that cell, under the same name and size, and their
+netlist replaces the stub in LVS. The sign-off's DRC and LVS have seen only
+the stand-in, so both levels must be checked again with the real layout.
+
+The biases reach the front ends as plain wires. Each of ``bias[2:0]`` runs
+bare from its analog pad to the bias pins of all eight double columns, and
+inside each double column to all 32 front ends. Repair is kept off the three
+nets at both levels from the floorplan on, and antenna diodes are the only
+cells that may hang on them. The top's floorplan check fails unless each bias
+net runs from its pad to all eight double columns with no other cell on it.
+
+The bump pads and links themselves are not drawn. The GDS has no metal and no
+passivation opening at the 256 bump sites, only their reservation, and the
+reservation is what this design guarantees. The front end's layout or the
+bump process must draw them, which is an open item for the analog and sensor
+teams.
+
+Bump map
+--------
+
+``bump_map.csv`` in the hand-off set has a header line and then one line for
+each of the 256 pixels, in order of double column and pixel index. It is
+written by ``scripts/bump_map.py`` from the placement of the double columns in
+the top's DEF, of the front ends in the double column's DEF, and from the
+reserved pads and links, and the script fails unless every pad is centred on
+its pixel, joined to a via stack and on the pixel grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Meaning
+   * - ``double_column``
+     - 0 to 7 from left to right
+   * - ``side``
+     - 0 for the left pixel column of the double column, 1 for the right one
+   * - ``row``
+     - 0 to 15 from the bottom (next to the buffers) to the top
+   * - ``pixel_index``
+     - 2 x ``row`` + ``side``, the pixel index of the hit word
+   * - ``matrix_column``
+     - 2 x ``double_column`` + ``side``, 0 to 15 from left to right
+   * - ``matrix_row``
+     - equal to ``row``
+   * - ``x_um``, ``y_um``
+     - centre of the bump pad in die coordinates, in um to three decimals
+
+The bumps form one uniform grid of 16 x 16 at a pitch of 84 um in x and
+52.92 um in y, across the double column boundaries. Matrix column ``c`` and
+row ``r`` have their bump at x = 632.40 + 84 c and y = 1,334.34 + 52.92 r,
+from (632.40, 1,334.34) to (1,892.40, 2,128.14). Each bump pad is 20 um
+square on TopMetal2, with gaps of 64 um in x and 32.92 um in y. The top's
+TopMetal2 straps run in the 32.92 um gaps between rows of pads. The map is the
+design's intent until the pads are drawn (Front-end contract, above).
+
+Estimates
+---------
+
+These figures rest on an abstract or on a single corner and are estimates:
+
+- everything that depends on the front end, which is the abstract's: its
+  current of 25 uA, the 6.4 mA on ``VDDA``, the front ends' share of the power,
+  the analog pads' current and the ``VDDA`` and ``VSSA`` IR drop, and the
+  loads in the pin table,
+- the power, taken at the typical corner only, with activity from a
+  simulation without cell delays, so glitches are left out, and with each
+  double column at the 5.485 mW (R) of its own run,
+- the DC currents derived from that power, and the static IR drops, which
+  use the same activity,
+- the I/O current, which is the lanes' 8 pF load at their highest toggle rate
+  and not a measured figure, and the pads' DC ratings, which come from their
+  abstract and the technology LEF, since the kit gives none,
+- the slow and fast parasitics, which are the one extraction with its
+  capacitance scaled (Parasitics, above).
+
+The top is timed through the double column's timing views (Double column
+timing view, above). The flat timing check of run R, with both routed netlists
+and their parasitics, covers the paths across the two levels. The double
+column, the SRAMs and the kit's pad cells are black boxes in the top's DRC and
+LVS. The double column passed its own, and the insides of the SRAMs and pad
+cells are the kit's.

@@ -1466,11 +1466,12 @@ estimate of 39 mW for the whole core was low, since the double columns alone
 take 36.2 mW. A fully hit frame adds about 37 mW of SRAM writes for 33
 cycles, which a DC figure averages out.
 
-The top's whole sign-off run (2026-12-20 21:19) measured 92.78 mW at the
-typical corner on the workload run. Of that, 39.95 mW is the pads, 44.13 mW
-the eight double columns at their own run's figure (front ends included),
-and the rest the top's own cells and SRAMs. Without the pads the core takes
-52.8 mW, above the estimate of 46 mW on ``VDD`` plus the front ends.
+The top's whole sign-off run in the release build (Release 1.0) measured
+92.90 mW at the typical corner on the workload run. Of that, 39.94 mW is the
+pads, 43.88 mW the eight double columns at their own run's figure of
+5.485 mW each (front ends included), and the rest the top's own cells and
+SRAMs. Without the pads the core takes 53.0 mW, above the estimate of 46 mW
+on ``VDD`` plus the front ends.
 
 IR drop
 ~~~~~~~
@@ -1549,8 +1550,9 @@ LEF among its layers. That gives 70 um of Metal2 at 2 mA/um, 140 mA, for the
 core and I/O supply pads, and 24.77 um of Metal2, 49.5 mA, for the analog
 pad's core-side pin. The worst case above, 13.2 mA, is under a tenth of its
 rating. The metal inside the pad cells is not in their abstract and is not
-judged. With the top's measured 52.8 mW, a core supply pad carries 4.8 mA at
-1.32 V (pad check on the whole sign-off report of 2026-12-20 21:19).
+judged. With the top's measured 53.0 mW, a core supply pad carries 4.85 mA
+at 1.32 V (pad check on the top's whole sign-off report in the release
+build).
 
 Verification figures
 --------------------
