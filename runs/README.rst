@@ -320,6 +320,30 @@ measure the figure.
      - \-
      - \-
      - `Testbench with the PDK's SRAM model <sram_pdk_model.rst>`__
+   * - scan arcs in the views, bare bias nets, bump keep-out
+     - top
+     - RTL to GDS; the ECO stage had no work (route: setup +0.748 ns, hold
+       +0.020 ns); sign-off as in the next row
+     - 0.754
+     - 0
+     - 0.039
+     - none over the tracks
+     - 0 (deck, extra rules included)
+     - 150,339
+     - `Chip top: scan arcs in the partition's views, bare bias nets and
+       bump keep-outs <viburnum_11_scan_arcs.rst>`__
+   * - ``make signoff`` from a clean checkout of 5358340 (release build), and
+       both ``--release`` runs
+     - both
+     - RTL to GDS, both sign-off runs and the project's checks: SIGNOFF PASS
+       at both levels, 44 minutes; release runs pass
+     - 0.297 / 0.754
+     - 0
+     - 0.062 / 0.039
+     - none over the tracks
+     - 0 (deck)
+     - 71,493 / 150,339
+     - `Release 1.0 <release_1_0.rst>`__
 
 Notes on the columns:
 
@@ -352,6 +376,9 @@ corner a session (`Chip top: forwarded clock against the lane window
    * - rerun at the enlarged core
      - 1.034 / 1.126
      - 0.762 / 2.266
+   * - release build, after the ECO stage
+     - 1.064 / 1.271
+     - 0.748 / 2.332
 
 The top's own sign-off ran in parts until the whole runs of
 ``runs/viburnum_10_signoff_pass.rst``, the second of which passed. The
