@@ -1,7 +1,7 @@
 First synthesis and the choice of ROWS
 ======================================
 
-We synthesized each level on its own at the slow corner (1.08 V, 125 C) with
+Each level was synthesized on its own at the slow corner (1.08 V, 125 C) with
 the kit's technology LEF for wire estimates. The double column was run with a
 7.142 ns clock, 0.215 ns uncertainty and 5% derate, the front ends as black
 boxes. The top was run with the double column as a black box.

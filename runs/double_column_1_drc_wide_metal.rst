@@ -3,8 +3,8 @@ Double column: first DRC and LVS of the filled layout
 
 The routed double column was filled with plain fill cells in a new final
 stage and streamed to GDS with KLayout, with a stand-in layout of the front end
-(outline, labelled pins, obstructions drawn as metal, no devices). We then ran
-the sign-off's decks alone::
+(outline, labelled pins, obstructions drawn as metal, no devices). The
+sign-off's decks were then run alone::
 
     signoff run signoff/double_column.toml -j 4 --only drc,lvs --out build/signoff/double_column.decks1
 
@@ -67,8 +67,8 @@ The layout was rebuilt from the floorplan, which took under a minute, and DRC
 was run again on its own (``--out build/signoff/double_column.drc2``): 3 of 3
 items passed in 147 s. Setup slack fell by 86 ps. The placed design reported the
 same worst setup slack in both builds (0.427 ns), and the difference first
-appeared after the clock tree (0.425 ns before, 0.329 ns after), so we take it
-as a different tree rather than as longer wires at the front ends.
+appeared after the clock tree (0.425 ns before, 0.329 ns after), so it is
+taken as a different tree rather than as longer wires at the front ends.
 
 Not checked here: the kit's density rules (the sign-off notes that density was
 not checked), and the inside of the front end, which has no layout yet.

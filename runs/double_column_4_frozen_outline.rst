@@ -1,7 +1,7 @@
 Double column: whole sign-off run at RTL freeze
 ===============================================
 
-We ran the partition's whole sign-off again on the database and GDS that the
+The partition's whole sign-off was run again on the database and GDS that the
 top reads, with the configuration of commit 02d3044, which adds the frozen
 die area as a goal (2026-12-20 19:46 to 19:53, 8 jobs). It ended on SIGNOFF
 PASS with every figure within 2% of ``runs/signoff.csv``.

@@ -1,9 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 is the build of commit 5358340. We cloned the repository into a
-fresh folder beside the project, so that the lock check could find the
-specification's copy, and ran from an empty build folder::
+Release 1.0 is the build of commit 5358340. A clean clone of the repository
+was made in a fresh folder beside the project, so that the lock check could
+find the specification's copy, and the following was run from an empty build
+folder::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
     make handoff
@@ -136,11 +137,11 @@ manifest names commit 5358340 with one modified path, ``runs/signoff.csv``,
 which the recording run had just renewed.
 
 The SPEF of each level is the sign-off's single extraction. The sign-off
-scales its capacitance by 1.12 at slow and 0.88 at fast. We also extracted
-the double column's routed database with the kit's OpenRCX rules of the three
-corners (``libs.tech/librelane/openrcx``): they gave 54.8, 62.4 and 69.6 pF in
-total over its 3,669 nets, against 24.5 pF from the platform's rules. So we
-left them out, and the hand-off's README says how the corners are obtained.
+scales its capacitance by 1.12 at slow and 0.88 at fast. The double column's
+routed database was also extracted with the kit's OpenRCX rules of the three
+corners (``libs.tech/librelane/openrcx``). They gave 54.8, 62.4 and 69.6 pF in
+total over its 3,669 nets, against 24.5 pF from the platform's rules, so they
+were left out, and the hand-off's README says how the corners are obtained.
 
 Rebuild during the checks
 -------------------------

@@ -2,10 +2,10 @@ Testbench with the PDK's SRAM model
 ===================================
 
 The chip testbench, the gate-level runs and coverage all use the project's own
-model of RM_IHPSG13_2P_256x32_c2_bm_bist (``tb/sram_model.sv``). We ran the
-testbench once with the PDK's behavioural model of the macro in its place, the
-macro's file and ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v`` from
-``libs.ref/sg13g2_sram/verilog`` of ihp-sg13g2 0.3.0, built with
+model of RM_IHPSG13_2P_256x32_c2_bm_bist (``tb/sram_model.sv``). The
+testbench was run once with the PDK's behavioural model of the macro in its
+place, the macro's file and ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v``
+from ``libs.ref/sg13g2_sram/verilog`` of ihp-sg13g2 0.3.0, built with
 ``BENCH_SRAM=pdk`` (``tb/sram_pdk_wrapper.sv``). The kit's model holds the
 words and drives the read data. The wrapper keeps the write log and puts the
 damage of the ``parity`` and ``merge`` runs onto ``B_DOUT``. The RTL is that
@@ -123,8 +123,8 @@ Both simulators run the PDK's model correctly. The simulator is the one that
 ``make bench`` uses, and Verilator is the one that sign-off builds the
 testbench with, so the model was run in both.
 
-The kit's files are compiled with ``FUNCTIONAL`` defined. We also ran all
-twelve without it, so with the kit's specify block (1 ns setup and hold
+The kit's files are compiled with ``FUNCTIONAL`` defined. All twelve were
+also run without it, so with the kit's specify block (1 ns setup and hold
 checks, 1 ns from clock to ``DOUT``). All twelve pass in both simulators. In
 the simulator the block's hold checks fail throughout every run, on
 ``A_ADDR``, ``A_DIN`` and ``B_ADDR`` and on the falling ``A_MEN``, ``A_WEN``,

@@ -1,12 +1,12 @@
 Chip top: first whole sign-off runs, DRC fixes and SIGNOFF PASS
 ===============================================================
 
-We ran the top's whole sign-off for the first time at commit 02d3044, on the
+The top's whole sign-off was run for the first time at commit 02d3044, on the
 ECO database and GDS of the previous rerun, right after the double column's
 pass at the frozen outline (2026-12-20 19:58 to 20:33, 8 jobs). Every check
 but DRC passed. LVS and the figure record failed only on their stale pending
 rows. The kit's deck, extra rules included, took 25 minutes and found four
-faults of ours.
+faults in the project's layout.
 
 Causes and fixes
 ----------------

@@ -1,9 +1,9 @@
 Chip top: names, pad views, pad budgets, bond pads and fill
 ===========================================================
 
-The first sign-off run of the top's layout groups stopped on six faults. We
-fixed each in the flow, the constraints or the sign-off configuration, rebuilt
-the top from floorplan to GDS and ran the same groups again.
+The first sign-off run of the top's layout groups stopped on six faults. Each
+was fixed in the flow, the constraints or the sign-off configuration, the top
+was rebuilt from floorplan to GDS and the same groups were run again.
 
 Causes and fixes
 ----------------
@@ -32,13 +32,13 @@ Causes and fixes
   gone. ``scripts/bondpad_70x70.v`` stays, since the scan shift check still
   lists it among its sources.
 - The GDS had no Activ or GatPoly fill, and the locked limits ask for the
-  density rules. Our own fill script adds both in the top cell after the kit's
-  metal fill. Fill keeps 1.5 um from every cell outline and 6 um from the seal
-  ring, and may lie under the bond pads. Tiles of 100 um alternate between
-  5 um Activ squares on a 6 um pitch and 5 um GatPoly squares on a 5.8 um pitch,
-  so the two fills keep 1.2 um apart. The free area outside the cells was too
-  small for both, so the floorplan removes the rows beside the matrix and right
-  of the SRAM row, where no unit is placed.
+  density rules. The project's own fill script adds both in the top cell after
+  the kit's metal fill. Fill keeps 1.5 um from every cell outline and 6 um from
+  the seal ring, and may lie under the bond pads. Tiles of 100 um alternate
+  between 5 um Activ squares on a 6 um pitch and 5 um GatPoly squares on a
+  5.8 um pitch, so the two fills keep 1.2 um apart. The free area outside the
+  cells was too small for both, so the floorplan removes the rows beside the
+  matrix and right of the SRAM row, where no unit is placed.
 - Metal4 fell below 25% in three 800 um windows over the matrix (22.5% at
   worst). The kit's fill
   squares (4 um and 1 um on a 2 um space) find little room between the pixels'
