@@ -3,10 +3,10 @@ Project checks
 
 The sign-off command judges each level of Viburnum-ROC on its own. What spans
 both levels, or what it does not measure, is checked by twelve short scripts
-of ours. Each one is a make target in ``scripts/checks.mk``, prints the database,
-netlist or report that it read with its date (the commit for RTL), and fails
-when an input, a section of it or a tool is missing. ``make -k checks`` runs
-them all.
+written for the project. Each one is a make target in ``scripts/checks.mk``,
+prints the database, netlist or report that it read with its date (the commit
+for RTL), and fails when an input, a section of it or a tool is missing.
+``make -k checks`` runs them all.
 
 Every check has a bad input under ``tests/cases``, and ``make check-cases``
 shows each check failing on it. A case that passes fails that target.
@@ -192,8 +192,8 @@ Notes
   among all its pads and carried by the bottom side's own pads alone (two
   ``IOVDD``, one ``IOVSS`` at 13.2 mA).
 - The PDK's pad views (Liberty, LEF, the README, the HTML reports and the PDF
-  datasheets) name no DC or electromigration limit for the pad cells. We rate
-  each pad where its supply pin meets the bond pad or the core edge, since
+  datasheets) name no DC or electromigration limit for the pad cells. Each
+  pad is rated where its supply pin meets the bond pad or the core edge, since
   the whole current crosses there: the width of the pin times the lowest
   ``DCCURRENTDENSITY`` among its layers, as if only that layer carried it.
   For the supply pads this is 70 um of Metal2 at 2 mA/um, or 140 mA, and for

@@ -18,10 +18,10 @@ The design is signed off at commit 5358340. ``make signoff`` from a clean
 checkout of that commit rebuilt both levels from the RTL to GDS, both sign-off
 runs ended on ``SIGNOFF PASS`` (30 checks passed on the double column and 31
 on the top), and the project's checks passed on the same databases (run record
-"Release 1.0"). We call it run R, the release 1.0 build. Its figures are those
-in ``runs/signoff.csv``. Figures that change from one sign-off run to the next
-(timing margins, power, IR drop, clock arrivals) are marked (R) wherever they
-appear.
+"Release 1.0"). This build, release 1.0, is called run R. Its figures are
+those in ``runs/signoff.csv``. Figures that change from one sign-off run to
+the next (timing margins, power, IR drop, clock arrivals) are marked (R)
+wherever they appear.
 
 Hand-off set
 ------------
@@ -655,10 +655,10 @@ corner.
 Front-end contract
 ------------------
 
-The front end (``pixel_frontend``) is a black box in our flow. Its abstract is
-a LEF, a Liberty file at each corner and a Verilog stub, written by the
-project. The analog team's layout and netlist replace the stand-in and must
-match the abstract.
+The front end (``pixel_frontend``) is a black box in the project's flow. Its
+abstract is a LEF, a Liberty file at each corner and a Verilog stub, written
+by the project. The analog team's layout and netlist replace the stand-in and
+must match the abstract.
 
 Each double column places 32 front ends, one at each end of each 52.92 um
 row, on its outer edges at y = 1.46 um within the row. The left one is placed

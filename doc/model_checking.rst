@@ -2,8 +2,8 @@ Model checking of the frame-ordered merge
 =========================================
 
 The drain merges eight hit buffers in frame order, and the end-of-column
-logic feeds those buffers across the clock crossing. We check that protocol
-with two Murphi models, run by rumur:
+logic feeds those buffers across the clock crossing. That protocol is
+checked with two Murphi models, run by rumur:
 
 - ``model/merge_messages.m`` is the protocol as messages. It has two double
   columns with their end of column, two buffers with Gray pointers crossing
@@ -278,8 +278,8 @@ What the models leave out
   back-pressure), not model-checked.
 - The hold is one step that empties both sides and clears both
   synchronizers. This needs each side's hold to outlast the other side's
-  pointer reset by two cycles of its own clock. We expect the 16-cycle reset
-  pulse to give that, but it is not checked here. A core reset also
+  pointer reset by two cycles of its own clock. The 16-cycle reset pulse is
+  expected to give that, but it is not checked here. A core reset also
   renumbers frames, which the model does not need because the drain takes
   its frame from the words. The pipeline model starts from reset and has no
   hold.
@@ -364,6 +364,6 @@ above, and the pipeline model is built from the drain as written.
 - The end of column drops ``hit_ready`` at 252 words, counting the write of
   the same cycle, which leaves room for the hit in flight and the marker.
 
-We found no departure from the rules. The drain's rollback path, the SRAM
+No departure from the rules was found. The drain's rollback path, the SRAM
 output that holds its word while idle, and the output queue are checked only
 in the reduced sizes above.

@@ -263,10 +263,10 @@ their pads, and the pad pitch would alternate between 143 um and 25 um.
 Front-end abstract
 ~~~~~~~~~~~~~~~~~~
 
-The front end is a 25 x 50 um black box with our LEF, Liberty and stub. Its
-pins are ``disc`` (output), ``trim[3:0]``, ``mask`` and ``test`` (inputs),
-``bias[2:0]`` (analog), ``VDDA`` and ``VSSA``. ``test`` is ``test_pulse``
-gated by the pixel's mask bit.
+The front end is a 25 x 50 um black box with a LEF, Liberty and stub
+written by the project. Its pins are ``disc`` (output), ``trim[3:0]``,
+``mask`` and ``test`` (inputs), ``bias[2:0]`` (analog), ``VDDA`` and
+``VSSA``. ``test`` is ``test_pulse`` gated by the pixel's mask bit.
 
 - Metal1 to Metal3 are blocked over the whole outline.
 - The sensor via stack at the centre of the outline is covered by
@@ -323,8 +323,8 @@ routed top 59.0% (flat utilization check, 2026-12-20, on the database of
 15:31). A double column with its front ends came to 109,140 um2 against the
 plan's 102,800, and the top added its scan flops and the SRAMs' tie cells.
 
-We sized the new core from the placed figure, 1,779,335 um2 / 0.56 =
-3.177 mm2, and took the nearest square of whole sites and rows above it:
+The new core is sized from the placed figure, 1,779,335 um2 / 0.56 =
+3.177 mm2, as the nearest square of whole sites and rows above it:
 3,714 sites of 0.48 um by 472 rows of 3.78 um. The core is 1.44 um taller
 than it is wide for that reason. The routed design measures 28,047 um2 more
 than the placed one it was sized from (the double column's routed cells, and
@@ -1544,7 +1544,7 @@ most of it. If the ring carried none of it to other sides, the bottom's one
 ``IOVSS`` pad would take the whole 13.2 mA.
 
 The PDK's pad views name no DC or electromigration limit for the pad cells.
-We rate each pad where its supply pin meets the bond pad or the core edge,
+Each pad is rated where its supply pin meets the bond pad or the core edge,
 at the pin's width times the lowest DC current density of the technology
 LEF among its layers. That gives 70 um of Metal2 at 2 mA/um, 140 mA, for the
 core and I/O supply pads, and 24.77 um of Metal2, 49.5 mA, for the analog
