@@ -114,7 +114,7 @@ viburnum-timing: $(foreach stage,$(VIBURNUM_TIMING_STAGES),$(VIBURNUM_BUILD)/$(s
 # GDS
 # The DEF after the ECO stage is streamed with every cell's own layout and the bond pads, then the kit's scripts add the
 # seal ring in the outer 70 um and the metal fill. The kit's Activ and poly fill runs for half an hour and
-# more on a die of this size, so our own script adds those, with Metal4 over the matrix.
+# more on a die of this size, so the project's own script adds those, with Metal4 over the matrix.
 VIBURNUM_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 VIBURNUM_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 VIBURNUM_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
