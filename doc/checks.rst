@@ -137,8 +137,8 @@ and ``make check-cases`` showed every check failing on its case.
        session, on the top after its ECO stage.
      - 4.5 ns setup and 1.0 ns hold at the board, as margins >= 0
      - ``viburnum-lanes``
-     - passes (setup 1.064 ns and hold 1.271 ns at slow, 0.748 ns and
-       2.332 ns at fast)
+     - passes (margins of 1.064 ns over the setup and 1.271 ns over the
+       hold at slow, 0.748 ns and 2.332 ns at fast)
 
 The port timing comparison (``make check-port-timing``) is not among the
 checks. It times the top with the double columns' views and flat with the

@@ -361,15 +361,16 @@ Notes on the columns:
   None is a spacing, width or enclosure fault.
 
 The lane check judges ``lane_data`` against ``lane_clk`` at the board, one
-corner a session (`Chip top: forwarded clock against the lane window
+corner a session, and gives the margins over the 4.5 ns setup and 1.0 ns
+hold (`Chip top: forwarded clock against the lane window
 <viburnum_4_lane_window.rst>`__):
 
 .. list-table::
    :header-rows: 1
 
    * - Routed top
-     - Slow setup / hold (ns)
-     - Fast setup / hold (ns)
+     - Slow setup / hold margin (ns)
+     - Fast setup / hold margin (ns)
    * - first routed top, 1,750 um core
      - 0.885 / 1.246
      - 0.707 / 2.324

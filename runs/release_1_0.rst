@@ -112,7 +112,8 @@ The project's checks on the same databases:
    * - pad current
      - 4.85 mA a core supply pad, 13.2 mA at most, against 140 mA
    * - lanes at the board (lane check, ECO database)
-     - setup 1.064 / hold 1.271 ns at slow, 0.748 / 2.332 ns at fast
+     - margins of 1.064 / 1.271 ns over the 4.5 ns setup / 1.0 ns hold at
+       slow, 0.748 / 2.332 ns at fast
    * - scan shift, four-state reset, plain SDC, bump map, bump keep-out
      - pass
 

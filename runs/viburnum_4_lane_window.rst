@@ -31,8 +31,8 @@ Fix
 
    * - Chain
      - Wires
-     - Slow setup / hold (ns)
-     - Fast setup / hold (ns)
+     - Slow setup / hold margin (ns)
+     - Fast setup / hold margin (ns)
    * - 3 x dlygate4sd3
      - placement estimate
      - 1.633 / -1.066

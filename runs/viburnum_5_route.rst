@@ -46,8 +46,8 @@ left to the lane check.
      - 0
 
 In shift mode the routed hold WNS is +0.076 ns and no setup end fails. The
-lanes, one corner a session, have 0.885 / 1.246 ns of setup / hold at slow and
-0.707 / 2.324 ns at fast.
+lanes, one corner a session, have 0.885 / 1.246 ns of setup / hold margin at
+slow and 0.707 / 2.324 ns at fast.
 
 .. list-table::
    :header-rows: 1
