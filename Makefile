@@ -30,6 +30,7 @@ signoff: frontend-views double_column-views viburnum-gds
 	$(MAKE) -k checks
 -include scripts/flat_timing.mk
 -include scripts/handoff.mk
+-include scripts/parasitics.mk
 
 # README picture, scaled from the routed top's picture.
 doc/layout.png: $(BUILD)/viburnum/layout.png

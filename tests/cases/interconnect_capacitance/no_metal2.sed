@@ -1,0 +1,1 @@
+/^CONDUCTOR Metal2 /,$d
