@@ -110,11 +110,21 @@ The sign-off extracts each level once, with the flow platform's RC rules, and
 times the corners by scaling that extraction's capacitance by 1.12 at slow,
 1 at typical and 0.88 at fast, with the resistance unscaled. The hand-off set
 therefore holds one SPEF for each level, the unscaled extraction, and its
-README gives the ``*C_UNIT`` line to set for each corner. The PDK also ships
-OpenRCX rules at min, nom and max (``libs.tech/librelane/openrcx``), but on
-the double column they give 2.2 to 2.8 times the total capacitance of the
-platform's rules (54.8, 62.4 and 69.6 pF against 24.5 pF over 3,669 nets), so
-we do not use them.
+README gives the ``*C_UNIT`` line to set for each corner.
+
+The platform's rules agree with the PDK's interconnect technology file. On
+Metal2 at minimum width and spacing they give 0.118 fF/um of coupling to each
+neighbour, between the sidewall plate of the stack (0.085 fF/um) and an
+isolated pair of such wires (0.141 fF/um), which bounds it from above. The PDK
+also ships OpenRCX rules at min, nom and max (``libs.tech/librelane/openrcx``),
+whose coupling there is 0.411 to 0.509 fF/um, 2.9 to 3.6 times that bound and
+twice the sidewall coupling of the PDK's own Magic deck. Their ground
+capacitance for a wire alone is also up to 1.9 times the model's. These rules
+are therefore not used. On the double column they give 2.2 to 2.8 times the
+platform's total capacitance (54.8, 62.4 and 69.6 pF against 24.5 pF over
+3,669 nets). The model, the tables and how the extractor reads them are in
+the run record Extraction rules against the interconnect stack, and
+``make extraction-compare`` repeats the comparison.
 
 Bond pads
 ---------
