@@ -36,7 +36,8 @@ The table named ``Metal N OVER k`` has the plane k below (0 for the
 substrate), ``UNDER j`` a plane j above, and ``OVER k UNDER j`` both. A plane
 counts as ground. ``make extraction-reading`` confirms the reading. It
 extracts three parallel Metal2 wires of 100 um at 0.21 um spacing (nets a, b,
-c) and one wire alone (d) with each rule set.
+c) and one wire alone (d) with each rule set. The totals are those that the
+target prints, and the coupling is read from the SPEF of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,7 @@ c) and one wire alone (d) with each rule set.
      - 0.2677, 0.1176, 0.0815
    * - kit nom
      - 0.930
-     - not printed
+     - 0.461
      - 0.104
      - 0.9277, 0.4599, 0.1041
 
