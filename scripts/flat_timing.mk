@@ -43,6 +43,7 @@ PORT_RUN = PORT_STAGE=$(FLAT_STAGE) PORT_TOP=$(FLAT_TOP_DIR) PORT_COLUMN=$(FLAT_
 PORT_PAD_CORNER_slow = slow_1p08V_3p0V_125C
 PORT_PAD_CORNER_fast = fast_1p32V_3p6V_m40C
 PORT_CASES = func-slow func-fast shift-slow shift-fast
+PORT_SPLIT = test_pulse
 
 .PHONY: check-port-timing $(addprefix port-timing-,$(PORT_CASES))
 check-port-timing: $(addprefix port-timing-,$(PORT_CASES))
@@ -54,18 +55,65 @@ $(addprefix port-timing-,$(PORT_CASES)): port-timing-%: $(FLAT_SPEF)
 		PORT_PAD_LIBS="$(call FLAT_PAD_LIBS,$(PORT_PAD_CORNER_$(word 2,$(subst -, ,$*))))" $(PORT_RUN) \
 			> $(BUILD)/checks/port_timing/$$view-$*.log 2>&1 || { tail -3 $(BUILD)/checks/port_timing/$$view-$*.log; exit 1; }; \
 	done; \
-	python3 scripts/port_timing_compare.py --label "$$mode $$corner" --split test_pulse \
+	python3 scripts/port_timing_compare.py --label "$$mode $$corner" --split $(PORT_SPLIT) \
 		--view $(BUILD)/checks/port_timing/view-$*.csv --flat $(BUILD)/checks/port_timing/flat-$*.csv \
 		| tee $(BUILD)/checks/port_timing/$*.txt | grep -v "^port timing"
 
-# A scan input whose hold the view hides must fail.
-.PHONY: case-port-timing
-case-port-timing:
-	! python3 scripts/port_timing_compare.py --label case --view tests/cases/port_timing/view.csv \
-		--flat tests/cases/port_timing/flat.csv > $(BUILD)/checks/port_timing_case.log
-	grep -h "FAIL port timing" $(BUILD)/checks/port_timing_case.log
+# PORT TIMING SUMMARY
+# Reads the CSVs that check-port-timing left and rebuilds nothing. A failed verdict is written into the
+# table but still exits 0, because check-port-timing is the check. Unreadable input stops it.
+PORT_TIMING_DIR = $(BUILD)/checks/port_timing
+PORT_SUMMARY_DIR ?= $(PORT_TIMING_DIR)
+PORT_PAIRS = $(foreach case,$(PORT_CASES),$(PORT_TIMING_DIR)/view-$(case).csv $(PORT_TIMING_DIR)/flat-$(case).csv)
 
-check-cases: case-flat-timing case-port-timing double_column-check-bad viburnum-check-bad
+.PHONY: port-timing-summary
+port-timing-summary: $(PORT_PAIRS)
+	@mkdir -p $(PORT_SUMMARY_DIR)
+	python3 scripts/port_timing_compare.py --report --split $(PORT_SPLIT) \
+		$(foreach case,$(PORT_CASES),--label "$(subst -, ,$(case))" \
+			--view $(PORT_TIMING_DIR)/view-$(case).csv --flat $(PORT_TIMING_DIR)/flat-$(case).csv) \
+		--summary $(PORT_SUMMARY_DIR)/summary.csv --table $(PORT_SUMMARY_DIR)/summary.txt > $(PORT_SUMMARY_DIR)/summary.log
+	@cat $(PORT_SUMMARY_DIR)/summary.txt
+
+# PORT TIMING CASES
+# Each bad case must fail in the direction named, and only in that one.
+PORT_CASE_DIR = tests/cases/port_timing
+PORT_CASE_RUN = python3 scripts/port_timing_compare.py --label case
+
+.PHONY: case-port-timing case-port-timing-setup case-port-timing-pessimism case-port-timing-slack
+
+# A scan input whose hold the view hides
+case-port-timing:
+	@mkdir -p $(BUILD)/checks
+	! $(PORT_CASE_RUN) --view $(PORT_CASE_DIR)/view.csv --flat $(PORT_CASE_DIR)/flat.csv > $(BUILD)/checks/port_timing_case.log
+	grep -h "FAIL port timing case: optimism 502.0 ps (hold" $(BUILD)/checks/port_timing_case.log
+	grep -h "PASS port timing case: pessimism" $(BUILD)/checks/port_timing_case.log
+
+# A column output whose setup the view flatters by 12 ps, beside a gap of exactly 10 ps that must pass
+case-port-timing-setup:
+	@mkdir -p $(BUILD)/checks
+	! $(PORT_CASE_RUN) --view $(PORT_CASE_DIR)/optimistic_setup/view.csv --flat $(PORT_CASE_DIR)/optimistic_setup/flat.csv \
+		> $(BUILD)/checks/port_timing_case_setup.log
+	grep -h "FAIL port timing case: optimism 12.0 ps (setup, .*, 1 of 6 pin checks over" $(BUILD)/checks/port_timing_case_setup.log
+	grep -h "PASS port timing case: pessimism" $(BUILD)/checks/port_timing_case_setup.log
+
+# A scan output whose hold the view takes 15 ps too tight
+case-port-timing-pessimism:
+	@mkdir -p $(BUILD)/checks
+	! $(PORT_CASE_RUN) --view $(PORT_CASE_DIR)/pessimistic_hold/view.csv --flat $(PORT_CASE_DIR)/pessimistic_hold/flat.csv \
+		> $(BUILD)/checks/port_timing_case_pessimism.log
+	grep -h "FAIL port timing case: pessimism 15.0 ps (hold" $(BUILD)/checks/port_timing_case_pessimism.log
+	grep -h "PASS port timing case: optimism" $(BUILD)/checks/port_timing_case_pessimism.log
+
+# A pin check with no slack at all
+case-port-timing-slack:
+	@mkdir -p $(BUILD)/checks
+	! $(PORT_CASE_RUN) --view $(PORT_CASE_DIR)/missing_slack/view.csv --flat $(PORT_CASE_DIR)/missing_slack/flat.csv \
+		> $(BUILD)/checks/port_timing_case_slack.log 2>&1
+	grep -h "FAIL port timing: .* the slack ''" $(BUILD)/checks/port_timing_case_slack.log
+
+check-cases: case-flat-timing case-port-timing case-port-timing-setup case-port-timing-pessimism case-port-timing-slack \
+	double_column-check-bad viburnum-check-bad
 
 # A top net on a block pin that the block's SPEF lacks must stop the stitch.
 .PHONY: case-stitch-spef
