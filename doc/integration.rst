@@ -625,32 +625,122 @@ Four ports are still not timed through the view:
 ``make check-port-timing`` (``scripts/port_timing.tcl``) times the top in each
 mode at the slow and fast corners twice, once with the views and once flat,
 with each double column's own netlist and the chip's stitched SPEF. It
-compares the worst setup and hold slack through every pin of every double
-column and fails where the two differ by more than 10 ps. In its latest run,
-after the views gained their scan arcs, two ports differ by more at the fast
-corner:
+compares the worst setup and hold slack through every signal pin of every
+double column. The gap is the slack with the view less the flat slack, so a
+positive gap means that the view is optimistic for that check and a negative
+gap that it is pessimistic. The check fails where the gap exceeds 10 ps in
+either direction. ``make port-timing-summary`` reads the same runs and writes
+every pin check to ``checks/port_timing/summary.csv`` in the build, with a
+table of the largest optimism per pin and the margins below.
+
+The figures are those of the release 1.0 build (run R) until a later build
+renews them. The check fails there in both directions at both corners. The
+largest optimism of the view in ps (R), over both modes, the eight double
+columns and every bit of a bus, is given below ("none" where the view is
+never optimistic).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 28 18 18 18 18
 
-   * - Port
-     - Largest difference
-     - Cause
+   * - Pin
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
    * - ``all_done``
-     - 43 ps, the view pessimistic
-     - A path that leaves a double column and comes back into the same one
-       loses, in the view, the clock reconvergence credit of that column's
-       own tree.
+     - none
+     - 2.4
+     - none
+     - none
+   * - ``column_done``
+     - none
+     - 2.9
+     - none
+     - 2.1
+   * - ``config_in``
+     - none
+     - 13.1
+     - none
+     - 2.9
+   * - ``config_out``
+     - none
+     - 9.3
+     - none
+     - 4.3
+   * - ``config_rst_n``
+     - 1.9
+     - none
+     - 1.7
+     - none
    * - ``config_shift``
-     - 43 ps either way, on paths with more than 1.4 ns of slack
-     - The pin feeds the configuration clock gate, and the view lumps the
-       whole internal port net, coupling included, into the pin's
-       capacitance.
+     - none
+     - 113.4
+     - none
+     - 43.2
+   * - ``hit_pixel[4:0]``
+     - none
+     - 12.8
+     - none
+     - 5.5
+   * - ``hit_ready``
+     - 0.9
+     - none
+     - 1.9
+     - none
+   * - ``hit_toa[7:0]``
+     - none
+     - 9.3
+     - none
+     - 4.3
+   * - ``hit_tot[3:0]``
+     - none
+     - 10.0
+     - none
+     - 4.8
+   * - ``hit_valid``
+     - none
+     - 4.3
+     - none
+     - 2.9
+   * - ``rst_n``
+     - none
+     - 7.3
+     - 0.5
+     - 0.9
+   * - ``scan_in``
+     - none
+     - 16.8
+     - none
+     - 5.8
+   * - ``scan_out``
+     - none
+     - 16.0
+     - none
+     - 5.8
+   * - ``shutter_sync``
+     - none
+     - 9.6
+     - 1.0
+     - 1.8
+   * - ``tot_enable``
+     - none
+     - 10.9
+     - none
+     - 2.8
 
-The check fails at the slow corner too, with larger differences at more pins.
-The run record of the final run gives the figures of every pin, mode and
-corner.
+The largest pessimism is 109.8 ps (R) at slow, in setup on ``config_shift``,
+and 42.9 ps (R) at fast, in setup on ``all_done``.
+
+When the top is timed with the view, 5 ps must be added to the required setup
+margin at both corners, and 115 ps at slow and 45 ps at fast (R) to the
+required hold margin. Each is the largest optimism of its check and corner,
+rounded up to 5 ps. Only ``config_shift`` needs the large hold margin. It
+feeds the configuration clock gate, and the view counts the whole internal
+port net, coupling included, into the pin's capacitance, so the top's net to
+the pin is heavier in the view. Its hold is optimistic by about as much as its
+setup is pessimistic. At every other pin the view's optimism stays under 20 ps
+at slow and 10 ps at fast.
 
 Front-end contract
 ------------------
