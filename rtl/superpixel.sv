@@ -49,6 +49,7 @@ module superpixel
       .config_rst_n (config_rst_n),
       .config_in    (chain[p]),
       .config_out   (chain[p+1]),
+      .scan_en      (scan_en),
       .frame_open   (frame_open),
       .tot_enable   (tot_enable),
       .test_pulse   (test_pulse),
