@@ -141,12 +141,13 @@ module pixel (
 
   // GATE ENABLE
   // Every bench run checks that the enable covers each cycle in which a gated flop would change,
-  // and that the gate stays closed while the pixel holds nothing.
+  // and that the gate stays closed while the pixel holds nothing. The reset is sampled with the
+  // other terms, so that the edge that releases it, with the gate still open, is not judged.
   gate_covers_change: assert property (@(posedge clk) disable iff (!rst_n)
-    !gate_enable |-> {hit_next, toa_next, tot_active_next, tot_next} == {hit, toa, tot_active, tot});
+    rst_n && !gate_enable |-> {hit_next, toa_next, tot_active_next, tot_next} == {hit, toa, tot_active, tot});
 
   gate_closed_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    gate_enable |-> record | hit | tot_active);
+    rst_n && gate_enable |-> record | hit | tot_active);
 
   // CONFIGURATION CHAIN
   always_ff @(posedge config_clk or negedge config_rst_n) begin

@@ -147,3 +147,20 @@ case-bump-keepout:
 
 checks: check-bump-keepout
 check-cases: case-bump-keepout
+
+# GATE ENABLE ASSERTIONS
+# A pixel whose enable leaves out the wait for its grant, and one whose gate never closes, each stop
+# a short bench run in the simulator on the pixel's assertions.
+GATE_CASES = $(CASES)/gate_enable
+case-gate-enable-%: $(BENCH_DIR)/files.f
+	@mkdir -p $(GATE_CASES)/$*
+	sed -f tests/cases/gate_enable/$*.sed rtl/pixel.sv > $(GATE_CASES)/$*/pixel.sv
+	! cmp -s rtl/pixel.sv $(GATE_CASES)/$*/pixel.sv
+	sed 's#^rtl/pixel.sv$$#$(GATE_CASES)/$*/pixel.sv#' $< > $(GATE_CASES)/$*/files.f
+	! cmp -s $< $(GATE_CASES)/$*/files.f
+	$(call expect_failure,gate_enable_$*,sh -c '$(call SIM_BENCH,$(GATE_CASES)/$*/files.f,$(BENCH_TOP),1,+test=single_hit +period_ns=$(BENCH_PERIOD_NS)) || { echo "FAIL gate enable: the run stopped"; exit 1; }',$(GATE_CASE_$*))
+
+GATE_CASE_no_read_wait = gate_covers_change
+GATE_CASE_never_closed = gate_closed_idle
+
+check-cases: case-gate-enable-no_read_wait case-gate-enable-never_closed

@@ -47,7 +47,10 @@ else ifneq ($(BENCH_SRAM),project)
 $(error BENCH_SRAM is project or pdk, not $(BENCH_SRAM))
 endif
 
-BENCH_CHECK = grep -q '^BENCH PASS$$' $$log && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log
+# A run passes on a zero exit with BENCH PASS and no failure line. The simulator reports an assertion
+# as an ERROR line and Verilator as %Error, so both are read.
+BENCH_CHECK = test $$status -eq 0 && grep -q '^BENCH PASS$$' $$log && \
+	! grep -q -i -e 'BENCH FAIL' -e '%Error' -e '^ERROR' -e 'assertion failed' $$log
 
 .PHONY: bench bench-verilator bench-random
 
@@ -61,7 +64,7 @@ bench: $(BENCH_DIR)/files.f
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$run.log; start=$$(date +%s.%N); \
-	  $(call SIM_BENCH,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_SEED),+test=$$run +period_ns=$(BENCH_PERIOD_NS)) >$$log 2>&1; \
+	  $(call SIM_BENCH,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_SEED),+test=$$run +period_ns=$(BENCH_PERIOD_NS)) >$$log 2>&1; status=$$?; \
 	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	  if $(BENCH_CHECK); then passed=$$((passed + 1)); echo "$$run: pass ($$seconds s)"; \
 	  else failed=$$((failed + 1)); echo "$$run: FAIL ($$seconds s), see $$log"; grep -m 3 'BENCH FAIL' $$log; fi; \
@@ -84,7 +87,7 @@ bench-verilator: $(BENCH_DIR)/verilator/bench
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/verilator-$$run.log; start=$$(date +%s.%N); \
-	  $< +test=$$run +period_ns=$(BENCH_PERIOD_NS) >$$log 2>&1; \
+	  $< +test=$$run +period_ns=$(BENCH_PERIOD_NS) >$$log 2>&1; status=$$?; \
 	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	  if $(BENCH_CHECK); then passed=$$((passed + 1)); echo "$$run: pass ($$seconds s)"; \
 	  else failed=$$((failed + 1)); echo "$$run: FAIL ($$seconds s), see $$log"; grep -m 3 'BENCH FAIL' $$log; fi; \
@@ -97,7 +100,7 @@ bench-random: $(BENCH_DIR)/random/bench
 	  set -- $$start; \
 	  for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/random-$$1-$$2-$$run.log; \
-	    $< +verilator+rand+reset+$$1 +verilator+seed+$$2 +seed=$$2 +test=$$run +period_ns=$(BENCH_PERIOD_NS) >$$log 2>&1; \
+	    $< +verilator+rand+reset+$$1 +verilator+seed+$$2 +seed=$$2 +test=$$run +period_ns=$(BENCH_PERIOD_NS) >$$log 2>&1; status=$$?; \
 	    if $(BENCH_CHECK); then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "$$run from start $$1 $$2: FAIL, see $$log"; grep -m 3 'BENCH FAIL' $$log; fi; \
 	  done; \

@@ -1,0 +1,1 @@
+s/ | read_wait | tot_release/ | tot_release/
