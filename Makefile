@@ -12,6 +12,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 
 clean:
 	rm -rf $(BUILD)/*
