@@ -344,6 +344,19 @@ measure the figure.
      - 0 (deck)
      - 71,493 / 150,339
      - `Release 1.0 <release_1_0.rst>`__
+   * - power of the release build by level, group and unit, and next-state
+       activity of the workload on the RTL
+     - both
+     - no rebuild: the release's power reports split (92.90 mW, 53.0 mW
+       without pads), register changes counted in 8,131 core cycles
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Power of release 1.0 by level, group and unit
+       <power_breakdown_1_0.rst>`__
 
 Notes on the columns:
 

@@ -16,6 +16,7 @@ PIXEL_CLASSES = [
     ("TOA", ["toa"], "clk"),
     ("TOT", ["tot", "tot_active"], "clk"),
     ("configuration", ["trim", "mask"], "config_clk"),
+    ("hit, TOA and TOT together", ["hit", "toa", "tot", "tot_active"], "clk"),
 ]
 # Units of the top, first match, by the register's RTL name below viburnum_core.
 TOP_UNITS = [
@@ -310,8 +311,9 @@ def write_activity(args):
         rows.append(pixel_row(name, clock, values))
         csv_rows += [["pixel", name, pixel[len(ROOT):], clock, edges[groups.clocks[index]], changed[index],
                       f"{fraction(index):.6f}"] for pixel, index in pixel_groups[name]]
-    values = [changed[index] / edges[core] for index in config_core.values()]
-    rows.append(pixel_row("configuration", "clk", values))
+        if name == "configuration":
+            values = [changed[index] / edges[core] for index in config_core.values()]
+            rows.append(pixel_row("configuration", "clk", values))
     table(lines, ["Class", "Clock", "Mean (%)", "Minimum (%)", "Maximum (%)"], rows)
     config_edges = sorted({edges[groups.clocks[index]] for _, index in pixel_groups["configuration"]})
     lines.append(f"The configuration clock (``config_clk``) rose {', '.join(str(e) for e in config_edges)} times "
