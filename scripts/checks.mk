@@ -44,7 +44,7 @@ clock-report:
 	$(CHECK_ENV) python3 scripts/clock_report.py --openroad "$(CHECK_OPENROAD)" --out $(CHECKS) \
 		--column-lef $(DOUBLE_COLUMN_LEF) --column-slow $(DOUBLE_COLUMN_LIB_SLOW) --column-fast $(DOUBLE_COLUMN_LIB_FAST) \
 		--analog-pad $(VIBURNUM_ANALOG_PAD_LIB) --def $(BUILD)/viburnum/eco.def --signoff $(BUILD)/signoff \
-		--command "make clock-report BUILD=$(BUILD)"
+		--command "make clock-report BUILD=$(BUILD)" $(if $(COLUMN_SDC),--column-sdc $(COLUMN_SDC))
 
 # HAND-OFF VIEWS
 # Both levels' constraints without the sign-off's procedures, one file a mode and corner, each timed
@@ -82,7 +82,7 @@ endef
 
 .PHONY: check-cases case-xreset case-utilization case-hold-buffers case-clock-report case-ir-sum case-pad-em case-scan-shift \
 	case-plain-sdc case-bump-map
-check-cases: case-xreset case-utilization case-hold-buffers case-clock-report case-ir-sum case-pad-em case-scan-shift \
+check-cases: case-xreset case-utilization case-hold-buffers case-clock-report case-clock-report-column case-ir-sum case-pad-em case-scan-shift \
 	case-plain-sdc case-bump-map
 
 case-xreset:
@@ -108,6 +108,15 @@ case-clock-report:
 	! cmp -s $(DOUBLE_COLUMN_LIB_SLOW) $(CASES)/clock_report/double_column_slow.lib
 	$(call expect_failure,clock_report,$(MAKE) --no-print-directory clock-report CHECKS=$(CASES)/clock_report \
 		DOUBLE_COLUMN_LIB_SLOW=$(CASES)/clock_report/double_column_slow.lib,clk_core at slow)
+
+# The double column's branches judged with 0.5 ns of hold uncertainty, which the short paths into
+# the gated flops do not meet.
+case-clock-report-column:
+	mkdir -p $(CASES)/clock_report_column
+	sed -f tests/cases/clock_report/hold_uncertainty.sed constraints/double_column_func.sdc > $(CASES)/clock_report_column/double_column_func.sdc
+	! cmp -s constraints/double_column_func.sdc $(CASES)/clock_report_column/double_column_func.sdc
+	$(call expect_failure,clock_report_column,$(MAKE) --no-print-directory clock-report CHECKS=$(CASES)/clock_report_column \
+		COLUMN_SDC=$(CASES)/clock_report_column/double_column_func.sdc,synchronizer>pixel_gated/data min at fast)
 
 case-ir-sum:
 	$(call expect_failure,ir_sum,python3 scripts/ir_sum.py tests/cases/ir_sum/double_column.json tests/cases/ir_sum/viburnum.json,\

@@ -214,6 +214,61 @@ def arrivals(args, corner, design, spef):
     return rows, column_lib
 
 
+# The double column's own registers and clock gates, and the short paths between its free and gated
+# branches, from its routed netlist and the sign-off's extraction of that layout.
+COLUMN_CLASSES = ["synchronizer", "pixel_gated", "config_gated", "arbiter"]
+
+
+def column_branches(args, corner):
+    signoff = os.path.abspath(args.signoff or os.path.join(BUILD, "signoff"))
+    report = os.path.join(signoff, "double_column", "report.json")
+    spef = os.path.join(signoff, "double_column", "parasitics", f"{CORNERS[corner][3]}.spef")
+    design = os.path.join(BUILD, "double_column", "final.def")
+    netlist = os.path.join(BUILD, "double_column", "final.v")
+    for path in (report, spef, design, netlist):
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+    with open(report) as handle:
+        inputs = json.load(handle).get("inputs", {})
+    judged = [value for name, value in inputs.items() if name.endswith("/double_column/final.def")]
+    if judged != [digest(design)]:
+        fail(f"{report} was not made on {design}, so its parasitics belong to another layout")
+    out = os.path.join(args.out, f"column_clock_{corner}.tsv")
+    log = os.path.join(args.out, f"column_clock_{corner}.log")
+    if os.path.exists(out):
+        os.remove(out)
+    environment = dict(os.environ, COLUMN_CORNER=corner, COLUMN_NETLIST=netlist, COLUMN_SPEF=spef, COLUMN_OUT=out)
+    if args.column_sdc:
+        environment["COLUMN_SDC"] = os.path.abspath(args.column_sdc)
+    command = args.openroad.split() + ["-exit", "-no_splash", "-no_init", os.path.join(ROOT, "scripts", "column_clock.tcl")]
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT, env=environment)
+    if result.returncode != 0 or not os.path.isfile(out):
+        fail(f"the double column's {corner} session stopped (exit {result.returncode}), see {log}")
+    with open(out) as handle:
+        rows = list(csv.reader(handle, delimiter="\t"))[1:]
+    if not rows or any(len(row) != 5 for row in rows):
+        fail(f"the double column's {corner} session wrote no row or an unparsed line to {out}")
+    registers = {}
+    gates = {}
+    paths = {}
+    for kind, group_name, pin, value, _ in rows:
+        if kind == "register":
+            registers.setdefault(group_name, []).append((float(value), pin))
+        elif kind.startswith("gate_"):
+            gates.setdefault((group_name, kind[5:]), []).append(float(value))
+        elif kind.startswith("path_"):
+            paths[(group_name, kind[5:])] = (pin, value)
+        else:
+            fail(f"unknown row {kind} in {out}")
+    for name in COLUMN_CLASSES:
+        if name not in registers:
+            fail(f"no register of class {name} in the double column at {corner}")
+    if "other" in registers:
+        fail(f"{len(registers['other'])} double column registers fit no class, such as {registers['other'][0][1]}")
+    return registers, gates, paths, design
+
+
 def table(header, rows):
     text = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -235,6 +290,7 @@ def main():
                         help="the sign-off's extraction of each corner (default), or the stage's own SPEF")
     parser.add_argument("--signoff", help="the sign-off's output folder (default BUILD/signoff)")
     parser.add_argument("--command", help="the command line that the report names")
+    parser.add_argument("--column-sdc", help="the double column's constraints in place of its functional SDC")
     args = parser.parse_args()
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
@@ -337,6 +393,44 @@ def main():
         cells = sum(1 for tree in nets if not tree[1].startswith("sg13g2_IOPad"))
         tree_rows.append([f"``{domain}``", str(len(nets)), str(cells), str(widest[2]), f"``{widest[0]}``"])
 
+    # DOUBLE COLUMN BRANCHES
+    column_rows = []
+    gate_rows = []
+    path_rows = []
+    column_design = None
+    for corner in CORNERS:
+        registers, gates, paths, column_design = column_branches(args, corner)
+        everything = [arrival for found in registers.values() for arrival, _ in found]
+        skew = max(everything) - min(everything)
+        verdict = "pass" if skew <= SKEW_LIMIT else "FAIL"
+        if verdict != "pass":
+            failed.append(f"double column registers at {corner}")
+        for name in COLUMN_CLASSES:
+            found = registers[name]
+            column_rows.append([name.replace("_", " "), corner, str(len(found)), f"{min(found)[0]:.3f}",
+                                f"{max(found)[0]:.3f}", "", ""])
+        column_rows.append(["all registers", corner, str(len(everything)), f"{min(everything):.3f}",
+                            f"{max(everything):.3f}", f"{skew:.3f}", verdict])
+        print(f"  double column registers {corner}: {len(everything)} pins, skew {skew:.3f} ns  {verdict}")
+        for name in ("pixel_gated", "config_gated"):
+            clock_pins, gated = gates.get((name, "CLK"), []), gates.get((name, "GCLK"), [])
+            if not clock_pins or len(clock_pins) != len(gated):
+                fail(f"no clock gate of class {name} at {corner}")
+            gate_rows.append([name.replace("_", " "), corner, str(len(clock_pins)),
+                              f"{min(clock_pins):.3f} to {max(clock_pins):.3f}", f"{min(gated):.3f} to {max(gated):.3f}",
+                              f"{min(r[0] for r in registers[name]):.3f} to {max(r[0] for r in registers[name]):.3f}"])
+        for (relation, delay), (endpoint, slack) in sorted(paths.items()):
+            if delay == "min" and corner != "fast" or delay == "max" and corner != "slow":
+                continue
+            if slack == "none":
+                fail(f"no path {relation} at {corner}, so its margin is not known")
+            slack = float(slack)
+            verdict = "pass" if slack >= 0 else "FAIL"
+            if verdict != "pass":
+                failed.append(f"{relation} {delay} at {corner}")
+            path_rows.append([relation.replace(">", " to ").replace("_", " "),
+                              "hold" if delay == "min" else "setup", corner, f"{slack:.3f}", f"``{endpoint}``", verdict])
+
     # REPORT
     parasitics_text = (f"the sign-off's extraction of each corner, ``{shown(spefs['slow'])}`` and ``{os.path.basename(spefs['fast'])}``"
                        if args.parasitics == "signoff" else f"the stage's own extraction, ``{shown(spefs['slow'])}``")
@@ -371,6 +465,19 @@ def main():
               "The flops of a double column are found in the same way. They include the other double columns, whose "
               "``column_done`` outputs meet in the AND that drives every ``all_done`` input.", ""]
     lines += table(macro_header, macro_rows["double_column"])
+    lines += ["Double column branches", "----------------------", "",
+              f"The double column's own registers, from its routed netlist ``{shown(column_design)}`` and the sign-off's "
+              "extraction of it at each corner (``scripts/column_clock.tcl``), arrivals from its ``clk`` pin. Each "
+              "pixel's hit, TOA and TOT flops are clocked through the pixel's own clock gate, and its configuration "
+              "flops through the superpixel's gate. The skew limit holds over all registers of the double column, "
+              "gated or not.", ""]
+    lines += table(["Registers", "Corner", "Pins", "Earliest", "Latest", "Skew", "Verdict"], column_rows)
+    lines += ["Each gate's clock pin arrives early by the gate's own delay and the buffers behind it, which the "
+              "tree builder balances against the free branches.", ""]
+    lines += table(["Gates", "Corner", "Count", "Gate clock pin", "Gated clock", "Flops behind them"], gate_rows)
+    lines += ["The short paths across the branches: hold at fast and setup at slow, through the data pin and "
+              "through the scan pin, and into the gates' enable pins.", ""]
+    lines += table(["Paths", "Check", "Corner", "Slack", "Endpoint", "Verdict"], path_rows)
     lines += ["Clock trees", "-----------", ""]
     lines += table(["Domain", "Clock nets", "Driving cells", "Largest fanout", "On net"], tree_rows)
     report = os.path.join(args.out, "clock_report.rst")

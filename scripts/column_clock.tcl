@@ -10,7 +10,9 @@ read_verilog $::env(COLUMN_NETLIST)
 link_design double_column
 read_spef $::env(COLUMN_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/double_column_func.sdc
+set sdc constraints/double_column_func.sdc
+if {[info exists ::env(COLUMN_SDC)]} { set sdc $::env(COLUMN_SDC) }
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # CLASSES

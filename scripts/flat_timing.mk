@@ -19,13 +19,13 @@ $(FLAT_SPEF): $(FLAT_TOP_DIR)/$(FLAT_STAGE).spef $(FLAT_COLUMN_DIR)/final.spef s
 check-flat-timing: $(FLAT_SPEF)
 	@mkdir -p $(BUILD)/checks
 	FLAT_MODE=func FLAT_CORNER=slow FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,slow_1p08V_3p0V_125C)" $(FLAT_RUN) > $(BUILD)/checks/flat_func_slow.log 2>&1 \
-		&& grep -h "flat timing" $(BUILD)/checks/flat_func_slow.log || { tail -3 $(BUILD)/checks/flat_func_slow.log; exit 1; }
+		&& grep -h "flat timing\|flat branch" $(BUILD)/checks/flat_func_slow.log || { tail -3 $(BUILD)/checks/flat_func_slow.log; exit 1; }
 	FLAT_MODE=func FLAT_CORNER=fast FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,fast_1p32V_3p6V_m40C)" $(FLAT_RUN) > $(BUILD)/checks/flat_func_fast.log 2>&1 \
-		&& grep -h "flat timing" $(BUILD)/checks/flat_func_fast.log || { tail -3 $(BUILD)/checks/flat_func_fast.log; exit 1; }
+		&& grep -h "flat timing\|flat branch" $(BUILD)/checks/flat_func_fast.log || { tail -3 $(BUILD)/checks/flat_func_fast.log; exit 1; }
 	FLAT_MODE=shift FLAT_CORNER=slow FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,slow_1p08V_3p0V_125C)" $(FLAT_RUN) > $(BUILD)/checks/flat_shift_slow.log 2>&1 \
-		&& grep -h "flat timing" $(BUILD)/checks/flat_shift_slow.log || { tail -3 $(BUILD)/checks/flat_shift_slow.log; exit 1; }
+		&& grep -h "flat timing\|flat branch" $(BUILD)/checks/flat_shift_slow.log || { tail -3 $(BUILD)/checks/flat_shift_slow.log; exit 1; }
 	FLAT_MODE=shift FLAT_CORNER=fast FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,fast_1p32V_3p6V_m40C)" $(FLAT_RUN) > $(BUILD)/checks/flat_shift_fast.log 2>&1 \
-		&& grep -h "flat timing" $(BUILD)/checks/flat_shift_fast.log || { tail -3 $(BUILD)/checks/flat_shift_fast.log; exit 1; }
+		&& grep -h "flat timing\|flat branch" $(BUILD)/checks/flat_shift_fast.log || { tail -3 $(BUILD)/checks/flat_shift_fast.log; exit 1; }
 
 # A core clock of 4 ns must fail.
 case-flat-timing: $(FLAT_SPEF)

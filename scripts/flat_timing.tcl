@@ -43,6 +43,34 @@ set check [expr {$corner eq "slow" ? "max" : "min"}]
 report_checks -path_delay $check -group_path_count 5 -fields {slew cap input_pins} -digits 3
 report_worst_slack -$check -digits 3
 report_tns -digits 3
+# GATED BRANCHES
+# The short paths from the pixels' gated flops into the column register and the end of column, and
+# from the column register into the end of column, with the chip's whole clock tree.
+set gated {}
+set column {}
+set eoc {}
+foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[regexp {u_pixel\.(hit|toa|tot_active|tot)(\[|\$)} $name]} {
+        lappend gated $cell
+    } elseif {[regexp {u_column_arbiter\.} $name]} {
+        lappend column $cell
+    } elseif {[regexp {u_end_of_column\.} $name]} {
+        lappend eoc $cell
+    }
+}
+puts "flat: [llength $gated] gated pixel flops, [llength $column] column registers, [llength $eoc] end-of-column registers"
+foreach {from to} {gated column column eoc gated eoc} {
+    set paths [find_timing_paths -path_delay $check -from [set $from] -to [set $to] -group_path_count 1]
+    if {[llength $paths] == 0} {
+        puts "flat branch $mode $corner $check: $from to $to: no path"
+        continue
+    }
+    set path [lindex $paths 0]
+    puts "flat branch $mode $corner $check: $from to $to: [format %.3f [get_property $path slack]] ns at\
+        [get_full_name [get_property $path endpoint]]"
+}
+
 set worst [expr {[sta::worst_slack_cmd $check] * 1e9}]
 set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
 puts "$verdict flat timing $mode $corner $check: worst slack [format %.3f $worst] ns, from $top_dir/$stage.v and $column_dir/final.v"

@@ -30,8 +30,9 @@ $(NEXT_STATE)/obj/bench: $(NEXT_STATE)/files.f
 	$(BENCH_VERILATOR) --trace --Mdir $(NEXT_STATE)/obj -o bench -f $<
 
 $(NEXT_STATE_DUMP): $(NEXT_STATE)/obj/bench
-	$< +verilator+seed+$(BENCH_SEED) +test=workload +period_ns=$(BENCH_PERIOD_NS) +dump=$@ > $(NEXT_STATE)/workload.log 2>&1
-	log=$(NEXT_STATE)/workload.log; $(BENCH_CHECK) || (tail -20 $$log; echo "FAIL next-state activity: the workload run failed"; exit 1)
+	log=$(NEXT_STATE)/workload.log; \
+	$< +verilator+seed+$(BENCH_SEED) +test=workload +period_ns=$(BENCH_PERIOD_NS) +dump=$@ > $$log 2>&1; status=$$?; \
+	$(BENCH_CHECK) || (tail -20 $$log; echo "FAIL next-state activity: the workload run failed"; exit 1)
 
 next-state-activity: $(NEXT_STATE_DUMP)
 	python3 scripts/next_state.py --vcd $< --netlist $(NEXT_STATE_NETLIST) --gate $(PIXEL_GATE) \
