@@ -17,8 +17,10 @@ Hierarchy
      u_core : viburnum_core          all logic under the pads
        g_dc[d].u_double_column       d = 0..7, hardened partition
          g_sp[s].u_superpixel        s = 0..ROWS/4-1
+           u_clock_gate              configuration clock gate
            g_px[p].u_pixel           p = 0..7, pixel index 8s + p
              u_frontend : pixel_frontend
+             u_clock_gate            counter clock gate
          u_column_arbiter
        g_eoc[d].u_end_of_column
        g_eoc[d].u_hit_buffer
@@ -136,6 +138,44 @@ configuration bits. ``superpixel`` holds the configuration clock gate
 eight pixels, and the superpixel hit flag (OR of its eight hit flags; the arbiter
 qualifies it with ``frame_open`` = 0, which makes it the OR of the pending
 flags).
+
+The synchronizer and ``disc_last`` take every edge of ``clk``, since they sample
+the asynchronous discriminator. The pixel's other 14 flops (``hit``,
+``toa[7:0]``, ``tot_active`` and ``tot[3:0]``) are clocked through the pixel's
+own clock gate ``u_clock_gate``, whose enable ``gate_enable`` is the OR of the
+terms below. Its test enable is ``scan_en``, so the gate is open in scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Condition
+     - Flops that change
+   * - ``record``
+     - discriminator rising edge while ``frame_open``, unmasked, no hit yet
+     - ``hit`` set, ``toa`` cleared, ``tot`` to 1, ``tot_active`` set
+   * - ``toa_count``
+     - ``frame_open & hit`` and TOA not saturated
+     - ``toa`` counts
+   * - ``tot_count``
+     - ``frame_open & hit & tot_active & disc_sync & tot_enable`` and TOT not
+       saturated
+     - ``tot`` counts
+   * - ``read_wait``
+     - ``hit & ~frame_open``, the hit waiting for its grant
+     - ``hit`` cleared by ``grant``
+   * - ``tot_release``
+     - ``tot_active & ~disc_sync``
+     - ``tot_active`` cleared
+   * - ``~rst_n``
+     - reset
+     - none; the flops see clock edges in reset
+
+Two assertions in ``pixel`` are checked in every run of the testbench.
+``gate_covers_change`` holds that the next state of the 14 flops equals their
+present state in every cycle with the gate closed, and ``gate_closed_idle``
+that the gate is closed while the pixel holds no hit, no ``tot_active`` and no
+record.
 
 End of column and buffer
 ------------------------
