@@ -41,7 +41,7 @@ check-hold-buffers:
 
 # The top after its ECO stage, with the sign-off's parasitics of that database.
 clock-report:
-	$(CHECK_ENV) python3 scripts/clock_report.py --openroad "$(CHECK_OPENROAD)" --out $(CHECKS) \
+	$(CHECK_ENV) python3 scripts/clock_report.py --openroad "$(CHECK_OPENROAD)" --sta "$(STA)" --out $(CHECKS) \
 		--column-lef $(DOUBLE_COLUMN_LEF) --column-slow $(DOUBLE_COLUMN_LIB_SLOW) --column-fast $(DOUBLE_COLUMN_LIB_FAST) \
 		--analog-pad $(VIBURNUM_ANALOG_PAD_LIB) --def $(BUILD)/viburnum/eco.def --signoff $(BUILD)/signoff \
 		--command "make clock-report BUILD=$(BUILD)" $(if $(COLUMN_SDC),--column-sdc $(COLUMN_SDC))

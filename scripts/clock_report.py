@@ -240,9 +240,12 @@ def column_branches(args, corner):
     environment = dict(os.environ, COLUMN_CORNER=corner, COLUMN_NETLIST=netlist, COLUMN_SPEF=spef, COLUMN_OUT=out)
     if args.column_sdc:
         environment["COLUMN_SDC"] = os.path.abspath(args.column_sdc)
-    command = args.openroad.split() + ["-exit", "-no_splash", "-no_init", os.path.join(ROOT, "scripts", "column_clock.tcl")]
+    command = args.sta.split() + [os.path.join(ROOT, "scripts", "column_clock.tcl")]
     with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT, env=environment)
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT, env=environment)
+        except FileNotFoundError:
+            fail(f"{command[0]} is not installed")
     if result.returncode != 0 or not os.path.isfile(out):
         fail(f"the double column's {corner} session stopped (exit {result.returncode}), see {log}")
     with open(out) as handle:
@@ -280,6 +283,7 @@ def table(header, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--openroad", required=True)
+    parser.add_argument("--sta", required=True, help="the timer for the double column's own netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--column-lef", required=True)
     parser.add_argument("--column-slow", required=True)
@@ -466,7 +470,7 @@ def main():
               "``column_done`` outputs meet in the AND that drives every ``all_done`` input.", ""]
     lines += table(macro_header, macro_rows["double_column"])
     lines += ["Double column branches", "----------------------", "",
-              f"The double column's own registers, from its routed netlist ``{shown(column_design)}`` and the sign-off's "
+              f"The double column's own registers, from the netlist of its routed database ``{shown(column_design)}`` and the sign-off's "
               "extraction of it at each corner (``scripts/column_clock.tcl``), arrivals from its ``clk`` pin. Each "
               "pixel's hit, TOA and TOT flops are clocked through the pixel's own clock gate, and its configuration "
               "flops through the superpixel's gate. The skew limit holds over all registers of the double column, "

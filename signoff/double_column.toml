@@ -128,3 +128,9 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# POWER
+# The double column's share of the chip's 40 mW core budget. The top's own flops, clock trees, logic
+# and SRAMs are not gated and took 9.1 mW in release 1.0, which leaves 30.9 mW for eight columns.
+[[goal]]
+figure = "power_mw"
+max = 3.8

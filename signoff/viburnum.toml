@@ -175,3 +175,10 @@ reason = "lockup latches between clock domains on the scan chains"
 [decks]
 extra_rules = false
 
+
+# POWER
+# Core power without the pads, on the workload at the typical corner.
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 40.0
