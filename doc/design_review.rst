@@ -8,7 +8,9 @@ states. Rows 1 to 11 come from the first review and rows 12 to 16 from a
 second review of the changed plan. Rows 17 to 20 are later changes of the
 architecture that runs forced, written in the same form, each with the case
 that failed at the old value. Rows 21 to 23 are faults that a review of the
-signed layout found, fixed in the flow.
+signed layout found, fixed in the flow. Row 24 is the RTL change of release
+1.1, rows 25 to 29 the findings of the review of release 1.0, and rows 30 and
+31 faults that the work on release 1.1 found in the project's own checks.
 
 The status gives the result of the run that covers the row. The testbench
 runs named below are those of the chip testbench. They ran, and passed, in
@@ -287,6 +289,87 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
        kit's TopMetal2 no-fill layer.
      - bump keep-out check on the chip's GDS
      - pass: 512 areas, no fill inside (release build)
+   * - 24
+     - The workload run at typical: the core took 53.0 mW without the pads,
+       against a goal of 40 mW. A pixel's hit, TOA and TOT flops took every
+       edge of the 140 MHz clock, 2.47 mW of each double column's 5.485 mW,
+       but change in only 2.51% of the core cycles.
+     - serious
+     - One clock gate in every pixel for those 14 flops, open in scan shift
+       and in reset, with an enable that covers every cycle in which one of
+       them can change. The tree script places each gate at the centre of its
+       flops, and the tree builder balances the gated branches.
+     - the pixel's two assertions in every testbench run, their two failing
+       cases, the power goals of both levels, the clock report's double
+       column section, flat timing
+     - pass: 2.43 mW a double column and 28.71 mW for the core without the
+       pads, skew 0.112 ns inside the double column and 0.429 ns for the
+       core, hold +0.194 ns from the synchronizer into the gated flops at
+       fast (release 1.1 build)
+   * - 25
+     - The integration notes left the kit's OpenRCX rules out only because
+       they gave 2.2 to 2.8 times the capacitance of the platform's rules,
+       which states the size of the question and not its answer.
+     - moderate
+     - The capacitance per um of canonical wires on Metal2, Metal4 and Metal5
+       is computed from the PDK's interconnect stack with stated analytical
+       models and compared with both rule sets. The platform's rules lie in
+       the models' range; the kit's Metal2 coupling at minimum spacing is
+       3.3 times the platform's and 2.9 to 3.6 times the upper bound. The
+       platform's rules stay.
+     - ``make extraction-compare``, its failing case, the record Extraction
+       rules against the interconnect stack
+     - pass: platform's rules kept, the integration notes say why
+   * - 26
+     - The README said that release 1.0 is tagged ``v1.0``, but the
+       repository's main branch has no tag.
+     - minor
+     - Each release is named by its commit in the README's Releases table.
+     - README
+     - pass
+   * - 27
+     - Records and notes said "we" for what was run.
+     - minor
+     - Written impersonally, saying what was run and what it gave.
+     - the records, the notes and the specification
+     - pass
+   * - 28
+     - The README's lane row gave the lane check's setup and hold figures
+       beside the 4.5 ns and 1.0 ns targets as if they were delays.
+     - minor
+     - The row says that they are margins over those figures.
+     - README
+     - pass
+   * - 29
+     - The port timing comparison gave gaps without a sign, while an
+       integrator timing with the view needs to know where the view is
+       optimistic.
+     - moderate
+     - Optimism and pessimism are reported apart, with the largest optimism
+       per pin at slow and fast and the margin to add when timing with the
+       view.
+     - ``make check-port-timing``, ``make port-timing-summary``, their cases
+     - open: the view is optimistic for hold on ``config_shift`` by up to
+       113 ps at slow and 43 ps at fast (Integration notes, Double column
+       timing view)
+   * - 30
+     - The bench targets read only the log's ``BENCH PASS`` and Verilator's
+       error words, so a run in the simulator whose assertions failed, with
+       a non-zero exit, still passed.
+     - serious
+     - The targets read the exit status and the simulator's ``ERROR`` lines.
+     - the gate enable cases, which fail through those lines
+     - pass
+   * - 31
+     - The mutant that inverts ``~disc_sync`` in the pixel's ``tot_release``
+       survived the chip testbench: mutants run without assertions, and no
+       run lets a pulse outlast the TOA range and pulse again in the frame.
+     - moderate
+     - A directed testbench of the double column gives such pulses and
+       checks TOA and TOT at the column register. The chip testbench is
+       locked and stays as released.
+     - the double column's mutant check with the directed bench
+     - see Release 1.1, Mutants
 
 The first review also recomputed the following and found them sound:
 

@@ -563,9 +563,11 @@ Clocks and resets
 
 The three input clocks are mutually asynchronous. The TOT enable is a
 one-cycle tick in the core domain and not a divided clock, so a double column
-has a single clock pin. The only clock gates are the superpixels'
-configuration gates (``clock_gate`` on sg13g2_slgcp_1), enabled by
-``config_shift``.
+has a single clock pin. The clock gates (``clock_gate`` on sg13g2_slgcp_1)
+are the superpixels' configuration gates, enabled by ``config_shift``, and
+one counter gate in each pixel for its hit, TOA and TOT flops, enabled while
+any of them can change (Units and their signals, Double column). Both are
+open in scan shift.
 
 .. list-table::
    :header-rows: 1
@@ -756,7 +758,7 @@ top: designed clock trunks and branch balance).
      - 548, with 8 ``A_CLK`` pins and 8 double column pins
      - ``route.clock.rpt`` of the rerun
    * - core, inside one double column
-     - 724 flops and 4 configuration clock gates
+     - 724 flops, 4 configuration and 32 counter clock gates
      - whole sign-off run of the double column
    * - readout
      - 541 registers, with 8 ``B_CLK`` pins
@@ -765,7 +767,7 @@ top: designed clock trunks and branch balance).
      - 71 registers
      - ``route.clock.rpt`` of the rerun
 
-The chip's clocks reach 6,946 flops, 32 clock gates and 16 SRAM clock pins
+The chip's clocks reach 6,946 flops, 288 clock gates and 16 SRAM clock pins
 (First synthesis and the choice of ROWS). The top's trees have 318 clock
 cells, and no clock net drives more than 8 sinks.
 
@@ -830,15 +832,27 @@ the core clock has 10 ps of skew to spare at slow. The double column pins,
 with their insertion, land within 0.007 ns of the mean register arrival at
 both corners. The plan had estimated 2.9 ns of insertion.
 
+Release 1.1 added a counter clock gate to every pixel. Each gate is placed
+at the centre of its 14 flops before the tree is built, and the tree builder
+balances the gated branches against the free ones with the gate's delay
+counted. Inside the double column the registers then arrive at 0.962 to
+1.074 ns at slow and 0.396 to 0.437 ns at fast from its clock pin, gated or
+not, with a mean of 0.971 ns at slow, and the top's core insertion is
+1.948 ns with 0.429 ns of skew (Clock report, release 1.1 build).
+
 Hold
 ~~~~
 
 Hold is closed at the fast and slow corners. The short paths between
 different branches of the core tree are the configuration chain from one
-superpixel's gated clock to the next, the scan chains where they cross a
-partition or a domain, and the hop from the column register into the SRAM.
-The clock gates of a double column sit at one level of its tree, so that the
-configuration chain sees only the skew between gates.
+superpixel's gated clock to the next, the paths between a pixel's free
+synchronizer, its gated counters and the free column register, the scan
+chains where they cross a partition or a domain, and the hop from the column
+register into the SRAM. The clock gates of a double column sit at one level
+of its tree, so that the configuration chain sees only the skew between
+gates. In release 1.1 the synchronizer reaches the gated flops with 0.194 ns
+of hold slack at fast, and the gated flops reach the column register with
+0.277 ns (Clock gates on the pixel's counters).
 
 .. list-table::
    :header-rows: 1
@@ -1472,6 +1486,14 @@ pads, 43.88 mW the eight double columns at their own run's figure of
 5.485 mW each (front ends included), and the rest the top's own cells and
 SRAMs. Without the pads the core takes 53.0 mW, above the estimate of 46 mW
 on ``VDD`` plus the front ends.
+
+The core's power without the pads is held at 40 mW, and the double column's
+share at 3.8 mW: the top's own flops, clock trees, logic and SRAMs took
+9.1 mW in release 1.0 and are not gated, which leaves 30.9 mW for eight
+double columns. Both are goals in the levels' sign-off configurations. With
+the pixels' counter gates of release 1.1 a double column takes 2.43 mW and
+the chip 68.65 mW, 28.71 mW of it without the pads (release 1.1 build, both
+whole sign-off runs).
 
 IR drop
 ~~~~~~~
