@@ -357,6 +357,31 @@ measure the figure.
      - \-
      - `Power of release 1.0 by level, group and unit
        <power_breakdown_1_0.rst>`__
+   * - extraction rules against the PDK's interconnect stack, analytical
+       models of canonical wires
+     - both
+     - no rebuild: the platform's rules lie in the models' range, the kit's
+       coupling 2.9 to 3.6 times above it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Extraction rules against the interconnect stack
+       <extraction_rules.rst>`__
+   * - counter clock gate in every pixel, working build of 9eb730a with both
+       whole sign-off runs
+     - both
+     - RTL to GDS, both sign-off runs: every check passed but the record and,
+       at the top, the levels check that reads the double column's verdict
+     - 0.408 / 0.916
+     - 0
+     - 0.043 / 0.062
+     - none over the tracks
+     - 0 (deck)
+     - 73,024 / 150,062
+     - `Clock gates on the pixel's counters <viburnum_12_clock_gating.rst>`__
 
 Notes on the columns:
 
