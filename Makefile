@@ -11,6 +11,7 @@ include tools/tools.mk
 -include flow/viburnum.mk
 -include model/model.mk
 -include tb/bench.mk
+-include tests/bench/bench.mk
 -include scripts/checks.mk
 -include scripts/power.mk
 

@@ -1,0 +1,61 @@
+# DOUBLE COLUMN TESTBENCH
+# The double column alone with the front-end model, the extra bench that sign-off runs on it. It
+# reuses the kit paths, the period and the pass rule of the chip testbench in tb/bench.mk.
+
+COLUMN_BENCH_DIR = $(BUILD)/tb_column
+COLUMN_BENCH_TOP = double_column_tot_tb
+COLUMN_BENCH_RTL = rtl/viburnum_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv rtl/pixel.sv rtl/superpixel.sv \
+	rtl/column_arbiter.sv rtl/double_column.sv
+COLUMN_BENCH_SOURCES = tb/tb_pkg.sv $(COLUMN_BENCH_RTL) \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	tb/pixel_frontend_model.sv tests/bench/double_column_tot_tb.sv
+
+COLUMN_BENCH_FILES ?= $(COLUMN_BENCH_DIR)/files.f
+COLUMN_BENCH_LOG ?= $(COLUMN_BENCH_DIR)/tot.log
+
+.PHONY: bench-column bench-column-verilator case-bench-column-tot
+
+$(COLUMN_BENCH_DIR)/files.f: $(COLUMN_BENCH_SOURCES)
+	mkdir -p $(@D)
+	printf '%s\n' $(COLUMN_BENCH_SOURCES) > $@
+
+# SIMULATOR
+bench-column: $(COLUMN_BENCH_FILES)
+	@mkdir -p $(dir $(COLUMN_BENCH_LOG))
+	@log=$(COLUMN_BENCH_LOG); start=$$(date +%s.%N); \
+	$(call SIM_BENCH,$(COLUMN_BENCH_FILES),$(COLUMN_BENCH_TOP),1,+test=all +period_ns=$(BENCH_PERIOD_NS)) >$$log 2>&1; status=$$?; \
+	seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	if $(BENCH_CHECK); then echo "$(COLUMN_BENCH_TOP): pass ($$seconds s)"; \
+	else echo "FAIL $(COLUMN_BENCH_TOP) ($$seconds s), see $$log"; grep -m 5 -e 'BENCH FAIL' -e '^ERROR' $$log; exit 1; fi
+
+# VERILATOR, AS SIGN-OFF BUILDS THE BENCH
+$(COLUMN_BENCH_DIR)/verilator/bench: $(COLUMN_BENCH_DIR)/files.f
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
+		--top-module $(COLUMN_BENCH_TOP) -j $(THREADS) --Mdir $(COLUMN_BENCH_DIR)/verilator -o bench -f $< \
+		> $(COLUMN_BENCH_DIR)/verilator-build.log 2>&1 || { tail -20 $(COLUMN_BENCH_DIR)/verilator-build.log; exit 1; }
+
+bench-column-verilator: $(COLUMN_BENCH_DIR)/verilator/bench
+	@log=$(COLUMN_BENCH_DIR)/verilator-tot.log; \
+	$< +test=all +period_ns=$(BENCH_PERIOD_NS) >$$log 2>&1; status=$$?; \
+	if $(BENCH_CHECK); then echo "$(COLUMN_BENCH_TOP) in Verilator: pass"; \
+	else echo "FAIL $(COLUMN_BENCH_TOP) in Verilator, see $$log"; grep -m 5 -e 'BENCH FAIL' -e '%Error' $$log; exit 1; fi
+
+# TOT RELEASE CASE
+# A pixel whose counter gate stays shut as the discriminator falls after TOA has saturated, so that
+# tot_active stays set and a second pulse in the frame counts TOT again. Its assertions are taken
+# out, as in the sign-off's mutant runs, so that the bench's own hit check has to stop it.
+COLUMN_CASE = $(COLUMN_BENCH_DIR)/tot_release
+case-bench-column-tot: $(COLUMN_BENCH_DIR)/files.f
+	@mkdir -p $(COLUMN_CASE)
+	sed -e 's/assign tot_release = tot_active & ~disc_sync;/assign tot_release = tot_active \& disc_sync;/' \
+		-e '/^  gate_covers_change: assert/,/^    rst_n && gate_enable |-> record | hit | tot_active);$$/d' \
+		rtl/pixel.sv > $(COLUMN_CASE)/pixel.sv
+	grep -q '^  assign tot_release = tot_active & disc_sync;$$' $(COLUMN_CASE)/pixel.sv
+	! grep -q 'assert property' $(COLUMN_CASE)/pixel.sv
+	sed 's#^rtl/pixel.sv$$#$(COLUMN_CASE)/pixel.sv#' $< > $(COLUMN_CASE)/files.f
+	! cmp -s $< $(COLUMN_CASE)/files.f
+	$(call expect_failure,bench_column_tot,$(MAKE) --no-print-directory bench-column \
+		COLUMN_BENCH_FILES=$(COLUMN_CASE)/files.f COLUMN_BENCH_LOG=$(COLUMN_CASE)/tot.log,\
+		expected pixel 6 toa 255 tot 4)
+
+check-cases: case-bench-column-tot
