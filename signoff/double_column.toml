@@ -46,6 +46,15 @@ built = "build/views/pixel_frontend_*.lib"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/sram_model.sv"]
 
+# BENCHES
+# The double column alone: TOT after a pulse that outlasts the TOA range and a second pulse in the
+# same frame, a pulse still high at the close, and hits at the edges of the frame.
+[[extra_bench]]
+top = "double_column_tot_tb"
+files = ["tb/tb_pkg.sv", "tests/bench/double_column_tot_tb.sv"]
+plusargs = ["+test=all"]
+timescale = "1ns/1ps"
+
 # PORT BUDGETS
 # Shares of the period spent outside the partition, derived in the specification (Timing budgets).
 [[timing.port]]
