@@ -14,8 +14,8 @@ shows each check failing on it. A case that passes fails that target.
 Checks
 ------
 
-The status below is that of the release build (Release 1.0): ``make
-signoff`` from a clean checkout of commit 5358340, whose last step ran ``make
+The status below is that of the release build (Release 1.1): ``make
+signoff`` from a clean checkout of commit e8edb35, whose last step ran ``make
 -k checks`` on the databases it had just built and signed. Every check passed,
 and ``make check-cases`` showed every check failing on its case.
 
@@ -42,16 +42,16 @@ and ``make check-cases`` showed every check failing on its case.
        core area. Fill and decap cells are not counted.
      - 56 +- 2%
      - ``check-utilization``
-     - passes at 57.0% of the 1,782.72 x 1,784.16 um core (59.0% on the
-       first 1,750 um core). It reads the top's ``route.def``, which the ECO
-       stage left unchanged
+     - passes at 57.4% of the 1,782.72 x 1,784.16 um core (57.0% in
+       release 1.0, 59.0% on the first 1,750 um core). It reads the top's
+       ``route.def``, which the ECO stage left unchanged
    * - Hold-buffer area
      - Area of the cells named ``holdN`` by hold repair and of every
        ``sg13g2_dlygate*`` cell, over the standard-cell area, for each level
        after the clock tree.
      - 8%
      - ``check-hold-buffers``
-     - passes (double column 0.05%, top 3.70%)
+     - passes (double column 0.01%, top 3.68%)
    * - Clock report
      - Arrivals from the clock pads at the slow and fast corners on the top
        after its ECO stage, with the sign-off's extraction of that database.
@@ -63,15 +63,17 @@ and ``make check-cases`` showed every check failing on its case.
      - skew 0.6 ns per domain and between a macro pin and its flops,
        insertion 3.5 ns, hold slack at the macros >= 0
      - ``clock-report``
-     - passes (skew 0.441 ns in ``clk_core`` and 0.481 ns in ``clk_ro`` at
-       slow, insertion 1.959 and 2.007 ns). The report is committed as
-       :doc:`clock_report`
+     - passes (skew 0.429 ns in ``clk_core`` and 0.467 ns in ``clk_ro`` at
+       slow, insertion 1.948 and 1.960 ns; 0.112 ns over the double column's
+       registers, and every short path across its gated branches with
+       positive slack, +0.128 ns the least at fast). The report is committed
+       as :doc:`clock_report`
    * - IR drop of both levels
      - The ``drop/NET`` items of the ir check in both levels' sign-off
        reports, added for ``VDD``, ``VSS``, ``VDDA`` and ``VSSA``.
      - 3% of the supply
      - ``check-ir-sum``
-     - passes (``VDD`` 0.46%, ``VSS`` 0.48%, ``VDDA`` 1.89%, ``VSSA`` 1.94%)
+     - passes (``VDD`` 0.21%, ``VSS`` 0.24%, ``VDDA`` 0.84%, ``VSSA`` 0.86%)
    * - Supply pad current
      - DC current of each core supply pad, each I/O supply pad and each lane
        pad, from the top's ``power_mw`` less ``pad_power_mw``, or else from the
@@ -79,7 +81,7 @@ and ``make check-cases`` showed every check failing on its case.
      - each pad's DC limit, rated from its abstract and the technology LEF's
        current densities
      - ``check-pad-em``
-     - passes with 53.0 mW without the pads (4.85 mA a core supply pad and
+     - passes with 28.7 mW without the pads (2.63 mA a core supply pad and
        13.2 mA at most on an I/O supply pad against 140 mA, 3.2 mA against
        49.5 mA on an analog pad)
    * - Scan shift
@@ -88,7 +90,8 @@ and ``make check-cases`` showed every check failing on its case.
        ``lane_data[3:0]``.
      - every bit returns after exactly the chain's length
      - ``check-scan-shift``
-     - passes (1,737, 1,737, 1,737 and 1,735 flops with lockup latches)
+     - passes (1,738, 1,737, 1,737 and 1,734 flops with lockup latches),
+       so the pixels' clock gates are open in shift
    * - Flat timing
      - The top's netlist after its ECO stage, with every double column's own
        routed netlist in place of its timing view, in each mode at the slow
@@ -97,9 +100,13 @@ and ``make check-cases`` showed every check failing on its case.
        port nets to the top's nets.
      - slack >= 0
      - ``check-flat-timing``
-     - passes (``func`` setup +0.754 ns, hold +0.015 ns, ``shift`` setup
-       +4.275 ns, hold +0.015 ns). Before the views carried scan arcs, hold
-       failed by 0.502 ns at the four ``scan_in`` pins
+     - passes (``func`` setup +1.078 ns, hold +0.032 ns, ``shift`` setup
+       +3.471 ns, hold +0.032 ns). It also lists the worst path from the
+       pixels' gated flops into the column register (+0.161 ns hold at fast)
+       and from the column register into the end of column (+0.262 ns);
+       no path runs from the gated flops into the end of column. Before the
+       views carried scan arcs, hold failed by 0.502 ns at the four
+       ``scan_in`` pins
    * - Plain SDC
      - Each level's SDC in each mode, sourced on its routed netlist (the
        double column's final stage, the top after its ECO stage) with the
@@ -137,15 +144,54 @@ and ``make check-cases`` showed every check failing on its case.
        session, on the top after its ECO stage.
      - 4.5 ns setup and 1.0 ns hold at the board, as margins >= 0
      - ``viburnum-lanes``
-     - passes (margins of 1.064 ns over the setup and 1.271 ns over the
-       hold at slow, 0.748 ns and 2.332 ns at fast)
+     - passes (margins of 1.443 ns over the setup and 1.197 ns over the
+       hold at slow, 0.909 ns and 2.303 ns at fast)
+
+Besides these, three project checks guard the pixel's clock gate and its
+testbench, each with a failing case under ``tests/cases`` or a mutated copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Target
+     - Status
+   * - Gate enable assertions
+     - ``gate_covers_change`` and ``gate_closed_idle`` in ``pixel``, checked
+       in every testbench run in both simulators and in the sign-off's bench
+       check. The cases remove the hit's wait for its grant from the enable,
+       and keep the gate open.
+     - ``case-gate-enable-no_read_wait``, ``case-gate-enable-never_closed``
+     - pass in every run; each case stops the ``single_hit`` run on its
+       assertion
+   * - Directed double column bench
+     - TOA and TOT at the column register for pulses that outlast the TOA
+       range and pulse again, pulses still high at the close, and hits at the
+       edges of the frame (Testbench notes, Directed testbench of the double
+       column).
+     - ``bench-column``, ``case-bench-column-tot``
+     - passes; fails on the ``tot_release`` mutant
+   * - Power breakdown
+     - Both levels' power check split by group and unit, with the clock
+       network traced in the DEF that each check read. The instances must add
+       up to the report's ``power_mw`` within 0.5%.
+     - ``power-breakdown``, ``case-power-breakdown``
+     - passes (68.65 mW, 28.71 mW without the pads)
+
+``make extraction-compare`` and ``make next-state-activity`` write figures
+for the records and judge nothing, but stop on an input that they cannot read
+(``case-interconnect-capacitance``).
 
 The port timing comparison (``make check-port-timing``) is not among the
 checks. It times the top with the double columns' views and flat with the
 stitched SPEF, and compares the worst setup and hold slack through each of
-their 35 signal pins, in both modes at slow and fast, against 10 ps. On the
-release build it fails, with gaps up to 43 ps at fast and 113 ps at slow
-(``runs/viburnum_11_scan_arcs.rst``). It is listed as open in the README.
+their 35 signal pins, in both modes at slow and fast, against 10 ps in each
+direction. On the release build it fails: the view is optimistic by up to
+64.8 ps at slow and 21.8 ps at fast (hold on ``shutter_sync``) and
+pessimistic by up to 131.1 ps and 58.4 ps (setup on ``all_done``). ``make
+port-timing-summary`` gives the largest optimism per pin and the margins that
+the integration notes quote. It is listed as open in the README.
 
 Notes
 -----

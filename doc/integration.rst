@@ -643,11 +643,10 @@ either direction. ``make port-timing-summary`` reads the same runs and writes
 every pin check to ``checks/port_timing/summary.csv`` in the build, with a
 table of the largest optimism per pin and the margins below.
 
-The figures are those of the release 1.0 build (run R) until a later build
-renews them. The check fails there in both directions at both corners. The
-largest optimism of the view in ps (R), over both modes, the eight double
-columns and every bit of a bus, is given below ("none" where the view is
-never optimistic).
+The figures are those of the release 1.1 build (run R). The check fails
+there in both directions at both corners. The largest optimism of the view in
+ps (R), over both modes, the eight double columns and every bit of a bus, is
+given below ("none" where the view is never optimistic).
 
 .. list-table::
    :header-rows: 1
@@ -660,97 +659,98 @@ never optimistic).
      - Hold, fast
    * - ``all_done``
      - none
-     - 2.4
+     - 19.1
      - none
-     - none
+     - 6.7
    * - ``column_done``
      - none
-     - 2.9
+     - 4.7
      - none
-     - 2.1
+     - 4.1
    * - ``config_in``
      - none
-     - 13.1
-     - none
-     - 2.9
-   * - ``config_out``
-     - none
-     - 9.3
-     - none
-     - 4.3
-   * - ``config_rst_n``
-     - 1.9
-     - none
-     - 1.7
-     - none
-   * - ``config_shift``
-     - none
-     - 113.4
-     - none
-     - 43.2
-   * - ``hit_pixel[4:0]``
-     - none
-     - 12.8
-     - none
-     - 5.5
-   * - ``hit_ready``
+     - 5.9
      - 0.9
      - none
-     - 1.9
+   * - ``config_out``
+     - none
+     - 19.0
+     - none
+     - 9.1
+   * - ``config_rst_n``
+     - 0.7
+     - 10.0
+     - 2.1
+     - 2.6
+   * - ``config_shift``
+     - none
+     - 16.1
+     - 2.2
+     - 4.1
+   * - ``hit_pixel[4:0]``
+     - none
+     - 7.6
+     - none
+     - 4.8
+   * - ``hit_ready``
+     - 1.0
+     - 0.7
+     - 1.7
      - none
    * - ``hit_toa[7:0]``
      - none
-     - 9.3
+     - 12.8
      - none
-     - 4.3
+     - 6.7
    * - ``hit_tot[3:0]``
      - none
-     - 10.0
+     - 15.1
      - none
-     - 4.8
+     - 7.4
    * - ``hit_valid``
      - none
-     - 4.3
+     - 13.3
      - none
-     - 2.9
+     - 7.6
    * - ``rst_n``
+     - 1.4
+     - 2.7
+     - 2.5
      - none
-     - 7.3
-     - 0.5
-     - 0.9
    * - ``scan_in``
      - none
-     - 16.8
+     - 29.6
      - none
-     - 5.8
+     - 11.3
    * - ``scan_out``
      - none
-     - 16.0
+     - 29.6
      - none
-     - 5.8
+     - 11.3
    * - ``shutter_sync``
      - none
-     - 9.6
-     - 1.0
-     - 1.8
+     - 64.8
+     - none
+     - 21.8
    * - ``tot_enable``
      - none
-     - 10.9
-     - none
-     - 2.8
+     - 27.1
+     - 0.1
+     - 7.7
 
-The largest pessimism is 109.8 ps (R) at slow, in setup on ``config_shift``,
-and 42.9 ps (R) at fast, in setup on ``all_done``.
+The largest pessimism is 131.1 ps (R) at slow and 58.4 ps (R) at fast, both
+in setup on ``all_done``, whose paths leave a double column and come back into
+it, so that the view loses the clock reconvergence credit of the column's own
+tree.
 
 When the top is timed with the view, 5 ps must be added to the required setup
-margin at both corners, and 115 ps at slow and 45 ps at fast (R) to the
+margin at both corners, and 65 ps at slow and 25 ps at fast (R) to the
 required hold margin. Each is the largest optimism of its check and corner,
-rounded up to 5 ps. Only ``config_shift`` needs the large hold margin. It
-feeds the configuration clock gate, and the view counts the whole internal
-port net, coupling included, into the pin's capacitance, so the top's net to
-the pin is heavier in the view. Its hold is optimistic by about as much as its
-setup is pessimistic. At every other pin the view's optimism stays under 20 ps
-at slow and 10 ps at fast.
+rounded up to 5 ps. Only ``shutter_sync`` needs the full hold margin; the scan
+pins and ``tot_enable`` need up to 30 ps at slow and 12 ps at fast, and the
+other pins under 20 ps and 10 ps. In release 1.0 the largest hold optimism
+was 113.4 ps at slow and 43.2 ps at fast, on ``config_shift``; with the
+pixels' clock gates its figure fell to 16.1 and 4.1 ps.
 
 Front-end contract
 ------------------
