@@ -10,4 +10,4 @@ odb::dbObstruction_destroy [lindex [lmap obstruction [[ord::get_db_block] getObs
 }] 0]
 
 # The chain cut at one flop.
-[[[ord::get_db_block] findInst {g_sp\[2\].u_superpixel.g_px\[3\].u_pixel.hit$_DFFE_PN0P_}] findITerm SCD] disconnect
+[[[ord::get_db_block] findInst {g_sp\[2\].u_superpixel.g_px\[3\].u_pixel.disc_last$_DFF_PN0_}] findITerm SCD] disconnect
