@@ -14,11 +14,11 @@ interface, and the floorplan, clocking and budgets in the Viburnum-ROC
 specification. These notes collect what the board, package, sensor and analog
 teams take from the layout.
 
-The design is signed off at commit 5358340. ``make signoff`` from a clean
+The design is signed off at commit e8edb35. ``make signoff`` from a clean
 checkout of that commit rebuilt both levels from the RTL to GDS, both sign-off
 runs ended on ``SIGNOFF PASS`` (30 checks passed on the double column and 31
 on the top), and the project's checks passed on the same databases (run record
-"Release 1.0"). This build, release 1.0, is called run R. Its figures are
+"Release 1.1"). This build, release 1.1, is called run R. Its figures are
 those in ``runs/signoff.csv``. Figures that change from one sign-off run to
 the next (timing margins, power, IR drop, clock arrivals) are marked (R)
 wherever they appear.
@@ -250,8 +250,8 @@ Supplies
    * - ``VDD``, ``VSS``
      - 1.2 V (1.08 to 1.32 V)
      - 10 (2, 2, 3, 3) and 10 (2, 3, 3, 2)
-     - 37.7 mA at 1.2 V (R)
-     - the core's 52.96 mW (R) less the front ends' 7.68 mW
+     - 17.5 mA at 1.2 V (R)
+     - the core's 28.71 mW (R) less the front ends' 7.68 mW
    * - ``VDDA``, ``VSSA``
      - 1.2 V
      - 2 and 2, top
@@ -264,16 +264,16 @@ Supplies
      - eight lanes toggling at 50 MHz and ``lane_clk`` at 100 MHz into 8 pF
 
 The power comes from the power check of run R, at the typical corner on the
-testbench's workload run. The chip takes 92.90 mW (R), of which 39.94 mW (R)
-is in the pad cells, 43.88 mW (R) in the eight double columns with their front
-ends, and 9.08 mW (R) in the top's cells and SRAMs. The power check does
+testbench's workload run. The chip takes 68.65 mW (R), of which 39.95 mW (R)
+is in the pad cells, 19.43 mW (R) in the eight double columns with their front
+ends, and 9.27 mW (R) in the top's cells and SRAMs. The power check does
 not split the pads' share between ``VDD`` and ``IOVDD``. At 3.3 V it would be
 12.1 mA, close to the 13.2 mA above.
 
 The kit names no DC limit for its pad cells, so the pad check rates each
 supply pad at 140 mA (70 um of Metal2 at 2 mA/um) and the analog pad at
-49.5 mA. It counts the whole 52.96 mW (R) on ``VDD`` and scales it to 1.32 V,
-which gives 4.85 mA (R) on each core supply pad. The worst I/O case is the
+49.5 mA. It counts the whole 28.71 mW (R) on ``VDD`` and scales it to 1.32 V,
+which gives 2.63 mA (R) on each core supply pad. The worst I/O case is the
 bottom side's single ``IOVSS`` pad carrying the whole 13.2 mA, and each analog
 supply pad carries 3.2 mA.
 
@@ -289,27 +289,28 @@ IR sum check on both sign-off reports of run R.
      - Top
      - Sum
    * - ``VDD``
-     - 0.96 mV (R)
-     - 4.60 mV (R)
-     - 5.56 mV, 0.46% (R)
+     - 0.44 mV (R)
+     - 2.11 mV (R)
+     - 2.55 mV, 0.21% (R)
    * - ``VSS``
-     - 0.63 mV (R)
-     - 5.13 mV (R)
-     - 5.76 mV, 0.48% (R)
+     - 0.52 mV (R)
+     - 2.39 mV (R)
+     - 2.91 mV, 0.24% (R)
    * - ``VDDA``
      - 0.016 mV (R)
-     - 22.7 mV (R)
-     - 22.7 mV, 1.89% (R)
+     - 10.0 mV (R)
+     - 10.0 mV, 0.84% (R)
    * - ``VSSA``
      - 0.016 mV (R)
-     - 23.3 mV (R)
-     - 23.3 mV, 1.94% (R)
+     - 10.3 mV (R)
+     - 10.3 mV, 0.86% (R)
 
 ``VDDA`` and ``VSSA`` enter through two pads each on the top side and reach the
 double columns through their TopMetal1 stripes. The ir check's log of the top
-gives 43.9 mW drawn from ``VDDA``, which is the eight double columns' whole
-power, where the front ends take 7.68 mW. Their drops of 1.89% and 1.94% are
-therefore well above what the front ends' current alone would cause.
+gives 19.4 mW (R) drawn from ``VDDA``, which is the eight double columns'
+whole power, where the front ends take 7.68 mW. Their drops of 0.84% and
+0.86% (R) are therefore well above what the front ends' current alone would
+cause.
 
 Clocks
 ------
@@ -331,20 +332,20 @@ derate of 0.95 (early) and 1.05 (late), and all inputs are driven with a
      - 57, left
      - 7.142 ns (140 MHz)
      - 0.215 / 0.05 ns
-     - 1.959 / 0.826 ns (R)
-     - 0.441 / 0.204 ns (R)
+     - 1.948 / 0.833 ns (R)
+     - 0.429 / 0.207 ns (R)
    * - ``clk_ro``
      - 18, right
      - 10 ns (100 MHz)
      - 0.30 / 0.05 ns
-     - 2.007 / 0.850 ns (R)
-     - 0.481 / 0.219 ns (R)
+     - 1.960 / 0.845 ns (R)
+     - 0.467 / 0.225 ns (R)
    * - ``spi_sclk``
      - 60, left
      - 50 ns (20 MHz), idle low
      - 1.5 / 0.05 ns
-     - 0.714 / 0.302 ns (R)
-     - 0.016 / 0.009 ns (R)
+     - 0.669 / 0.290 ns (R)
+     - 0.013 / 0.008 ns (R)
    * - ``lane_clk``
      - 9, bottom, output
      - 10 ns, ``clk_ro`` inverted
@@ -373,20 +374,32 @@ and gives every arrival. For the macro clock pins it gives:
      - Largest gap to their flops, slow / fast
      - Worst hold into the macro, slow / fast
    * - eight ``A_CLK`` (core)
-     - 0.977 to 0.990 / 0.423 to 0.428 ns (R)
-     - 1.518 to 1.609 / 0.622 to 0.653 ns (R)
-     - 0.409 / 0.194 ns (R)
-     - 0.904 / 0.332 ns (R)
+     - 0.970 to 0.977 / 0.422 to 0.423 ns (R)
+     - 1.519 to 1.576 / 0.626 to 0.638 ns (R)
+     - 0.426 / 0.203 ns (R)
+     - 0.926 / 0.348 ns (R)
    * - eight ``B_CLK`` (readout)
-     - 0.970 to 0.982 / 0.421 to 0.424 ns (R)
-     - 1.526 to 1.562 / 0.631 to 0.640 ns (R)
-     - 0.481 / 0.219 ns (R)
-     - 1.139 / 0.440 ns (R)
+     - 0.966 to 0.975 / 0.418 to 0.421 ns (R)
+     - 1.494 to 1.576 / 0.621 to 0.642 ns (R)
+     - 0.454 / 0.215 ns (R)
+     - 1.065 / 0.399 ns (R)
    * - eight double column ``clk``
-     - 1.014 to 1.026 / 0.438 to 0.443 ns (R)
-     - 1.875 to 1.888 / 0.805 to 0.810 ns (R)
-     - 0.357 / 0.183 ns (R)
-     - 0.166 / 0.039 ns (R)
+     - 1.020 to 1.028 / 0.441 to 0.446 ns (R)
+     - 1.930 to 1.938 / 0.828 to 0.833 ns (R)
+     - 0.412 / 0.203 ns (R)
+     - 0.253 / 0.062 ns (R)
+
+Inside each double column, the hit, TOA and TOT flops of every pixel (14 a
+pixel, 448 in all) are clocked through a clock gate of the pixel's own, which
+stops their clock in the cycles where none of them can change. The gate is held
+open by ``scan_en`` in scan shift, so the chains keep their length, and during
+reset. The configuration flops sit behind one gate a superpixel. The tree
+builder balances the gated branches against the free ones (synchronizers and
+arbiter) inside the double column. From the double column's ``clk`` pin, its
+724 registers are reached in 0.962 to 1.074 ns (R) at slow and 0.396 to
+0.437 ns (R) at fast, a skew of 0.112 and 0.041 ns (R), and the pixels' gated
+flops among them in 1.013 to 1.074 ns and 0.410 to 0.434 ns (R) (Clock
+report, Double column branches).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -453,33 +466,33 @@ traces and ``lane_clk``.
      - Typical
      - Fast
    * - lanes, setup at the board
-     - 1.145 ns (R)
-     - 0.918 ns (R)
-     - 0.754 ns (R)
+     - 1.536 ns (R)
+     - 1.173 ns (R)
+     - 0.916 ns (R)
    * - lanes, hold at the board
-     - 1.228 ns (R)
-     - 1.914 ns (R)
-     - 2.369 ns (R)
+     - 1.150 ns (R)
+     - 1.865 ns (R)
+     - 2.342 ns (R)
    * - chip, setup in ``func``
-     - 1.048 ns (R)
-     - 0.918 ns (R)
-     - 0.754 ns (R)
+     - 1.197 ns (R)
+     - 1.173 ns (R)
+     - 0.916 ns (R)
    * - chip, hold in ``func``
-     - 0.166 ns (R)
-     - 0.070 ns (R)
-     - 0.039 ns (R)
-   * - double column, setup / hold
-     - 0.297 ns (R)
-     - \-
+     - 0.253 ns (R)
+     - 0.124 ns (R)
      - 0.062 ns (R)
-   * - flat across both levels, setup / hold
-     - 0.754 ns (R)
+   * - double column, setup / hold
+     - 0.408 ns (R)
      - \-
-     - 0.015 ns (R)
+     - 0.043 ns (R)
+   * - flat across both levels, setup / hold
+     - 1.078 ns (R)
+     - \-
+     - 0.032 ns (R)
 
-The chip's worst setup path at slow runs in ``clk_core`` from an end of
-column's read pointer synchronizer to its ``buffer_full`` register, and at the
-typical and fast corners it is the lane output. The SPI master must also hold
+The chip's worst setup path at slow runs in ``clk_core`` from the core reset
+synchronizer to the ``rst_n`` pin of a double column, and at the typical and
+fast corners it is the lane output. The SPI master must also hold
 ``spi_cs_n`` high for at least one ``spi_sclk`` period between transactions.
 
 Resets
@@ -545,7 +558,7 @@ In test mode ``lane_data[3:0]`` carry the four scan chain outputs and
 2. Raise ``scan_en`` and drive ``clk_core``, ``clk_ro`` and ``spi_sclk`` at
    25 MHz, in phase.
 3. Shift through ``scan_in[3:0]`` and read ``lane_data[3:0]``. One load takes
-   1,737 x 40 ns = 69.5 us.
+   1,738 x 40 ns = 69.5 us.
 4. Capture with ``scan_en`` low at the shift clock, with the flops that take
    data from another domain masked.
 5. Leave test mode with ``rst_n`` low, then bring the chip up as above.
@@ -564,15 +577,15 @@ In test mode ``lane_data[3:0]`` carry the four scan chain outputs and
      - ``scan_in[0]``
      - ``lane_data[0]``
      - 0 and 1
-     - 289
+     - 290
      - 2
-     - 1,737
+     - 1,738
    * - 1
      - ``scan_in[1]``
      - ``lane_data[1]``
      - 2 and 3
      - 289
-     - 2
+     - 1
      - 1,737
    * - 2
      - ``scan_in[2]``
@@ -585,15 +598,15 @@ In test mode ``lane_data[3:0]`` carry the four scan chain outputs and
      - ``scan_in[3]``
      - ``lane_data[3]``
      - 6 and 7
-     - 287
+     - 286
      - 1
-     - 1,735
+     - 1,734
 
-The counts are those of the scan chain list of run R, with 724 flops in each
-double column. Within a chain the top's flops run ``clk_core`` first, then
+The counts (R) are those of the scan chain list of run R, with 724 flops in
+each double column. Within a chain the top's flops run ``clk_core`` first, then
 ``spi_sclk``, then ``clk_ro``, with a lockup latch at each change of clock. The
 scan shift check of run R flushed all four chains on the routed netlists. In
-``shift`` the top has 4.153 ns (R) of setup slack at slow and 0.039 ns (R) of
+``shift`` the top has 3.302 ns (R) of setup slack at slow and 0.062 ns (R) of
 hold slack at fast.
 
 Double column timing view
@@ -916,7 +929,7 @@ These figures rest on an abstract or on a single corner and are estimates:
   loads in the pin table,
 - the power, taken at the typical corner only, with activity from a
   simulation without cell delays, so glitches are left out, and with each
-  double column at the 5.485 mW (R) of its own run,
+  double column at the 2.429 mW (R) of its own run,
 - the DC currents derived from that power, and the static IR drops, which
   use the same activity,
 - the I/O current, which is the lanes' 8 pF load at their highest toggle rate
