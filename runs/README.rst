@@ -382,6 +382,18 @@ measure the figure.
      - 0 (deck)
      - 73,024 / 150,062
      - `Clock gates on the pixel's counters <viburnum_12_clock_gating.rst>`__
+   * - ``make signoff`` from a clean checkout of e8edb35 (release build), and
+       both ``--release`` runs
+     - both
+     - RTL to GDS, both sign-off runs and the project's checks: SIGNOFF PASS
+       at both levels, 42 minutes; release runs pass
+     - 0.408 / 0.916
+     - 0
+     - 0.043 / 0.062
+     - none over the tracks
+     - 0 (deck)
+     - 73,024 / 150,062
+     - `Release 1.1 <release_1_1.rst>`__
 
 Notes on the columns:
 
@@ -415,9 +427,12 @@ hold (`Chip top: forwarded clock against the lane window
    * - rerun at the enlarged core
      - 1.034 / 1.126
      - 0.762 / 2.266
-   * - release build, after the ECO stage
+   * - release 1.0 build, after the ECO stage
      - 1.064 / 1.271
      - 0.748 / 2.332
+   * - release 1.1 build, after the ECO stage
+     - 1.443 / 1.197
+     - 0.909 / 2.303
 
 The top's own sign-off ran in parts until the whole runs of
 ``runs/viburnum_10_signoff_pass.rst``, the second of which passed. The
