@@ -74,6 +74,15 @@ lef = "build/double_column/views/double_column.lef"
 gds = "build/double_column/views/double_column.gds"
 lib = { slow = "build/double_column/views/double_column_slow.lib", typical = "build/double_column/views/double_column_typ.lib", fast = "build/double_column/views/double_column_fast.lib" }
 
+# BENCHES
+# The chip with a pulse on every pixel that outlasts the TOA range and a second pulse in the same
+# frame, where TOT must keep the first pulse's ticks.
+[[extra_bench]]
+top = "viburnum_tot_tb"
+files = ["tb/tb_pkg.sv", "tb/scoreboard_pkg.sv", "tb/lane_monitor.sv", "tests/bench/viburnum_tot_tb.sv"]
+plusargs = ["+test=long_pulse"]
+timescale = "1ns/1ps"
+
 # PORTS
 [[timing.port]]
 name = ["spi_miso", "buf_full"]

@@ -59,3 +59,61 @@ case-bench-column-tot: $(COLUMN_BENCH_DIR)/files.f
 		expected pixel 6 toa 255 tot 4)
 
 check-cases: case-bench-column-tot
+
+# CHIP TOT TESTBENCH
+# The chip with a long pulse and a second one in the same frame on every pixel, the extra bench
+# that sign-off runs on the top. It builds as the chip testbench does, with the project's SRAM model.
+CHIP_BENCH_DIR = $(BUILD)/tb_chip
+CHIP_BENCH_TOP = viburnum_tot_tb
+CHIP_BENCH_SOURCES = tb/tb_pkg.sv $(BENCH_RTL) $(BENCH_KIT) tb/pixel_frontend_model.sv tb/sram_model.sv \
+	tb/scoreboard_pkg.sv tb/lane_monitor.sv tests/bench/viburnum_tot_tb.sv
+
+CHIP_BENCH_FILES ?= $(CHIP_BENCH_DIR)/files.f
+CHIP_BENCH_LOG ?= $(CHIP_BENCH_DIR)/tot.log
+
+.PHONY: bench-chip-tot bench-chip-tot-verilator case-bench-chip-tot
+
+$(CHIP_BENCH_DIR)/files.f: $(CHIP_BENCH_SOURCES)
+	mkdir -p $(@D)
+	printf '%s\n' $(CHIP_BENCH_SOURCES) > $@
+
+# SIMULATOR
+bench-chip-tot: $(CHIP_BENCH_FILES)
+	@mkdir -p $(dir $(CHIP_BENCH_LOG))
+	@log=$(CHIP_BENCH_LOG); start=$$(date +%s.%N); \
+	$(call SIM_BENCH,$(CHIP_BENCH_FILES),$(CHIP_BENCH_TOP),1,+test=long_pulse +period_ns=$(BENCH_PERIOD_NS)) >$$log 2>&1; status=$$?; \
+	seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	if $(BENCH_CHECK); then echo "$(CHIP_BENCH_TOP): pass ($$seconds s)"; \
+	else echo "FAIL $(CHIP_BENCH_TOP) ($$seconds s), see $$log"; grep -m 5 -e 'BENCH FAIL' -e '^ERROR' $$log; exit 1; fi
+
+# VERILATOR, AS SIGN-OFF BUILDS THE BENCH
+$(CHIP_BENCH_DIR)/verilator/bench: $(CHIP_BENCH_DIR)/files.f
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
+		--top-module $(CHIP_BENCH_TOP) -j $(THREADS) --Mdir $(CHIP_BENCH_DIR)/verilator -o bench -f $< \
+		> $(CHIP_BENCH_DIR)/verilator-build.log 2>&1 || { tail -20 $(CHIP_BENCH_DIR)/verilator-build.log; exit 1; }
+
+bench-chip-tot-verilator: $(CHIP_BENCH_DIR)/verilator/bench
+	@log=$(CHIP_BENCH_DIR)/verilator-tot.log; start=$$(date +%s.%N); \
+	$< +test=long_pulse +period_ns=$(BENCH_PERIOD_NS) >$$log 2>&1; status=$$?; \
+	seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	if $(BENCH_CHECK); then echo "$(CHIP_BENCH_TOP) in Verilator: pass ($$seconds s)"; \
+	else echo "FAIL $(CHIP_BENCH_TOP) in Verilator, see $$log"; grep -m 5 -e 'BENCH FAIL' -e '%Error' $$log; exit 1; fi
+
+# TOT RELEASE CASE
+# Every pixel without tot_release, as the top's mutant draw has it in two pixels, and without the
+# assertions that would stop it, so that the lanes alone have to show the second pulse's ticks.
+CHIP_CASE = $(CHIP_BENCH_DIR)/tot_release
+case-bench-chip-tot: $(CHIP_BENCH_DIR)/files.f
+	@mkdir -p $(CHIP_CASE)
+	sed -e 's/assign tot_release = tot_active & ~disc_sync;/assign tot_release = 1'"'"'b0;/' \
+		-e '/^  gate_covers_change: assert/,/^    rst_n && gate_enable |-> record | hit | tot_active);$$/d' \
+		rtl/pixel.sv > $(CHIP_CASE)/pixel.sv
+	grep -q "^  assign tot_release = 1'b0;$$" $(CHIP_CASE)/pixel.sv
+	! grep -q 'assert property' $(CHIP_CASE)/pixel.sv
+	sed 's#^rtl/pixel.sv$$#$(CHIP_CASE)/pixel.sv#' $< > $(CHIP_CASE)/files.f
+	! cmp -s $< $(CHIP_CASE)/files.f
+	$(call expect_failure,bench_chip_tot,$(MAKE) --no-print-directory bench-chip-tot \
+		CHIP_BENCH_FILES=$(CHIP_CASE)/files.f CHIP_BENCH_LOG=$(CHIP_CASE)/tot.log,\
+		expected hit dc 0 px 0 toa 255 tot 5)
+
+check-cases: case-bench-chip-tot
