@@ -135,14 +135,87 @@ module viburnum_tot_tb;
     to_edge(core_edge + 4);
   endtask
 
+  // PLACEMENT BY HITS
+  // A simulator may hash the front ends' long names, as in the flattened RTL of the mutant runs.
+  // As in the chip testbench, such front ends then fire one per edge in two frames, and the TOA
+  // of each hit names the front end. Returns the number of frames used.
+  task automatic place_frontends(output int frames_used);
+    localparam int BATCH = MAX_FRONTENDS / 2;
+    frame_record frames [2];
+    longint start_edges [2];
+    longint close_edges [2];
+    observed_frame seen;
+    longint limit;
+    int number;
+    int column;
+    int pixel;
+
+    frames_used = 0;
+    if (unplaced_count == 0)
+      return;
+    note($sformatf("%0d front ends have no place in their names and are placed by their hits", unplaced_count));
+    for (int b = 0; b < 2; b++) begin
+      frames[b] = new;
+      frames[b].kind = FRAME_WILDCARD;
+      frames[b].number = b;
+      expect_frame(frames[b]);
+      to_edge(core_edge + 1);
+      shutter = 1'b1;
+      start_edges[b] = core_edge + 8;
+      for (int i = 1; i <= BATCH + 2; i++) begin
+        to_edge(start_edges[b] + i);
+        if (i <= BATCH && b * BATCH + i - 1 < unplaced_count)
+          placement_level[b * BATCH + i - 1] = 1'b1;
+        if (i > 2)
+          placement_level[b * BATCH + i - 3] = 1'b0;
+      end
+      to_edge(start_edges[b] + BATCH + 6, LATE_PHASE_NS);
+      shutter = 1'b0;
+      close_edges[b] = core_edge + SHUTTER_SYNC_EDGES + 1;
+      to_edge(core_edge + 2 * MAX_PIXELS + 16);
+    end
+
+    limit = core_edge + 4000;
+    while (lanes.words_sent < 2 + unplaced_count && core_edge < limit)
+      to_edge(core_edge + 16);
+    #(QUIET_NS);
+
+    for (int b = 0; b < 2; b++) begin
+      seen = find_observed(frames[b]);
+      if (seen == null && current != null && current.number == b)
+        seen = current;
+      if (seen == null) begin
+        fail($sformatf("placement frame %0d never reached the lanes", b));
+        continue;
+      end
+      foreach (seen.hits[h]) begin
+        column = int'(seen.hits[h][19:17]);
+        pixel = int'(seen.hits[h][16:12]);
+        number = int'(close_edges[b] - seen.hits[h][11:4] - DISC_TO_HIT_EDGES - 1 - start_edges[b]) + b * BATCH;
+        if (number < b * BATCH || number >= unplaced_count || placed_pixel[number] >= 0 || frontend_seen[column][pixel]) begin
+          fail($sformatf("placement: %s does not name a front end", word_text(seen.hits[h])));
+          continue;
+        end
+        placed_column[number] = column;
+        placed_pixel[number] = pixel;
+        frontend_seen[column][pixel] = 1'b1;
+        frontend_count++;
+      end
+    end
+    frames_used = 2;
+  endtask
+
   // LONG PULSE, THEN A SECOND ONE IN THE SAME FRAME
   // Every pixel rises just after edge rise_edge and is recorded at rise_edge + 3, so TOA saturates
   // at rise_edge + 258. A pulse sampled high by W + 1 edges gives TOT W more edges to count, which
   // is FIRST_TICKS ticks here. Every first pulse ends after TOA has saturated, the shortest one edge
   // after, so only tot_release opens the counter gate as the line falls. The second pulse must
   // then neither record nor count.
-  task automatic test_long_pulse();
+  task automatic test_long_pulse(int number);
     frame_record frame;
+    longint headers_before = lanes.header_count;
+    longint words_before = lanes.words_sent;
+    int matched_before = hits_matched;
     longint rise_edge;
     longint second_edge;
     longint close_edge;
@@ -154,7 +227,7 @@ module viburnum_tot_tb;
     spi_read_expect(ADDR_CONTROL, 16'(TOT_DIVIDER));
 
     frame = new;
-    frame.number = 0;
+    frame.number = number;
     for (int d = 0; d < COLUMNS; d++) begin
       for (int p = 0; p < PIXELS; p++) begin
         tot = 1 + FIRST_TICKS[p % 4];
@@ -185,14 +258,14 @@ module viburnum_tot_tb;
     note($sformatf("pulses from edge %0d and %0d, shutter low after edge %0d", rise_edge, second_edge, close_edge));
 
     limit = core_edge + 4000;
-    while (lanes.words_sent < 1 + HITS && core_edge < limit)
+    while (lanes.words_sent - words_before < 1 + HITS && core_edge < limit)
       to_edge(core_edge + 16);
     #(QUIET_NS);
     finish_check();
 
-    if (lanes.header_count != 1 || lanes.words_sent != 1 + HITS)
-      fail($sformatf("%0d headers and %0d words in all on the lanes, expected 1 and %0d",
-                     lanes.header_count, lanes.words_sent, 1 + HITS));
+    if (lanes.header_count - headers_before != 1 || lanes.words_sent - words_before != 1 + HITS)
+      fail($sformatf("%0d headers and %0d words in all on the lanes after frame %0d opened, expected 1 and %0d",
+                     lanes.header_count - headers_before, lanes.words_sent - words_before, number, 1 + HITS));
     count_wrong(frame);
   endtask
 
@@ -202,7 +275,7 @@ module viburnum_tot_tb;
     logic [COLUMNS-1:0] columns = '0;
     int wrong = 0;
     if (seen == null) begin
-      fail("frame 0 never reached the lanes");
+      fail($sformatf("frame %0d never reached the lanes", frame.number));
       return;
     end
     foreach (frame.hits[i]) begin
@@ -235,14 +308,16 @@ module viburnum_tot_tb;
   string test_name = "long_pulse";
 
   initial begin
+    int frames_used;
     void'($value$plusargs("test=%s", test_name));
     #(0.01);
     reset_chip();
     note($sformatf("test %s, core period %0.3f ns", test_name, core_period_ns));
+    place_frontends(frames_used);
     if (frontend_count != HITS)
       fail($sformatf("%0d front ends placed, expected %0d", frontend_count, HITS));
     case (test_name)
-      "long_pulse": test_long_pulse();
+      "long_pulse": test_long_pulse(frames_used);
       default: fail($sformatf("no test named %s", test_name));
     endcase
     report_and_finish();
