@@ -147,8 +147,8 @@ and ``make check-cases`` showed every check failing on its case.
      - passes (margins of 1.443 ns over the setup and 1.197 ns over the
        hold at slow, 0.909 ns and 2.303 ns at fast)
 
-Besides these, three project checks guard the pixel's clock gate and its
-testbench, each with a failing case under ``tests/cases`` or a mutated copy:
+Besides these, three project checks guard the pixel's clock gate and the
+testbenches, each with a failing case under ``tests/cases`` or a mutated copy:
 
 .. list-table::
    :header-rows: 1
@@ -165,13 +165,15 @@ testbench, each with a failing case under ``tests/cases`` or a mutated copy:
      - ``case-gate-enable-no_read_wait``, ``case-gate-enable-never_closed``
      - pass in every run; each case stops the ``single_hit`` run on its
        assertion
-   * - Directed double column bench
-     - TOA and TOT at the column register for pulses that outlast the TOA
-       range and pulse again, pulses still high at the close, and hits at the
-       edges of the frame (Testbench notes, Directed testbench of the double
-       column).
-     - ``bench-column``, ``case-bench-column-tot``
-     - passes; fails on the ``tot_release`` mutant
+   * - Directed benches
+     - The double column alone: TOA and TOT at the column register for
+       pulses that outlast the TOA range and pulse again, pulses still high
+       at the close, and hits at the edges of the frame. The chip: the same
+       long and second pulses on all 256 pixels, checked on the lanes
+       (Testbench notes, Directed testbench of the double column).
+     - ``bench-column``, ``case-bench-column-tot``, ``bench-chip-tot``,
+       ``case-bench-chip-tot``
+     - pass; each fails on its ``tot_release`` mutant
    * - Power breakdown
      - Both levels' power check split by group and unit, with the clock
        network traced in the DEF that each check read. The instances must add

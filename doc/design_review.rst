@@ -366,11 +366,14 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
        survived the chip testbench: mutants run without assertions, and no
        run lets a pulse outlast the TOA range and pulse again in the frame.
      - moderate
-     - A directed testbench of the double column gives such pulses and
-       checks TOA and TOT at the column register. The chip testbench is
-       locked and stays as released.
-     - the double column's mutant check with the directed bench
-     - see Release 1.1, Mutants
+     - Directed testbenches of the double column and of the chip give such
+       pulses and check TOA and TOT, at the column register and on the lanes.
+       The chip testbench is locked and stays as released.
+     - both levels' mutant checks with the directed benches as extra benches,
+       and their failing cases
+     - pass in the whole runs with the extra benches (30 of 30 at both
+       levels); at a release, where only the chip testbench counts, the
+       mutant survives within the bars (Release 1.1, Mutants)
 
 The first review also recomputed the following and found them sound:
 
