@@ -41,8 +41,10 @@ Choice of gates
 ---------------
 
 One gate a pixel was chosen over one a superpixel. A pixel's gate is open only
-while that pixel counts or waits, 3.20% of the cycles on the workload on
-average, where a superpixel's gate would open whenever any of its eight pixels
+while that pixel counts or waits: 3.20% of the core cycles on the workload on
+average, 0.96 to 6.19% over the 256 pixels (``make next-state-activity`` on
+the RTL of this change), against the 2.51% in which its flops can change. A
+superpixel's gate would be open whenever any of its eight pixels
 holds a hit. One gate for all 14 flops was chosen over one for TOA and one for
 the rest, since a second gate's clock pin costs about as much as what it
 would save on the five TOT flops, which TOA's enable keeps clocked anyway for
