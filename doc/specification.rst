@@ -1417,7 +1417,10 @@ through the serializer's test-mode input of ``lane_data[k]``.
 The counts are those of Chip top: scan chains through the double columns, and
 the rerun's stitching gives the same (``build/viburnum/scan_chains.txt``,
 2026-12-20 17:08). The plan's 1,500 flops a chain assumed 665 flops a double
-column. One load takes 1,737 x 40 ns = 69.5 us.
+column. The release 1.1 build, whose top was placed anew around the gated
+double columns, stitched 290, 289, 289 and 286 top flops with 2, 1, 1 and 1
+lockup latches, 1,738, 1,737, 1,737 and 1,734 flops in all. One load takes
+1,738 x 40 ns = 69.5 us.
 
 - Each double column carries its 724 flops as one chain from ``scan_in`` to
   ``scan_out`` on its bottom edge, stitched by location after placement, with
