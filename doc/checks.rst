@@ -2,7 +2,7 @@ Project checks
 ==============
 
 The sign-off command judges each level of Viburnum-ROC on its own. What spans
-both levels, or what it does not measure, is checked by twelve short scripts
+both levels, or what it does not measure, is checked by short scripts
 written for the project. Each one is a make target in ``scripts/checks.mk``,
 prints the database, netlist or report that it read with its date (the commit
 for RTL), and fails when an input, a section of it or a tool is missing.

@@ -274,6 +274,14 @@ which no hand-off file comes from. The SPEF of each level is the sign-off's
 single extraction with the platform's rules, which the record Extraction
 rules against the interconnect stack shows to agree with the PDK's stack.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 3d49e4a, with an empty ``HOME``, passed
+all eight steps in 1,277 s (``ci: 8 passed, 0 failed``). The two steps of the
+sign-off command's function checks took 412 s (double column) and 813 s (top),
+most of it in the mutant runs, which now take the directed benches too.
+
 Not run
 -------
 
