@@ -33,6 +33,7 @@ signoff: frontend-views double_column-views viburnum-gds
 -include scripts/flat_timing.mk
 -include scripts/handoff.mk
 -include scripts/parasitics.mk
+-include scripts/timing_classes.mk
 
 # README picture, scaled from the routed top's picture.
 doc/layout.png: $(BUILD)/viburnum/layout.png

@@ -80,7 +80,7 @@
   "flow": {
     "config": "flow/double_column.mk",
     "sdc": [
-      "constraints/double_column_func.sdc"
+      "constraints/double_column_func_160.sdc"
     ]
   },
   "goal": {

@@ -84,7 +84,7 @@
   "flow": {
     "config": "flow/viburnum.mk",
     "sdc": [
-      "constraints/viburnum_func.sdc"
+      "constraints/viburnum_func_160.sdc"
     ]
   },
   "goal": {

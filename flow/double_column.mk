@@ -8,7 +8,7 @@ DC_RTL = rtl/viburnum_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv rtl/pixel_fronte
 	rtl/superpixel.sv rtl/column_arbiter.sv rtl/double_column.sv
 DC_VIEWS = views/pixel_frontend.lef views/pixel_frontend_slow_1p08V_125C.lib \
 	views/pixel_frontend_typ_1p20V_25C.lib views/pixel_frontend_fast_1p32V_m40C.lib
-DC_SDC = constraints/double_column_func.sdc constraints/double_column_shift.sdc
+DC_SDC = constraints/double_column_func_160.sdc constraints/double_column_shift.sdc
 DC_LIBRARY = $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl)) flow/double_column/setup.tcl
 DC_MODES = func shift
 
@@ -35,7 +35,7 @@ DC_SYNTH_ENV = SYNTH_TOP=double_column SYNTH_OUT=$(DC_BUILD)/synth SYNTH_RTL="$(
 	SYNTH_LIBERTY="$(DC_SYNTH_LIBERTY)" SYNTH_LEF="$(DC_SYNTH_LEF)" SYNTH_RC=$(DC_PLATFORM)/setRC.tcl \
 	SYNTH_DONT_USE="$(DC_SYNTH_DONT_USE)" SYNTH_BLACKBOX=pixel_frontend SYNTH_KEEP_HIERARCHY=pixel \
 	SYNTH_DONT_TOUCH="bias[*]" \
-	SYNTH_SDC=constraints/double_column_func.sdc SYNTH_SDC_DIR=/opt/signoff
+	SYNTH_SDC=constraints/double_column_func_160.sdc SYNTH_SDC_DIR=/opt/signoff
 
 DC_STAGE_ENV = FLOW_BUILD=$(DC_BUILD) FLOW_NETLIST=$(DC_BUILD)/synth/double_column.v FLOW_HOOKS=$(FLOW_HOOKS)
 

@@ -65,17 +65,17 @@ $(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS) &: flow/viburnum/analog_pad_view
 # SYNTHESIS
 # The double column is a hardened partition, so synthesis takes it from its
 # Liberty as a box.
-$(VIBURNUM_BUILD)/synth/viburnum.v: $(VIBURNUM_RTL) constraints/viburnum_func.sdc $(DOUBLE_COLUMN_LIB_SLOW) $(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS)
+$(VIBURNUM_BUILD)/synth/viburnum.v: $(VIBURNUM_RTL) constraints/viburnum_func_160.sdc $(DOUBLE_COLUMN_LIB_SLOW) $(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS)
 	mkdir -p $(VIBURNUM_BUILD)/synth
 	SYNTH_TOP=viburnum SYNTH_OUT=$(VIBURNUM_BUILD)/synth SYNTH_RTL="$(VIBURNUM_RTL)" \
 	SYNTH_LIBERTY="$(VIBURNUM_SYNTH_LIBERTY)" SYNTH_LEF=$(VIBURNUM_PLATFORM)/lef/sg13g2_tech.lef \
 	SYNTH_DONT_USE="$(VIBURNUM_DONT_USE)" SYNTH_BLACKBOX=double_column \
-	SYNTH_SDC=constraints/viburnum_func.sdc \
+	SYNTH_SDC=constraints/viburnum_func_160.sdc \
 	$(SYNTH) > $(VIBURNUM_BUILD)/synth/synth.log 2>&1 || (tail -20 $(VIBURNUM_BUILD)/synth/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(VIBURNUM_BUILD)/synth/synth.log
 
 # LAYOUT
-$(VIBURNUM_BUILD)/floorplan.odb: $(VIBURNUM_BUILD)/synth/viburnum.v $(DOUBLE_COLUMN_LEF) $(DOUBLE_COLUMN_LIB_FAST) $(VIBURNUM_PAD_LIBS) constraints/viburnum_func.sdc \
+$(VIBURNUM_BUILD)/floorplan.odb: $(VIBURNUM_BUILD)/synth/viburnum.v $(DOUBLE_COLUMN_LEF) $(DOUBLE_COLUMN_LIB_FAST) $(VIBURNUM_PAD_LIBS) constraints/viburnum_func_160.sdc \
 		flow/viburnum/setup.tcl flow/viburnum/floorplan.tcl flow/viburnum/scan.tcl flow/viburnum/regions.tcl
 	mkdir -p $(VIBURNUM_BUILD)/logs
 	$(VIBURNUM_STAGE_ENV) $(PNR) -log $(VIBURNUM_BUILD)/logs/floorplan.log flow/viburnum/floorplan.tcl

@@ -37,6 +37,10 @@ set sdc constraints/viburnum_$mode.sdc
 if {[info exists ::env(FLAT_SDC)]} { set sdc $::env(FLAT_SDC) }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+if {[info exists ::env(FLAT_CLASSES)]} {
+    source scripts/timing_classes.tcl
+    exit
+}
 
 # REPORTS
 set check [expr {$corner eq "slow" ? "max" : "min"}]

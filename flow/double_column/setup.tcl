@@ -18,8 +18,8 @@ set macro_liberty {
 set frontend_master pixel_frontend
 
 # CONSTRAINTS
-set sdc constraints/double_column_func.sdc
-set sdc_modes {func constraints/double_column_func.sdc shift constraints/double_column_shift.sdc}
+set sdc constraints/double_column_func_160.sdc
+set sdc_modes {func constraints/double_column_func_160.sdc shift constraints/double_column_shift.sdc}
 
 # CELLS
 # Repair adds no clock gates, which come from the RTL, and none of the cells that the platform bars:

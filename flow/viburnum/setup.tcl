@@ -31,8 +31,8 @@ set macro_liberty [dict create \
         $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
 
 # CONSTRAINTS
-set sdc constraints/viburnum_func.sdc
-set sdc_modes {func constraints/viburnum_func.sdc shift constraints/viburnum_shift.sdc}
+set sdc constraints/viburnum_func_160.sdc
+set sdc_modes {func constraints/viburnum_func_160.sdc shift constraints/viburnum_shift.sdc}
 
 # Both modes are timed from the clock tree on, so that repair also sees the chains' hold paths. The
 # functional mode keeps the corners' own scenes, and shift mode gets a scene for each corner.
