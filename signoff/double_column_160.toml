@@ -1,6 +1,6 @@
 # Double column partition, 160 MHz core clock grade, signed off on the same layout.
 include = ["signoff/double_column_160.limits.toml", "signoff/double_column.common.toml"]
-design = "designs/double_column.json"
+design = "designs/double_column_160.json"
 
 # MODES
 # Scan shift runs at 25 MHz on every clock pad in both grades, so both share the shift SDC.

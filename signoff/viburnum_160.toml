@@ -1,6 +1,6 @@
 # Chip top, 160 MHz core clock grade, signed off on the same layout.
 include = ["signoff/viburnum_160.limits.toml", "signoff/viburnum.common.toml"]
-design = "designs/viburnum.json"
+design = "designs/viburnum_160.json"
 patience = 6
 
 # MODES
