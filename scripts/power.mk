@@ -5,12 +5,18 @@ POWER_FROM ?= $(BUILD)
 POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_LEFS = --lef $(POWER_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --lef $(POWER_KIT)/sg13g2_io/lef/sg13g2_io.lef
 
-.PHONY: power-breakdown next-state-activity case-power-breakdown
+.PHONY: power-breakdown power-breakdown-160 next-state-activity case-power-breakdown
 
 power-breakdown:
 	@mkdir -p $(POWER)
 	python3 scripts/power_breakdown.py $(POWER_FROM) $(POWER_LEFS) --out $(POWER)/breakdown.rst \
 		--command "make power-breakdown POWER_FROM=$(POWER_FROM)"
+
+# The 160 MHz grade's runs of the same layout.
+power-breakdown-160:
+	@mkdir -p $(POWER)
+	python3 scripts/power_breakdown.py $(POWER_FROM) $(POWER_LEFS) --grade _160 --out $(POWER)/breakdown_160.rst \
+		--command "make power-breakdown-160 POWER_FROM=$(POWER_FROM)"
 
 # NEXT-STATE ACTIVITY
 # The workload run of the chip testbench, built and seeded as sign-off runs it, dumped to a waveform.

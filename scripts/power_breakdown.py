@@ -395,6 +395,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell library LEF, for output pins")
     parser.add_argument("--out", required=True, help="RST file to write, with a CSV of the same name")
     parser.add_argument("--command", default="", help="command line to name in the RST")
+    parser.add_argument("--grade", default="", help="a core clock grade's suffix of the sign-off runs, such as _160")
     args = parser.parse_args()
 
     try:
@@ -409,7 +410,7 @@ def write_breakdown(args):
     outputs = read_outputs(args.lef)
     levels = {}
     for level in LEVELS:
-        folder = os.path.join(args.build, "signoff", level)
+        folder = os.path.join(args.build, "signoff", level + args.grade)
         report, figures, clocks = read_report(os.path.join(folder, "report.json"))
         rows = read_instances(os.path.join(folder, "power", "instances.tsv"))
         components, nets, ports = read_def(def_input(args.build, report, level))
@@ -506,6 +507,8 @@ def write_outputs(args, levels, records, checks, partitions, partition_mw):
     lines.append("The figures are the sign-off's power check at its corner and workload, in mW. The top counts "
                  f"each of its {count} double columns at the double column's own power_mw, "
                  f"{fmt(partition_mw)} mW.")
+    lines.append("")
+    lines.append(f"Sign-off runs: ``signoff/{PARTITION}{args.grade}`` and ``signoff/viburnum{args.grade}``.")
     lines.append("")
 
     # LEVELS
