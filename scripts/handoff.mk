@@ -19,7 +19,7 @@ HANDOFF_INPUTS = \
 	$(DOUBLE_COLUMN_GDS) $(DOUBLE_COLUMN_LEF) $(DOUBLE_COLUMN_LIB_SLOW) $(DOUBLE_COLUMN_LIB_TYP) $(DOUBLE_COLUMN_LIB_FAST) \
 	$(VIBURNUM_BUILD)/eco.odb $(VIBURNUM_BUILD)/eco.def $(VIBURNUM_BUILD)/viburnum.gds $(VIBURNUM_BUILD)/scan_chains.txt \
 	$(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS) \
-	$(foreach level,double_column viburnum,$(HANDOFF_SIGNOFF)/$(level)/report.json \
+	$(foreach level,double_column viburnum double_column_160 viburnum_160,$(HANDOFF_SIGNOFF)/$(level)/report.json \
 		$(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef)) \
 	$(HANDOFF_CLOCK_REPORT) views/pixel_frontend.lef $(HANDOFF_FRONTEND_LIBS) rtl/pixel_frontend.sv
 
@@ -39,7 +39,7 @@ handoff: handoff-inputs
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
 	$(MAKE) --no-print-directory -k handoff-parts
 	python3 scripts/handoff_manifest.py $(HANDOFF) --sources $(HANDOFF_SOURCES) --build $(BUILD) \
-		--signoff $(HANDOFF_SIGNOFF)/double_column/report.json $(HANDOFF_SIGNOFF)/viburnum/report.json \
+		--signoff $(foreach level,double_column viburnum double_column_160 viburnum_160,$(HANDOFF_SIGNOFF)/$(level)/report.json) \
 		--readme scripts/handoff_readme.txt --notes $(HANDOFF_WORK)/double_column.parasitics.txt \
 		$(HANDOFF_WORK)/viburnum.parasitics.txt
 
@@ -146,21 +146,22 @@ handoff-spef:
 
 # PLAIN CONSTRAINTS
 # Both levels in both modes without the sign-off's procedures, one file a corner, written and checked
-# against the source constraints by that script in a work folder.
+# against the source constraints by that script in a work folder. The 160 MHz grade adds its own
+# functional files, checked against its own sign-off runs, and shares the shift constraints.
 HANDOFF_PLAIN_SDC = scripts/plain_sdc.py
 
 handoff-sdc:
 	@if [ ! -f $(HANDOFF_PLAIN_SDC) ]; then \
 		echo "FAIL handoff: $(HANDOFF_PLAIN_SDC) does not exist yet, so no plain SDC is handed off"; exit 1; fi
 	python3 $(HANDOFF_PLAIN_SDC) --timer "$(STA)" --build $(BUILD) --out $(HANDOFF_WORK)/plain_sdc
-	for level in double_column viburnum; do for mode in func shift; do \
-		ls $(HANDOFF_WORK)/plain_sdc/$${level}_$${mode}_*.sdc > /dev/null || exit 1; \
-		for file in $(HANDOFF_WORK)/plain_sdc/$${level}_$${mode}_*.sdc; do \
-			cp $$file $(HANDOFF)/ || exit 1; \
-			printf '%s\t%s\t%s\n' $$(basename $$file) constraints/$${level}_$$mode.sdc \
-				"constraints of the $$level in $$mode mode as plain numbers" >> $(HANDOFF_SOURCES); \
-		done; \
-	done; done
+	python3 $(HANDOFF_PLAIN_SDC) --timer "$(STA)" --build $(BUILD) --out $(HANDOFF_WORK)/plain_sdc --grade _160 --modes func
+	for level in double_column viburnum; do for mode in func func_160 shift; do for corner in $(HANDOFF_CORNERS); do \
+		file=$(HANDOFF_WORK)/plain_sdc/$${level}_$${mode}_$$corner.sdc; \
+		cp $$file $(HANDOFF)/ || exit 1; \
+		case $$mode in func) what="functional mode at 140 MHz";; func_160) what="functional mode at 160 MHz";; *) what="$$mode mode";; esac; \
+		printf '%s\t%s\t%s\n' $$(basename $$file) constraints/$${level}_$$mode.sdc \
+			"constraints of the $$level in $$what as plain numbers" >> $(HANDOFF_SOURCES); \
+	done; done; done
 
 # BUMP MAP
 HANDOFF_BUMP_MAP = scripts/bump_map.py

@@ -55,7 +55,7 @@ def libraries(args, level, corner):
 
 # The sign-off's report holds the digest of the DEF that it extracted.
 def check_signoff_layout(args, level, stage):
-    report = os.path.join(args.signoff, level, "report.json")
+    report = os.path.join(args.signoff, level + args.grade, "report.json")
     layout = os.path.join(args.build, level, f"{stage}.def")
     for path in (report, layout):
         if not os.path.isfile(path):
@@ -71,7 +71,7 @@ def check_signoff_layout(args, level, stage):
 
 # Worst setup and hold slack as the sign-off's figures give them for this mode and corner.
 def signoff_slacks(args, level, mode, corner):
-    with open(os.path.join(args.signoff, level, "report.json")) as handle:
+    with open(os.path.join(args.signoff, level + args.grade, "report.json")) as handle:
         figures = json.load(handle).get("figures", {})
     found = {side: figures.get(f"{check}_slack_{mode}_{CORNERS[corner][0]}_ns") for side, check in (("max", "setup"), ("min", "hold"))}
     if None in found.values():
@@ -196,7 +196,11 @@ def main():
                         help="the sign-off's extraction of each corner (default), or the stage's own SPEF for all")
     parser.add_argument("--signoff", help="the sign-off's output folder (default BUILD/signoff)")
     parser.add_argument("--edit", help="sed script applied to each plain SDC before it is checked")
+    parser.add_argument("--grade", default="", help="a core clock grade's suffix, such as _160: its functional SDC and "
+                        "sign-off runs, and the suffix in the plain files' names")
     args = parser.parse_args()
+    if args.grade and "shift" in args.modes:
+        parser.error("the grades share the shift constraints: give --modes func with --grade")
     args.build = os.path.abspath(args.build)
     args.out = os.path.abspath(args.out)
     args.column_views = os.path.abspath(args.column_views or os.path.join(args.build, "double_column", "views"))
@@ -209,12 +213,12 @@ def main():
             check_signoff_layout(args, level, STAGES[level])
         for mode in args.modes:
             for corner in args.corners:
-                name = f"{level}_{mode}_{corner}"
+                name = f"{level}_{mode}{args.grade}_{corner}"
                 spef = f"{stage}.spef"
                 if args.parasitics == "signoff":
-                    spef = os.path.join(args.signoff, level, "parasitics", f"{CORNERS[corner][0]}.spef")
+                    spef = os.path.join(args.signoff, level + args.grade, "parasitics", f"{CORNERS[corner][0]}.spef")
                 design = dict(name=name, level=level, corner=corner, netlist=f"{stage}.v", spef=spef,
-                              sdc=os.path.join(ROOT, "constraints", f"{level}_{mode}.sdc"), libs=libraries(args, level, corner))
+                              sdc=os.path.join(ROOT, "constraints", f"{level}_{mode}{args.grade}.sdc"), libs=libraries(args, level, corner))
                 for path in [design["netlist"], design["spef"], design["sdc"]] + design["libs"]:
                     if not os.path.isfile(path):
                         fail(f"{path} is missing")
