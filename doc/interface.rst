@@ -25,7 +25,7 @@ Pins
      - in
      - left
      - own
-     - core clock, 140 MHz
+     - core clock, 140 MHz, or 160 MHz in the faster grade
    * - ``clk_ro``
      - in
      - right
@@ -158,6 +158,40 @@ edge at the pin, with the shutter raised again at once:
      - 6 + 2 x ROWS
 
 At ``ROWS`` = 16 the fill time is 37 and the dead time 38 core cycles.
+
+Core clock grades
+-----------------
+
+The same die is signed off at two core clock grades. Every figure given in
+core cycles holds at both, and the times scale with the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 140 MHz grade
+     - 160 MHz grade
+   * - core clock period
+     - 7.142 ns
+     - 6.25 ns
+   * - TOA bin
+     - 7.142 ns
+     - 6.25 ns
+   * - TOA range, 256 bins
+     - 1.83 us
+     - 1.60 us
+   * - fill time, 37 cycles
+     - 264.3 ns
+     - 231.3 ns
+   * - dead time, 38 cycles
+     - 271.4 ns
+     - 237.5 ns
+   * - TOT tick at divider ``n``
+     - 7.142 x 2^n ns
+     - 6.25 x 2^n ns
+
+``clk_ro``, ``spi_sclk``, the lanes and the scan clocks are the same in both
+grades, so the readout rate of 2.5 readout cycles per word does not change.
 
 Shutter edges during the dead time have no effect of their own. If the shutter
 is low when every double column is done, the chip waits for it to rise. If it

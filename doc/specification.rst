@@ -607,8 +607,9 @@ recovery.
 The two soft resets are pulses of 16 core cycles from counters in the
 register file, which the pulses do not reset, so a pulse can neither cut
 itself short nor start again. The register file and its handshake are on
-``rst_n`` only. A readout soft reset of 16 core cycles (114 ns) spans 11
-readout cycles, so its synchronizer always sees it.
+``rst_n`` only. A readout soft reset of 16 core cycles (114 ns, or 100 ns in
+the 160 MHz grade) spans at least 10 readout cycles, so its synchronizer
+always sees it.
 
 A reset of either side holds both sides of every buffer until both have left
 reset, with the pointers at 0, so the buffers are emptied together. After the
@@ -623,6 +624,30 @@ buffer 7 would start on F while the others start on F+1.
 
 What a reset of one domain alone does at the ports is given in
 :doc:`interface` (Resets).
+
+Core clock grades
+~~~~~~~~~~~~~~~~~
+
+The die is signed off at two core clock grades on one layout: 140 MHz, the
+main target, and 160 MHz (6.25 ns, 0.188 ns of setup uncertainty, 50 ps of
+hold). ``clk_ro``, ``spi_sclk``, ``lane_clk``, the scan clocks, the outline and
+every other limit are the same in both. Each level has a sign-off
+configuration for each grade (``signoff/LEVEL.toml`` and
+``signoff/LEVEL_160.toml``), which share one body and differ in the locked
+limits, the functional SDC and the design description, whose core period the
+testbench and the power workload run at. The grade's SDCs and descriptions are
+written from the 140 MHz ones by ``scripts/grade_sdc.py`` and
+``scripts/grade_design.py``, which change only the core clock, so every port
+budget keeps its share of the period and every crossing bound is one core
+period.
+
+The flow builds both levels with the 160 MHz constraints, from synthesis to
+the ECO stage, so that repair works against the faster clock, and the 140 MHz
+configurations sign off the same databases. The cycle figures are the same in
+both grades: 38 cycles of dead time, 37 of fill and 2.5 readout cycles per
+word. Their times, and the TOA bin and range, are given in :doc:`interface`
+(Core clock grades). The release 1.1 layout already met 6.25 ns in every path
+class (run record "The release 1.1 layout at 160 MHz").
 
 Modes
 -----
@@ -1176,7 +1201,7 @@ same runs pass on the synthesized and routed netlists of the partition.
 
 The lanes carry two 20-bit words every five readout cycles, one word per
 2.5 cycles or 40 Mwords/s. The columns can write 8 x 140 = 1,120 Mwords/s,
-28 times that, so the buffers take the bursts. A fully hit frame is 256 hits
+28 times that (1,280 Mwords/s at 160 MHz), so the buffers take the bursts. A fully hit frame is 256 hits
 and a header, 257 words or 6.4 us of lane time, so the lanes carry at most
 about 155,000 fully hit frames per second.
 
@@ -1281,7 +1306,8 @@ Clock-domain crossings
 
 No clock groups are declared between the functional clocks. Every crossing
 gets the exception in the table, so that a crossing missing from it shows as
-a failing path. There are no multicycle paths.
+a failing path. There are no multicycle paths. A bound of one core period is
+7.142 ns in the 140 MHz grade and 6.25 ns in the 160 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -1325,12 +1351,12 @@ a failing path. There are no multicycle paths.
    * - ``request_toggle``
      - ``register_file``
      - toggle handshake into ``sync_cell``
-     - max delay 7.142 ns, data path only
+     - max delay of one core period, data path only
      - keeps the wire short so that the synchronizer has the cycle to settle
    * - ``request_write``, ``request_address``, ``request_data``
      - ``register_file``
      - data held until the next complete transaction
-     - max delay 7.142 ns, data path only
+     - max delay of one core period, data path only
      - the data must settle before the synchronized toggle enables its
        capture two core edges later
    * - holding register
@@ -1342,18 +1368,18 @@ a failing path. There are no multicycle paths.
    * - ``write_pointer_gray`` of each ``end_of_column``
      - ``drain``
      - Gray pointer into ``sync_cell``
-     - max delay 7.142 ns, data path only
+     - max delay of one core period, data path only
      - the bits must differ in delay by less than a period of the faster
        clock, so the synchronized value is at most one count old
    * - ``read_pointer_gray`` of the drain
      - each ``end_of_column``
      - Gray pointer into ``sync_cell``
-     - max delay 7.142 ns, data path only
+     - max delay of one core period, data path only
      - as for the write pointer
    * - ``parity_errors_gray``
      - ``register_file``
      - Gray count into ``sync_cell``
-     - max delay 7.142 ns, data path only
+     - max delay of one core period, data path only
      - as for the pointers
    * - SRAM port A (core)
      - SRAM port B (readout)
