@@ -10,7 +10,7 @@ foreach lib $::env(CLOCK_LIBS) { read_liberty $lib }
 
 # LAYOUT
 read_def $::env(CLOCK_DEF)
-read_sdc constraints/viburnum_func.sdc
+read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(CLOCK_SPEF)
 

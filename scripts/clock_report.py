@@ -25,6 +25,10 @@ CORNERS = {
              "fast_1p32V_m40C"],
 }
 DOMAINS = ["clk_core", "clk_ro", "spi_sclk"]
+
+# Core clock grades in MHz, and the suffix of each one's functional SDC and sign-off runs. One layout
+# serves both, so the databases and views are the same.
+GRADES = {"140": "", "160": "_160"}
 STAGES = ["floorplan", "pdn", "place", "cts", "grt", "route", "eco"]
 
 # The specification's clock tree limits, which the sign-off does not hold: skew within a domain, with
@@ -170,9 +174,9 @@ def parasitics(args, design, corner):
         if not os.path.isfile(spef) or os.path.getmtime(spef) < os.path.getmtime(design) - 60:
             fail(f"{spef} is missing or older than {design}")
         return spef
-    signoff = os.path.abspath(args.signoff or os.path.join(BUILD, "signoff"))
-    report = os.path.join(signoff, "viburnum", "report.json")
-    spef = os.path.join(signoff, "viburnum", "parasitics", f"{CORNERS[corner][3]}.spef")
+    run = os.path.join(os.path.abspath(args.signoff or os.path.join(BUILD, "signoff")), "viburnum" + GRADES[args.grade])
+    report = os.path.join(run, "report.json")
+    spef = os.path.join(run, "parasitics", f"{CORNERS[corner][3]}.spef")
     for path in (report, spef):
         if not os.path.isfile(path):
             fail(f"{path} is missing")
@@ -197,7 +201,7 @@ def arrivals(args, corner, design, spef):
     log = os.path.join(args.out, f"clock_{corner}.log")
     if os.path.exists(out):
         os.remove(out)
-    environment = dict(os.environ, CLOCK_DEF=design, CLOCK_SPEF=spef, CLOCK_OUT=out,
+    environment = dict(os.environ, CLOCK_DEF=design, CLOCK_SPEF=spef, CLOCK_OUT=out, CLOCK_SDC=functional_sdc("viburnum", args.grade),
                        CLOCK_LEFS=f"{KIT}/sg13g2_sram/lef/{SRAM}.lef {args.column_lef}", CLOCK_LIBS=" ".join(libs))
     command = args.openroad.split() + ["-exit", "-no_splash", "-no_init", os.path.join(ROOT, "scripts", "clock_arrivals.tcl")]
     with open(log, "w") as handle:
@@ -219,10 +223,19 @@ def arrivals(args, corner, design, spef):
 COLUMN_CLASSES = ["synchronizer", "pixel_gated", "config_gated", "arbiter"]
 
 
-def column_branches(args, corner):
-    signoff = os.path.abspath(args.signoff or os.path.join(BUILD, "signoff"))
-    report = os.path.join(signoff, "double_column", "report.json")
-    spef = os.path.join(signoff, "double_column", "parasitics", f"{CORNERS[corner][3]}.spef")
+def functional_sdc(level, grade):
+    path = os.path.join(ROOT, "constraints", f"{level}_func{GRADES[grade]}.sdc")
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    return path
+
+
+# The double column's routed netlist and the sign-off's extraction of it at one corner, from the run of
+# the report's grade.
+def column_inputs(args, corner):
+    run = os.path.join(os.path.abspath(args.signoff or os.path.join(BUILD, "signoff")), "double_column" + GRADES[args.grade])
+    report = os.path.join(run, "report.json")
+    spef = os.path.join(run, "parasitics", f"{CORNERS[corner][3]}.spef")
     design = os.path.join(BUILD, "double_column", "final.def")
     netlist = os.path.join(BUILD, "double_column", "final.v")
     for path in (report, spef, design, netlist):
@@ -233,13 +246,17 @@ def column_branches(args, corner):
     judged = [value for name, value in inputs.items() if name.endswith("/double_column/final.def")]
     if judged != [digest(design)]:
         fail(f"{report} was not made on {design}, so its parasitics belong to another layout")
-    out = os.path.join(args.out, f"column_clock_{corner}.tsv")
-    log = os.path.join(args.out, f"column_clock_{corner}.log")
+    return spef, design, netlist
+
+
+def column_session(args, corner, sdc, name):
+    spef, design, netlist = column_inputs(args, corner)
+    out = os.path.join(args.out, f"{name}.tsv")
+    log = os.path.join(args.out, f"{name}.log")
     if os.path.exists(out):
         os.remove(out)
-    environment = dict(os.environ, COLUMN_CORNER=corner, COLUMN_NETLIST=netlist, COLUMN_SPEF=spef, COLUMN_OUT=out)
-    if args.column_sdc:
-        environment["COLUMN_SDC"] = os.path.abspath(args.column_sdc)
+    environment = dict(os.environ, COLUMN_CORNER=corner, COLUMN_NETLIST=netlist, COLUMN_SPEF=spef, COLUMN_OUT=out,
+                       COLUMN_SDC=os.path.abspath(sdc))
     command = args.sta.split() + [os.path.join(ROOT, "scripts", "column_clock.tcl")]
     with open(log, "w") as handle:
         try:
@@ -252,6 +269,12 @@ def column_branches(args, corner):
         rows = list(csv.reader(handle, delimiter="\t"))[1:]
     if not rows or any(len(row) != 5 for row in rows):
         fail(f"the double column's {corner} session wrote no row or an unparsed line to {out}")
+    return rows, design
+
+
+def column_branches(args, corner):
+    sdc = args.column_sdc or functional_sdc("double_column", args.grade)
+    rows, design = column_session(args, corner, sdc, f"column_clock_{corner}")
     registers = {}
     gates = {}
     paths = {}
@@ -263,13 +286,19 @@ def column_branches(args, corner):
         elif kind.startswith("path_"):
             paths[(group_name, kind[5:])] = (pin, value)
         else:
-            fail(f"unknown row {kind} in {out}")
+            fail(f"unknown row {kind} in the double column's {corner} session")
     for name in COLUMN_CLASSES:
         if name not in registers:
             fail(f"no register of class {name} in the double column at {corner}")
     if "other" in registers:
         fail(f"{len(registers['other'])} double column registers fit no class, such as {registers['other'][0][1]}")
     return registers, gates, paths, design
+
+
+# Setup of the short paths at slow with another grade's core clock, on the same netlist and parasitics.
+def column_setup(args, grade):
+    rows, _ = column_session(args, "slow", functional_sdc("double_column", grade), f"column_clock_slow_{grade}")
+    return {relation: (pin, value) for kind, relation, pin, value, _ in rows if kind == "path_max"}
 
 
 def table(header, rows):
@@ -294,7 +323,8 @@ def main():
                         help="the sign-off's extraction of each corner (default), or the stage's own SPEF")
     parser.add_argument("--signoff", help="the sign-off's output folder (default BUILD/signoff)")
     parser.add_argument("--command", help="the command line that the report names")
-    parser.add_argument("--column-sdc", help="the double column's constraints in place of its functional SDC")
+    parser.add_argument("--grade", choices=GRADES, default="140", help="the core clock grade in MHz (default 140)")
+    parser.add_argument("--column-sdc", help="the double column's constraints in place of its functional SDC of the grade")
     args = parser.parse_args()
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
@@ -400,7 +430,8 @@ def main():
     # DOUBLE COLUMN BRANCHES
     column_rows = []
     gate_rows = []
-    path_rows = []
+    hold_rows = []
+    setup = {}
     column_design = None
     for corner in CORNERS:
         registers, gates, paths, column_design = column_branches(args, corner)
@@ -424,7 +455,9 @@ def main():
                               f"{min(clock_pins):.3f} to {max(clock_pins):.3f}", f"{min(gated):.3f} to {max(gated):.3f}",
                               f"{min(r[0] for r in registers[name]):.3f} to {max(r[0] for r in registers[name]):.3f}"])
         for (relation, delay), (endpoint, slack) in sorted(paths.items()):
-            if delay == "min" and corner != "fast" or delay == "max" and corner != "slow":
+            if delay == "max" and corner == "slow":
+                setup.setdefault(args.grade, {})[relation] = (endpoint, slack)
+            if delay != "min" or corner != "fast":
                 continue
             if slack == "none":
                 fail(f"no path {relation} at {corner}, so its margin is not known")
@@ -432,18 +465,53 @@ def main():
             verdict = "pass" if slack >= 0 else "FAIL"
             if verdict != "pass":
                 failed.append(f"{relation} {delay} at {corner}")
-            path_rows.append([relation.replace(">", " to ").replace("_", " "),
-                              "hold" if delay == "min" else "setup", corner, f"{slack:.3f}", f"``{endpoint}``", verdict])
+            hold_rows.append([relation.replace(">", " to ").replace("_", " "), "hold", corner, f"{slack:.3f}",
+                              f"``{endpoint}``", verdict])
+
+    # SHORT PATH SETUP AT BOTH GRADES
+    # The verdict is the report's own grade. The other grade's slack is shown beside it.
+    for grade in GRADES:
+        if grade not in setup:
+            setup[grade] = column_setup(args, grade)
+    setup_rows = []
+    least = {grade: None for grade in GRADES}
+    for relation in sorted(setup[args.grade]):
+        row = [relation.replace(">", " to ").replace("_", " "), "slow"]
+        endpoints = {}
+        for grade in GRADES:
+            endpoint, slack = setup[grade].get(relation, ("none", "none"))
+            if slack == "none":
+                fail(f"no path {relation} at slow at {grade} MHz, so its margin is not known")
+            slack = float(slack)
+            least[grade] = slack if least[grade] is None else min(least[grade], slack)
+            endpoints[grade] = endpoint
+            row.append(f"{slack:.3f}")
+            if grade == args.grade:
+                verdict = "pass" if slack >= 0 else "FAIL"
+                if verdict != "pass":
+                    failed.append(f"{relation} max at slow")
+        if len(set(endpoints.values())) == 1:
+            row.append(f"``{endpoints[args.grade]}``")
+        else:
+            row.append(", ".join(f"``{endpoint}`` ({grade} MHz)" for grade, endpoint in endpoints.items()))
+        setup_rows.append(row + [verdict])
+    least_hold = min(float(row[3]) for row in hold_rows)
+    print(f"  double column short paths: least setup slack "
+          f"{' and '.join(f'{least[grade]:.3f} ns at {grade} MHz' for grade in GRADES)} (slow), "
+          f"least hold slack {least_hold:.3f} ns (fast)")
 
     # REPORT
     parasitics_text = (f"the sign-off's extraction of each corner, ``{shown(spefs['slow'])}`` and ``{os.path.basename(spefs['fast'])}``"
                        if args.parasitics == "signoff" else f"the stage's own extraction, ``{shown(spefs['slow'])}``")
     macro_header = ["Clock pin", "Corner", "Pin", "Internal", "Effective", "Flops (launch / capture)", "Flops' arrivals",
                     "Largest gap", "Farthest flop", "Hold in", "Hold out", "Verdict"]
-    lines = ["Clock report", "============", "",
+    title = "Clock report" if args.grade == "140" else f"Clock report at {args.grade} MHz"
+    lines = [title, "=" * len(title), "",
              f"This file is generated by ``{command}`` (``scripts/clock_report.py``). Do not edit it.", "",
              f"Database ``{shown(design)}`` ({date(design)}, SHA-256 {digest(design)[:16]}), "
-             f"with {parasitics_text}. The double column is timed from its views {' and '.join(views)}.", "",
+             f"with {parasitics_text}. The double column is timed from its views {' and '.join(views)}. "
+             f"The core clock is that of the {args.grade} MHz grade, in ``{shown(functional_sdc('viburnum', args.grade))}`` "
+             f"and ``{shown(args.column_sdc or functional_sdc('double_column', args.grade))}``.", "",
              "Every arrival is the late rising edge in ns from the clock's pad pin, in ``func`` with the clocks propagated, "
              "one corner a session. A double column's ``clk`` pin adds its view's ``max_clock_tree_path`` at the pin's slew. "
              "An SRAM clock pin adds the middle of its address pins' setup and hold window from the SRAM Liberty, at the "
@@ -479,9 +547,13 @@ def main():
     lines += ["Each gate's clock pin arrives early by the gate's own delay and the buffers behind it, which the "
               "tree builder balances against the free branches.", ""]
     lines += table(["Gates", "Corner", "Count", "Gate clock pin", "Gated clock", "Flops behind them"], gate_rows)
-    lines += ["The short paths across the branches: hold at fast and setup at slow, through the data pin and "
-              "through the scan pin, and into the gates' enable pins.", ""]
-    lines += table(["Paths", "Check", "Corner", "Slack", "Endpoint", "Verdict"], path_rows)
+    lines += ["The short paths across the branches run through the data pin and through the scan pin, and into the "
+              "gates' enable pins. Setup is timed at slow with the double column's functional SDC of each grade, "
+              f"on the same netlist and parasitics, and the verdict is that of the {args.grade} MHz grade. Where the worst "
+              "endpoint differs between the grades, each is named.", ""]
+    lines += table(["Paths", "Corner", *[f"Setup at {grade} MHz" for grade in GRADES], "Endpoint", "Verdict"], setup_rows)
+    lines += ["Hold is timed at fast.", ""]
+    lines += table(["Paths", "Check", "Corner", "Slack", "Endpoint", "Verdict"], hold_rows)
     lines += ["Clock trees", "-----------", ""]
     lines += table(["Domain", "Clock nets", "Driving cells", "Largest fanout", "On net"], tree_rows)
     report = os.path.join(args.out, "clock_report.rst")
