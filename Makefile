@@ -3,6 +3,14 @@
 BUILD ?= build
 THREADS ?= 4
 
+# Core clock grade of the project's checks: empty for 140 MHz, 160 for the 160 MHz grade. It picks the
+# functional SDC, the sign-off runs that the checks read and the folder that they write.
+GRADE ?=
+ifneq ($(filter-out 160,$(GRADE)),)
+$(error GRADE is empty for 140 MHz or 160, not $(GRADE))
+endif
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+
 .PHONY: all test ci signoff clean
 all: signoff
 

@@ -1,7 +1,15 @@
 # PROJECT CHECKS
-CHECKS = $(BUILD)/checks
+# Each grade's checks write to a folder of their own and read that grade's sign-off runs. The layout,
+# and so every DEF, netlist and double column view, is the same for both grades.
+CHECKS = $(BUILD)/checks$(GRADE_SUFFIX)
+CHECK_SIGNOFF = $(BUILD)/signoff
+COLUMN_REPORT = $(CHECK_SIGNOFF)/double_column$(GRADE_SUFFIX)/report.json
+TOP_REPORT = $(CHECK_SIGNOFF)/viburnum$(GRADE_SUFFIX)/report.json
 CHECK_OPENROAD ?= openroad
 CHECK_ENV = BUILD=$(abspath $(BUILD))
+
+# A level's SDC in a mode: the functional one is the grade's, and shift mode is the same in both grades.
+MODE_SDC = constraints/$(1)_$(2)$(if $(filter func,$(2)),$(GRADE_SUFFIX)).sdc
 
 # The top reads the same double column views as its flow.
 DOUBLE_COLUMN_LEF ?= $(BUILD)/viburnum/views/double_column.lef
@@ -16,11 +24,20 @@ define openroad_python
 		> $(CHECKS)/$(2).log 2>&1; status=$$?; grep -v '^\[INFO\|swig/python' $(CHECKS)/$(2).log; exit $$status
 endef
 
-.PHONY: checks check-xreset check-xreset-rtl check-xreset-netlist check-utilization check-hold-buffers clock-report \
-	check-ir-sum check-pad-em check-scan-shift check-plain-sdc check-bump-map
+.PHONY: checks checks-160 check-xreset check-xreset-rtl check-xreset-netlist check-utilization check-hold-buffers \
+	clock-report check-ir-sum check-pad-em check-scan-shift check-plain-sdc check-bump-map check-lanes
 
-checks: check-xreset check-utilization check-hold-buffers clock-report check-ir-sum check-pad-em check-scan-shift \
-	check-flat-timing check-plain-sdc check-bump-map viburnum-lanes
+# The checks that a grade changes run at each grade. The others judge RTL, netlists or the layout alone
+# and run with the 140 MHz checks.
+GRADE_CHECKS = check-utilization check-hold-buffers clock-report check-ir-sum check-pad-em check-flat-timing check-lanes
+checks: $(GRADE_CHECKS)
+ifeq ($(GRADE),)
+checks: check-xreset check-scan-shift check-plain-sdc check-bump-map
+endif
+
+# The 160 MHz grade, with the port timing of the double column's view against flat timing.
+checks-160:
+	$(MAKE) -k checks check-port-timing port-timing-summary GRADE=160
 
 # FOUR-STATE RESET
 check-xreset: check-xreset-rtl check-xreset-netlist
@@ -43,8 +60,25 @@ check-hold-buffers:
 clock-report:
 	$(CHECK_ENV) python3 scripts/clock_report.py --openroad "$(CHECK_OPENROAD)" --sta "$(STA)" --out $(CHECKS) \
 		--column-lef $(DOUBLE_COLUMN_LEF) --column-slow $(DOUBLE_COLUMN_LIB_SLOW) --column-fast $(DOUBLE_COLUMN_LIB_FAST) \
-		--analog-pad $(VIBURNUM_ANALOG_PAD_LIB) --def $(BUILD)/viburnum/eco.def --signoff $(BUILD)/signoff \
-		--command "make clock-report BUILD=$(BUILD)" $(if $(COLUMN_SDC),--column-sdc $(COLUMN_SDC))
+		--analog-pad $(VIBURNUM_ANALOG_PAD_LIB) --def $(BUILD)/viburnum/eco.def --signoff $(CHECK_SIGNOFF) \
+		--grade $(or $(GRADE),140) --command "make clock-report BUILD=$(BUILD)$(if $(GRADE), GRADE=$(GRADE))" \
+		$(if $(COLUMN_SDC),--column-sdc $(COLUMN_SDC))
+
+# LANES
+# The lane window on the top's ECO database, one corner a session. The database is read as it stands,
+# so this never starts a stage of the flow.
+LANES_STAGE = eco
+check-lanes:
+	@mkdir -p $(CHECKS)/lanes
+	@test -f $(BUILD)/viburnum/$(LANES_STAGE).odb || { echo "FAIL lanes: $(BUILD)/viburnum/$(LANES_STAGE).odb is missing"; exit 1; }
+	@for corner in slow fast; do \
+		$(VIBURNUM_STAGE_ENV) VIBURNUM_STAGE=$(LANES_STAGE) VIBURNUM_CORNER=$$corner \
+		VIBURNUM_LANES_SDC=$(call MODE_SDC,viburnum,func) VIBURNUM_LANES_OUT=$(CHECKS)/lanes/$$corner.txt \
+		$(PNR) -log $(CHECKS)/lanes/$$corner.log scripts/viburnum_lanes.tcl > /dev/null \
+			|| { tail -5 $(CHECKS)/lanes/$$corner.log; echo "FAIL lanes: the $$corner session stopped"; exit 1; }; \
+		test -s $(CHECKS)/lanes/$$corner.txt || { echo "FAIL lanes: no window written at $$corner"; exit 1; }; \
+		cat $(CHECKS)/lanes/$$corner.txt; \
+	done
 
 # HAND-OFF VIEWS
 # Both levels' constraints without the sign-off's procedures, one file a mode and corner, each timed
@@ -60,10 +94,11 @@ check-bump-map:
 
 # SUPPLIES
 check-ir-sum:
-	python3 scripts/ir_sum.py $(BUILD)/signoff/double_column/report.json $(BUILD)/signoff/viburnum/report.json
+	python3 scripts/ir_sum.py $(COLUMN_REPORT) $(TOP_REPORT)
 
+# The specification's power estimate is for 140 MHz, so at the other grade only the top's power check counts.
 check-pad-em:
-	python3 scripts/pad_em.py --report $(BUILD)/signoff/viburnum/report.json
+	python3 scripts/pad_em.py --report $(TOP_REPORT) $(if $(GRADE),--require-power)
 
 # SCAN
 check-scan-shift:
@@ -80,10 +115,10 @@ define expect_failure
 	@grep "^FAIL" $(CASES)/$(1).log; echo "case $(1): failed as it should"
 endef
 
-.PHONY: check-cases case-xreset case-utilization case-hold-buffers case-clock-report case-ir-sum case-pad-em case-scan-shift \
-	case-plain-sdc case-bump-map
-check-cases: case-xreset case-utilization case-hold-buffers case-clock-report case-clock-report-column case-ir-sum case-pad-em case-scan-shift \
-	case-plain-sdc case-bump-map
+.PHONY: check-cases case-xreset case-utilization case-hold-buffers case-clock-report case-ir-sum case-pad-em case-pad-em-grade \
+	case-scan-shift case-plain-sdc case-bump-map
+check-cases: case-xreset case-utilization case-hold-buffers case-clock-report case-clock-report-column case-ir-sum case-pad-em \
+	case-pad-em-grade case-scan-shift case-plain-sdc case-bump-map
 
 case-xreset:
 	mkdir -p $(CASES)/xreset
@@ -113,8 +148,8 @@ case-clock-report:
 # the gated flops do not meet.
 case-clock-report-column:
 	mkdir -p $(CASES)/clock_report_column
-	sed -f tests/cases/clock_report/hold_uncertainty.sed constraints/double_column_func.sdc > $(CASES)/clock_report_column/double_column_func.sdc
-	! cmp -s constraints/double_column_func.sdc $(CASES)/clock_report_column/double_column_func.sdc
+	sed -f tests/cases/clock_report/hold_uncertainty.sed $(call MODE_SDC,double_column,func) > $(CASES)/clock_report_column/double_column_func.sdc
+	! cmp -s $(call MODE_SDC,double_column,func) $(CASES)/clock_report_column/double_column_func.sdc
 	$(call expect_failure,clock_report_column,$(MAKE) --no-print-directory clock-report CHECKS=$(CASES)/clock_report_column \
 		COLUMN_SDC=$(CASES)/clock_report_column/double_column_func.sdc,synchronizer>pixel_gated/data min at fast)
 
@@ -125,6 +160,11 @@ case-ir-sum:
 case-pad-em:
 	$(call expect_failure,pad_em,python3 scripts/pad_em.py --report tests/cases/pad_em/report.json \
 		--limits tests/cases/pad_em/limits.txt,11.00 mA over 5.00 mA)
+
+# A grade run without the power check, which the other grade cannot take from the estimate.
+case-pad-em-grade:
+	$(call expect_failure,pad_em_grade,python3 scripts/pad_em.py --report tests/cases/pad_em/timing_only.json --require-power,\
+		has no passed power check)
 
 case-scan-shift:
 	$(call expect_failure,scan_shift,$(CHECK_ENV) python3 scripts/scan_shift.py --sim "$(SIM_GATES)" --out $(CASES)/scan_shift \
@@ -154,7 +194,9 @@ case-bump-keepout:
 	$(PYTHON_EXE) tests/cases/bump_keepout/make_case.py $(CASES)/bump_keepout.gds
 	$(call expect_failure,bump-keepout,$(PYTHON_EXE) scripts/bump_keepout.py $(CASES)/bump_keepout.gds --top viburnum --areas 2,fill shapes)
 
+ifeq ($(GRADE),)
 checks: check-bump-keepout
+endif
 check-cases: case-bump-keepout
 
 # GATE ENABLE ASSERTIONS

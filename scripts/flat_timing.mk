@@ -4,6 +4,7 @@ FLAT_TOP_DIR = $(BUILD)/viburnum
 FLAT_COLUMN_DIR = $(BUILD)/double_column
 FLAT_PAD_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$(1).lib
 FLAT_STAGE ?= eco
+# The stitched SPEF is the layout's alone, so both grades read the one in the 140 MHz folder.
 FLAT_SPEF = $(BUILD)/checks/flat/chip.spef
 FLAT_RUN = FLAT_STAGE=$(FLAT_STAGE) FLAT_TOP=$(FLAT_TOP_DIR) FLAT_COLUMN=$(FLAT_COLUMN_DIR) FLAT_SPEF=$(FLAT_SPEF) \
 	$(STA) scripts/flat_timing.tcl
@@ -15,24 +16,25 @@ $(FLAT_SPEF): $(FLAT_TOP_DIR)/$(FLAT_STAGE).spef $(FLAT_COLUMN_DIR)/final.spef s
 	python3 scripts/stitch_spef.py --top $(FLAT_TOP_DIR)/$(FLAT_STAGE).spef --block $(FLAT_COLUMN_DIR)/final.spef \
 		--instances $(FLAT_INSTANCES) --out $@
 
-.PHONY: check-flat-timing case-flat-timing
-check-flat-timing: $(FLAT_SPEF)
-	@mkdir -p $(BUILD)/checks
-	FLAT_MODE=func FLAT_CORNER=slow FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,slow_1p08V_3p0V_125C)" $(FLAT_RUN) > $(BUILD)/checks/flat_func_slow.log 2>&1 \
-		&& grep -h "flat timing\|flat branch" $(BUILD)/checks/flat_func_slow.log || { tail -3 $(BUILD)/checks/flat_func_slow.log; exit 1; }
-	FLAT_MODE=func FLAT_CORNER=fast FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,fast_1p32V_3p6V_m40C)" $(FLAT_RUN) > $(BUILD)/checks/flat_func_fast.log 2>&1 \
-		&& grep -h "flat timing\|flat branch" $(BUILD)/checks/flat_func_fast.log || { tail -3 $(BUILD)/checks/flat_func_fast.log; exit 1; }
-	FLAT_MODE=shift FLAT_CORNER=slow FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,slow_1p08V_3p0V_125C)" $(FLAT_RUN) > $(BUILD)/checks/flat_shift_slow.log 2>&1 \
-		&& grep -h "flat timing\|flat branch" $(BUILD)/checks/flat_shift_slow.log || { tail -3 $(BUILD)/checks/flat_shift_slow.log; exit 1; }
-	FLAT_MODE=shift FLAT_CORNER=fast FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,fast_1p32V_3p6V_m40C)" $(FLAT_RUN) > $(BUILD)/checks/flat_shift_fast.log 2>&1 \
-		&& grep -h "flat timing\|flat branch" $(BUILD)/checks/flat_shift_fast.log || { tail -3 $(BUILD)/checks/flat_shift_fast.log; exit 1; }
+# One run a mode and corner, each with its log in the grade's folder.
+FLAT_CASES = func-slow func-fast shift-slow shift-fast
+flat_mode = $(word 1,$(subst -, ,$(1)))
+flat_corner = $(word 2,$(subst -, ,$(1)))
+
+.PHONY: check-flat-timing case-flat-timing $(addprefix flat-timing-,$(FLAT_CASES))
+check-flat-timing: $(addprefix flat-timing-,$(FLAT_CASES))
+$(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%: $(FLAT_SPEF)
+	@mkdir -p $(CHECKS)
+	@FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_SDC=$(call MODE_SDC,viburnum,$(call flat_mode,$*)) \
+	FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,$(PORT_PAD_CORNER_$(call flat_corner,$*)))" $(FLAT_RUN) > $(CHECKS)/flat_$(subst -,_,$*).log 2>&1 \
+		&& grep -h "flat timing\|flat branch" $(CHECKS)/flat_$(subst -,_,$*).log || { tail -3 $(CHECKS)/flat_$(subst -,_,$*).log; exit 1; }
 
 # A core clock of 4 ns must fail.
 case-flat-timing: $(FLAT_SPEF)
-	@mkdir -p $(BUILD)/checks
+	@mkdir -p $(CHECKS)
 	! FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_timing/fast_core_clock.sdc \
-		FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,slow_1p08V_3p0V_125C)" $(FLAT_RUN) > $(BUILD)/checks/flat_case.log 2>&1
-	grep -h "FAIL flat timing" $(BUILD)/checks/flat_case.log
+		FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,slow_1p08V_3p0V_125C)" $(FLAT_RUN) > $(CHECKS)/flat_case.log 2>&1
+	grep -h "FAIL flat timing" $(CHECKS)/flat_case.log
 
 # PORT TIMING
 # The worst slack at every double column pin, with the partition's timing view against flat timing, each
@@ -48,21 +50,23 @@ PORT_SPLIT = test_pulse
 .PHONY: check-port-timing $(addprefix port-timing-,$(PORT_CASES))
 check-port-timing: $(addprefix port-timing-,$(PORT_CASES))
 $(addprefix port-timing-,$(PORT_CASES)): port-timing-%: $(FLAT_SPEF)
-	@mkdir -p $(BUILD)/checks/port_timing
-	@set -e; mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	@mkdir -p $(PORT_TIMING_DIR)
+	@set -e; mode=$(call flat_mode,$*); corner=$(call flat_corner,$*); \
 	for view in view flat; do \
-		PORT_MODE=$$mode PORT_CORNER=$$corner PORT_VIEW=$$view PORT_OUT=$(BUILD)/checks/port_timing/$$view-$*.csv \
-		PORT_PAD_LIBS="$(call FLAT_PAD_LIBS,$(PORT_PAD_CORNER_$(word 2,$(subst -, ,$*))))" $(PORT_RUN) \
-			> $(BUILD)/checks/port_timing/$$view-$*.log 2>&1 || { tail -3 $(BUILD)/checks/port_timing/$$view-$*.log; exit 1; }; \
+		PORT_MODE=$$mode PORT_CORNER=$$corner PORT_VIEW=$$view PORT_OUT=$(PORT_TIMING_DIR)/$$view-$*.csv \
+		PORT_SDC=$(call MODE_SDC,viburnum,$(call flat_mode,$*)) \
+		PORT_PAD_LIBS="$(call FLAT_PAD_LIBS,$(PORT_PAD_CORNER_$(call flat_corner,$*)))" $(PORT_RUN) \
+			> $(PORT_TIMING_DIR)/$$view-$*.log 2>&1 || { tail -3 $(PORT_TIMING_DIR)/$$view-$*.log; exit 1; }; \
 	done; \
-	python3 scripts/port_timing_compare.py --label "$$mode $$corner" --split $(PORT_SPLIT) \
-		--view $(BUILD)/checks/port_timing/view-$*.csv --flat $(BUILD)/checks/port_timing/flat-$*.csv \
-		| tee $(BUILD)/checks/port_timing/$*.txt | grep -v "^port timing"
+	status=0; python3 scripts/port_timing_compare.py --label "$$mode $$corner" --split $(PORT_SPLIT) \
+		--view $(PORT_TIMING_DIR)/view-$*.csv --flat $(PORT_TIMING_DIR)/flat-$*.csv > $(PORT_TIMING_DIR)/$*.txt || status=1; \
+	grep -v "^port timing" $(PORT_TIMING_DIR)/$*.txt || true; \
+	exit $$status
 
 # PORT TIMING SUMMARY
 # Reads the CSVs that check-port-timing left and rebuilds nothing. A failed verdict is written into the
 # table but still exits 0, because check-port-timing is the check. Unreadable input stops it.
-PORT_TIMING_DIR = $(BUILD)/checks/port_timing
+PORT_TIMING_DIR = $(CHECKS)/port_timing
 PORT_SUMMARY_DIR ?= $(PORT_TIMING_DIR)
 PORT_PAIRS = $(foreach case,$(PORT_CASES),$(PORT_TIMING_DIR)/view-$(case).csv $(PORT_TIMING_DIR)/flat-$(case).csv)
 

@@ -33,7 +33,7 @@ def stamp(path):
 
 
 # TOP POWER
-def core_power(path):
+def core_power(path, required):
     if os.path.isfile(path):
         with open(path) as handle:
             report = json.load(handle)
@@ -42,8 +42,12 @@ def core_power(path):
         if power.get("status") == "pass" and "power_mw" in figures:
             pads = figures.get("pad_power_mw", 0.0)
             return figures["power_mw"] - pads, f"{stamp(path)}, power_mw {figures['power_mw']:.2f} less pad_power_mw {pads:.2f}"
+        if required:
+            fail(f"{stamp(path)} has no passed power check with power_mw")
         print(f"{stamp(path)} has no passed power check")
     else:
+        if required:
+            fail(f"{path} is missing")
         print(f"{path} is missing")
     return ESTIMATE_MW, f"{ESTIMATE_SOURCE}, {ESTIMATE_MW:.0f} mW (estimate)"
 
@@ -131,9 +135,11 @@ def table_limits(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True, help="the top's report.json")
 parser.add_argument("--limits", help="table of MASTER LIMIT_MA SOURCE, for limits that the kit does not carry")
+parser.add_argument("--require-power", action="store_true",
+                    help="fail without the report's power check, at a core clock that the estimate is not for")
 args = parser.parse_args()
 
-power_mw, source = core_power(args.report)
+power_mw, source = core_power(args.report, args.require_power)
 count, ring = pads()
 print(f"top power {power_mw:.2f} mW from {source}")
 for master in ["sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"]:

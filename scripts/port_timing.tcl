@@ -39,7 +39,9 @@ if {[llength $columns] != 8} {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/viburnum_$mode.sdc
+set sdc constraints/viburnum_$mode.sdc
+if {[info exists ::env(PORT_SDC)]} { set sdc $::env(PORT_SDC) }
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # PINS

@@ -7,6 +7,7 @@ set corners [list $corner]
 read_platform_libraries
 read_db $build/$stage.odb
 set ::clock_tree_built 1
+if {[info exists ::env(VIBURNUM_LANES_SDC)]} { set sdc $::env(VIBURNUM_LANES_SDC) }
 read_sdc $sdc
 set_platform_rc
 set_propagated_clock [all_clocks]
@@ -25,7 +26,9 @@ set hold [get_property [lindex [find_timing_paths -to $lanes -path_delay min -so
 set line [format "LANES %s %s setup %.3f hold %.3f, lane_clk later by %.3f ns centres the window" \
     $stage $corner $setup $hold [expr {($hold - $setup) / 2}]]
 puts $line
-file mkdir $build/reports
-set stream [open $build/reports/$stage.lanes.$corner.txt w]
+set report $build/reports/$stage.lanes.$corner.txt
+if {[info exists ::env(VIBURNUM_LANES_OUT)]} { set report $::env(VIBURNUM_LANES_OUT) }
+file mkdir [file dirname $report]
+set stream [open $report w]
 puts $stream $line
 close $stream
