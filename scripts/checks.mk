@@ -32,7 +32,7 @@ endef
 GRADE_CHECKS = check-utilization check-hold-buffers clock-report check-ir-sum check-pad-em check-flat-timing check-lanes
 checks: $(GRADE_CHECKS)
 ifeq ($(GRADE),)
-checks: check-xreset check-scan-shift check-plain-sdc check-bump-map
+checks: check-xreset check-scan-shift check-plain-sdc check-bump-map check-grade-sdc
 endif
 
 # The 160 MHz grade, with the port timing of the double column's view against flat timing.
@@ -91,6 +91,39 @@ check-bump-map:
 	@mkdir -p $(CHECKS)
 	python3 scripts/bump_map.py --top-def $(BUILD)/viburnum/eco.def --column-def $(BUILD)/double_column/final.def \
 		--frontend-lef views/pixel_frontend.lef --out $(CHECKS)/bump_map.csv
+
+# GRADE SDC
+# The 160 MHz functional SDCs are written from the 140 MHz ones, with only the core clock's period and
+# setup uncertainty changed, and are committed beside them.
+GRADE_SDC = python3 scripts/grade_sdc.py --period 6.25 --setup-uncertainty 0.188 --grade "160 MHz"
+GRADE_SDC_LEVELS = double_column viburnum
+
+.PHONY: grade-sdc check-grade-sdc case-grade-sdc
+grade-sdc:
+	@for level in $(GRADE_SDC_LEVELS); do \
+		$(GRADE_SDC) constraints/$${level}_func.sdc --out constraints/$${level}_func_160.sdc || exit 1; \
+	done
+
+check-grade-sdc:
+	@status=0; \
+	for level in $(GRADE_SDC_LEVELS); do \
+		$(GRADE_SDC) constraints/$${level}_func.sdc --out constraints/$${level}_func_160.sdc --check || status=1; \
+	done; \
+	exit $$status
+
+# A source that sets the period twice, and a grade SDC left at an older period.
+case-grade-sdc:
+	@mkdir -p $(CASES)/grade_sdc
+	sed -f tests/cases/grade_sdc/two_periods.sed constraints/double_column_func.sdc > $(CASES)/grade_sdc/two_periods.sdc
+	! cmp -s constraints/double_column_func.sdc $(CASES)/grade_sdc/two_periods.sdc
+	$(call expect_failure,grade_sdc_two_periods,$(GRADE_SDC) $(CASES)/grade_sdc/two_periods.sdc \
+		--out $(CASES)/grade_sdc/two_periods_160.sdc,2 lines set the core period)
+	sed -f tests/cases/grade_sdc/stale_period.sed constraints/viburnum_func_160.sdc > $(CASES)/grade_sdc/viburnum_func_160.sdc
+	! cmp -s constraints/viburnum_func_160.sdc $(CASES)/grade_sdc/viburnum_func_160.sdc
+	$(call expect_failure,grade_sdc_stale,$(GRADE_SDC) constraints/viburnum_func.sdc --out $(CASES)/grade_sdc/viburnum_func_160.sdc \
+		--check,viburnum_func_160.sdc differs from what constraints/viburnum_func.sdc gives)
+
+check-cases: case-grade-sdc
 
 # SUPPLIES
 check-ir-sum:
