@@ -31,13 +31,19 @@ ci:
 	bash scripts/ci_steps.sh
 
 # SIGN-OFF
-# Every level from RTL to GDS, the sign-off command on each level, then the project's own checks.
+# Every level from RTL to GDS, the sign-off command on each level at both grades, then the project's
+# own checks at both grades. The runs go one at a time, each double column before its top, and a
+# failed run does not stop the ones after it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGURATIONS = double_column viburnum double_column_160 viburnum_160
 signoff: frontend-views double_column-views viburnum-gds
-	signoff run signoff/double_column.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/viburnum.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k checks
+	$(MAKE) -j1 -k $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS)) checks checks-160 GRADE=
+
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS))
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS)): signoff-run-%:
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
 -include scripts/flat_timing.mk
 -include scripts/handoff.mk
 -include scripts/parasitics.mk
