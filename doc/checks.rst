@@ -6,7 +6,9 @@ both levels, or what it does not measure, is checked by short scripts
 written for the project. Each one is a make target in ``scripts/checks.mk``,
 prints the database, netlist or report that it read with its date (the commit
 for RTL), and fails when an input, a section of it or a tool is missing.
-``make -k checks`` runs them all.
+``make -k checks`` runs them all at the 140 MHz grade, and ``make checks-160``
+runs those that the core clock grade changes at 160 MHz (`Core clock
+grades`_).
 
 Every check has a bad input under ``tests/cases``, and ``make check-cases``
 shows each check failing on it. A case that passes fails that target.
@@ -141,9 +143,10 @@ and ``make check-cases`` showed every check failing on its case.
      - passes (512 areas, no fill inside)
    * - Lanes at the board
      - ``lane_data`` against ``lane_clk`` at the board's 8 pF, one corner a
-       session, on the top after its ECO stage.
+       session, on the top after its ECO stage. The database is read as it
+       stands, so the check never starts a stage of the flow.
      - 4.5 ns setup and 1.0 ns hold at the board, as margins >= 0
-     - ``viburnum-lanes``
+     - ``check-lanes``
      - passes (margins of 1.443 ns over the setup and 1.197 ns over the
        hold at slow, 0.909 ns and 2.303 ns at fast)
 
@@ -185,7 +188,7 @@ testbenches, each with a failing case under ``tests/cases`` or a mutated copy:
 for the records and judge nothing, but stop on an input that they cannot read
 (``case-interconnect-capacitance``).
 
-The port timing comparison (``make check-port-timing``) is not among the
+The port timing comparison (``make check-port-timing``) is not among the 140 MHz
 checks. It times the top with the double columns' views and flat with the
 stitched SPEF, and compares the worst setup and hold slack through each of
 their 35 signal pins, in both modes at slow and fast, against 10 ps in each
@@ -194,6 +197,74 @@ direction. On the release build it fails: the view is optimistic by up to
 pessimistic by up to 131.1 ps and 58.4 ps (setup on ``all_done``). ``make
 port-timing-summary`` gives the largest optimism per pin and the margins that
 the integration notes quote. It is listed as open in the README.
+
+Core clock grades
+-----------------
+
+One layout is signed off at 140 MHz and at 160 MHz (Specification, Speed
+grade of 160 MHz). The make variable ``GRADE`` chooses the grade of the
+checks: empty for 140 MHz and ``160`` for the second grade. It picks each
+level's functional SDC (``constraints/LEVEL_func_160.sdc``), the sign-off
+runs that the checks read (``build/signoff/LEVEL_160/``) and the folder that
+they write (``build/checks_160/``). The DEFs, netlists and double column views
+are the same at both grades, and so is the stitched SPEF of flat timing, which
+stays in ``build/checks/flat/``.
+
+``make checks-160`` runs flat utilization, the hold-buffer area, the clock
+report, the IR sum, the supply pad current, flat timing, the lanes and the port
+timing comparison with its summary, all at 160 MHz. The checks of the RTL, the
+netlists and the layout alone run with ``make checks`` only. ``make signoff``
+runs the four configurations one at a time, each double column before its top,
+and then the checks at both grades.
+
+- The clock report gives the setup slack of the double column's short paths at
+  both core clocks side by side, whichever its grade. Its verdict is that of
+  its own grade.
+- At 160 MHz the supply pad current is taken from the top's power check alone,
+  because the specification's power estimate is for 140 MHz. Without that
+  check it fails (``case-pad-em-grade``).
+- ``check-grade-sdc`` holds each committed 160 MHz SDC to what
+  ``scripts/grade_sdc.py`` writes from its 140 MHz source, which changes only
+  the core clock's period and setup uncertainty. ``make grade-sdc`` writes them
+  again after a change of the source. Its case (``case-grade-sdc``) gives a
+  source that sets the period twice and a grade SDC left at 6.4 ns.
+
+These checks were first run at 160 MHz on the release 1.1 layout, with sign-off
+runs of the timing checks alone at 160 MHz on both levels. The flow was still
+built at 140 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 140 MHz (release 1.1)
+     - 160 MHz
+   * - Flat timing, ``func`` setup at slow and hold at fast
+     - +1.078 ns, +0.032 ns
+     - +0.213 ns, +0.032 ns
+   * - Flat timing, ``shift`` setup at slow and hold at fast
+     - +3.471 ns, +0.032 ns
+     - +3.471 ns, +0.032 ns
+   * - Short paths across the double column's branches, least setup slack at
+       slow
+     - +0.598 ns (enable to gate)
+     - +0.046 ns (pixel gated to arbiter, data)
+   * - Clock skew and insertion, macro pins against their flops, hold of the
+       short paths
+     - pass
+     - the same figures
+   * - Port timing, largest optimism of the view at slow and fast
+     - 64.8 ps, 21.8 ps (hold on ``shutter_sync``)
+     - 64.8 ps, 21.8 ps (hold on ``shutter_sync``)
+   * - Lanes at the board
+     - pass
+     - the same margins, because ``clk_ro`` and the lanes do not change
+   * - IR sum, supply pad current
+     - pass
+     - not run: the 160 MHz runs had no power or IR check
+
+The IR sum and the pad current at 160 MHz were tried on copies of the 140 MHz
+reports under the 160 MHz names, and read them as at 140 MHz.
 
 Notes
 -----
