@@ -124,3 +124,14 @@ case-stitch-spef:
 	grep -h "FAIL stitch" $(BUILD)/checks/stitch_case.log
 
 check-cases: case-stitch-spef
+
+# A coupling at a pin inside the block on one of its port nets must reach the timer, as a ground cap at
+# that pin.
+.PHONY: case-stitch-spef-coupling
+case-stitch-spef-coupling:
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/stitch_spef.py --top tests/cases/stitch_spef/coupling/top.spef \
+		--block tests/cases/stitch_spef/coupling/block.spef --instances u_block --out $(BUILD)/checks/stitch_coupling_case.spef
+	grep -Ex "[0-9]+ u_block/output1:X 0.0003" $(BUILD)/checks/stitch_coupling_case.spef
+
+check-cases: case-stitch-spef-coupling

@@ -140,12 +140,19 @@ def main():
             return junction.get(instance + delimiter + node)
         return moved.get((instance, node), instance + divider + node)
 
-    def block_caps(instance, caps):
+    # The timer grounds a coupling only at a node whose own net is the net being read, and a pin inside
+    # an instance belongs to the instance's port net, not to the top net that it joins here. The couplings
+    # at the pins of a port net are therefore written as ground caps at those pins, as the timer would
+    # count them in the block alone.
+    def block_caps(instance, caps, pins=()):
         kept = []
         for cap in caps:
             nodes = [block_node(instance, node) for node in cap[:-1]]
             if nodes[0] is None:
                 continue
+            grounded = [node for node in nodes if node in pins]
+            if len(nodes) == 2 and grounded:
+                nodes = grounded[:1]
             kept.append([node for node in nodes if node is not None] + [cap[-1]])
         return kept
 
@@ -171,7 +178,8 @@ def main():
                     sys.exit(f"FAIL stitch: {entry[1]} has no port net in {args.block}")
                 inner_net = ports[port]
                 net["conn"] += [[conn[0], block_node(instance, conn[1])] + conn[2:] for conn in inner_net["conn"] if conn[0] == "*I"]
-                net["caps"] += block_caps(instance, inner_net["caps"])
+                pins = {block_node(instance, conn[1]) for conn in inner_net["conn"] if conn[0] == "*I"}
+                net["caps"] += block_caps(instance, inner_net["caps"], pins)
                 net["res"] += block_res(instance, inner_net["res"])
                 net["cap"] += inner_net["cap"]
                 joined += 1
