@@ -189,11 +189,16 @@ The port timing comparison (``make check-port-timing``) is not among the
 checks. It times the top with the double columns' views and flat with the
 stitched SPEF, and compares the worst setup and hold slack through each of
 their 35 signal pins, in both modes at slow and fast, against 10 ps in each
-direction. On the release build it fails: the view is optimistic by up to
+direction. On the release build it failed: the view was optimistic by up to
 64.8 ps at slow and 21.8 ps at fast (hold on ``shutter_sync``) and
-pessimistic by up to 131.1 ps and 58.4 ps (setup on ``all_done``). ``make
-port-timing-summary`` gives the largest optimism per pin and the margins that
-the integration notes quote. It is listed as open in the README.
+pessimistic by up to 131.1 ps and 58.4 ps (setup on ``all_done``). That
+optimism came from the stitched SPEF, which lost the couplings at the cells'
+pins on the double columns' port nets. With the stitching corrected
+(``case-stitch-spef-coupling``), the release databases give at most 5.0 ps of
+optimism, and the comparison fails only on the pessimism of ``all_done``
+(101.8 ps and 46.6 ps in setup). ``make port-timing-summary`` gives the
+largest optimism per pin and the margins that the integration notes quote. It
+is listed as open in the README.
 
 Notes
 -----

@@ -349,10 +349,11 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
        per pin at slow and fast and the margin to add when timing with the
        view.
      - ``make check-port-timing``, ``make port-timing-summary``, their cases
-     - open: the view is optimistic for hold on ``shutter_sync`` by up to
-       64.8 ps at slow and 21.8 ps at fast, and the notes give margins of
-       65 ps and 25 ps (release 1.1 build; Integration notes, Double column
-       timing view)
+     - open: on the release 1.1 databases, with the stitched SPEF keeping
+       the couplings at the double columns' pins, the view is optimistic by
+       at most 5.0 ps and the notes give margins of 5 ps. The comparison
+       still fails on the pessimism of ``all_done`` (Integration notes,
+       Double column timing view)
    * - 30
      - The bench targets read only the log's ``BENCH PASS`` and Verilator's
        error words, so a run in the simulator whose assertions failed, with

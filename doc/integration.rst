@@ -656,10 +656,12 @@ either direction. ``make port-timing-summary`` reads the same runs and writes
 every pin check to ``checks/port_timing/summary.csv`` in the build, with a
 table of the largest optimism per pin and the margins below.
 
-The figures are those of the release 1.1 build (run R). The check fails
-there in both directions at both corners. The largest optimism of the view in
-ps (R), over both modes, the eight double columns and every bit of a bus, is
-given below ("none" where the view is never optimistic).
+The figures are those of the release 1.1 databases (run R), compared with the
+stitching corrected as described under Hold optimism on ``shutter_sync``
+below. The check passes for optimism in both modes at both corners and fails
+for pessimism, on ``all_done`` alone (setup and hold). The largest optimism of
+the view in ps (R), over both modes, the eight double columns and every bit of
+a bus, is given below ("none" where the view is never optimistic).
 
 .. list-table::
    :header-rows: 1
@@ -671,99 +673,177 @@ given below ("none" where the view is never optimistic).
      - Setup, fast
      - Hold, fast
    * - ``all_done``
+     - 0.3
      - none
-     - 19.1
+     - 0.3
      - none
-     - 6.7
    * - ``column_done``
      - none
-     - 4.7
+     - 4.2
      - none
-     - 4.1
+     - 3.9
    * - ``config_in``
+     - 4.6
      - none
-     - 5.9
-     - 0.9
+     - 4.0
      - none
    * - ``config_out``
      - none
-     - 19.0
+     - 4.6
      - none
-     - 9.1
+     - 3.3
    * - ``config_rst_n``
-     - 0.7
-     - 10.0
-     - 2.1
-     - 2.6
-   * - ``config_shift``
+     - 4.0
      - none
-     - 16.1
-     - 2.2
+     - 3.5
+     - none
+   * - ``config_shift``
+     - 4.5
+     - none
      - 4.1
+     - none
    * - ``hit_pixel[4:0]``
      - none
-     - 7.6
+     - 4.5
      - none
-     - 4.8
+     - 3.5
    * - ``hit_ready``
-     - 1.0
-     - 0.7
-     - 1.7
+     - 5.0
+     - none
+     - 3.4
      - none
    * - ``hit_toa[7:0]``
      - none
-     - 12.8
+     - 4.7
      - none
-     - 6.7
+     - 3.7
    * - ``hit_tot[3:0]``
      - none
-     - 15.1
+     - 4.4
      - none
-     - 7.4
+     - 3.5
    * - ``hit_valid``
      - none
-     - 13.3
+     - 4.1
      - none
-     - 7.6
+     - 3.8
    * - ``rst_n``
-     - 1.4
-     - 2.7
-     - 2.5
+     - 4.1
+     - none
+     - 3.7
      - none
    * - ``scan_in``
+     - 4.5
      - none
-     - 29.6
+     - 3.9
      - none
-     - 11.3
    * - ``scan_out``
      - none
-     - 29.6
-     - none
-     - 11.3
+     - 4.0
+     - 0.5
+     - 3.7
    * - ``shutter_sync``
+     - 3.3
      - none
-     - 64.8
+     - 2.9
      - none
-     - 21.8
    * - ``tot_enable``
+     - 3.6
      - none
-     - 27.1
-     - 0.1
-     - 7.7
+     - 4.0
+     - none
 
-The largest pessimism is 131.1 ps (R) at slow and 58.4 ps (R) at fast, both
+The largest pessimism is 101.8 ps (R) at slow and 46.6 ps (R) at fast, both
 in setup on ``all_done``, whose paths leave a double column and come back into
 it, so that the view loses the clock reconvergence credit of the column's own
-tree.
+tree. No other pin is more than 7.2 ps pessimistic.
+
+The remaining gaps of about 5 ps have the same sign at every pin: the view is
+optimistic for setup at the inputs and for hold at the outputs, and
+pessimistic the other way round. They come from the clock pin. The view
+applies the top's slew at ``clk`` as an ideal ramp and then adds the column's
+own wire to its first clock buffer, while flat timing takes the top's buffer
+and that wire as one network. At slow the first buffer sees 0.156 ns of slew
+in the view and 0.147 ns flat, so the column's clock reaches its registers
+about 5 ps later in the view.
 
 When the top is timed with the view, 5 ps must be added to the required setup
-margin at both corners, and 65 ps at slow and 25 ps at fast (R) to the
-required hold margin. Each is the largest optimism of its check and corner,
-rounded up to 5 ps. Only ``shutter_sync`` needs the full hold margin; the scan
-pins and ``tot_enable`` need up to 30 ps at slow and 12 ps at fast, and the
-other pins under 20 ps and 10 ps. In release 1.0 the largest hold optimism
-was 113.4 ps at slow and 43.2 ps at fast, on ``config_shift``; with the
-pixels' clock gates its figure fell to 16.1 and 4.1 ps.
+margin and 5 ps to the required hold margin, at both corners (R). Each is the
+largest optimism of its check and corner, 5.0 ps and 4.7 ps at slow and 4.1 ps
+and 3.9 ps at fast, rounded up to 5 ps.
+
+Hold optimism on ``shutter_sync``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the release 1.1 build the comparison gave the view up to 64.8 ps of hold
+optimism at slow and 21.8 ps at fast on ``shutter_sync``, up to 30 ps on the
+scan pins and ``tot_enable``, and 131.1 ps of setup pessimism on ``all_done``,
+and these notes asked for hold margins of 65 ps and 25 ps. The view was right
+and the flat reference was not.
+
+The stitched SPEF kept every capacitor of a double column's port nets, but the
+timer grounds a coupling capacitor only at a node whose own net is the net
+being read. A cell pin inside a double column belongs to the column's port
+net, not to the top net that the port net joins in the stitched file, so the
+couplings listed at such pins were dropped. On ``shutter_sync`` that is
+1.82 fF of the port net's 6.84 fF, all at the pin of the column's input
+buffer. The view's pin capacitance (9.13 fF at slow) holds the whole port net
+and the buffer's pin, as the double column alone sees them.
+
+The shutter reaches the eight double columns from the sequencer's synchronizer
+through a chain of four sg13g2_buf_1, which drive one to three column pins
+each, three of them over 45 to 83 fF of wire. The missing load sped up every
+stage, so the gap grew along the chain, from 10.9 ps at double columns 0 and 1
+to 64.8 ps at double columns 5 to 7 (slow). The view's hold arc itself agrees
+with the double column timed alone at the slews of the view run (0.2981 ns
+against 0.2987 ns at slow, 0.1466 ns against 0.1474 ns at fast), and both
+levels apply the same 0.95 and 1.05 derates. Hold at ``shutter_sync`` of
+double column 6 (R):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - View
+     - Flat, as released
+     - Flat, corrected
+   * - load of the last buffer (pF)
+     - slow
+     - 0.1045
+     - 0.0990
+     - 0.1045
+   * - arrival at the pin (ns)
+     - slow
+     - 3.8417
+     - 3.7770
+     - 3.8417
+   * - hold slack (ns)
+     - slow
+     - 2.5496
+     - 2.4848
+     - 2.5548
+   * - load of the last buffer (pF)
+     - fast
+     - 0.1054
+     - 0.0999
+     - 0.1054
+   * - arrival at the pin (ns)
+     - fast
+     - 1.5816
+     - 1.5567
+     - 1.5817
+   * - hold slack (ns)
+     - fast
+     - 0.9658
+     - 0.9440
+     - 0.9703
+
+``scripts/stitch_spef.py`` now writes the couplings at the pins of a port net
+as ground capacitors at those pins, which is what the timer makes of every
+other coupling. With that SPEF, flat timing of run R's databases gives the
+same setup slack as before (+1.078 ns in ``func``, +3.471 ns in ``shift``)
+and +0.039 ns of hold in both modes, against +0.032 ns.
 
 Front-end contract
 ------------------

@@ -394,6 +394,19 @@ measure the figure.
      - 0 (deck)
      - 73,024 / 150,062
      - `Release 1.1 <release_1_1.rst>`__
+   * - port timing comparison of the release 1.1 databases, with the
+       stitched SPEF keeping the couplings at the double columns' pins
+     - both
+     - flat timing and port timing only: view optimism at most 5.0 ps, 2 pin
+       checks over 10 ps in pessimism (``all_done``)
+     - 1.078 (flat)
+     - 0
+     - 0.039 (flat)
+     - \-
+     - \-
+     - \-
+     - `Port timing: hold optimism of the view on shutter_sync
+       <view_hold_optimism.rst>`__
 
 Notes on the columns:
 
