@@ -99,16 +99,26 @@ GRADE_SDC = python3 scripts/grade_sdc.py --period 6.25 --setup-uncertainty 0.188
 GRADE_SDC_LEVELS = double_column viburnum
 
 .PHONY: grade-sdc check-grade-sdc case-grade-sdc
+# The grade's design descriptions differ from the 140 MHz ones in the core clock alone, whose period the
+# sign-off gives the testbench.
+GRADE_DESIGN = python3 scripts/grade_design.py --period 6.25
+GRADE_CLOCK_double_column = clk
+GRADE_CLOCK_viburnum = clk_core
+
 grade-sdc:
 	@for level in $(GRADE_SDC_LEVELS); do \
 		$(GRADE_SDC) constraints/$${level}_func.sdc --out constraints/$${level}_func_160.sdc || exit 1; \
 	done
+	$(GRADE_DESIGN) designs/double_column.json --clock $(GRADE_CLOCK_double_column) --out designs/double_column_160.json
+	$(GRADE_DESIGN) designs/viburnum.json --clock $(GRADE_CLOCK_viburnum) --out designs/viburnum_160.json
 
 check-grade-sdc:
 	@status=0; \
 	for level in $(GRADE_SDC_LEVELS); do \
 		$(GRADE_SDC) constraints/$${level}_func.sdc --out constraints/$${level}_func_160.sdc --check || status=1; \
 	done; \
+	$(GRADE_DESIGN) designs/double_column.json --clock $(GRADE_CLOCK_double_column) --out designs/double_column_160.json --check || status=1; \
+	$(GRADE_DESIGN) designs/viburnum.json --clock $(GRADE_CLOCK_viburnum) --out designs/viburnum_160.json --check || status=1; \
 	exit $$status
 
 # A source that sets the period twice, and a grade SDC left at an older period.
@@ -122,6 +132,12 @@ case-grade-sdc:
 	! cmp -s constraints/viburnum_func_160.sdc $(CASES)/grade_sdc/viburnum_func_160.sdc
 	$(call expect_failure,grade_sdc_stale,$(GRADE_SDC) constraints/viburnum_func.sdc --out $(CASES)/grade_sdc/viburnum_func_160.sdc \
 		--check,viburnum_func_160.sdc differs from what constraints/viburnum_func.sdc gives)
+	sed 's/"period_ns": 6.25/"period_ns": 7.142/' designs/viburnum_160.json > $(CASES)/grade_sdc/viburnum_160.json
+	! cmp -s designs/viburnum_160.json $(CASES)/grade_sdc/viburnum_160.json
+	$(call expect_failure,grade_design_stale,$(GRADE_DESIGN) designs/viburnum.json --clock $(GRADE_CLOCK_viburnum) \
+		--out $(CASES)/grade_sdc/viburnum_160.json --check,viburnum_160.json differs from what designs/viburnum.json gives)
+	$(call expect_failure,grade_design_clock,$(GRADE_DESIGN) designs/viburnum.json --clock clk_ro \
+		--out $(CASES)/grade_sdc/clock.json,clk_ro is not the first clock)
 
 check-cases: case-grade-sdc
 
