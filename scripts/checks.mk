@@ -32,7 +32,8 @@ endef
 GRADE_CHECKS = check-utilization check-hold-buffers clock-report check-ir-sum check-pad-em check-flat-timing check-lanes
 checks: $(GRADE_CHECKS)
 ifeq ($(GRADE),)
-checks: check-xreset check-scan-shift check-plain-sdc check-bump-map check-grade-sdc check-port-timing port-timing-summary
+checks: check-xreset check-scan-shift check-plain-sdc check-bump-map check-grade-sdc check-port-timing port-timing-summary \
+	timing-classes
 endif
 
 # The 160 MHz grade, with the port timing of the double column's view against flat timing.
