@@ -11,6 +11,8 @@ that failed at the old value. Rows 21 to 23 are faults that a review of the
 signed layout found, fixed in the flow. Row 24 is the RTL change of release
 1.1, rows 25 to 29 the findings of the review of release 1.0, and rows 30 and
 31 faults that the work on release 1.1 found in the project's own checks.
+Row 32 is a finding of the review of release 1.1, and rows 33 to 36 what the
+160 MHz grade of release 1.2 found.
 
 The status gives the result of the run that covers the row. The testbench
 runs named below are those of the chip testbench. They ran, and passed, in
@@ -375,6 +377,57 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
      - pass in the whole runs with the extra benches (30 of 30 at both
        levels); at a release, where only the chip testbench counts, the
        mutant survives within the bars (Release 1.1, Mutants)
+   * - 32
+     - The release 1.1 hand-off manifest named its commit with two modified
+       paths, the renewed record and a test case, so the set did not name a
+       state that anyone can check out.
+     - moderate
+     - The record of the release build is committed in the release checkout
+       first, and the hand-off is built from that commit.
+     - ``make handoff`` in the release checkout, whose manifest gives the
+       work tree
+     - RELEASE_HANDOFF
+   * - 33
+     - A 160 MHz configuration that reads the 140 MHz design description runs
+       the testbench, the gate-level runs and the power workload at 7.142 ns,
+       because the sign-off gives the bench the period of the description's
+       first clock. The first bench run of the grade did so and passed.
+     - serious
+     - Each grade has its own design description, written from the 140 MHz
+       one with only the core clock changed, and a check holds it to its
+       source.
+     - the clock items of the grade runs' bench check ("the runs applied
+       6.25 ns"), ``make check-grade-sdc`` and its cases
+     - pass
+   * - 34
+     - ``check-port-timing`` passed through a pipe that kept only ``grep``'s
+       exit status, so a failed comparison left the target passing.
+     - moderate
+     - The target exits with the comparison's status, and ``make signoff``
+       runs it at both grades.
+     - ``make check-port-timing`` at both grades
+     - pass: the target fails on the open pessimism of ``all_done``, listed
+       in ``signoff/pending``
+   * - 35
+     - From seed 2, the testbench run ``hold_edge`` misses its own readout
+       soft reset at 6.25 ns: the lanes carry a zero byte at the reset, and
+       each retry opens its frame inside the buffer hold, whose frame is
+       discarded, so the lanes stay idle.
+     - moderate
+     - None in the design, whose behaviour the reference model matches. The
+       testbench is locked and stays as released.
+     - the gate-level checks of both 160 MHz configurations
+     - open, listed in ``signoff/pending`` (The locked testbench at 160 MHz)
+   * - 36
+     - The top's mutant check at 6.25 ns fails its run without a mutant: with
+       the front ends placed by their hits, one idle slot follows the header
+       where the workload's throughput window opens (2.501 readout cycles per
+       word).
+     - moderate
+     - None in the design. The same RTL passes the check at 140 MHz, and the
+       double column's passes at 160 MHz.
+     - the top's mutant check at 160 MHz
+     - open, listed in ``signoff/pending`` (The locked testbench at 160 MHz)
 
 The first review also recomputed the following and found them sound:
 

@@ -62,12 +62,17 @@ set's README gives the work tree as modified in one path. That path is
      - The chip's parasitics, one extraction for all corners (Parasitics,
        below).
    * - ``viburnum_func_slow.sdc``, ``viburnum_func_typ.sdc``,
-       ``viburnum_func_fast.sdc``, ``viburnum_shift_slow.sdc``,
-       ``viburnum_shift_typ.sdc``, ``viburnum_shift_fast.sdc``
+       ``viburnum_func_fast.sdc``, ``viburnum_func_160_slow.sdc``,
+       ``viburnum_func_160_typ.sdc``, ``viburnum_func_160_fast.sdc``,
+       ``viburnum_shift_slow.sdc``, ``viburnum_shift_typ.sdc``,
+       ``viburnum_shift_fast.sdc``
      - The chip's constraints in each mode and corner, with every budget as a
        plain number and no procedure of the sign-off command, so that any
        timer reads them. Budgets counted from the mean clock arrival differ by
-       corner, so there is one file a corner.
+       corner, so there is one file a corner. The ``func`` files are the
+       140 MHz grade's and the ``func_160`` files the 160 MHz grade's, each
+       checked against its own grade's sign-off runs. Scan shift runs at
+       25 MHz in both grades, so the ``shift`` files serve both.
    * - ``double_column.gds``, ``double_column.lef``,
        ``double_column_slow.lib``, ``double_column_typ.lib``,
        ``double_column_fast.lib``
@@ -76,7 +81,7 @@ set's README gives the work tree as modified in one path. That path is
    * - ``double_column.v``, ``double_column_supply.v``,
        ``double_column.spef``, ``double_column_func_slow.sdc`` to
        ``double_column_shift_fast.sdc``
-     - The double column's netlists, parasitics and six constraint files, as
+     - The double column's netlists, parasitics and nine constraint files, as
        for the chip.
    * - ``pixel_frontend.lef``, ``pixel_frontend_slow_1p08V_125C.lib``,
        ``pixel_frontend_typ_1p20V_25C.lib``,
@@ -100,8 +105,8 @@ set's README gives the work tree as modified in one path. That path is
      - The size, sha256 and source of every file, with the commit. A source
        that the sign-off judged must still have the hash that it recorded.
    * - ``README.txt``
-     - The commit, the sign-off verdict of each level, how each corner's
-       parasitics are timed, and the list of files.
+     - The commit, the sign-off verdict of each level at each grade, how each
+       corner's parasitics are timed, and the list of files.
 
 Parasitics
 ~~~~~~~~~~
@@ -330,8 +335,8 @@ derate of 0.95 (early) and 1.05 (late), and all inputs are driven with a
      - Skew, slow / fast
    * - ``clk_core``
      - 57, left
-     - 7.142 ns (140 MHz)
-     - 0.215 / 0.05 ns
+     - 7.142 ns (140 MHz), 6.25 ns (160 MHz grade)
+     - 0.215 / 0.05 ns, 0.188 / 0.05 ns at 160 MHz
      - 1.948 / 0.833 ns (R)
      - 0.429 / 0.207 ns (R)
    * - ``clk_ro``

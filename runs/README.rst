@@ -407,6 +407,29 @@ measure the figure.
      - \-
      - `Port timing: hold optimism of the view on shutter_sync
        <view_hold_optimism.rst>`__
+   * - release 1.1 databases timed with the 160 MHz SDCs
+     - both
+     - ``--only timing`` of both grade configurations, flat path classes and
+       the testbench at 6.25 ns: every class met
+     - 0.144 / 0.332 (0.213 flat)
+     - 0
+     - 0.043 / 0.062
+     - \-
+     - \-
+     - \-
+     - `The release 1.1 layout at 160 MHz <grade_160_1_measure.rst>`__
+   * - both levels rebuilt with the 160 MHz SDCs (12e53a3), whole runs of
+       the 160 MHz configurations
+     - both
+     - GDS, DRC and LVS pass; gate-level ``hold_edge`` from seed 2 and the
+       top's mutant check fail in the locked testbench; timing met
+     - 0.230 / 0.708
+     - 0
+     - 0.078 / 0.073
+     - none over the tracks
+     - 0 (deck)
+     - 73,483 / 150,560
+     - `The locked testbench at 160 MHz <grade_160_2_testbench.rst>`__
 
 Notes on the columns:
 
