@@ -14,14 +14,45 @@ interface, and the floorplan, clocking and budgets in the Viburnum-ROC
 specification. These notes collect what the board, package, sensor and analog
 teams take from the layout.
 
-The design is signed off at commit e8edb35. ``make signoff`` from a clean
-checkout of that commit rebuilt both levels from the RTL to GDS, both sign-off
-runs ended on ``SIGNOFF PASS`` (30 checks passed on the double column and 31
-on the top), and the project's checks passed on the same databases (run record
-"Release 1.1"). This build, release 1.1, is called run R. Its figures are
-those in ``runs/signoff.csv``. Figures that change from one sign-off run to
-the next (timing margins, power, IR drop, clock arrivals) are marked (R)
-wherever they appear.
+One layout serves two core clock grades, 140 MHz and 160 MHz (Core clock
+grades, below), and the sign-off judges it at both. Release 1.2 is the build
+of commit 4565028, and these notes call it run R. ``make signoff`` ran from a
+clean checkout of that commit with an empty build folder and 8 threads. It
+rebuilt both levels from the RTL to GDS and made four whole sign-off runs, one
+for each level at each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Checks
+   * - ``double_column``
+     - ``SIGNOFF PASS``
+     - 30 passed
+   * - ``viburnum``
+     - ``SIGNOFF PASS``
+     - 31 passed
+   * - ``double_column_160``
+     - ``SIGNOFF OPEN``
+     - 29 passed, ``gatesim`` open
+   * - ``viburnum_160``
+     - ``SIGNOFF OPEN``
+     - 28 passed, ``mutants``, ``gatesim`` and ``levels`` open
+
+The open items at 160 MHz are those listed in ``signoff/pending``: the
+testbench run ``hold_edge`` from seed 2 in the gate-level check of both
+levels, and the top's mutant check, whose run without a mutant gives 2.501
+readout cycles per word against 2.5. Both lie in the locked testbench at
+6.25 ns and not in the layout (run record "The locked testbench at 160 MHz"),
+and the top's ``levels`` check is open because the double column's run is.
+The release runs are given in the record Release 1.2.
+
+Figures that change from one sign-off run to the next (timing margins, power,
+IR drop, clock arrivals) are marked (R) wherever they appear. Where such a
+figure differs between the grades, both are given. The layout figures (skew,
+insertion, arrivals, utilization, hold buffers, lanes) are the same at both
+grades, because both read the same databases.
 
 Hand-off set
 ------------
@@ -30,11 +61,9 @@ Hand-off set
 signed databases of both levels, which are the double column's final stage and
 the top after its ECO stage. It rebuilds no layout, so ``make signoff`` and
 ``make clock-report`` must have run first, and it stops if any of their
-outputs is missing. For run R, ``make handoff`` built the set from the signed
-databases, 37 files with ``README.txt`` and ``manifest.csv`` beside them. The
-set's README gives the work tree as modified in one path. That path is
-``runs/signoff.csv``, which the sign-off's ``--record`` rewrites during
-``make signoff``.
+outputs is missing. ``README.txt`` and ``manifest.csv`` are written beside
+the files, and the set's README gives the count. The manifest is built from a
+committed record of the sign-off, so it names a clean work tree.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +110,9 @@ set's README gives the work tree as modified in one path. That path is
    * - ``double_column.v``, ``double_column_supply.v``,
        ``double_column.spef``, ``double_column_func_slow.sdc`` to
        ``double_column_shift_fast.sdc``
-     - The double column's netlists, parasitics and nine constraint files, as
-       for the chip.
+     - The double column's netlists, parasitics and nine constraint files
+       (``func``, ``func_160`` and ``shift`` at three corners), as for the
+       chip.
    * - ``pixel_frontend.lef``, ``pixel_frontend_slow_1p08V_125C.lib``,
        ``pixel_frontend_typ_1p20V_25C.lib``,
        ``pixel_frontend_fast_1p32V_m40C.lib``, ``pixel_frontend.sv``
@@ -102,11 +132,14 @@ set's README gives the work tree as modified in one path. That path is
    * - ``bump_map.csv``
      - The centre of every pixel's sensor bump pad (Bump map, below).
    * - ``manifest.csv``
-     - The size, sha256 and source of every file, with the commit. A source
-       that the sign-off judged must still have the hash that it recorded.
+     - The size, sha256 and source of every file, with the commit. It
+       covers all four sign-off runs. A source that one of them judged must
+       still have the hash that it recorded, and a file that one of them
+       wrote is marked as its output.
    * - ``README.txt``
      - The commit, the sign-off verdict of each level at each grade, how each
-       corner's parasitics are timed, and the list of files.
+       corner's parasitics are timed, and the list of files. While the
+       160 MHz runs are open, it says that not every level passed.
 
 Parasitics
 ~~~~~~~~~~
@@ -255,8 +288,9 @@ Supplies
    * - ``VDD``, ``VSS``
      - 1.2 V (1.08 to 1.32 V)
      - 10 (2, 2, 3, 3) and 10 (2, 3, 3, 2)
-     - 17.5 mA at 1.2 V (R)
-     - the core's 28.71 mW (R) less the front ends' 7.68 mW
+     - 17.3 mA at 140 MHz, 19.1 mA at 160 MHz, at 1.2 V (R)
+     - the core's power without the pads (Core clock grades, below) less the
+       front ends' 7.68 mW
    * - ``VDDA``, ``VSSA``
      - 1.2 V
      - 2 and 2, top
@@ -268,54 +302,29 @@ Supplies
      - 13.2 mA (estimate)
      - eight lanes toggling at 50 MHz and ``lane_clk`` at 100 MHz into 8 pF
 
-The power comes from the power check of run R, at the typical corner on the
-testbench's workload run. The chip takes 68.65 mW (R), of which 39.95 mW (R)
-is in the pad cells, 19.43 mW (R) in the eight double columns with their front
-ends, and 9.27 mW (R) in the top's cells and SRAMs. The power check does
-not split the pads' share between ``VDD`` and ``IOVDD``. At 3.3 V it would be
-12.1 mA, close to the 13.2 mA above.
+The power comes from the power check of run R at each grade, at the typical
+corner on the testbench's workload run, which runs the core clock at the
+grade's period. Core clock grades, below, gives it by level. The power check
+does not split the pads' 39.95 mW (R) between ``VDD`` and ``IOVDD``. At 3.3 V
+it would be 12.1 mA, close to the 13.2 mA above.
 
 The kit names no DC limit for its pad cells, so the pad check rates each
 supply pad at 140 mA (70 um of Metal2 at 2 mA/um) and the analog pad at
-49.5 mA. It counts the whole 28.71 mW (R) on ``VDD`` and scales it to 1.32 V,
-which gives 2.63 mA (R) on each core supply pad. The worst I/O case is the
-bottom side's single ``IOVSS`` pad carrying the whole 13.2 mA, and each analog
-supply pad carries 3.2 mA.
+49.5 mA. It counts the core's whole power without the pads on ``VDD`` and
+scales it to 1.32 V, which gives the current on each core supply pad in Core
+clock grades, below. The worst I/O case is the bottom side's single ``IOVSS``
+pad carrying the whole 13.2 mA, and each analog supply pad carries 3.2 mA.
 
 The static IR drop is limited to 3% per rail, 1% inside the double column and
-2% at the top, because the drops of the two levels add. The sum is that of the
-IR sum check on both sign-off reports of run R.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Double column
-     - Top
-     - Sum
-   * - ``VDD``
-     - 0.44 mV (R)
-     - 2.11 mV (R)
-     - 2.55 mV, 0.21% (R)
-   * - ``VSS``
-     - 0.52 mV (R)
-     - 2.39 mV (R)
-     - 2.91 mV, 0.24% (R)
-   * - ``VDDA``
-     - 0.016 mV (R)
-     - 10.0 mV (R)
-     - 10.0 mV, 0.84% (R)
-   * - ``VSSA``
-     - 0.016 mV (R)
-     - 10.3 mV (R)
-     - 10.3 mV, 0.86% (R)
+2% at the top, because the drops of the two levels add. The drops of run R at
+each grade are given in Core clock grades, below.
 
 ``VDDA`` and ``VSSA`` enter through two pads each on the top side and reach the
 double columns through their TopMetal1 stripes. The ir check's log of the top
-gives 19.4 mW (R) drawn from ``VDDA``, which is the eight double columns'
-whole power, where the front ends take 7.68 mW. Their drops of 0.84% and
-0.86% (R) are therefore well above what the front ends' current alone would
-cause.
+gives 19.4 mW (R) drawn from ``VDDA`` at 140 MHz and 20.9 mW (R) at 160 MHz,
+which is the eight double columns' whole power, where the front ends take
+7.68 mW. Their drops are therefore well above what the front ends' current
+alone would cause.
 
 Clocks
 ------
@@ -337,20 +346,20 @@ derate of 0.95 (early) and 1.05 (late), and all inputs are driven with a
      - 57, left
      - 7.142 ns (140 MHz), 6.25 ns (160 MHz grade)
      - 0.215 / 0.05 ns, 0.188 / 0.05 ns at 160 MHz
-     - 1.948 / 0.833 ns (R)
-     - 0.429 / 0.207 ns (R)
+     - 1.956 / 0.843 ns (R)
+     - 0.467 / 0.237 ns (R)
    * - ``clk_ro``
      - 18, right
      - 10 ns (100 MHz)
      - 0.30 / 0.05 ns
-     - 1.960 / 0.845 ns (R)
-     - 0.467 / 0.225 ns (R)
+     - 2.009 / 0.862 ns (R)
+     - 0.519 / 0.243 ns (R)
    * - ``spi_sclk``
      - 60, left
      - 50 ns (20 MHz), idle low
      - 1.5 / 0.05 ns
-     - 0.669 / 0.290 ns (R)
-     - 0.013 / 0.008 ns (R)
+     - 0.794 / 0.334 ns (R)
+     - 0.012 / 0.009 ns (R)
    * - ``lane_clk``
      - 9, bottom, output
      - 10 ns, ``clk_ro`` inverted
@@ -366,9 +375,11 @@ derate of 0.95 (early) and 1.05 (late), and all inputs are driven with a
 
 The limits are 0.6 ns of skew in each domain and 3.5 ns of insertion from the
 pad. The insertion and skew are those of the Clock report of run R, which
-``make clock-report`` writes. It counts an SRAM clock pin with its internal
-delay and a double column's clock pin with the insertion of its timing view,
-and gives every arrival. For the macro clock pins it gives:
+``make clock-report`` writes at 140 MHz. The report at 160 MHz (``make
+clock-report GRADE=160``) gives the same arrivals. It counts an SRAM clock
+pin with its internal delay and a double column's clock pin with the
+insertion of its timing view, and gives every arrival. For the macro clock
+pins it gives:
 
 .. list-table::
    :header-rows: 1
@@ -379,20 +390,20 @@ and gives every arrival. For the macro clock pins it gives:
      - Largest gap to their flops, slow / fast
      - Worst hold into the macro, slow / fast
    * - eight ``A_CLK`` (core)
-     - 0.970 to 0.977 / 0.422 to 0.423 ns (R)
-     - 1.519 to 1.576 / 0.626 to 0.638 ns (R)
-     - 0.426 / 0.203 ns (R)
-     - 0.926 / 0.348 ns (R)
+     - 0.959 to 0.972 / 0.415 to 0.421 ns (R)
+     - 1.489 to 1.567 / 0.606 to 0.636 ns (R)
+     - 0.458 / 0.232 ns (R)
+     - 1.025 / 0.382 ns (R)
    * - eight ``B_CLK`` (readout)
-     - 0.966 to 0.975 / 0.418 to 0.421 ns (R)
-     - 1.494 to 1.576 / 0.621 to 0.642 ns (R)
-     - 0.454 / 0.215 ns (R)
-     - 1.065 / 0.399 ns (R)
+     - 0.965 to 0.980 / 0.417 to 0.425 ns (R)
+     - 1.490 to 1.586 / 0.619 to 0.644 ns (R)
+     - 0.483 / 0.235 ns (R)
+     - 1.096 / 0.419 ns (R)
    * - eight double column ``clk``
-     - 1.020 to 1.028 / 0.441 to 0.446 ns (R)
-     - 1.930 to 1.938 / 0.828 to 0.833 ns (R)
-     - 0.412 / 0.203 ns (R)
-     - 0.253 / 0.062 ns (R)
+     - 1.023 to 1.035 / 0.441 to 0.447 ns (R)
+     - 1.944 to 1.956 / 0.837 to 0.843 ns (R)
+     - 0.458 / 0.232 ns (R)
+     - 0.310 / 0.073 ns (R)
 
 Inside each double column, the hit, TOA and TOT flops of every pixel (14 a
 pixel, 448 in all) are clocked through a clock gate of the pixel's own, which
@@ -401,9 +412,9 @@ open by ``scan_en`` in scan shift, so the chains keep their length, and during
 reset. The configuration flops sit behind one gate a superpixel. The tree
 builder balances the gated branches against the free ones (synchronizers and
 arbiter) inside the double column. From the double column's ``clk`` pin, its
-724 registers are reached in 0.962 to 1.074 ns (R) at slow and 0.396 to
-0.437 ns (R) at fast, a skew of 0.112 and 0.041 ns (R), and the pixels' gated
-flops among them in 1.013 to 1.074 ns and 0.410 to 0.434 ns (R) (Clock
+724 registers are reached in 1.000 to 1.109 ns (R) at slow and 0.419 to
+0.460 ns (R) at fast, a skew of 0.109 and 0.042 ns (R), and the pixels' gated
+flops among them in 1.057 to 1.109 ns and 0.434 to 0.457 ns (R) (Clock
 report, Double column branches).
 
 Port budgets
@@ -438,12 +449,12 @@ constraints of each mode and the top's sign-off configuration.
    * - ``rst_n``, ``shutter``
      - ``func`` (``shutter`` also ``shift``)
      - none
-     - asynchronous, wire to the synchronizers at most 7.142 ns
+     - asynchronous, wire to the synchronizers at most one core period
    * - ``test_pulse``
      - ``func``, ``shift``
      - none
-     - at most 7.142 ns from the pad to the double columns, then 3.571 ns
-       from a double column's pin to its front ends
+     - at most one core period from the pad to the double columns, then half
+       a core period from a double column's pin to its front ends
    * - ``scan_in[3:0]``
      - ``func``
      - ``clk_core``
@@ -471,34 +482,144 @@ traces and ``lane_clk``.
      - Typical
      - Fast
    * - lanes, setup at the board
-     - 1.536 ns (R)
-     - 1.173 ns (R)
-     - 0.916 ns (R)
+     - 1.014 ns (R)
+     - 0.851 ns (R)
+     - 0.708 ns (R)
    * - lanes, hold at the board
-     - 1.150 ns (R)
-     - 1.865 ns (R)
-     - 2.342 ns (R)
-   * - chip, setup in ``func``
-     - 1.197 ns (R)
-     - 1.173 ns (R)
-     - 0.916 ns (R)
+     - 1.737 ns (R)
+     - 2.220 ns (R)
+     - 2.561 ns (R)
+   * - chip, setup in ``func``, 140 MHz
+     - 1.014 ns (R)
+     - 0.851 ns (R)
+     - 0.708 ns (R)
+   * - chip, setup in ``func``, 160 MHz
+     - 0.733 ns (R)
+     - 0.851 ns (R)
+     - 0.708 ns (R)
    * - chip, hold in ``func``
-     - 0.253 ns (R)
-     - 0.124 ns (R)
-     - 0.062 ns (R)
-   * - double column, setup / hold
-     - 0.408 ns (R)
+     - 0.310 ns (R)
+     - 0.142 ns (R)
+     - 0.073 ns (R)
+   * - double column, setup / hold, 140 MHz
+     - 0.381 ns (R)
      - \-
-     - 0.043 ns (R)
-   * - flat across both levels, setup / hold
-     - 1.078 ns (R)
+     - 0.078 ns (R)
+   * - double column, setup / hold, 160 MHz
+     - 0.230 ns (R)
      - \-
-     - 0.032 ns (R)
+     - 0.078 ns (R)
+   * - flat across both levels, setup / hold, 140 MHz
+     - 0.998 ns (R)
+     - \-
+     - 0.072 ns (R)
+   * - flat across both levels, setup / hold, 160 MHz
+     - 0.599 ns (R)
+     - \-
+     - 0.072 ns (R)
 
-The chip's worst setup path at slow runs in ``clk_core`` from the core reset
+The lane margins are the worst over the eight ``lane_data`` pins in the top's
+sign-off timing, and are the same at both grades because ``clk_ro`` does not
+change. At 140 MHz the chip's worst setup path is the lane output at every
+corner. At 160 MHz the worst at slow runs in ``clk_core`` from the core reset
 synchronizer to the ``rst_n`` pin of a double column, and at the typical and
-fast corners it is the lane output. The SPI master must also hold
-``spi_cs_n`` high for at least one ``spi_sclk`` period between transactions.
+fast corners it is the lane output. Hold does not depend on the grade.
+
+The SPI master must also hold ``spi_cs_n`` high for at least one ``spi_sclk``
+period between transactions.
+
+Core clock grades
+-----------------
+
+The same layout is judged at 140 MHz and at 160 MHz. Only the core clock
+changes, to 6.25 ns with 0.188 ns of setup uncertainty at 160 MHz. The
+readout, SPI, lane and scan clocks, the outline and every limit are the same at
+both grades. The TOA bin and range and the dead and fill times in ns are given
+in the Viburnum-ROC interface (Core clock grades).
+
+Each level has one functional SDC for each grade, and its scan shift SDC serves
+both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Chip
+     - Double column
+   * - 140 MHz, ``func``
+     - ``constraints/viburnum_func.sdc``
+     - ``constraints/double_column_func.sdc``
+   * - 160 MHz, ``func``
+     - ``constraints/viburnum_func_160.sdc``
+     - ``constraints/double_column_func_160.sdc``
+   * - both, ``shift``
+     - ``constraints/viburnum_shift.sdc``
+     - ``constraints/double_column_shift.sdc``
+
+The 160 MHz files are written from the 140 MHz ones by
+``scripts/grade_sdc.py``, which changes only the core clock's period and setup
+uncertainty. Every budget taken from the core period is therefore the same
+share of it at both grades. The bounds of one core period (``rst_n``,
+``shutter``, ``test_pulse`` to the double columns and the crossings between
+clock domains) are 6.25 ns at 160 MHz. The hand-off set's ``func`` and
+``func_160`` files are the plain forms of these.
+
+The flow builds both levels with the 160 MHz SDCs, and the four sign-off runs
+read the same databases, double column views and parasitics. The layout
+figures in these notes therefore hold at both grades. The setup margins of the
+core paths differ (Port budgets, above), and so does the power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 140 MHz
+     - 160 MHz
+   * - eight double columns with their front ends
+     - 19.37 mW (R)
+     - 20.85 mW (R)
+   * - the top's cells and SRAMs
+     - 9.05 mW (R)
+     - 9.78 mW (R)
+   * - core, without the pad cells
+     - 28.42 mW (R)
+     - 30.63 mW (R)
+   * - pad cells
+     - 39.95 mW (R)
+     - 39.95 mW (R)
+   * - chip
+     - 68.37 mW (R)
+     - 70.58 mW (R)
+   * - DC current of each core supply pad, at 1.32 V
+     - 2.61 mA (R)
+     - 2.81 mA (R)
+
+The static IR drop of each rail, in % of its 1.2 V, is that of the IR sum
+check on both levels' sign-off reports of each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Double column, 140 / 160 MHz
+     - Top, 140 / 160 MHz
+     - Sum, 140 / 160 MHz
+   * - ``VDD``
+     - 0.030 / 0.035 (R)
+     - 0.175 / 0.188 (R)
+     - 0.205 / 0.223, 2.46 / 2.67 mV (R)
+   * - ``VSS``
+     - 0.032 / 0.036 (R)
+     - 0.198 / 0.214 (R)
+     - 0.230 / 0.250, 2.76 / 2.99 mV (R)
+   * - ``VDDA``
+     - 0.001 / 0.001 (R)
+     - 0.835 / 0.898 (R)
+     - 0.836 / 0.900, 10.02 / 10.82 mV (R)
+   * - ``VSSA``
+     - 0.001 / 0.001 (R)
+     - 0.855 / 0.921 (R)
+     - 0.857 / 0.922, 10.32 / 11.12 mV (R)
 
 Resets
 ------
@@ -523,8 +644,8 @@ The four-state reset check of run R held ``rst_n`` low for 400 ns with every
 clock running. No shorter reset pulse has been simulated.
 
 Two soft resets are started over SPI through ``SOFT_RESET`` (0x02). Each is a
-pulse of 16 core cycles (114 ns), and a write of the same reset while it runs
-is ignored.
+pulse of 16 core cycles (114 ns at 140 MHz, 100 ns at 160 MHz), and a write
+of the same reset while it runs is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -611,8 +732,8 @@ The counts (R) are those of the scan chain list of run R, with 724 flops in
 each double column. Within a chain the top's flops run ``clk_core`` first, then
 ``spi_sclk``, then ``clk_ro``, with a lockup latch at each change of clock. The
 scan shift check of run R flushed all four chains on the routed netlists. In
-``shift`` the top has 3.302 ns (R) of setup slack at slow and 0.062 ns (R) of
-hold slack at fast.
+``shift`` the top has 3.768 ns (R) of setup slack at slow and 0.073 ns (R) of
+hold slack at fast, at both grades.
 
 Double column timing view
 -------------------------
@@ -642,9 +763,9 @@ Four ports are still not timed through the view:
        declare them analog ports.
    * - ``test_pulse``
      - No arc, because the pulse is bounded by path delays on both sides of
-       the pin. The top bounds the pad to the pin (7.142 ns) and the double
-       column bounds the pin to every front end (3.571 ns), so no single run
-       times it whole.
+       the pin. The top bounds the pad to the pin (one core period) and the
+       double column bounds the pin to every front end (half a core period),
+       so no single run times it whole.
    * - ``scan_en``
      - The view carries its arcs, but the top holds it by case analysis in
        both modes (0 in ``func``, 1 in ``shift``), so they are never
@@ -661,12 +782,15 @@ either direction. ``make port-timing-summary`` reads the same runs and writes
 every pin check to ``checks/port_timing/summary.csv`` in the build, with a
 table of the largest optimism per pin and the margins below.
 
-The figures are those of the release 1.1 databases (run R), compared with the
-stitching corrected as described under Hold optimism on ``shutter_sync``
-below. The check passes for optimism in both modes at both corners and fails
-for pessimism, on ``all_done`` alone (setup and hold). The largest optimism of
-the view in ps (R), over both modes, the eight double columns and every bit of
-a bus, is given below ("none" where the view is never optimistic).
+The figures are those of the release 1.2 databases (run R), with the SPEF
+stitched as corrected under Hold optimism on ``shutter_sync``, below. The
+comparison is the same at both grades (``build/checks/port_timing`` and
+``build/checks_160/port_timing``). It passes for optimism in both modes at
+both corners and fails for pessimism, on ``all_done`` alone (setup and hold),
+with 2 of the 560 pin checks over 10 ps in each mode at each corner. The
+largest optimism of the view in ps (R), over both modes, the eight double
+columns and every bit of a bus, is given below ("none" where the view is never
+optimistic).
 
 .. list-table::
    :header-rows: 1
@@ -678,113 +802,117 @@ a bus, is given below ("none" where the view is never optimistic).
      - Setup, fast
      - Hold, fast
    * - ``all_done``
-     - 0.3
      - none
-     - 0.3
+     - none
+     - none
      - none
    * - ``column_done``
      - none
-     - 4.2
+     - 6.3
      - none
-     - 3.9
+     - 5.2
    * - ``config_in``
-     - 4.6
+     - 6.4
      - none
-     - 4.0
+     - 5.6
      - none
    * - ``config_out``
      - none
-     - 4.6
+     - 6.8
      - none
-     - 3.3
+     - 5.1
    * - ``config_rst_n``
-     - 4.0
-     - none
-     - 3.5
-     - none
-   * - ``config_shift``
-     - 4.5
-     - none
-     - 4.1
-     - none
-   * - ``hit_pixel[4:0]``
-     - none
-     - 4.5
-     - none
-     - 3.5
-   * - ``hit_ready``
-     - 5.0
-     - none
-     - 3.4
-     - none
-   * - ``hit_toa[7:0]``
+     - 5.8
      - none
      - 4.7
      - none
-     - 3.7
+   * - ``config_shift``
+     - 5.9
+     - none
+     - 5.5
+     - none
+   * - ``hit_pixel[4:0]``
+     - none
+     - 6.1
+     - none
+     - 5.2
+   * - ``hit_ready``
+     - 6.6
+     - none
+     - 5.5
+     - none
+   * - ``hit_toa[7:0]``
+     - none
+     - 6.5
+     - none
+     - 5.0
    * - ``hit_tot[3:0]``
      - none
-     - 4.4
+     - 6.5
      - none
-     - 3.5
+     - 5.0
    * - ``hit_valid``
      - none
-     - 4.1
+     - 5.8
      - none
-     - 3.8
+     - 5.3
    * - ``rst_n``
-     - 4.1
+     - 6.1
      - none
-     - 3.7
+     - 5.3
      - none
    * - ``scan_in``
-     - 4.5
+     - 6.2
      - none
-     - 3.9
+     - 5.4
      - none
    * - ``scan_out``
      - none
-     - 4.0
+     - 5.8
      - 0.5
-     - 3.7
+     - 5.3
    * - ``shutter_sync``
-     - 3.3
+     - 3.8
      - none
-     - 2.9
+     - 3.7
      - none
    * - ``tot_enable``
-     - 3.6
+     - 6.8
      - none
-     - 4.0
+     - 5.5
      - none
 
-The largest pessimism is 101.8 ps (R) at slow and 46.6 ps (R) at fast, both
-in setup on ``all_done``, whose paths leave a double column and come back into
+The largest pessimism is 70.1 ps (R) at slow and 27.4 ps (R) at fast, both
+in hold on ``all_done``, whose paths leave a double column and come back into
 it, so that the view loses the clock reconvergence credit of the column's own
-tree. No other pin is more than 7.2 ps pessimistic.
+tree. In setup ``all_done`` is 36.6 ps (R) pessimistic at slow and 11.8 ps
+(R) at fast. No other pin is more than 8.6 ps (R) pessimistic.
 
-The remaining gaps of about 5 ps have the same sign at every pin: the view is
-optimistic for setup at the inputs and for hold at the outputs, and
+The remaining gaps, of 9 ps at most, have the same sign at every pin: the
+view is optimistic for setup at the inputs and for hold at the outputs, and
 pessimistic the other way round. They come from the clock pin. The view
 applies the top's slew at ``clk`` as an ideal ramp and then adds the column's
 own wire to its first clock buffer, while flat timing takes the top's buffer
-and that wire as one network. At slow the first buffer sees 0.156 ns of slew
-in the view and 0.147 ns flat, so the column's clock reaches its registers
-about 5 ps later in the view.
+and that wire as one network. On the release 1.1 databases the first buffer
+saw 0.156 ns of slew at slow in the view and 0.147 ns flat, so the column's
+clock reached its registers about 5 ps later in the view. These slews were
+not measured again on the release 1.2 databases.
 
-When the top is timed with the view, 5 ps must be added to the required setup
-margin and 5 ps to the required hold margin, at both corners (R). Each is the
-largest optimism of its check and corner, 5.0 ps and 4.7 ps at slow and 4.1 ps
-and 3.9 ps at fast, rounded up to 5 ps.
+When the top is timed with the view, 10 ps must be added to the required
+setup margin and 10 ps to the required hold margin, at both corners (R). Each
+is the largest optimism of its check and corner, 6.8 ps and 6.8 ps at slow and
+5.6 ps and 5.3 ps at fast, rounded up to a multiple of 5 ps.
 
 Hold optimism on ``shutter_sync``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the release 1.1 build the comparison gave the view up to 64.8 ps of hold
-optimism at slow and 21.8 ps at fast on ``shutter_sync``, up to 30 ps on the
-scan pins and ``tot_enable``, and 131.1 ps of setup pessimism on ``all_done``,
-and these notes asked for hold margins of 65 ps and 25 ps. The view was right
-and the flat reference was not.
+This section explains the fix to the stitched SPEF, and its figures are those
+of the release 1.1 databases. In the release 1.1 build the comparison gave the
+view up to 64.8 ps of hold optimism at slow and 21.8 ps at fast on
+``shutter_sync``, up to 30 ps on the scan pins and ``tot_enable``, and
+131.1 ps of setup pessimism on ``all_done``, and these notes asked for hold
+margins of 65 ps and 25 ps. The view was right and the flat reference was
+not.
 
 The stitched SPEF kept every capacitor of a double column's port nets, but the
 timer grounds a coupling capacitor only at a node whose own net is the net
@@ -803,7 +931,7 @@ to 64.8 ps at double columns 5 to 7 (slow). The view's hold arc itself agrees
 with the double column timed alone at the slews of the view run (0.2981 ns
 against 0.2987 ns at slow, 0.1466 ns against 0.1474 ns at fast), and both
 levels apply the same 0.95 and 1.05 derates. Hold at ``shutter_sync`` of
-double column 6 (R):
+double column 6 on the release 1.1 databases:
 
 .. list-table::
    :header-rows: 1
@@ -811,7 +939,7 @@ double column 6 (R):
    * - Figure
      - Corner
      - View
-     - Flat, as released
+     - Flat, as released in 1.1
      - Flat, corrected
    * - load of the last buffer (pF)
      - slow
@@ -846,9 +974,10 @@ double column 6 (R):
 
 ``scripts/stitch_spef.py`` now writes the couplings at the pins of a port net
 as ground capacitors at those pins, which is what the timer makes of every
-other coupling. With that SPEF, flat timing of run R's databases gives the
-same setup slack as before (+1.078 ns in ``func``, +3.471 ns in ``shift``)
-and +0.039 ns of hold in both modes, against +0.032 ns.
+other coupling. With that SPEF, flat timing of the release 1.1 databases gives
+the same setup slack as before (+1.078 ns in ``func``, +3.471 ns in
+``shift``) and +0.039 ns of hold in both modes, against +0.032 ns. The
+release 1.2 build stitches its SPEF with the corrected script.
 
 Front-end contract
 ------------------
@@ -891,8 +1020,8 @@ digital strip. The outline is 25 x 50 um. Pin shapes are given for R0.
      - in
      - Metal3, x 23.8 to 25, y 32.66 to 32.86
      - 5 fF
-     - ``test_pulse`` gated by the mask bit, within 3.571 ns of the double
-       column's pin
+     - ``test_pulse`` gated by the mask bit, within half a core period of
+       the double column's pin (3.571 ns at 140 MHz, 3.125 ns at 160 MHz)
    * - ``bias[2:0]``
      - analog
      - Metal4, full height, x 1.14 to 1.74, 3.06 to 3.66, 4.98 to 5.58
@@ -1014,7 +1143,8 @@ These figures rest on an abstract or on a single corner and are estimates:
   loads in the pin table,
 - the power, taken at the typical corner only, with activity from a
   simulation without cell delays, so glitches are left out, and with each
-  double column at the 2.429 mW (R) of its own run,
+  double column at the power of its own run at the same grade, 2.421 mW (R)
+  at 140 MHz and 2.606 mW (R) at 160 MHz,
 - the DC currents derived from that power, and the static IR drops, which
   use the same activity,
 - the I/O current, which is the lanes' 8 pF load at their highest toggle rate
