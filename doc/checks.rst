@@ -16,10 +16,11 @@ shows each check failing on it. A case that passes fails that target.
 Checks
 ------
 
-The status below is that of the release build (Release 1.1): ``make
-signoff`` from a clean checkout of commit e8edb35, whose last step ran ``make
--k checks`` on the databases it had just built and signed. Every check passed,
-and ``make check-cases`` showed every check failing on its case.
+The status below is that of the release build (Release 1.2): ``make
+signoff`` from a clean checkout of commit 4565028, whose last steps ran ``make
+-k checks`` and ``make checks-160`` on the databases it had just built and
+judged. Every check in the table passed at both grades. Where a figure differs
+between the grades, the 160 MHz one is named.
 
 .. list-table::
    :header-rows: 1
@@ -44,16 +45,16 @@ and ``make check-cases`` showed every check failing on its case.
        core area. Fill and decap cells are not counted.
      - 56 +- 2%
      - ``check-utilization``
-     - passes at 57.4% of the 1,782.72 x 1,784.16 um core (57.0% in
-       release 1.0, 59.0% on the first 1,750 um core). It reads the top's
-       ``route.def``, which the ECO stage left unchanged
+     - passes at 57.5% of the 1,782.72 x 1,784.16 um core (57.4% in
+       release 1.1, 57.0% in release 1.0, 59.0% on the first 1,750 um core).
+       It reads the top's ``route.def``, which the ECO stage left unchanged
    * - Hold-buffer area
      - Area of the cells named ``holdN`` by hold repair and of every
        ``sg13g2_dlygate*`` cell, over the standard-cell area, for each level
        after the clock tree.
      - 8%
      - ``check-hold-buffers``
-     - passes (double column 0.01%, top 3.68%)
+     - passes (double column 0.06%, top 3.79%)
    * - Clock report
      - Arrivals from the clock pads at the slow and fast corners on the top
        after its ECO stage, with the sign-off's extraction of that database.
@@ -65,17 +66,19 @@ and ``make check-cases`` showed every check failing on its case.
      - skew 0.6 ns per domain and between a macro pin and its flops,
        insertion 3.5 ns, hold slack at the macros >= 0
      - ``clock-report``
-     - passes (skew 0.429 ns in ``clk_core`` and 0.467 ns in ``clk_ro`` at
-       slow, insertion 1.948 and 1.960 ns; 0.112 ns over the double column's
+     - passes (skew 0.467 ns in ``clk_core`` and 0.519 ns in ``clk_ro`` at
+       slow, insertion 1.956 and 2.009 ns; 0.109 ns over the double column's
        registers, and every short path across its gated branches with
-       positive slack, +0.128 ns the least at fast). The report is committed
-       as :doc:`clock_report`
+       positive slack, +0.120 ns of hold the least at fast and +0.806 ns of
+       setup at slow, +0.298 ns at 160 MHz). The report is committed as
+       :doc:`clock_report`
    * - IR drop of both levels
      - The ``drop/NET`` items of the ir check in both levels' sign-off
        reports, added for ``VDD``, ``VSS``, ``VDDA`` and ``VSSA``.
      - 3% of the supply
      - ``check-ir-sum``
-     - passes (``VDD`` 0.21%, ``VSS`` 0.24%, ``VDDA`` 0.84%, ``VSSA`` 0.86%)
+     - passes (``VDD`` 0.205%, ``VSS`` 0.230%, ``VDDA`` 0.836%, ``VSSA``
+       0.857%, and 0.223%, 0.250%, 0.900% and 0.922% at 160 MHz)
    * - Supply pad current
      - DC current of each core supply pad, each I/O supply pad and each lane
        pad, from the top's ``power_mw`` less ``pad_power_mw``, or else from the
@@ -83,9 +86,9 @@ and ``make check-cases`` showed every check failing on its case.
      - each pad's DC limit, rated from its abstract and the technology LEF's
        current densities
      - ``check-pad-em``
-     - passes with 28.7 mW without the pads (2.63 mA a core supply pad and
-       13.2 mA at most on an I/O supply pad against 140 mA, 3.2 mA against
-       49.5 mA on an analog pad)
+     - passes with 28.4 mW without the pads, 30.6 mW at 160 MHz (2.61 mA a
+       core supply pad, 2.81 mA at 160 MHz, and 13.2 mA at most on an I/O
+       supply pad against 140 mA, 3.2 mA against 49.5 mA on an analog pad)
    * - Scan shift
      - A random pattern shifted through the four chains with ``test_mode`` and
        ``scan_en`` high and all clocks in phase at 25 MHz, compared at
@@ -102,13 +105,13 @@ and ``make check-cases`` showed every check failing on its case.
        port nets to the top's nets.
      - slack >= 0
      - ``check-flat-timing``
-     - passes (``func`` setup +1.078 ns, hold +0.032 ns, ``shift`` setup
-       +3.471 ns, hold +0.032 ns). It also lists the worst path from the
-       pixels' gated flops into the column register (+0.161 ns hold at fast)
-       and from the column register into the end of column (+0.262 ns);
-       no path runs from the gated flops into the end of column. Before the
-       views carried scan arcs, hold failed by 0.502 ns at the four
-       ``scan_in`` pins
+     - passes (``func`` setup +0.998 ns, +0.599 ns at 160 MHz, hold
+       +0.072 ns, ``shift`` setup +4.004 ns, hold +0.072 ns). It also lists
+       the worst hold path at fast from the pixels' gated flops into the
+       column register (+0.197 ns), from the column register into the end of
+       column (+0.287 ns) and from the gated flops into the end of column,
+       at a scan input (+0.277 ns). Before the views carried scan arcs, hold
+       failed by 0.502 ns at the four ``scan_in`` pins
    * - Plain SDC
      - Each level's SDC in each mode, sourced on its routed netlist (the
        double column's final stage, the top after its ECO stage) with the
@@ -147,8 +150,8 @@ and ``make check-cases`` showed every check failing on its case.
        stands, so the check never starts a stage of the flow.
      - 4.5 ns setup and 1.0 ns hold at the board, as margins >= 0
      - ``check-lanes``
-     - passes (margins of 1.443 ns over the setup and 1.197 ns over the
-       hold at slow, 0.909 ns and 2.303 ns at fast)
+     - passes (margins of 0.991 ns over the setup and 1.703 ns over the
+       hold at slow, 0.704 ns and 2.522 ns at fast)
 
 Besides these, three project checks guard the pixel's clock gate and the
 testbenches, each with a failing case under ``tests/cases`` or a mutated copy:
@@ -182,26 +185,29 @@ testbenches, each with a failing case under ``tests/cases`` or a mutated copy:
        network traced in the DEF that each check read. The instances must add
        up to the report's ``power_mw`` within 0.5%.
      - ``power-breakdown``, ``case-power-breakdown``
-     - passes (68.65 mW, 28.71 mW without the pads)
+     - passes (68.37 mW, 28.42 mW without the pads, and 70.58 mW and
+       30.63 mW at 160 MHz)
 
 ``make extraction-compare`` and ``make next-state-activity`` write figures
 for the records and judge nothing, but stop on an input that they cannot read
 (``case-interconnect-capacitance``).
 
-The port timing comparison (``make check-port-timing``) is not among the 140 MHz
-checks. It times the top with the double columns' views and flat with the
-stitched SPEF, and compares the worst setup and hold slack through each of
+The port timing comparison (``make check-port-timing``) runs with the checks
+of both grades. It times the top with the double columns' views and flat with
+the stitched SPEF, and compares the worst setup and hold slack through each of
 their 35 signal pins, in both modes at slow and fast, against 10 ps in each
-direction. On the release build it failed: the view was optimistic by up to
-64.8 ps at slow and 21.8 ps at fast (hold on ``shutter_sync``) and
+direction. On the release 1.1 build it failed: the view was optimistic by up
+to 64.8 ps at slow and 21.8 ps at fast (hold on ``shutter_sync``) and
 pessimistic by up to 131.1 ps and 58.4 ps (setup on ``all_done``). That
 optimism came from the stitched SPEF, which lost the couplings at the cells'
 pins on the double columns' port nets. With the stitching corrected
-(``case-stitch-spef-coupling``), the release databases give at most 5.0 ps of
-optimism, and the comparison fails only on the pessimism of ``all_done``
-(101.8 ps and 46.6 ps in setup). ``make port-timing-summary`` gives the
-largest optimism per pin and the margins that the integration notes quote. It
-is listed as open in the README.
+(``case-stitch-spef-coupling``), the release 1.1 databases gave at most
+5.0 ps of optimism. On the release 1.2 build both grades give the same
+comparison: at most 6.8 ps of optimism at slow and 5.6 ps at fast, and a
+failure on the pessimism of ``all_done`` alone (70.1 ps and 27.4 ps in hold).
+``make signoff`` therefore ends with an error after its checks. ``make
+port-timing-summary`` gives the largest optimism per pin and the margins that
+the integration notes quote. It is listed as open in the README.
 
 Core clock grades
 -----------------
@@ -269,7 +275,9 @@ built at 140 MHz.
      - not run: the 160 MHz runs had no power or IR check
 
 The IR sum and the pad current at 160 MHz were tried on copies of the 140 MHz
-reports under the 160 MHz names, and read them as at 140 MHz.
+reports under the 160 MHz names, and read them as at 140 MHz. The release 1.2
+build ran every check of both grades on its own sign-off runs (Checks,
+above).
 
 Notes
 -----
