@@ -565,9 +565,9 @@ clock domains) are 6.25 ns at 160 MHz. The hand-off set's ``func`` and
 ``func_160`` files are the plain forms of these.
 
 The flow builds both levels with the 160 MHz SDCs, and the four sign-off runs
-read the same databases, double column views and parasitics. The layout
-figures in these notes therefore hold at both grades. The setup margins of the
-core paths differ (Port budgets, above), and so does the power:
+read the same databases and double column views. The layout figures in these
+notes therefore hold at both grades. The setup margins of the core paths
+differ (Port budgets, above), and so does the power:
 
 .. list-table::
    :header-rows: 1
