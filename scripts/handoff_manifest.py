@@ -65,7 +65,12 @@ def main():
     verdicts = []
     for report in args.signoff:
         data = json.load(open(report))
-        verdicts.append((data["name"], data["verdict"], data["version"]))
+        period = data.get("figures", {}).get("period_ns")
+        period = period.get("value") if isinstance(period, dict) else period
+        if not period:
+            faults.append(f"{report} gives no period_ns")
+            period = 0.0
+        verdicts.append((data["name"], data["verdict"], data["version"], period))
         written.append(os.path.dirname(os.path.realpath(report)) + os.sep)
         for path, digest in data["inputs"].items():
             if path.startswith("build/"):
@@ -112,11 +117,19 @@ def main():
     # README
     width = max(len(row[0]) for row in rows)
     table = "\n".join(f"{name:<{width}}  {size(count):>9}  {description}" for name, count, _, _, _, description in rows)
-    levels = "\n".join(f"  {name:<14} {verdict} (sign-off version {version})" for name, verdict, version in verdicts)
-    if all(verdict == "PASS" for _, verdict, _ in verdicts):
-        levels = "Every level passed the sign-off:\n\n" + levels
-    else:
-        levels = "The design is not signed off, since not every level passed:\n\n" + levels
+    # Runs of the same layout at several core clock grades are grouped by their main clock's period.
+    grades = {}
+    for name, verdict, version, period in verdicts:
+        grade = f"the {1000.0 / period:.0f} MHz grade" if period else "an unknown grade"
+        grades.setdefault(grade, []).append((name, verdict, version))
+    parts = []
+    for grade, runs in grades.items():
+        lines = "\n".join(f"  {name:<18} {verdict} (sign-off version {version})" for name, verdict, version in runs)
+        if all(verdict == "PASS" for _, verdict, _ in runs):
+            parts.append(f"At {grade}, every level passed the sign-off:\n\n" + lines)
+        else:
+            parts.append(f"At {grade}, the design is not signed off, since not every level passed:\n\n" + lines)
+    levels = "\n\n".join(parts)
     parasitics = "\n\n".join(textwrap.fill(open(note).read().strip(), 100) for note in args.notes)
     template = open(args.readme).read()
     with open(os.path.join(out, "README.txt"), "w") as stream:
