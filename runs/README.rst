@@ -430,6 +430,19 @@ measure the figure.
      - 0 (deck)
      - 73,483 / 150,560
      - `The locked testbench at 160 MHz <grade_160_2_testbench.rst>`__
+   * - ``make signoff`` from a clean checkout of 4565028 (release build),
+       four whole runs and four ``--release`` runs
+     - both
+     - RTL to GDS, four sign-off runs and the checks at both grades, 91
+       minutes: 140 MHz SIGNOFF PASS at both levels and both release runs
+       pass; 160 MHz SIGNOFF OPEN on the listed testbench items
+     - 0.381 / 0.708 (140 MHz), 0.230 / 0.708 (160 MHz)
+     - 0
+     - 0.078 / 0.073
+     - none over the tracks
+     - 0 (deck)
+     - 73,483 / 150,559
+     - `Release 1.2 <release_1_2.rst>`__
 
 Notes on the columns:
 
@@ -469,6 +482,9 @@ hold (`Chip top: forwarded clock against the lane window
    * - release 1.1 build, after the ECO stage
      - 1.443 / 1.197
      - 0.909 / 2.303
+   * - release 1.2 build, after the ECO stage
+     - 0.991 / 1.703
+     - 0.704 / 2.522
 
 The top's own sign-off ran in parts until the whole runs of
 ``runs/viburnum_10_signoff_pass.rst``, the second of which passed. The
