@@ -386,7 +386,8 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
        first, and the hand-off is built from that commit.
      - ``make handoff`` in the release checkout, whose manifest gives the
        work tree
-     - RELEASE_HANDOFF
+     - pass: the release 1.2 hand-off names 20faea3 with a clean work tree
+       (Release 1.2, Hand-off)
    * - 33
      - A 160 MHz configuration that reads the 140 MHz design description runs
        the testbench, the gate-level runs and the power workload at 7.142 ns,
