@@ -354,8 +354,13 @@ CI
 passed all thirteen steps in 1,321 s while the release build ran beside it
 (``ci: 13 passed, 0 failed``). The new steps are the grade configurations'
 lock and design checks, their early runs on both placed levels, and the grade
-SDC check. The commits after 6780ec8 change records, documents, the pending
-list's reasons and the hand-off README's wording.
+SDC check. On a clean clone of the records (cc8d21e) on an idle machine the
+same steps took 1,619 s, 924 s of it in the top's function step. The two
+function steps now run beside the other steps, and a clean clone with that
+change passed all thirteen steps in 1,118 s (function steps 612 s and
+1,094 s side by side). The commits after the release build change records,
+documents, the pending list's reasons, the hand-off README's wording and the
+CI script's order.
 
 Not run
 -------
