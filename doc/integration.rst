@@ -777,10 +777,19 @@ with each double column's own netlist and the chip's stitched SPEF. It
 compares the worst setup and hold slack through every signal pin of every
 double column. The gap is the slack with the view less the flat slack, so a
 positive gap means that the view is optimistic for that check and a negative
-gap that it is pessimistic. The check fails where the gap exceeds 10 ps in
-either direction. ``make port-timing-summary`` reads the same runs and writes
-every pin check to ``checks/port_timing/summary.csv`` in the build, with a
-table of the largest optimism per pin and the margins below.
+gap that it is pessimistic.
+
+Each run times every pin check twice, with the clock reconvergence pessimism
+removal (CRPR) and without it, and keeps the credit of each worst path. A
+path that leaves a double column on ``column_done`` and comes back into it on
+``all_done`` shares the column's own clock tree between launch and capture,
+but the view ends that tree at ``clk``, so only flat timing gives the path its
+full credit. The check therefore fails where the view is pessimistic by more
+than 10 ps without the credit, or optimistic by more than 10 ps with or
+without it. ``make port-timing-summary`` reads the same runs and writes every
+pin check to ``checks/port_timing/summary.csv`` in the build, with both gaps
+and both credits, and a table of the largest optimism per pin, the margins
+below and the pin checks whose gap the credit moves by more than 10 ps.
 
 The figures are those of the release 1.2 databases (run R), with the SPEF
 stitched as corrected under Hold optimism on ``shutter_sync``, below. The

@@ -84,7 +84,8 @@ port-timing-summary: $(PORT_PAIRS)
 PORT_CASE_DIR = tests/cases/port_timing
 PORT_CASE_RUN = python3 scripts/port_timing_compare.py --label case
 
-.PHONY: case-port-timing case-port-timing-setup case-port-timing-pessimism case-port-timing-slack
+.PHONY: case-port-timing case-port-timing-setup case-port-timing-pessimism case-port-timing-uncredited \
+	case-port-timing-slack
 
 # A scan input whose hold the view hides
 case-port-timing:
@@ -109,6 +110,16 @@ case-port-timing-pessimism:
 	grep -h "FAIL port timing case: pessimism 15.0 ps (hold" $(BUILD)/checks/port_timing_case_pessimism.log
 	grep -h "PASS port timing case: optimism" $(BUILD)/checks/port_timing_case_pessimism.log
 
+# A scan input whose hold the view takes 20 ps too tight on a path with no reconvergence credit, beside
+# the all_done checks whose larger pessimism is the credit alone and must pass
+case-port-timing-uncredited:
+	@mkdir -p $(BUILD)/checks
+	! $(PORT_CASE_RUN) --view $(PORT_CASE_DIR)/pessimistic_uncredited/view.csv \
+		--flat $(PORT_CASE_DIR)/pessimistic_uncredited/flat.csv > $(BUILD)/checks/port_timing_case_uncredited.log
+	grep -h "FAIL port timing case: pessimism 20.0 ps (hold, u_core.g_dc\[0\].u_double_column/scan_in), 1 of 8 pin checks over" \
+		$(BUILD)/checks/port_timing_case_uncredited.log
+	grep -h "PASS port timing case: optimism" $(BUILD)/checks/port_timing_case_uncredited.log
+
 # A pin check with no slack at all
 case-port-timing-slack:
 	@mkdir -p $(BUILD)/checks
@@ -116,8 +127,8 @@ case-port-timing-slack:
 		> $(BUILD)/checks/port_timing_case_slack.log 2>&1
 	grep -h "FAIL port timing: .* the slack ''" $(BUILD)/checks/port_timing_case_slack.log
 
-check-cases: case-flat-timing case-port-timing case-port-timing-setup case-port-timing-pessimism case-port-timing-slack \
-	double_column-check-bad viburnum-check-bad
+check-cases: case-flat-timing case-port-timing case-port-timing-setup case-port-timing-pessimism case-port-timing-uncredited \
+	case-port-timing-slack double_column-check-bad viburnum-check-bad
 
 # A top net on a block pin that the block's SPEF lacks must stop the stitch.
 .PHONY: case-stitch-spef

@@ -47,28 +47,69 @@ set_propagated_clock [all_clocks]
 # PINS
 # An input of the view ends its paths, so it is reached with -to; every other pin with -through. Each
 # path group gives its own worst path, and the least slack of them counts.
-set stream [open $out w]
-puts $stream "pin,direction,check,slack_ns"
-set counted 0
+proc worst_path {pin check through} {
+    if {$through} {
+        set paths [find_timing_paths -through $pin -path_delay $check -group_path_count 1]
+    } else {
+        set paths [find_timing_paths -to $pin -path_delay $check -group_path_count 1]
+    }
+    set worst {}
+    foreach path $paths {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    return $worst
+}
+
+# The clock reconvergence credit of a path is read from the timer's own report of it, in which it
+# stands as crpr in seconds. It is written as the slack that it adds, in ns.
+proc path_credit {path} {
+    sta::set_report_path_format json
+    sta::with_output_to_variable report [list sta::report_path_end $path]
+    sta::set_report_path_format full
+    if {![regexp {"crpr": ([-+0-9.eE]+)} $report -> credit]} {
+        puts "FAIL port timing: no clock reconvergence line in the report of [get_full_name [get_property $path endpoint]]"
+        exit 1
+    }
+    return [format %.4f [expr {abs($credit) * 1e9}]]
+}
+
+set checks {}
 foreach column $columns {
     foreach pin [get_pins -of_objects $column] {
-        set name [get_full_name $pin]
-        set direction [get_property $pin direction]
         if {[get_property $pin name] eq "clk"} continue
-        foreach check {max min} {
-            if {$view eq "view" && $direction eq "input"} {
-                set paths [find_timing_paths -to $pin -path_delay $check -group_path_count 1]
-            } else {
-                set paths [find_timing_paths -through $pin -path_delay $check -group_path_count 1]
-            }
-            set slack none
-            if {[llength $paths]} {
-                set slack [format %.4f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]]
-            }
-            puts $stream "$name,$direction,$check,$slack"
-            incr counted
-        }
+        set through [expr {!($view eq "view" && [get_property $pin direction] eq "input")}]
+        foreach check {max min} { lappend checks [list $pin $check $through] }
     }
 }
+
+# WITH THE CREDIT
+set slack {}
+set credit {}
+foreach item $checks {
+    lassign $item pin check through
+    set path [worst_path $pin $check $through]
+    if {$path eq ""} {
+        dict set slack $item none
+        dict set credit $item none
+    } else {
+        dict set slack $item [format %.4f [get_property $path slack]]
+        dict set credit $item [path_credit $path]
+    }
+}
+
+# WITHOUT THE CREDIT
+# The view cannot carry the credit of a path that leaves a double column and comes back into it, since
+# launch and capture share the column's own clock tree only in flat timing. Both runs are therefore also
+# timed with the timer's credit switched off, and the comparison judges pessimism on those slacks.
+set ::sta_crpr_enabled 0
+set stream [open $out w]
+puts $stream "pin,direction,check,slack_ns,crpr_ns,slack_no_crpr_ns"
+foreach item $checks {
+    lassign $item pin check through
+    set path [worst_path $pin $check $through]
+    set bare none
+    if {$path ne ""} { set bare [format %.4f [get_property $path slack]] }
+    puts $stream "[get_full_name $pin],[get_property $pin direction],$check,[dict get $slack $item],[dict get $credit $item],$bare"
+}
 close $stream
-puts "port timing $view $mode $corner: $counted pin checks written to $out"
+puts "port timing $view $mode $corner: [llength $checks] pin checks written to $out"
