@@ -203,11 +203,15 @@ optimism came from the stitched SPEF, which lost the couplings at the cells'
 pins on the double columns' port nets. With the stitching corrected
 (``case-stitch-spef-coupling``), the release 1.1 databases gave at most
 5.0 ps of optimism. On the release 1.2 build both grades give the same
-comparison: at most 6.8 ps of optimism at slow and 5.6 ps at fast, and a
-failure on the pessimism of ``all_done`` alone (70.1 ps and 27.4 ps in hold).
-``make signoff`` therefore ends with an error after its checks. ``make
-port-timing-summary`` gives the largest optimism per pin and the margins that
-the integration notes quote. It is listed as open in the README.
+comparison: at most 6.8 ps of optimism at slow and 5.6 ps at fast. The
+pessimism of ``all_done`` (70.1 ps and 27.4 ps in hold) is the clock
+reconvergence credit of paths that leave a double column and come back into
+it, which only flat timing gives. The comparison therefore times every pin
+check with and without the credit, judges pessimism without it and optimism
+on the larger gap, and passes at both grades with at most 8.6 ps of
+pessimism (``case-port-timing-uncredited``; run record "Port timing: the
+view's pessimism on all_done"). ``make port-timing-summary`` gives the
+largest optimism per pin and the margins that the integration notes quote.
 
 Core clock grades
 -----------------

@@ -351,11 +351,11 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
        per pin at slow and fast and the margin to add when timing with the
        view.
      - ``make check-port-timing``, ``make port-timing-summary``, their cases
-     - open: on the release 1.1 databases, with the stitched SPEF keeping
-       the couplings at the double columns' pins, the view is optimistic by
-       at most 5.0 ps and the notes give margins of 5 ps. The comparison
-       still fails on the pessimism of ``all_done`` (Integration notes,
-       Double column timing view)
+     - pass: on the release 1.2 databases the view is optimistic by at most
+       6.8 ps and the notes give margins of 10 ps. The pessimism of
+       ``all_done`` is the clock reconvergence credit inside the column, and
+       with pessimism judged without it the comparison passes at both grades
+       (Port timing: the view's pessimism on all_done)
    * - 30
      - The bench targets read only the log's ``BENCH PASS`` and Verilator's
        error words, so a run in the simulator whose assertions failed, with
@@ -407,8 +407,9 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
      - The target exits with the comparison's status, and ``make signoff``
        runs it at both grades.
      - ``make check-port-timing`` at both grades
-     - pass: the target fails on the open pessimism of ``all_done``, listed
-       in ``signoff/pending``
+     - pass: the target failed on the pessimism of ``all_done`` in the
+       release 1.2 build, and passes at both grades since that is judged
+       without the reconvergence credit
    * - 35
      - From seed 2, the testbench run ``hold_edge`` misses its own readout
        soft reset at 6.25 ns: the lanes carry a zero byte at the reset, and

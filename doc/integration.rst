@@ -794,9 +794,10 @@ below and the pin checks whose gap the credit moves by more than 10 ps.
 The figures are those of the release 1.2 databases (run R), with the SPEF
 stitched as corrected under Hold optimism on ``shutter_sync``, below. The
 comparison is the same at both grades (``build/checks/port_timing`` and
-``build/checks_160/port_timing``). It passes for optimism in both modes at
-both corners and fails for pessimism, on ``all_done`` alone (setup and hold),
-with 2 of the 560 pin checks over 10 ps in each mode at each corner. The
+``build/checks_160/port_timing``). It passes in both modes at both corners,
+with none of the 560 pin checks over 10 ps, since pessimism is judged
+without the credit. Judged with it, as in the release 1.2 build, ``all_done``
+failed alone (setup and hold), with 2 of the 560 pin checks over 10 ps. The
 largest optimism of the view in ps (R), over both modes, the eight double
 columns and every bit of a bus, is given below ("none" where the view is never
 optimistic).
@@ -891,11 +892,14 @@ optimistic).
      - 5.5
      - none
 
-The largest pessimism is 70.1 ps (R) at slow and 27.4 ps (R) at fast, both
-in hold on ``all_done``, whose paths leave a double column and come back into
-it, so that the view loses the clock reconvergence credit of the column's own
-tree. In setup ``all_done`` is 36.6 ps (R) pessimistic at slow and 11.8 ps
-(R) at fast. No other pin is more than 8.6 ps (R) pessimistic.
+With the credit, the largest pessimism is 70.1 ps (R) at slow and 27.4 ps
+(R) at fast, both in hold on ``all_done``, whose paths leave a double column
+and come back into it, so that the view loses the clock reconvergence credit
+of the column's own tree. In setup ``all_done`` is 36.6 ps (R) pessimistic at
+slow and 11.8 ps (R) at fast. The credit accounts for each of these gaps to
+within 2.4 ps (run record "Port timing: the view's pessimism on all_done").
+Without it, no pin is more than 8.6 ps (R) pessimistic at slow and 7.5 ps (R)
+at fast.
 
 The remaining gaps, of 9 ps at most, have the same sign at every pin: the
 view is optimistic for setup at the inputs and for hold at the outputs, and

@@ -443,6 +443,18 @@ measure the figure.
      - 0 (deck)
      - 73,483 / 150,559
      - `Release 1.2 <release_1_2.rst>`__
+   * - port timing comparison of the release 1.2 databases, each pin check
+       with and without the clock reconvergence credit
+     - both
+     - port timing only, both grades: pessimism without the credit at most
+       8.6 ps, optimism 6.8 ps, 0 pin checks over 10 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Port timing: the view's pessimism on all_done <port_timing_crpr.rst>`__
 
 Notes on the columns:
 
