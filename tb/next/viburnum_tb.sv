@@ -801,30 +801,82 @@ module viburnum_tb;
 
   // WORKLOAD
   // Random hits on every frame keep the buffers ahead of the drain, so the
-  // lanes show the link rate from the third header to the last hit.
+  // lanes show the link rate from the header of the third frame to the last
+  // hit. The two frames before the window carry the most hits of the range,
+  // so that the window opens with its first frame already in the buffers.
   task automatic test_workload();
+    int first_frame = -1;
     int last_frame = 0;
     int open_edges;
+    int hits;
     real figure;
-    lanes.measure_frames(2, -1);
     for (int f = 0; f < 48; f++) begin
       open_frame();
       last_frame = model.frame_number;
+      if (f == 0) begin
+        first_frame = (last_frame + 2) % FRAME_NUMBERS;
+        lanes.measure_frames(first_frame, -1);
+        fork
+          check_window_start();
+        join_none
+      end
       open_edges = 24 + $urandom_range(36, 0);
-      random_hits(24 + $urandom_range(40, 0), open_edges - 2, 18);
+      hits = f < 2 ? 64 : 24 + $urandom_range(40, 0);
+      random_hits(hits, open_edges - 2, 18);
       next_edges(open_edges);
       close_frame(f < 47);
     end
-    lanes.measure_frames(2, last_frame);
+    lanes.measure_frames(first_frame, last_frame);
     finish_run();
     figure = lanes.cycles_per_word();
     $display("FIGURE readout_cycles_per_word %0.3f", figure);
-    note($sformatf("throughput window: frames 2 to %0d, %0d idle words inside, buffers full at some time: %0d",
-                   last_frame, lanes.idle_in_window(), buf_full_seen));
+    note($sformatf("throughput window: frames %0d to %0d, %0d idle words inside, buffers full at some time: %0d",
+                   first_frame, last_frame, lanes.idle_in_window(), buf_full_seen));
     if (figure < 0.0)
       fail("no throughput window on the lanes");
     else if (figure > READOUT_CYCLES_PER_WORD)
       fail($sformatf("%0.3f readout cycles per word, more than %0.1f", figure, READOUT_CYCLES_PER_WORD));
+  endtask
+
+  // The window opens when the lane monitor decodes the pair that holds its
+  // header, whose first byte went out four readout periods earlier. By then
+  // every buffer must hold its part of the window's first frame, marker
+  // included, past the pointer synchronizer, which takes two readout periods
+  // after the write. Otherwise the drain waits for words inside the window.
+  task automatic check_window_start();
+    int frame;
+    realtime readable_by;
+    realtime last_marker = 0;
+    int buffers_ready = 0;
+    int hits_ready = 0;
+    logic [31:0] word;
+
+    wait (lanes.measure_first_slot >= 0);
+    frame = lanes.measure_from;
+    readable_by = $realtime - (4 + 2) * READOUT_PERIOD_NS;
+    for (int b = 0; b < COLUMNS; b++) begin
+      foreach (buffer_writes[b][k]) begin
+        if (buffer_writes[b][k].at > readable_by)
+          break;
+        word = buffer_writes[b][k].data;
+        if (int'(word[29:20]) != frame)
+          continue;
+        if (word[3:0] != 4'd0) begin
+          hits_ready++;
+        end else if (word[19:0] == marker_word(b)) begin
+          buffers_ready++;
+          if (buffer_writes[b][k].at > last_marker)
+            last_marker = buffer_writes[b][k].at;
+        end
+      end
+    end
+
+    if (buffers_ready < COLUMNS)
+      fail($sformatf("throughput window opens at frame %0d before the buffers are ahead: %0d of %0d buffers hold the frame past the pointer synchronizer, %0d hits readable",
+                     frame, buffers_ready, COLUMNS, hits_ready));
+    else
+      note($sformatf("throughput window opens at frame %0d with its %0d hits readable in the buffers, the last marker %0.1f ns before the header",
+                     frame, hits_ready, $realtime - 4 * READOUT_PERIOD_NS - last_marker));
   endtask
 
   // FULL FRAME
