@@ -2,6 +2,8 @@
 # A revision of the locked testbench stands in tb/next until the lock takes it. Its design descriptions
 # differ from the configurations' own in the bench files alone, and its runs are evidence for the lock,
 # never sign-off.
+# The staging configurations' file names differ from the main ones, since a pending row covers every
+# configuration whose file has its name.
 STAGING_CONFIGS = double_column double_column_160 viburnum viburnum_160
 STAGING_DESIGN = python3 scripts/staging_design.py --bench tb --staging tb/next
 STAGING_CHECKS = lock,design,bench,coverage,gatesim,mutants
@@ -23,7 +25,7 @@ check-staging-design:
 staging-runs:
 	@status=0; \
 	for config in $(STAGING_CONFIGS); do \
-		signoff run signoff/next/$$config.toml --only $(STAGING_CHECKS) -j $(THREADS) \
+		signoff run signoff/next/next_$$config.toml --only $(STAGING_CHECKS) -j $(THREADS) \
 			--out $(BUILD)/signoff/next/$$config || status=1; \
 	done; \
 	exit $$status

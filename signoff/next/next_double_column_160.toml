@@ -1,6 +1,5 @@
 # Staging run of the testbench revision in tb/next: evidence for the lock, never sign-off.
 include = ["signoff/double_column_160.limits.toml", "signoff/double_column.common.toml"]
-name = "next_double_column_160"
 design = "designs/next/double_column_160.json"
 
 # MODES

@@ -1,6 +1,5 @@
 # Staging run of the testbench revision in tb/next: evidence for the lock, never sign-off.
 include = ["signoff/viburnum_160.limits.toml", "signoff/viburnum.common.toml"]
-name = "next_viburnum_160"
 design = "designs/next/viburnum_160.json"
 patience = 6
 

@@ -1,6 +1,5 @@
 # Staging run of the testbench revision in tb/next: evidence for the lock, never sign-off.
 include = ["signoff/viburnum.limits.toml", "signoff/viburnum.common.toml"]
-name = "next_viburnum"
 design = "designs/next/viburnum.json"
 patience = 6
 
