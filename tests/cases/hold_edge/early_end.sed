@@ -1,0 +1,12 @@
+/^  assign core_buffer_hold = ~core_hold_n;$/c\
+  logic core_hold_early_n;\
+\
+  always_ff @(posedge clk_core or negedge both_running) begin\
+    if (!both_running) begin\
+      core_hold_early_n <= 1'b0;\
+    end else begin\
+      core_hold_early_n <= 1'b1;\
+    end\
+  end\
+\
+  assign core_buffer_hold = ~(core_hold_early_n | (test_mode & both_running));
