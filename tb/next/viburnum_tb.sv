@@ -1,3 +1,8 @@
+// The kit's cell models, read just before this file, set 1ns/10ps. A simulator
+// that carries the directive on would round the 3.125 ns half period of the
+// 160 MHz clock to 3.13 ns.
+`timescale 1ns/1ps
+
 module viburnum_tb;
 
   import tb_pkg::*;
