@@ -12,7 +12,8 @@ signed layout found, fixed in the flow. Row 24 is the RTL change of release
 1.1, rows 25 to 29 the findings of the review of release 1.0, and rows 30 and
 31 faults that the work on release 1.1 found in the project's own checks.
 Row 32 is a finding of the review of release 1.1, and rows 33 to 36 what the
-160 MHz grade of release 1.2 found.
+160 MHz grade of release 1.2 found. Rows 37 to 39 are the fixes of the
+testbench revision staged for the lock after release 1.2.
 
 The status gives the result of the run that covers the row. The testbench
 runs named below are those of the chip testbench. They ran, and passed, in
@@ -376,7 +377,8 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
        and their failing cases
      - pass in the whole runs with the extra benches (30 of 30 at both
        levels); at a release, where only the chip testbench counts, the
-       mutant survives within the bars (Release 1.1, Mutants)
+       mutant survives within the bars (Release 1.1, Mutants); the staged
+       revision's own ``counters`` run catches it (row 39)
    * - 32
      - The release 1.1 hand-off manifest named its commit with two modified
        paths, the renewed record and a test case, so the set did not name a
@@ -419,7 +421,8 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
      - None in the design, whose behaviour the reference model matches. The
        testbench is locked and stays as released.
      - the gate-level checks of both 160 MHz configurations
-     - open, listed in ``signoff/pending`` (The locked testbench at 160 MHz)
+     - open in the locked testbench, listed in ``signoff/pending``; fixed in
+       the staged revision (row 37)
    * - 36
      - The top's mutant check at 6.25 ns fails its run without a mutant: with
        the front ends placed by their hits, one idle slot follows the header
@@ -429,7 +432,44 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
      - None in the design. The same RTL passes the check at 140 MHz, and the
        double column's passes at 160 MHz.
      - the top's mutant check at 160 MHz
-     - open, listed in ``signoff/pending`` (The locked testbench at 160 MHz)
+     - open in the locked testbench, listed in ``signoff/pending``; fixed in
+       the staged revision (row 38)
+   * - 37
+     - The retry of ``hold_edge`` (row 35) does not wait for the previous
+       attempt's buffer hold, so from seed 2 at 6.25 ns every retry's frame
+       opens inside the hold and is discarded.
+     - moderate
+     - In the staged testbench a retry starts once the hold has ended, from
+       the stated cycle counts, and the reset is written only while the lanes
+       carry a non-zero word. A frame that opens on the hold's last edge is
+       added, which a design whose hold ends one edge late fails.
+     - the staging runs' bench and gate-level checks at both levels and
+       grades, 20 seeds at both clocks, ``make case-hold-edge-late_end`` and
+       ``case-hold-edge-early_end``
+     - STAGING_37
+   * - 38
+     - The workload's throughput window (row 36) opens on empty buffers where
+       the front ends are placed by their hits: the drain's first pair after
+       the header holds an idle word. The traced run shows no word of the
+       frame past the pointer synchronizer in time for that slot, so the
+       traffic, not the drain, left the idle word.
+     - moderate
+     - In the staged testbench the window opens at the third workload frame,
+       after two frames of 64 hits, and the run fails when the window opens
+       before every buffer holds its first frame past the synchronizer.
+     - the staging runs' bench, gate-level and mutant checks at both grades;
+       the premise check on the old workload fails (Testbench revision 2)
+     - STAGING_38
+   * - 39
+     - The ``tot_release`` mutants (row 31) survive the release runs, which
+       count only the locked testbench: no run of it gives a pulse that
+       outlasts the TOA range and a second pulse in the same frame.
+     - moderate
+     - The staged ``counters`` run gives every pixel such pulses and checks
+       that each hit keeps the first pulse's TOT.
+     - the staging runs' mutant checks, counting the testbench alone as a
+       release does, and ``make case-next-tot-release``
+     - STAGING_39
 
 The first review also recomputed the following and found them sound:
 

@@ -455,6 +455,19 @@ measure the figure.
      - \-
      - \-
      - `Port timing: the view's pessimism on all_done <port_timing_crpr.rst>`__
+   * - staged testbench revision on the release 1.2 netlists, function
+       checks of the four staging configurations
+     - both
+     - lock, design, bench, coverage, gate-level and mutant checks pass at
+       both levels and grades; mutants 30 of 30 and 19 of 20 (double column),
+       30 of 30 and 20 of 20 (top)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Testbench revision 2 <testbench_revision_2.rst>`__
 
 Notes on the columns:
 
