@@ -446,7 +446,8 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
      - the staging runs' bench and gate-level checks at both levels and
        grades, 20 seeds at both clocks, ``make case-hold-edge-late_end`` and
        ``case-hold-edge-early_end``
-     - STAGING_37
+     - pass in the staging runs (Testbench revision 2); open in the locked
+       testbench until the lock holds the revision
    * - 38
      - The workload's throughput window (row 36) opens on empty buffers where
        the front ends are placed by their hits: the drain's first pair after
@@ -459,7 +460,9 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
        before every buffer holds its first frame past the synchronizer.
      - the staging runs' bench, gate-level and mutant checks at both grades;
        the premise check on the old workload fails (Testbench revision 2)
-     - STAGING_38
+     - pass in the staging runs, 2.500 readout cycles per word with no idle
+       word at both grades; open in the locked testbench until the lock
+       holds the revision
    * - 39
      - The ``tot_release`` mutants (row 31) survive the release runs, which
        count only the locked testbench: no run of it gives a pulse that
@@ -469,7 +472,8 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
        that each hit keeps the first pulse's TOT.
      - the staging runs' mutant checks, counting the testbench alone as a
        release does, and ``make case-next-tot-release``
-     - STAGING_39
+     - pass in the staging runs: 30 of 30 by the testbench alone at both
+       levels and grades
 
 The first review also recomputed the following and found them sound:
 

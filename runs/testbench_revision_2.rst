@@ -247,6 +247,19 @@ with 6 threads and its own ``--out`` on the release 1.2 netlists (the build of
      - pass
      - ``SIGNOFF PARTIAL``, 6 passed
 
+The log of ``next_viburnum_160``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        17 of 17 items passed, 161 s
+    PASS  coverage     3 of 3 items passed, 198 s
+    PASS  gatesim      24 of 24 items passed, 258 s
+    PASS  mutants      2 of 2 items passed, 564 s
+            note: all: 100.0% by the design's own bench alone, which is what binds at a release
+            note: control: 100.0% by the design's own bench alone, which is what binds at a release
+    figures: bench_readout_cycles_per_word=2.5 bench_rows=16 bench_frame_fill_cycles=37 bench_frame_dead_cycles=38
+    SIGNOFF PARTIAL next_viburnum_160 (not signed off): 6 passed; ...
+
 ``PARTIAL`` is the verdict of any run with ``--only``. The gate-level check
 runs every run on the synthesized and the routed netlist from three random
 starts and from all ones, so ``hold_edge`` passed from seed 2 on both
@@ -336,6 +349,6 @@ What was not run
   frame 0 in ``resets_core`` and the readout reset's edge in ``hold_edge``
   (4514 against 4515). All runs pass in both, and the cause of the one-edge
   offsets was not looked into.
-- The twelve runs took 25.6 to 35.1 s of wall time in the staging bench
+- The twelve runs took 24.3 to 35.3 s of wall time in the staging bench
   checks on a loaded machine, against 32.2 s in release 1.2's, close to the
   40 s that the sign-off asks the runs to stay under.
