@@ -347,8 +347,16 @@ What was not run
 - The staged testbench's runs in the project's simulator differ from
   Verilator's in their random stimulus, and by one core edge in the open of
   frame 0 in ``resets_core`` and the readout reset's edge in ``hold_edge``
-  (4514 against 4515). All runs pass in both, and the cause of the one-edge
-  offsets was not looked into.
+  (4514 against 4515). All runs pass in both. These edges are counted from
+  time zero, after random traffic: in the project's simulator alone, at
+  6.25 ns, seeds 2, 3 and 5 put the readout reset at edges 4515, 4512 and
+  4509 and open ``resets_core``'s frame 0 at 31,941.625, 31,947.875 and
+  31,954.125 ns, while the figures that the runs check stay put (frame 0
+  opens 25 core edges after the 24th SPI edge in each). So the offsets follow
+  the random stream, which the two simulators draw differently from one
+  seed; the two streams themselves were not compared draw by draw. Command:
+  ``make bench-next NEXT_RUNS="hold_edge resets_core" NEXT_PERIODS=6.25
+  BENCH_SEED=N``.
 - The twelve runs took 24.3 to 35.3 s of wall time in the staging bench
   checks on a loaded machine, against 32.2 s in release 1.2's, close to the
   40 s that the sign-off asks the runs to stay under.
