@@ -48,7 +48,6 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS)): signoff-run-%:
 -include scripts/handoff.mk
 -include scripts/parasitics.mk
 -include scripts/timing_classes.mk
--include scripts/staging.mk
 
 # README picture, scaled from the routed top's picture.
 doc/layout.png: $(BUILD)/viburnum/layout.png

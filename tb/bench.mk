@@ -60,14 +60,26 @@ $(BENCH_DIR)/files.f: $(BENCH_SOURCES)
 
 # SIMULATOR
 # SIM_BENCH comes from tools/tools.mk: $(call SIM_BENCH,FILE_LIST,TOP,SEED,PLUSARGS).
-bench: $(BENCH_DIR)/files.f
+# Every run goes at both core clock grades' periods, since a simulator that rounds the period (as the
+# project's simulator did before the testbench set its own timescale) shows only at 6.25 ns.
+# BENCH_FILES, BENCH_LOGS, BENCH_RUNS and BENCH_PERIODS pick another build, log folder, runs or periods.
+# A failed run shows its first failures and its last, where a run's own closing checks stand.
+BENCH_PERIODS ?= 7.142 6.25
+BENCH_FILES ?= $(BENCH_DIR)/files.f
+BENCH_LOGS ?= $(BENCH_DIR)
+
+bench: $(BENCH_FILES)
+	@mkdir -p $(BENCH_LOGS)
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_DIR)/$$run.log; start=$$(date +%s.%N); \
-	  $(call SIM_BENCH,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_SEED),+test=$$run +period_ns=$(BENCH_PERIOD_NS)) >$$log 2>&1; status=$$?; \
-	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
-	  if $(BENCH_CHECK); then passed=$$((passed + 1)); echo "$$run: pass ($$seconds s)"; \
-	  else failed=$$((failed + 1)); echo "$$run: FAIL ($$seconds s), see $$log"; grep -m 3 'BENCH FAIL' $$log; fi; \
+	for period in $(BENCH_PERIODS); do \
+	  for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_LOGS)/$$run-$$period.log; start=$$(date +%s.%N); \
+	    $(call SIM_BENCH,$(BENCH_FILES),$(BENCH_TOP),$(BENCH_SEED),+test=$$run +period_ns=$$period) >$$log 2>&1; status=$$?; \
+	    seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	    if $(BENCH_CHECK); then passed=$$((passed + 1)); echo "$$run at $$period ns: pass ($$seconds s)"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$run at $$period ns ($$seconds s), see $$log"; \
+	      { grep -m 3 'BENCH FAIL' $$log; grep 'BENCH FAIL' $$log | tail -n 2; } | awk '!seen[$$0]++'; fi; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 

@@ -1,3 +1,8 @@
+// The kit's cell models, read just before this file, set 1ns/10ps. A simulator
+// that carries the directive on would round the 3.125 ns half period of the
+// 160 MHz clock to 3.13 ns.
+`timescale 1ns/1ps
+
 module viburnum_tb;
 
   import tb_pkg::*;
@@ -801,30 +806,82 @@ module viburnum_tb;
 
   // WORKLOAD
   // Random hits on every frame keep the buffers ahead of the drain, so the
-  // lanes show the link rate from the third header to the last hit.
+  // lanes show the link rate from the header of the third frame to the last
+  // hit. The two frames before the window carry the most hits of the range,
+  // so that the window opens with its first frame already in the buffers.
   task automatic test_workload();
+    int first_frame = -1;
     int last_frame = 0;
     int open_edges;
+    int hits;
     real figure;
-    lanes.measure_frames(2, -1);
     for (int f = 0; f < 48; f++) begin
       open_frame();
       last_frame = model.frame_number;
+      if (f == 0) begin
+        first_frame = (last_frame + 2) % FRAME_NUMBERS;
+        lanes.measure_frames(first_frame, -1);
+        fork
+          check_window_start();
+        join_none
+      end
       open_edges = 24 + $urandom_range(36, 0);
-      random_hits(24 + $urandom_range(40, 0), open_edges - 2, 18);
+      hits = f < 2 ? 64 : 24 + $urandom_range(40, 0);
+      random_hits(hits, open_edges - 2, 18);
       next_edges(open_edges);
       close_frame(f < 47);
     end
-    lanes.measure_frames(2, last_frame);
+    lanes.measure_frames(first_frame, last_frame);
     finish_run();
     figure = lanes.cycles_per_word();
     $display("FIGURE readout_cycles_per_word %0.3f", figure);
-    note($sformatf("throughput window: frames 2 to %0d, %0d idle words inside, buffers full at some time: %0d",
-                   last_frame, lanes.idle_in_window(), buf_full_seen));
+    note($sformatf("throughput window: frames %0d to %0d, %0d idle words inside, buffers full at some time: %0d",
+                   first_frame, last_frame, lanes.idle_in_window(), buf_full_seen));
     if (figure < 0.0)
       fail("no throughput window on the lanes");
     else if (figure > READOUT_CYCLES_PER_WORD)
       fail($sformatf("%0.3f readout cycles per word, more than %0.1f", figure, READOUT_CYCLES_PER_WORD));
+  endtask
+
+  // The window opens when the lane monitor decodes the pair that holds its
+  // header, whose first byte went out four readout periods earlier. By then
+  // every buffer must hold its part of the window's first frame, marker
+  // included, past the pointer synchronizer, which takes two readout periods
+  // after the write. Otherwise the drain waits for words inside the window.
+  task automatic check_window_start();
+    int frame;
+    realtime readable_by;
+    realtime last_marker = 0;
+    int buffers_ready = 0;
+    int hits_ready = 0;
+    logic [31:0] word;
+
+    wait (lanes.measure_first_slot >= 0);
+    frame = lanes.measure_from;
+    readable_by = $realtime - (4 + 2) * READOUT_PERIOD_NS;
+    for (int b = 0; b < COLUMNS; b++) begin
+      foreach (buffer_writes[b][k]) begin
+        if (buffer_writes[b][k].at > readable_by)
+          break;
+        word = buffer_writes[b][k].data;
+        if (int'(word[29:20]) != frame)
+          continue;
+        if (word[3:0] != 4'd0) begin
+          hits_ready++;
+        end else if (word[19:0] == marker_word(b)) begin
+          buffers_ready++;
+          if (buffer_writes[b][k].at > last_marker)
+            last_marker = buffer_writes[b][k].at;
+        end
+      end
+    end
+
+    if (buffers_ready < COLUMNS)
+      fail($sformatf("throughput window opens at frame %0d before the buffers are ahead: %0d of %0d buffers hold the frame past the pointer synchronizer, %0d hits readable",
+                     frame, buffers_ready, COLUMNS, hits_ready));
+    else
+      note($sformatf("throughput window opens at frame %0d with its %0d hits readable in the buffers, the last marker %0.1f ns before the header",
+                     frame, hits_ready, $realtime - 4 * READOUT_PERIOD_NS - last_marker));
   endtask
 
   // FULL FRAME
@@ -968,11 +1025,51 @@ module viburnum_tb;
     finish_run();
   endtask
 
+  // LONG PULSES
+  // A pulse sampled high by k tick periods and one edge more counts exactly
+  // k ticks after its record, whatever the phase of the divided enable. Every
+  // first pulse falls after TOA has saturated, the shortest one edge after,
+  // so only the release of tot_active opens the pixel's counter gate then.
+  localparam int LONG_DIVIDER = 5;
+  localparam int LONG_SECOND_EDGE = 400;
+  localparam int LONG_SECOND_TICKS = 2;
+
+  function automatic int long_ticks(int pixel);
+    return 8 + pixel % 4;
+  endfunction
+
+  // TOT is 1 at the record plus the first pulse's ticks.
+  function automatic void check_long_pulses(int number);
+    observed_frame frame = observed_number(number);
+    int wrong = 0;
+    int column;
+    int pixel;
+    if (frame == null) begin
+      fail($sformatf("long pulse frame %0d never reached the lanes", number));
+      return;
+    end
+    if (frame.hits.size() != COLUMNS * model.pixels)
+      fail($sformatf("long pulse frame %0d has %0d hits on the lanes, expected %0d", number, frame.hits.size(), COLUMNS * model.pixels));
+    foreach (frame.hits[k]) begin
+      column = int'(frame.hits[k][19:17]);
+      pixel = int'(frame.hits[k][16:12]);
+      if (frame.hits[k] != hit_word(column, pixel, TOA_LIMIT, 1 + long_ticks(pixel))) begin
+        if (wrong < 3)
+          fail($sformatf("long pulse frame %0d: %s, expected toa %0d tot %0d", number, word_text(frame.hits[k]),
+                         TOA_LIMIT, 1 + long_ticks(pixel)));
+        wrong++;
+      end
+    end
+    if (wrong > 3)
+      fail($sformatf("long pulse frame %0d: %0d hits in all with the wrong TOA or TOT", number, wrong));
+  endfunction
+
   // COUNTER LIMITS, TOT DIVIDER AND FRAME NUMBER WRAP
   task automatic test_counters();
     longint start;
     int widths [6];
     int longest;
+    int long_frame;
     int frame = 0;
     bit wrapped = 1'b0;
 
@@ -1073,6 +1170,25 @@ module viburnum_tb;
       wait_closed();
     end
     spi_write(ADDR_CONTROL, 16'd0);
+
+    // every pixel: a pulse that outlasts the TOA range, then a second pulse
+    // in the frame, whose ticks must not count
+    spi_write(ADDR_CONTROL, 16'(LONG_DIVIDER));
+    open_frame();
+    start = core_edge;
+    long_frame = model.frame_number;
+    for (int d = 0; d < COLUMNS; d++) begin
+      for (int i = 0; i < model.pixels; i++) begin
+        schedule_pulse(d, i, start + 1, long_ticks(i) * (1 << LONG_DIVIDER) + 1);
+        schedule_pulse(d, i, start + LONG_SECOND_EDGE, LONG_SECOND_TICKS * (1 << LONG_DIVIDER) + 1);
+      end
+    end
+    until_edge(start + LONG_SECOND_EDGE + (LONG_SECOND_TICKS + 1) * (1 << LONG_DIVIDER));
+    close_frame(1'b0);
+    wait_closed();
+    spi_write(ADDR_CONTROL, 16'd0);
+    wait_lanes_quiet();
+    check_long_pulses(long_frame);
 
     // frame number wrap at 1024, with a hit in the frames around it
     while (!(wrapped && frame == 3)) begin
@@ -1957,9 +2073,11 @@ module viburnum_tb;
       next_edges(12);
       close_frame(1'b0);
     end
-    hold_end_frame(1'b0);
-    hold_end_frame(1'b1);
+    hold_end_frame(-1);
+    hold_end_frame(0);
+    hold_end_frame(1);
     finish_run();
+    check_hold_frames();
   endtask
 
   // HOLD END AT A KNOWN EDGE
@@ -1967,10 +2085,21 @@ module viburnum_tb;
   // The 16-cycle pulse, the release of the readout domain at the second
   // clk_ro edge after it and the two core edges of the hold synchronizer
   // then give the edge at which the hold ends. A frame that opens one edge
-  // before it is lost, and one that opens one edge after it arrives whole.
+  // before it is lost. One that opens on that edge arrives whole, since the
+  // end of column sees the hold low at the next edge, and so does one that
+  // opens one edge after it.
+  localparam int RESET_SYNC_EDGES = 2;
+  localparam int HOLD_ATTEMPTS = 4;
+
   bit reset_drop_armed = 1'b0;
   longint reset_drop_edge = -1;
   realtime reset_drop_time = 0;
+
+  typedef struct {
+    frame_record frame;
+    int offset;                                     // open edge after the hold end
+  } hold_frame_t;
+  hold_frame_t hold_frames[$];
 
   always @(lane_data) begin
     if (reset_drop_armed && lane_data === 8'h00 && $realtime == last_core_rise && $realtime != last_readout_rise) begin
@@ -1980,27 +2109,49 @@ module viburnum_tb;
     end
   end
 
-  task automatic hold_end_frame(bit after_end);
+  // Latest end of both buffer holds, in core edges after the edge that starts
+  // the pulse: the pulse, the readout synchronizer, then the slower of the two
+  // hold synchronizers.
+  function automatic longint hold_edges_after_pulse();
+    real slower = core_period_ns > READOUT_PERIOD_NS ? core_period_ns : READOUT_PERIOD_NS;
+    real hold_ns = SOFT_RESET_CYCLES * core_period_ns + RESET_SYNC_EDGES * READOUT_PERIOD_NS + RESET_SYNC_EDGES * slower;
+    return longint'($ceil(hold_ns / core_period_ns));
+  endfunction
+
+  task automatic hold_end_frame(int offset);
     realtime pulse_end;
     realtime readout_release;
     longint hold_end_edge;
     longint open_edge;
     longint limit;
+    longint retry_edge = 0;
     frame_record frame;
     int number;
     int seen;
+    int attempts = 0;
+    bit armed;
     bit found = 1'b0;
 
-    // Lanes that happen to carry a zero byte hide the reset, so it is tried again.
-    for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+    // A zero byte on the lanes hides the reset, so it is tried again. The hits
+    // of an attempt are in double columns 1 to 7 with a TOA of 16 or more,
+    // which leaves no zero byte in a pair of them, and the write goes out once
+    // the header has passed. A retry waits until the last attempt's hold has
+    // surely ended, since a frame that opens during the hold is discarded.
+    while (attempts < HOLD_ATTEMPTS && !found) begin
+      attempts++;
       wait_closed();
+      until_edge(retry_edge);
       open_frame();
-      for (int d = 0; d < COLUMNS - 1; d++)
+      number = model.frame_number;
+      for (int d = 1; d < COLUMNS; d++)
         all_pixels_pulse(core_edge + 1, 2, d);
-      next_edges(6);
+      next_edges(24);
       close_frame(1'b0);
       wait_closed();
-      next_edges(20);
+      limit = core_edge + 2000;
+      while (lanes.last_header_number != number && core_edge < limit)
+        next_edges(4);
+      next_edges(4);
 
       reset_drop_edge = -1;
       seen = spi_last_edges;
@@ -2008,8 +2159,12 @@ module viburnum_tb;
         spi_write(ADDR_SOFT_RESET, 16'h0002);
         begin
           wait (spi_last_edges == seen + 1);
-          reset_drop_armed = 1'b1;
+          armed = lane_data !== 8'h00 && lanes.last_header_number == number && $realtime - lanes.last_word_time < 6 * READOUT_PERIOD_NS;
+          if (!armed)
+            note($sformatf("attempt %0d: lanes idle at the readout reset write", attempts));
+          reset_drop_armed = armed;
           limit = core_edge + READ_CAPTURE_CYCLES + 4;
+          retry_edge = core_edge + READ_CAPTURE_CYCLES + hold_edges_after_pulse() + 1;
           while (reset_drop_edge < 0 && core_edge < limit)
             next_edges(1, LATE_PHASE_NS);
           reset_drop_armed = 1'b0;
@@ -2018,7 +2173,7 @@ module viburnum_tb;
             pulse_end = reset_drop_time + SOFT_RESET_CYCLES * core_period_ns;
             readout_release = last_readout_rise + READOUT_PERIOD_NS * ($floor((pulse_end - last_readout_rise) / READOUT_PERIOD_NS) + 2.0);
             hold_end_edge = reset_drop_edge + longint'($floor((readout_release - reset_drop_time) / core_period_ns)) + 2;
-            open_edge = after_end ? hold_end_edge + 1 : hold_end_edge - 1;
+            open_edge = hold_end_edge + offset;
             until_edge(open_edge - SHUTTER_SYNC_EDGES - 1);
             shutter = 1'b1;
           end
@@ -2041,12 +2196,34 @@ module viburnum_tb;
     frame = expected_frames[$];
     if (frame.number != number)
       fail($sformatf("bench: last expected frame is %0d, not %0d", frame.number, number));
-    frame.dropped = !after_end;
+    frame.dropped = offset < 0;
     frame.droppable = 1'b0;
-    note($sformatf("readout soft reset at edge %0d, hold ends at edge %0d, frame %0d opens at edge %0d",
-                   reset_drop_edge, hold_end_edge, number, open_edge));
+    hold_frames.push_back('{frame: frame, offset: offset});
+    note($sformatf("readout soft reset at edge %0d, seen at attempt %0d, hold ends at edge %0d, frame %0d opens at edge %0d",
+                   reset_drop_edge, attempts, hold_end_edge, number, open_edge));
     traffic_frame(20, 24, 6, 1'b0);
   endtask
+
+  // The scoreboard judges these frames as well. This names the one at fault.
+  function automatic void check_hold_frames();
+    observed_frame seen;
+    string moment;
+    foreach (hold_frames[k]) begin
+      case (hold_frames[k].offset)
+        -1: moment = "one edge before the hold ended";
+        0: moment = "on the edge at which the hold ended";
+        default: moment = "one edge after the hold ended";
+      endcase
+      if (hold_frames[k].offset < 0) begin
+        if (observed_number(hold_frames[k].frame.number) != null)
+          fail($sformatf("frame %0d opened %s and reached the lanes", hold_frames[k].frame.number, moment));
+      end else begin
+        seen = find_observed(hold_frames[k].frame);
+        if (seen == null || seen.hits.size() != hold_frames[k].frame.hits.size())
+          fail($sformatf("frame %0d opened %s and did not reach the lanes whole", hold_frames[k].frame.number, moment));
+      end
+    end
+  endfunction
 
   // WATCHDOG
   // About twice the simulated time of each run.

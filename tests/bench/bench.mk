@@ -118,75 +118,41 @@ case-bench-chip-tot: $(CHIP_BENCH_DIR)/files.f
 
 check-cases: case-bench-chip-tot
 
-# STAGED CHIP TESTBENCH
-# The revision in tb/next, built as the chip testbench with each staged file in place of its locked one.
-# NEXT_RUNS and NEXT_PERIODS pick the runs and the core clock periods. A failed run shows its first
-# failures and its last, where a run's own closing checks stand.
-NEXT_BENCH_DIR = $(BUILD)/tb_next
-NEXT_BENCH_FILES ?= $(NEXT_BENCH_DIR)/files.f
-NEXT_BENCH_LOGS ?= $(NEXT_BENCH_DIR)
-NEXT_RUNS ?= $(BENCH_RUNS)
-NEXT_PERIODS ?= $(BENCH_PERIOD_NS)
-
-.PHONY: bench-next
-
-$(NEXT_BENCH_DIR)/files.f: $(BENCH_DIR)/files.f $(wildcard tb/next/*.sv)
-	mkdir -p $(@D)
-	for file in $$(cat $<); do \
-	  case $$file in tb/*) test -f tb/next/$${file#tb/} && file=tb/next/$${file#tb/};; esac; \
-	  echo $$file; \
-	done > $@
-	grep -q '^tb/next/viburnum_tb.sv$$' $@
-
-bench-next: $(NEXT_BENCH_FILES)
-	@mkdir -p $(NEXT_BENCH_LOGS)
-	@passed=0; failed=0; \
-	for period in $(NEXT_PERIODS); do \
-	  for run in $(NEXT_RUNS); do \
-	    log=$(NEXT_BENCH_LOGS)/$$run-$$period.log; \
-	    $(call SIM_BENCH,$(NEXT_BENCH_FILES),$(BENCH_TOP),$(BENCH_SEED),+test=$$run +period_ns=$$period) >$$log 2>&1; status=$$?; \
-	    if $(BENCH_CHECK); then passed=$$((passed + 1)); echo "$$run at $$period ns: pass"; \
-	    else failed=$$((failed + 1)); echo "FAIL $$run at $$period ns, see $$log"; \
-	      { grep -m 3 'BENCH FAIL' $$log; grep 'BENCH FAIL' $$log | tail -n 2; } | awk '!seen[$$0]++'; fi; \
-	  done; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
-
 # HOLD END CASES
 # Copies of the design whose core-side buffer hold ends one core edge late or one edge early. The
-# staged hold_edge run must fail on each at both grades, on the frame that opens where the hold ends
+# chip testbench's hold_edge run must fail on each at both grades, on the frame that opens where the hold ends
 # (late) or one edge before it (early).
 HOLD_CASES = $(CASES)/hold_edge
 HOLD_CASE_late_end = opened on the edge at which the hold ended and did not reach the lanes whole
 HOLD_CASE_early_end = opened one edge before the hold ended and reached the lanes
 
-case-hold-edge-%: $(NEXT_BENCH_DIR)/files.f
+case-hold-edge-%: $(BENCH_DIR)/files.f
 	@mkdir -p $(HOLD_CASES)/$*
 	sed -f tests/cases/hold_edge/$*.sed rtl/clock_reset.sv > $(HOLD_CASES)/$*/clock_reset.sv
 	! cmp -s rtl/clock_reset.sv $(HOLD_CASES)/$*/clock_reset.sv
 	sed 's#^rtl/clock_reset.sv$$#$(HOLD_CASES)/$*/clock_reset.sv#' $< > $(HOLD_CASES)/$*/files.f
 	! cmp -s $< $(HOLD_CASES)/$*/files.f
-	$(call expect_failure,hold_edge_$*_140,$(MAKE) --no-print-directory bench-next NEXT_BENCH_FILES=$(HOLD_CASES)/$*/files.f \
-		NEXT_BENCH_LOGS=$(HOLD_CASES)/$* NEXT_RUNS=hold_edge NEXT_PERIODS=7.142,$(HOLD_CASE_$*))
-	$(call expect_failure,hold_edge_$*_160,$(MAKE) --no-print-directory bench-next NEXT_BENCH_FILES=$(HOLD_CASES)/$*/files.f \
-		NEXT_BENCH_LOGS=$(HOLD_CASES)/$* NEXT_RUNS=hold_edge NEXT_PERIODS=6.25,$(HOLD_CASE_$*))
+	$(call expect_failure,hold_edge_$*_140,$(MAKE) --no-print-directory bench BENCH_FILES=$(HOLD_CASES)/$*/files.f \
+		BENCH_LOGS=$(HOLD_CASES)/$* BENCH_RUNS=hold_edge BENCH_PERIODS=7.142,$(HOLD_CASE_$*))
+	$(call expect_failure,hold_edge_$*_160,$(MAKE) --no-print-directory bench BENCH_FILES=$(HOLD_CASES)/$*/files.f \
+		BENCH_LOGS=$(HOLD_CASES)/$* BENCH_RUNS=hold_edge BENCH_PERIODS=6.25,$(HOLD_CASE_$*))
 
 check-cases: case-hold-edge-late_end case-hold-edge-early_end
 
-# TOT RELEASE CASE OF THE STAGED TESTBENCH
+# TOT RELEASE CASE OF THE CHIP TESTBENCH
 # The pixel fault of the double column's mutant draw in every pixel, without the assertions, through
-# the staged counters run, whose long pulses must show the second pulse's ticks on the lanes.
-NEXT_TOT_CASE = $(NEXT_BENCH_DIR)/tot_release
-case-next-tot-release: $(NEXT_BENCH_DIR)/files.f
-	@mkdir -p $(NEXT_TOT_CASE)
+# the chip testbench's counters run, whose long pulses must show the second pulse's ticks on the lanes.
+TB_TOT_CASE = $(CASES)/tb_tot_release
+case-tb-tot-release: $(BENCH_DIR)/files.f
+	@mkdir -p $(TB_TOT_CASE)
 	sed -e 's/assign tot_release = tot_active & ~disc_sync;/assign tot_release = tot_active \& disc_sync;/' \
 		-e '/^  gate_covers_change: assert/,/^    rst_n && gate_enable |-> record | hit | tot_active);$$/d' \
-		rtl/pixel.sv > $(NEXT_TOT_CASE)/pixel.sv
-	grep -q '^  assign tot_release = tot_active & disc_sync;$$' $(NEXT_TOT_CASE)/pixel.sv
-	! grep -q 'assert property' $(NEXT_TOT_CASE)/pixel.sv
-	sed 's#^rtl/pixel.sv$$#$(NEXT_TOT_CASE)/pixel.sv#' $< > $(NEXT_TOT_CASE)/files.f
-	! cmp -s $< $(NEXT_TOT_CASE)/files.f
-	$(call expect_failure,next_tot_release,$(MAKE) --no-print-directory bench-next NEXT_BENCH_FILES=$(NEXT_TOT_CASE)/files.f \
-		NEXT_BENCH_LOGS=$(NEXT_TOT_CASE) NEXT_RUNS=counters,long pulse frame)
+		rtl/pixel.sv > $(TB_TOT_CASE)/pixel.sv
+	grep -q '^  assign tot_release = tot_active & disc_sync;$$' $(TB_TOT_CASE)/pixel.sv
+	! grep -q 'assert property' $(TB_TOT_CASE)/pixel.sv
+	sed 's#^rtl/pixel.sv$$#$(TB_TOT_CASE)/pixel.sv#' $< > $(TB_TOT_CASE)/files.f
+	! cmp -s $< $(TB_TOT_CASE)/files.f
+	$(call expect_failure,tb_tot_release,$(MAKE) --no-print-directory bench BENCH_FILES=$(TB_TOT_CASE)/files.f \
+		BENCH_LOGS=$(TB_TOT_CASE) BENCH_RUNS=counters BENCH_PERIODS=7.142,long pulse frame)
 
-check-cases: case-next-tot-release
+check-cases: case-tb-tot-release
