@@ -11,7 +11,7 @@ double_column,exceptions,7
 double_column,hold_slack_ns,0.077981
 double_column,max_delays_ns,4.571
 double_column,period_ns,7.142
-double_column,power_mw,2.42124
+double_column,power_mw,2.41791
 double_column,setup_slack_ns,0.381328
 double_column,synth_cells,3292
 double_column,timed_endpoints,5282
@@ -28,7 +28,7 @@ double_column_160,exceptions,7
 double_column_160,hold_slack_ns,0.077981
 double_column_160,max_delays_ns,7.696
 double_column_160,period_ns,6.25
-double_column_160,power_mw,2.60637
+double_column_160,power_mw,2.60273
 double_column_160,setup_slack_ns,0.229927
 double_column_160,synth_cells,3292
 double_column_160,timed_endpoints,5282
@@ -39,7 +39,7 @@ viburnum,bench_readout_cycles_per_word,2.5
 viburnum,bench_rows,16
 viburnum,cell_area_um2,150559
 viburnum,core_area_um2,1.66445e+06
-viburnum,core_power_mw,28.4225
+viburnum,core_power_mw,28.3995
 viburnum,die_area_um2,6.37562e+06
 viburnum,excepted_endpoints,610
 viburnum,exceptions,40
@@ -48,7 +48,7 @@ viburnum,frame_fill_margin_cycles,-1
 viburnum,hold_slack_ns,0.073265
 viburnum,max_delays_ns,17.142
 viburnum,period_ns,7.142
-viburnum,power_mw,68.368
+viburnum,power_mw,68.2925
 viburnum,setup_slack_ns,0.708365
 viburnum,synth_cells,5448
 viburnum,timed_endpoints,6744
@@ -59,7 +59,7 @@ viburnum_160,bench_readout_cycles_per_word,2.5
 viburnum_160,bench_rows,16
 viburnum_160,cell_area_um2,150559
 viburnum_160,core_area_um2,1.66445e+06
-viburnum_160,core_power_mw,30.6293
+viburnum_160,core_power_mw,30.603
 viburnum_160,die_area_um2,6.37562e+06
 viburnum_160,excepted_endpoints,610
 viburnum_160,exceptions,40
@@ -68,7 +68,7 @@ viburnum_160,frame_fill_margin_cycles,-1
 viburnum_160,hold_slack_ns,0.073265
 viburnum_160,max_delays_ns,23.392
 viburnum_160,period_ns,6.25
-viburnum_160,power_mw,70.5803
+viburnum_160,power_mw,70.4682
 viburnum_160,setup_slack_ns,0.708365
 viburnum_160,synth_cells,5448
 viburnum_160,timed_endpoints,6744
