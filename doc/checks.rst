@@ -16,8 +16,8 @@ shows each check failing on it. A case that passes fails that target.
 Checks
 ------
 
-The status below is that of the release build (Release 1.2): ``make
-signoff`` from a clean checkout of commit 4565028, whose last steps ran ``make
+The status below is that of the release build (Release 1.2.1): ``make
+signoff`` from a clean checkout of commit 2cb9f6b, whose last steps ran ``make
 -k checks`` and ``make checks-160`` on the databases it had just built and
 judged. Every check in the table passed at both grades. Where a figure differs
 between the grades, the 160 MHz one is named.
@@ -77,8 +77,8 @@ between the grades, the 160 MHz one is named.
        reports, added for ``VDD``, ``VSS``, ``VDDA`` and ``VSSA``.
      - 3% of the supply
      - ``check-ir-sum``
-     - passes (``VDD`` 0.205%, ``VSS`` 0.230%, ``VDDA`` 0.836%, ``VSSA``
-       0.857%, and 0.223%, 0.250%, 0.900% and 0.922% at 160 MHz)
+     - passes (``VDD`` 0.205%, ``VSS`` 0.230%, ``VDDA`` 0.835%, ``VSSA``
+       0.856%, and 0.222%, 0.249%, 0.898% and 0.921% at 160 MHz)
    * - Supply pad current
      - DC current of each core supply pad, each I/O supply pad and each lane
        pad, from the top's ``power_mw`` less ``pad_power_mw``, or else from the
@@ -86,7 +86,7 @@ between the grades, the 160 MHz one is named.
      - each pad's DC limit, rated from its abstract and the technology LEF's
        current densities
      - ``check-pad-em``
-     - passes with 28.4 mW without the pads, 30.6 mW at 160 MHz (2.61 mA a
+     - passes with 28.4 mW without the pads, 30.6 mW at 160 MHz (2.60 mA a
        core supply pad, 2.81 mA at 160 MHz, and 13.2 mA at most on an I/O
        supply pad against 140 mA, 3.2 mA against 49.5 mA on an analog pad)
    * - Scan shift
@@ -180,13 +180,25 @@ testbenches, each with a failing case under ``tests/cases`` or a mutated copy:
      - ``bench-column``, ``case-bench-column-tot``, ``bench-chip-tot``,
        ``case-bench-chip-tot``
      - pass; each fails on its ``tot_release`` mutant
+   * - Chip testbench in the project's simulator
+     - Every run of the chip testbench at 7.142 ns and at 6.25 ns, since a
+       simulator that rounds the core clock period shows only at 6.25 ns
+       (Testbench notes, Second revision). The cases end the core-side
+       buffer hold one core edge late and one early in a copy of
+       ``clock_reset``, each run in ``hold_edge`` at both periods, and put
+       the double column's ``tot_release`` mutant in every pixel of a copy
+       without the assertions, run in ``counters``.
+     - ``bench``, ``case-hold-edge-late_end``, ``case-hold-edge-early_end``,
+       ``case-tb-tot-release``
+     - ``bench`` passes 24 of 24 in CI; each case fails as it should in
+       ``make check-cases`` of the release build at both grades and in CI
    * - Power breakdown
      - Both levels' power check split by group and unit, with the clock
        network traced in the DEF that each check read. The instances must add
        up to the report's ``power_mw`` within 0.5%.
      - ``power-breakdown``, ``case-power-breakdown``
-     - passes (68.37 mW, 28.42 mW without the pads, and 70.58 mW and
-       30.63 mW at 160 MHz)
+     - passes (68.29 mW, 28.40 mW without the pads, and 70.47 mW and
+       30.60 mW at 160 MHz)
 
 ``make extraction-compare`` and ``make next-state-activity`` write figures
 for the records and judge nothing, but stop on an input that they cannot read
@@ -202,7 +214,7 @@ pessimistic by up to 131.1 ps and 58.4 ps (setup on ``all_done``). That
 optimism came from the stitched SPEF, which lost the couplings at the cells'
 pins on the double columns' port nets. With the stitching corrected
 (``case-stitch-spef-coupling``), the release 1.1 databases gave at most
-5.0 ps of optimism. On the release 1.2 build both grades give the same
+5.0 ps of optimism. On the release 1.2 and 1.2.1 builds both grades give the same
 comparison: at most 6.8 ps of optimism at slow and 5.6 ps at fast. The
 pessimism of ``all_done`` (70.1 ps and 27.4 ps in hold) is the clock
 reconvergence credit of paths that leave a double column and come back into

@@ -13,7 +13,7 @@ signed layout found, fixed in the flow. Row 24 is the RTL change of release
 31 faults that the work on release 1.1 found in the project's own checks.
 Row 32 is a finding of the review of release 1.1, and rows 33 to 36 what the
 160 MHz grade of release 1.2 found. Rows 37 to 39 are the fixes of the
-testbench revision staged for the lock after release 1.2.
+testbench's second revision, which release 1.2.1 adopts.
 
 The status gives the result of the run that covers the row. The testbench
 runs named below are those of the chip testbench. They ran, and passed, in
@@ -21,7 +21,9 @@ the whole sign-off run of the double column on 2026-12-20
 (``build/signoff/double_column/report.json``), on the RTL and on the
 synthesized and routed netlists of the partition from four start states, and
 again in both whole sign-off runs of the release build of commit 5358340,
-which passed (Release 1.0, ``runs/release_1_0.rst``).
+which passed (Release 1.0, ``runs/release_1_0.rst``). The chip testbench's
+second revision ran, and passed, in the four whole runs and the four release
+runs of the release build of commit 2cb9f6b (Release 1.2.1).
 
 .. list-table::
    :header-rows: 1
@@ -377,8 +379,9 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
        and their failing cases
      - pass in the whole runs with the extra benches (30 of 30 at both
        levels); at a release, where only the chip testbench counts, the
-       mutant survives within the bars (Release 1.1, Mutants); the staged
-       revision's own ``counters`` run catches it (row 39)
+       mutant survived within the bars up to release 1.2 (Release 1.1,
+       Mutants); since release 1.2.1 the chip testbench's own ``counters``
+       run catches it (row 39)
    * - 32
      - The release 1.1 hand-off manifest named its commit with two modified
        paths, the renewed record and a test case, so the set did not name a
@@ -419,10 +422,12 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
        discarded, so the lanes stay idle.
      - moderate
      - None in the design, whose behaviour the reference model matches. The
-       testbench is locked and stays as released.
+       testbench's second revision fixes the retry (row 37).
      - the gate-level checks of both 160 MHz configurations
-     - open in the locked testbench, listed in ``signoff/pending``; fixed in
-       the staged revision (row 37)
+     - pass: the gate-level checks of ``double_column_160`` and
+       ``viburnum_160`` pass 24 of 24 in the whole and release runs of
+       release 1.2.1, and the row is off ``signoff/pending`` (Release
+       1.2.1)
    * - 36
      - The top's mutant check at 6.25 ns fails its run without a mutant: with
        the front ends placed by their hits, one idle slot follows the header
@@ -430,24 +435,28 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
        word).
      - moderate
      - None in the design. The same RTL passes the check at 140 MHz, and the
-       double column's passes at 160 MHz.
+       double column's passes at 160 MHz. The testbench's second revision
+       moves the window (row 38).
      - the top's mutant check at 160 MHz
-     - open in the locked testbench, listed in ``signoff/pending``; fixed in
-       the staged revision (row 38)
+     - pass: the top's mutant check at 160 MHz passes in the whole and
+       release runs of release 1.2.1, 2.500 readout cycles per word, and the
+       row is off ``signoff/pending`` (Release 1.2.1)
    * - 37
      - The retry of ``hold_edge`` (row 35) does not wait for the previous
        attempt's buffer hold, so from seed 2 at 6.25 ns every retry's frame
        opens inside the hold and is discarded.
      - moderate
-     - In the staged testbench a retry starts once the hold has ended, from
+     - In the adopted testbench a retry starts once the hold has ended, from
        the stated cycle counts, and the reset is written only while the lanes
        carry a non-zero word. A frame that opens on the hold's last edge is
        added, which a design whose hold ends one edge late fails.
-     - the staging runs' bench and gate-level checks at both levels and
-       grades, 20 seeds at both clocks, ``make case-hold-edge-late_end`` and
-       ``case-hold-edge-early_end``
-     - pass in the staging runs (Testbench revision 2); open in the locked
-       testbench until the lock holds the revision
+     - the bench and gate-level checks of the release 1.2.1 build at both
+       levels and grades, ``make bench`` at 7.142 and 6.25 ns, ``make
+       case-hold-edge-late_end`` and ``case-hold-edge-early_end``
+     - pass: ``hold_edge`` passes in the bench and gate-level checks of
+       all eight runs of release 1.2.1 and in ``make bench`` at both periods;
+       both cases fail at both periods in ``make check-cases`` of that build
+       and in CI
    * - 38
      - The workload's throughput window (row 36) opens on empty buffers where
        the front ends are placed by their hits: the drain's first pair after
@@ -455,25 +464,27 @@ which passed (Release 1.0, ``runs/release_1_0.rst``).
        frame past the pointer synchronizer in time for that slot, so the
        traffic, not the drain, left the idle word.
      - moderate
-     - In the staged testbench the window opens at the third workload frame,
+     - In the adopted testbench the window opens at the third workload frame,
        after two frames of 64 hits, and the run fails when the window opens
        before every buffer holds its first frame past the synchronizer.
-     - the staging runs' bench, gate-level and mutant checks at both grades;
-       the premise check on the old workload fails (Testbench revision 2)
-     - pass in the staging runs, 2.500 readout cycles per word with no idle
-       word at both grades; open in the locked testbench until the lock
-       holds the revision
+     - the bench, gate-level and mutant checks of the release 1.2.1 build at
+       both grades; the premise check on the old workload fails (Testbench
+       revision 2)
+     - pass: 2.500 readout cycles per word with no idle word in the window
+       at both grades, in the whole and release runs of release 1.2.1 and on
+       the mutant check's netlists
    * - 39
      - The ``tot_release`` mutants (row 31) survive the release runs, which
        count only the locked testbench: no run of it gives a pulse that
        outlasts the TOA range and a second pulse in the same frame.
      - moderate
-     - The staged ``counters`` run gives every pixel such pulses and checks
+     - The adopted ``counters`` run gives every pixel such pulses and checks
        that each hit keeps the first pulse's TOT.
-     - the staging runs' mutant checks, counting the testbench alone as a
-       release does, and ``make case-next-tot-release``
-     - pass in the staging runs: 30 of 30 by the testbench alone at both
-       levels and grades
+     - the mutant checks of the release runs of the release 1.2.1 build,
+       which count the testbench alone, and ``make case-tb-tot-release``
+     - pass: 30 of 30 by the chip testbench alone in the release runs of
+       release 1.2.1 at both levels and grades; ``make case-tb-tot-release``
+       fails as it should
 
 The first review also recomputed the following and found them sound:
 

@@ -15,8 +15,8 @@ specification. These notes collect what the board, package, sensor and analog
 teams take from the layout.
 
 One layout serves two core clock grades, 140 MHz and 160 MHz (Core clock
-grades, below), and the sign-off judges it at both. Release 1.2 is the build
-of commit 4565028, and these notes call it run R. ``make signoff`` ran from a
+grades, below), and the sign-off judges it at both. Release 1.2.1 is the build
+of commit 2cb9f6b, and these notes call it run R. ``make signoff`` ran from a
 clean checkout of that commit with an empty build folder and 8 threads. It
 rebuilt both levels from the RTL to GDS and made four whole sign-off runs, one
 for each level at each grade:
@@ -34,19 +34,17 @@ for each level at each grade:
      - ``SIGNOFF PASS``
      - 31 passed
    * - ``double_column_160``
-     - ``SIGNOFF OPEN``
-     - 29 passed, ``gatesim`` open
+     - ``SIGNOFF PASS``
+     - 30 passed
    * - ``viburnum_160``
-     - ``SIGNOFF OPEN``
-     - 28 passed, ``mutants``, ``gatesim`` and ``levels`` open
+     - ``SIGNOFF PASS``
+     - 31 passed
 
-The open items at 160 MHz are those listed in ``signoff/pending``: the
-testbench run ``hold_edge`` from seed 2 in the gate-level check of both
-levels, and the top's mutant check, whose run without a mutant gives 2.501
-readout cycles per word against 2.5. Both lie in the locked testbench at
-6.25 ns and not in the layout (run record "The locked testbench at 160 MHz"),
-and the top's ``levels`` check is open because the double column's run is.
-The release runs are given in the record Release 1.2.
+Both grades are signed off: ``signoff/pending`` is empty, and the four
+``--release`` runs on the same databases also gave ``SIGNOFF PASS``. The release runs are given in the record Release 1.2.1.
+Release 1.2.1 changes the chip testbench alone, so its layout is that of
+release 1.2; its power figures moved slightly, because the power check's
+workload run changed.
 
 Figures that change from one sign-off run to the next (timing margins, power,
 IR drop, clock arrivals) are marked (R) wherever they appear. Where such a
@@ -138,8 +136,9 @@ committed record of the sign-off, so it names a clean work tree.
        wrote is marked as its output.
    * - ``README.txt``
      - The commit, the sign-off verdict of each level at each grade, how each
-       corner's parasitics are timed, and the list of files. While the
-       160 MHz runs are open, it says that not every level passed.
+       corner's parasitics are timed, and the list of files. Where a grade's
+       runs are not all ``SIGNOFF PASS``, it says that not every level passed
+       at that grade.
 
 Parasitics
 ~~~~~~~~~~
@@ -305,7 +304,7 @@ Supplies
 The power comes from the power check of run R at each grade, at the typical
 corner on the testbench's workload run, which runs the core clock at the
 grade's period. Core clock grades, below, gives it by level. The power check
-does not split the pads' 39.95 mW (R) between ``VDD`` and ``IOVDD``. At 3.3 V
+does not split the pads' 39.89 mW (R) between ``VDD`` and ``IOVDD``. At 3.3 V
 it would be 12.1 mA, close to the 13.2 mA above.
 
 The kit names no DC limit for its pad cells, so the pad check rates each
@@ -321,7 +320,7 @@ each grade are given in Core clock grades, below.
 
 ``VDDA`` and ``VSSA`` enter through two pads each on the top side and reach the
 double columns through their TopMetal1 stripes. The ir check's log of the top
-gives 19.4 mW (R) drawn from ``VDDA`` at 140 MHz and 20.9 mW (R) at 160 MHz,
+gives 19.3 mW (R) drawn from ``VDDA`` at 140 MHz and 20.8 mW (R) at 160 MHz,
 which is the eight double columns' whole power, where the front ends take
 7.68 mW. Their drops are therefore well above what the front ends' current
 alone would cause.
@@ -576,22 +575,22 @@ differ (Port budgets, above), and so does the power:
      - 140 MHz
      - 160 MHz
    * - eight double columns with their front ends
-     - 19.37 mW (R)
-     - 20.85 mW (R)
+     - 19.34 mW (R)
+     - 20.82 mW (R)
    * - the top's cells and SRAMs
-     - 9.05 mW (R)
+     - 9.06 mW (R)
      - 9.78 mW (R)
    * - core, without the pad cells
-     - 28.42 mW (R)
-     - 30.63 mW (R)
+     - 28.40 mW (R)
+     - 30.60 mW (R)
    * - pad cells
-     - 39.95 mW (R)
-     - 39.95 mW (R)
+     - 39.89 mW (R)
+     - 39.87 mW (R)
    * - chip
-     - 68.37 mW (R)
-     - 70.58 mW (R)
+     - 68.29 mW (R)
+     - 70.47 mW (R)
    * - DC current of each core supply pad, at 1.32 V
-     - 2.61 mA (R)
+     - 2.60 mA (R)
      - 2.81 mA (R)
 
 The static IR drop of each rail, in % of its 1.2 V, is that of the IR sum
@@ -605,21 +604,21 @@ check on both levels' sign-off reports of each grade:
      - Top, 140 / 160 MHz
      - Sum, 140 / 160 MHz
    * - ``VDD``
-     - 0.030 / 0.035 (R)
+     - 0.030 / 0.034 (R)
      - 0.175 / 0.188 (R)
-     - 0.205 / 0.223, 2.46 / 2.67 mV (R)
+     - 0.205 / 0.222, 2.45 / 2.66 mV (R)
    * - ``VSS``
      - 0.032 / 0.036 (R)
-     - 0.198 / 0.214 (R)
-     - 0.230 / 0.250, 2.76 / 2.99 mV (R)
+     - 0.198 / 0.213 (R)
+     - 0.230 / 0.249, 2.76 / 2.99 mV (R)
    * - ``VDDA``
      - 0.001 / 0.001 (R)
-     - 0.835 / 0.898 (R)
-     - 0.836 / 0.900, 10.02 / 10.82 mV (R)
+     - 0.833 / 0.897 (R)
+     - 0.835 / 0.898, 10.02 / 10.82 mV (R)
    * - ``VSSA``
      - 0.001 / 0.001 (R)
-     - 0.855 / 0.921 (R)
-     - 0.857 / 0.922, 10.32 / 11.12 mV (R)
+     - 0.854 / 0.920 (R)
+     - 0.856 / 0.921, 10.32 / 11.02 mV (R)
 
 Resets
 ------
@@ -791,8 +790,9 @@ pin check to ``checks/port_timing/summary.csv`` in the build, with both gaps
 and both credits, and a table of the largest optimism per pin, the margins
 below and the pin checks whose gap the credit moves by more than 10 ps.
 
-The figures are those of the release 1.2 databases (run R), with the SPEF
-stitched as corrected under Hold optimism on ``shutter_sync``, below. The
+The figures are those of the release 1.2.1 databases (run R), the same as
+release 1.2's, with the SPEF stitched as corrected under Hold optimism on
+``shutter_sync``, below. The
 comparison is the same at both grades (``build/checks/port_timing`` and
 ``build/checks_160/port_timing``). It passes in both modes at both corners,
 with none of the 560 pin checks over 10 ps, since pessimism is judged
