@@ -468,6 +468,18 @@ measure the figure.
      - \-
      - \-
      - `Testbench revision 2 <testbench_revision_2.rst>`__
+   * - ``make signoff`` from a clean checkout of 2cb9f6b (release build),
+       four whole runs and four ``--release`` runs
+     - both
+     - RTL to GDS, four sign-off runs and the checks at both grades, 106
+       minutes: SIGNOFF PASS in all four whole runs and in all four release runs (31 and 32 checks at each grade)
+     - 0.381 / 0.708 (140 MHz), 0.230 / 0.708 (160 MHz)
+     - 0
+     - 0.078 / 0.073
+     - none over the tracks
+     - 0 (deck)
+     - 73,483 / 150,559
+     - `Release 1.2.1 <release_1_2_1.rst>`__
 
 Notes on the columns:
 
@@ -508,6 +520,9 @@ hold (`Chip top: forwarded clock against the lane window
      - 1.443 / 1.197
      - 0.909 / 2.303
    * - release 1.2 build, after the ECO stage
+     - 0.991 / 1.703
+     - 0.704 / 2.522
+   * - release 1.2.1 build, after the ECO stage
      - 0.991 / 1.703
      - 0.704 / 2.522
 
