@@ -13,7 +13,8 @@ signed layout found, fixed in the flow. Row 24 is the RTL change of release
 31 faults that the work on release 1.1 found in the project's own checks.
 Row 32 is a finding of the review of release 1.1, and rows 33 to 36 what the
 160 MHz grade of release 1.2 found. Rows 37 to 39 are the fixes of the
-testbench's second revision, which release 1.2.1 adopts.
+testbench's second revision, which release 1.2.1 adopts. Rows 40 to 42 come
+from the review of the plan of release 1.3, the buffer mask ECO.
 
 The status gives the result of the run that covers the row. The testbench
 runs named below are those of the chip testbench. They ran, and passed, in
@@ -485,6 +486,53 @@ runs of the release build of commit 2cb9f6b (Release 1.2.1).
      - pass: 30 of 30 by the chip testbench alone in the release runs of
        release 1.2.1 at both levels and grades; ``make case-tb-tot-release``
        fails as it should
+   * - 40
+     - Buffer 0 dead, ``BUFFER_MASK`` at 0x01, then a readout soft reset in
+       mid-traffic. The readout hold ends two ``clk_ro`` edges after the
+       readout reset, which are just the two edges that a synchronizer
+       cleared by that reset needs to refill. A readout copy and synchronizer
+       on the readout reset therefore leave the hold at 0x00, while the core
+       copy takes 0x01. End of column 0 writes nothing, the drain waits at
+       buffer 0 for ever, buffers 1 to 7 reach 252 words in the eighth fully
+       hit frame and the matrix stops. A core copy that misses its load in a
+       core soft reset gives the mirror case: buffer 0 is written but never
+       read, fills, and stops column 0.
+     - serious
+     - The synchronizer and both applied copies are cleared by ``rst_n``
+       only. Each copy loads at every edge of its own clock at which its
+       side's buffer hold is asserted, whether or not that side is in reset.
+     - testbench cases with one buffer dead, a mask applied by a core soft
+       reset alone and by a readout soft reset alone, each in mid-traffic,
+       with frame order and every header checked afterwards; a fault copy
+       whose readout copy takes the readout soft reset, which must fail the
+       bench
+     - open: runs of release 1.3 not made yet
+   * - 41
+     - A mask written and applied, then ``rst_n``. The plan had ``rst_n``
+       apply the mask, but ``rst_n`` clears ``BUFFER_MASK``, so the chip
+       reads the dead buffer again and stops within eight fully hit frames.
+       The same happens after every power-up.
+     - minor
+     - ``rst_n`` clears ``BUFFER_MASK`` and both applied copies. A mask is
+       applied only by a soft reset and must be applied again after every
+       ``rst_n``, as the register table states.
+     - testbench case with a mask applied and then ``rst_n``, after which
+       ``BUFFER_MASK`` reads 0 and every buffer is read again
+     - open: runs of release 1.3 not made yet
+   * - 42
+     - The crossing was named from the core's applied copy. That copy
+       changes inside the readout hold on a correct chip, so the planned
+       stability assertion failed correct runs, and it never compared the two
+       copies, so it missed row 40.
+     - minor
+     - The crossing runs from the ``BUFFER_MASK`` register into its
+       two-stage synchronizer on ``clk_ro``. The testbench checks that once
+       both holds have ended, both applied copies act as the register says.
+     - sign-off crossings check of the top at both grades; the copies' check
+       in every testbench run (every buffer write against the applied mask,
+       and at the end of each run equal markers in every unmasked buffer and
+       no word left unread), which the fault copy of row 40 fails
+     - open: runs of release 1.3 not made yet
 
 The first review also recomputed the following and found them sound:
 

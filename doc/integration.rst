@@ -46,6 +46,11 @@ Release 1.2.1 changes the chip testbench alone, so its layout is that of
 release 1.2; its power figures moved slightly, because the power check's
 workload run changed.
 
+Release 1.3 adds a buffer mask to the release 1.2.1 top as an ECO (Buffer
+mask, below). It keeps the pads, pin order, outline and double columns of
+release 1.2.1. No build of release 1.3 has been made yet, so every figure in
+these notes is release 1.2.1's.
+
 Figures that change from one sign-off run to the next (timing margins, power,
 IR drop, clock arrivals) are marked (R) wherever they appear. Where such a
 figure differs between the grades, both are given. The layout figures (skew,
@@ -637,7 +642,8 @@ Resets
    phase from the training pair (Viburnum-ROC interface, Lanes).
 5. Configure over SPI. The configuration chains come out of ``rst_n`` with
    all pixels unmasked and at trim 0, and 160 writes to ``CONFIG_SHIFT`` load
-   them. Then raise ``shutter`` to open the first frame.
+   them. On a release 1.3 chip with a known dead buffer, apply its mask
+   (Buffer mask, below). Then raise ``shutter`` to open the first frame.
 
 The four-state reset check of run R held ``rst_n`` low for 400 ns with every
 clock running. No shorter reset pulse has been simulated.
@@ -669,6 +675,59 @@ of the same reset while it runs is ignored.
 
 The hits of the frames that pass during a soft reset are lost and their
 headers are not sent.
+
+Buffer mask (release 1.3)
+-------------------------
+
+Release 1.3 can leave chosen double columns out of the readout, so that a
+chip with one failed buffer can still be used. The rules are given in the
+Viburnum-ROC interface (Buffer mask).
+
+Software tells the two releases apart by ``REVISION`` (0x0A). A read request
+naming 0x0A is followed by any transaction, whose last 16 bits return the
+value. Release 1.3 returns 1. Release 1.2.1 has no register there and returns
+0. ``CHIP_ID`` is 0x5652 on both.
+
+A buffer whose every word fails parity, as with a dead SRAM read port, stops
+the readout of a release 1.2.1 chip and of a release 1.3 chip without a mask.
+With buffer ``d`` dead, the board sees the following:
+
+- The lanes carry the header of a frame and the hits of double columns 0 to
+  ``d - 1``, and then only idle words. With buffer 0 dead no header is sent
+  at all.
+- ``PARITY_ERRORS`` counts every word that double column ``d`` writes, 33
+  for a fully hit frame, because the drain keeps reading and dropping them.
+- The other buffers fill, their bits in ``STATUS[7:0]`` rise and
+  ``buf_full`` goes high, while the bit of buffer ``d`` stays 0. Their double
+  columns then stop, no new frame opens, and ``FRAME`` stops counting.
+
+After a soft reset, a frame in which every pixel is hit shows which buffer it
+is, because the lanes stop before the hits of double column ``d``. A release
+1.2.1 chip with a dead buffer cannot be read out.
+
+To mask double column ``d`` on a release 1.3 chip:
+
+1. Write ``BUFFER_MASK`` (0x09) with bit ``d`` set, together with the bits
+   of any other dead buffer.
+2. In a later transaction, write ``SOFT_RESET`` (0x02) with bit 1 for a
+   readout soft reset or bit 0 for a core soft reset. Both sides of the
+   buffers apply the mask during the buffer hold that either one starts.
+3. If the readout soft reset was used, take the word phase again from the
+   training pairs. The frame numbers run on. After a core soft reset the
+   frame numbers start again from 0 and the word phase is kept.
+4. Optionally set the mask bits of that double column's pixels in the
+   configuration chain. The masked double column still runs and finishes its
+   frames, and this saves its pixels' power.
+
+``BUFFER_MASK`` reads back the value written whether or not a soft reset has
+applied it, so the lanes are the check that the mask took effect: headers
+follow again, and no hit carries the masked double column. The dead and fill
+times do not change.
+
+``rst_n`` clears ``BUFFER_MASK`` and both sides' applied copies, so after
+power-up and after every ``rst_n`` every buffer is read again and a dead
+buffer stops the readout again. The board must keep the mask, and write and
+apply it with a soft reset after each one.
 
 Test and scan
 -------------
@@ -728,11 +787,12 @@ In test mode ``lane_data[3:0]`` carry the four scan chain outputs and
      - 1,734
 
 The counts (R) are those of the scan chain list of run R, with 724 flops in
-each double column. Within a chain the top's flops run ``clk_core`` first, then
-``spi_sclk``, then ``clk_ro``, with a lockup latch at each change of clock. The
-scan shift check of run R flushed all four chains on the routed netlists. In
-``shift`` the top has 3.768 ns (R) of setup slack at slow and 0.073 ns (R) of
-hold slack at fast, at both grades.
+each double column. In release 1.3 the chains also hold the ECO's new flops,
+and the hand-off's chain list gives their places. Within a chain the top's
+flops run ``clk_core`` first, then ``spi_sclk``, then ``clk_ro``, with a
+lockup latch at each change of clock. The scan shift check of run R flushed
+all four chains on the routed netlists. In ``shift`` the top has 3.768 ns (R)
+of setup slack at slow and 0.073 ns (R) of hold slack at fast, at both grades.
 
 Double column timing view
 -------------------------

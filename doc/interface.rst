@@ -10,6 +10,12 @@ over a mode-0 SPI slave.
 This note gives what is seen at the pins and in the registers. All cycle counts
 are core clock (``clk_core``) cycles unless another clock is named.
 
+Two revisions of the chip are in use. Release 1.3 adds a buffer mask to
+release 1.2.1, so that a double column whose buffer has failed can be left out
+of the readout (Buffer mask, below). Software tells the two apart by
+``REVISION``. Everything else in this note holds for both, and the places
+where release 1.3 differs are marked.
+
 Pins
 ----
 
@@ -302,9 +308,11 @@ hits only after its header, and a hit word belongs to the frame of the last
 header before it.
 
 The header of F is sent once buffer 0 holds a valid word of F or of a later
-frame. Frame G is later than F when (G - F) mod 1024 is 1 to 511. The drain
-ends a double column's part of frame F at a valid marker of F, or at a valid
-word of a later frame, which stays in the buffer for that frame. A valid word
+frame. In release 1.3 the lowest-numbered unmasked buffer takes the place of
+buffer 0 here, and a masked buffer has no part in any frame. Frame G is later
+than F when (G - F) mod 1024 is 1 to 511. The drain ends a double column's
+part of frame F at a valid marker of F, or at a valid word of a later frame,
+which stays in the buffer for that frame. A valid word
 of an earlier frame is dropped without a count. A buffer word that fails either
 parity bit is dropped and counted in ``PARITY_ERRORS``, and its contents are
 never used.
@@ -314,7 +322,8 @@ the next frame's first word ends the part. A frame is lost only when the marker
 lost is the first one after a buffer hold. The drain waits for a buffer through
 at most 7 consecutive frames with no valid word in it (7 x 33 = 231 words fit
 below the full level of 252). A buffer whose every word fails parity, as with a
-stuck SRAM bit, stops the readout.
+dead SRAM read port, stops the readout. In release 1.3 that buffer can be
+masked.
 
 With the buffers never empty the lanes carry one hit or header per 2.5
 ``clk_ro`` cycles. This holds while frames carry five hits or more on average.
@@ -418,7 +427,7 @@ unlisted addresses read 0.
      - ``STATUS``
      - R
      - 0
-     - [7:0] buffer full, one bit a double column; [8] frame open; [9] synchronized shutter
+     - [7:0] buffer full, one bit a double column, 0 for a masked buffer; [8] frame open; [9] synchronized shutter
    * - 0x06
      - ``FRAME``
      - R
@@ -428,12 +437,25 @@ unlisted addresses read 0.
      - ``PARITY_ERRORS``
      - R
      - 0
-     - [7:0] buffer words dropped for parity, wraps at 256; cleared by a readout reset, and a read request within the first 4 core cycles of that reset may return any value
+     - [7:0] buffer words dropped for parity, wraps at 256; cleared by a readout reset, and a read request within the first 4 core cycles of that reset may return any value; a masked buffer is never read and adds nothing
    * - 0x08
      - ``SCRATCH``
      - RW
      - 0
      - [15:0] no function
+   * - 0x09
+     - ``BUFFER_MASK``
+     - RW
+     - 0
+     - release 1.3: [7:0] one bit a double column, 1 leaves that double column
+       out of the readout from the next buffer hold (Buffer mask); cleared by
+       ``rst_n`` only
+   * - 0x0A
+     - ``REVISION``
+     - R
+     - 1
+     - release 1.3: [15:0] the chip's revision, 1; release 1.2.1 reads 0 here,
+       as at any unlisted address
 
 Configuration chain
 -------------------
@@ -480,6 +502,9 @@ soft reset written while the same one is running is ignored.
      - drain, lane serializer; both sides of every buffer
      - all of the core domain
 
+In release 1.3 ``BUFFER_MASK`` is cleared by ``rst_n`` only, and either soft
+reset applies it to both sides of the buffers (Buffer mask, below).
+
 While a domain is in reset its ports accept nothing. The sequencer opens no
 frame, the end of column accepts no hit, the SPI slave ignores transactions
 (``rst_n`` low only), and the lanes carry 0 (readout reset) or idle words
@@ -490,11 +515,95 @@ left reset, so the buffers are emptied together. After the hold every end of
 column drops the hits it is given and writes no marker until one core cycle
 after the next frame opens. Every buffer therefore restarts on the same frame,
 and the drain takes that frame's number from the first valid word of buffer
-0. If buffer 0 holds no valid word of that frame, the drain starts at the next
-one and drops the other buffers' words of the earlier frame. Words already
+0, or in release 1.3 of the lowest-numbered unmasked buffer. If that buffer
+holds no valid word of that frame, the drain starts at the next one and drops
+the other buffers' words of the earlier frame. Words already
 taken by the serializer (at most four) are still sent after a core reset
 starts. The
 hits of the frames in between are lost, and their headers are not sent.
+
+Buffer mask
+-----------
+
+Release 1.3 can leave chosen double columns out of the readout, so that one
+failed buffer no longer stops the chip. A double column is masked by setting
+its bit in ``BUFFER_MASK`` and then starting a core or a readout soft reset.
+The mask stays in force until a later soft reset applies another value, or
+until ``rst_n``.
+
+Each side of the buffers works from its own applied copy of the mask. The
+core side loads its copy from ``BUFFER_MASK``. The readout side loads its copy
+from a two-stage synchronized copy of the register on ``clk_ro``. Each applied
+copy loads at every edge of its own clock at which its side's buffer hold is
+asserted, whether or not that side is itself in reset, and keeps its value at
+every other edge. Both soft resets hold both sides of every buffer (Resets,
+above), so either one applies the mask to both sides. The synchronizer and
+both applied copies are cleared by ``rst_n`` only, never by a soft reset.
+
+A write to ``BUFFER_MASK`` that no soft reset follows changes nothing that the
+buffers, ``STATUS``, ``PARITY_ERRORS``, ``buf_full`` or the lanes show.
+``BUFFER_MASK`` reads back the value written, whether it has been applied or
+not.
+
+The register must be written at least one transaction before the
+``SOFT_RESET`` write that applies it. The slave acts on two transactions at
+least 1.25 us apart (24 bits and one period with ``spi_cs_n`` high, at
+20 MHz), which is far longer than the synchronizer's latency of about 30 ns.
+The buffer holds of a soft reset end about 0.2 us after its ``SOFT_RESET``
+write, and those of ``rst_n`` within a few cycles of its rise, before the
+first transaction after it can complete. A ``BUFFER_MASK`` write can
+therefore never land inside a buffer hold, and every hold applies the value
+of the last write before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - ``BUFFER_MASK`` write, no soft reset after it
+     - The register reads the new value. The applied copies, the buffers,
+       ``STATUS``, ``buf_full`` and the lanes do not change.
+   * - ``BUFFER_MASK`` write, then a core soft reset in a later transaction
+     - Both sides apply the new mask during the hold. Frames, lanes and lost
+       hits are as for any core soft reset (Resets).
+   * - ``BUFFER_MASK`` write, then a readout soft reset in a later
+       transaction
+     - Both sides apply the new mask during the hold. The core domain runs
+       on, and the lanes are as for any readout soft reset (Lanes, Resets).
+   * - ``BUFFER_MASK`` write, then both soft resets in one ``SOFT_RESET``
+       write
+     - Both sides apply the new mask during the hold, which ends once both
+       domains have left reset.
+   * - soft reset, then a ``BUFFER_MASK`` write
+     - The write lands after both holds have ended and changes nothing until
+       the next soft reset.
+   * - soft reset with no ``BUFFER_MASK`` write since the previous soft
+       reset or ``rst_n``
+     - Both sides load the value they already hold, and the mask does not
+       change.
+   * - ``rst_n``, at any time
+     - ``BUFFER_MASK``, the synchronizer and both applied copies are 0, and
+       every buffer is read.
+
+After power-up and after every ``rst_n`` every buffer is read. A mask must
+then be written and applied again by a soft reset.
+
+The end of column of a masked double column writes no word, so its hits and
+its end-of-frame markers are dropped. Its buffer stays empty and never stops
+the double column, and ``STATUS[7:0]`` and ``buf_full`` show it as not full.
+The column still runs and finishes every frame, so the fill and dead times are
+those of Frames. Its pixels can also be masked through the configuration chain
+to save their power.
+
+The drain skips masked buffers. The header of frame F waits for a valid word
+of F, or of a later frame, at the head of the lowest-numbered unmasked
+buffer, and after a buffer hold the drain takes the frame number from that
+buffer. The other rules of Lanes hold for the unmasked buffers in their
+order. A masked buffer is never read, so it adds nothing to
+``PARITY_ERRORS``. With all eight buffers masked no header is sent, and the
+lanes carry idle words, after the training pairs where the readout domain
+was reset.
 
 Test mode
 ---------

@@ -616,7 +616,8 @@ reset, with the pointers at 0, so the buffers are emptied together. After the
 hold every ``end_of_column`` drops the hits it is given and writes no marker
 until one core cycle after the next frame opens. It then loads its frame
 number from the sequencer. The drain takes the frame number from the first
-word of buffer 0. Ending the discard at the opening edge itself is not enough.
+word of buffer 0, or in release 1.3 of the lowest-numbered unmasked buffer.
+Ending the discard at the opening edge itself is not enough.
 If the hold ends as frame F closes with 32 hits pending in column 7 and the
 other columns empty, column 7's last hit of F reaches port A at the edge that
 opens F+1 and its marker one edge later. With the discard ended at the open,
@@ -1307,7 +1308,8 @@ Clock-domain crossings
 No clock groups are declared between the functional clocks. Every crossing
 gets the exception in the table, so that a crossing missing from it shows as
 a failing path. There are no multicycle paths. A bound of one core period is
-7.142 ns in the 140 MHz grade and 6.25 ns in the 160 MHz grade.
+7.142 ns in the 140 MHz grade and 6.25 ns in the 160 MHz grade. Release 1.3
+adds one crossing, given in Release 1.3: buffer mask ECO.
 
 .. list-table::
    :header-rows: 1
@@ -1667,3 +1669,187 @@ The specification's limits carry each level's die area as a goal, so that
 a run on another outline fails. A later RTL change needs a reason
 from a report, a review finding or a failing test, and is recorded in the
 runs with that reason.
+
+Release 1.3: buffer mask ECO
+----------------------------
+
+A buffer whose every word fails parity stops the whole chip. The drain waits
+for that buffer's marker, the other seven buffers fill, and their double
+columns hold back every new frame. One SRAM with a dead read port therefore
+costs the chip, at wafer test and in the field. Release 1.3 lets the board
+leave chosen double columns out of the readout through ``BUFFER_MASK``. It is
+a functional ECO on the routed top of release 1.2.1, not a new
+implementation, and ``REVISION`` tells the two apart. The registers and what
+the ports show are given in :doc:`interface` (Buffer mask).
+
+Function
+~~~~~~~~
+
+A mask acts at both ends of a buffer, and only from a buffer hold on, because
+the hold empties every buffer and restarts all eight on the same frame.
+
+- The ``end_of_column`` of a masked double column writes no word, hit or
+  marker. The change is one gate on its write enable. Its buffer stays empty,
+  so it never reports full and never drops ``hit_ready``. The column runs and
+  finishes frames as before, and the dead and fill times do not change.
+- The drain skips masked buffers when it steps from one buffer to the next.
+  Headers wait for, and the frame number after a hold comes from, the
+  lowest-numbered unmasked buffer. The order of the unmasked buffers (the
+  first, the last and the one after each) is kept in registers of the drain
+  that follow the readout copy one cycle later. The copy changes only during
+  a hold, which lasts at least two ``clk_ro`` edges after the drain leaves
+  reset, so the order is settled before the hold ends. Only the drain's
+  buffer select changes, and it comes from registers, so the head path is
+  not lengthened.
+- With a single unmasked buffer, a part that ends at a word of a later frame
+  is followed by the same buffer. The head then keeps that word for the next
+  header, and the word read behind it stays at the SRAM output. A drain that
+  reloaded the head there, as it does when it moves on to another buffer,
+  would skip the word; the merge model found this case.
+- A masked buffer is never read, so it adds nothing to ``PARITY_ERRORS``, and
+  its full bit in ``STATUS`` and its share of ``buf_full`` stay 0.
+
+The double column is not touched. Its pixels can still be masked through the
+configuration chain, which saves their power.
+
+Applied copies
+~~~~~~~~~~~~~~
+
+Each domain works from its own applied copy of the mask:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Clock
+     - Bits
+     - Loaded
+     - Cleared by
+   * - ``BUFFER_MASK`` in ``register_file``
+     - ``clk_core``
+     - 8
+     - by an SPI write
+     - ``rst_n``
+   * - its synchronizer (``sync_cell``)
+     - ``clk_ro``
+     - 2 x 8
+     - at every edge
+     - ``rst_n``
+   * - core applied copy
+     - ``clk_core``
+     - 8
+     - from the register, at every edge with ``core_buffer_hold`` asserted
+     - ``rst_n``
+   * - readout applied copy
+     - ``clk_ro``
+     - 8
+     - from the synchronizer, at every edge with ``readout_buffer_hold``
+       asserted
+     - ``rst_n``
+
+The core copy drives the eight ``end_of_column`` units, and the readout copy
+drives the drain. The two copies must agree after every
+hold. A buffer that is written but not read fills and stops its column, and a
+buffer that is read but not written keeps the drain waiting for ever, so
+either mismatch brings back the stop that the mask is there to remove.
+
+Each copy therefore loads whether or not its own side is in reset, and neither
+the copies nor the synchronizer take a soft reset. The readout hold ends two
+``clk_ro`` edges after ``readout_rst_n`` is released, which are exactly the
+two edges that a synchronizer cleared by a readout soft reset needs to refill.
+With a readout copy and synchronizer on ``readout_rst_n``, every readout soft
+reset would therefore leave the readout copy at 0x00 while the core copy took
+the new mask (:doc:`design_review`, row 40). With ``rst_n`` as their only
+reset, the synchronizer has held the register's value for over 1.2 us when any
+soft reset starts, so both copies load the same value during the hold.
+
+``rst_n`` clears the register and both copies together, which leaves every
+buffer read. A mask is never applied by ``rst_n`` and must be applied again
+by a soft reset after each one (row 41).
+
+Crossing
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+     - Exception
+     - Reason
+   * - ``BUFFER_MASK`` in ``register_file``
+     - its synchronizer on ``clk_ro``
+     - quasi-static register into a two-stage ``sync_cell``
+     - max delay of one core period, data path only
+     - a level into a synchronizer, bounded like the others. The bits need
+       not arrive on the same edge, because the register is stable for at
+       least 1.25 us before a hold, against about 30 ns of latency.
+
+The crossing is named from the register and not from the core copy. The core
+copy changes inside the readout hold on a correct chip, so a stability check
+on it fails correct runs, and it says nothing about whether the two copies
+agree (row 42). The testbench checks instead that once both holds have
+ended, both applied copies act as the register says. The sign-off's bench
+rules keep a testbench at the chip's pins, and its gate-level and mutant runs
+simulate flat netlists, so the copies are judged where they act: every buffer
+write against the mask applied at the last hold (core copy), and at the end
+of every run, once the drain has stopped, the same number of markers in every
+unmasked buffer and no written word left unread (readout copy).
+
+Verification
+~~~~~~~~~~~~
+
+The reference model and the testbench cases of release 1.3 are written from
+this section and :doc:`interface`. The new cases go into the existing runs,
+because the bench already has twelve runs, the most the sign-off allows, and
+takes 30 to 36 s of its 40 s. The cases are those of
+:doc:`design_review`, rows 40 to 42: a mask applied by a core and by a
+readout soft reset alone in mid-traffic with one buffer dead, a mask followed
+by ``rst_n``, and the copies' check in every run. A fault copy of the
+design, whose readout copy takes the readout soft reset, must fail the bench,
+and so must a copy whose header still waits on buffer 0.
+The merge models gain a masked buffer and a buffer whose every word fails
+parity, and are run before the RTL patch is written.
+
+ECO stage
+~~~~~~~~~
+
+The RTL of release 1.2.1 stays as it is, with ``tb/``, the flow scripts and
+the release 1.2.1 configurations, so make still builds and signs off release
+1.2.1. Release 1.3's RTL change, reference model and testbench cases are
+patches in ``eco/``, which make applies to a copy of the tree.
+
+The ECO is a scripted stage on the routed top database of release 1.2.1:
+
+1. Synthesize the patched RTL.
+2. Copy the patched cones from that netlist into the routed top.
+3. Sweep the gates that no longer drive anything.
+4. Place the new cells in free sites with every start cell locked.
+5. Reroute only the nets that the change touches.
+6. Fill, write GDS and extract again.
+
+There are no spare cells, so the base layers change, but no start cell moves.
+The double column's database, views and sign-off of release 1.2.1 stand.
+
+The ECO adds about 40 flops (plan), 8 for each of the register, the two
+synchronizer stages and the two copies, which is about 0.1% of utilization.
+They are scan flops. Each joins a chain inside the run of flops on its own
+clock, and no chain ends on a synchronizer's first stage. The scan shift
+check and the hand-off's chain lists follow the ECO'd netlist.
+
+The top signs off at each grade under a configuration of its own,
+``signoff/viburnum_eco1.toml`` and ``signoff/viburnum_eco1_160.toml``, each
+with the locked limits of its own name, which are the top's limits at that
+grade. A ``[frozen]`` table holds each to the routed top of release 1.2.1:
+ports, pins, pin order, outline, placement, the clock tree except the new
+flops (listed with their reason) and the layers TopMetal1 and TopMetal2. The
+ECO's own targets (cells added, nets rerouted) are bounded in the
+configuration before its first run.
+
+Release 1.3 is signed off when one clean build gives ``SIGNOFF PASS`` for
+``double_column``, ``double_column_160``, ``viburnum_eco1`` and
+``viburnum_eco1_160``, the project's checks pass on the ECO'd chip at both
+grades, and the hand-off is built from the ECO'd top. No run of release 1.3
+has been made yet. Its figures (cells added, nets rerouted, slack) will be
+given in the release record.
