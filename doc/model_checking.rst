@@ -182,10 +182,14 @@ bound of two fails, so three is reached and is the real bound.
 Results
 -------
 
-Each run was compiled with ``-O2 -mcx16`` and checked with four threads.
-``make model`` took 3 min 20 s to 3 min 50 s in all, including the
-compiles, and the times below vary by about a quarter with the load on the
-machine.
+Each run was compiled with ``-O2 -mcx16``. Runs that must pass are checked
+with four threads. Runs that must fail are checked with one, so that they
+stop at the same shortest counterexample every time. With four threads
+``pipeline_any_marker`` once stopped first at a part that ended before all
+its hits were sent, which is also a fault of that broken drain but not the
+one expected. ``make model`` took 6 min 50 s to 7 min 25 s in all with the
+buffer mask runs below, including the compiles, and the times vary by about a quarter
+with the load on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +371,229 @@ above, and the pipeline model is built from the drain as written.
 No departure from the rules was found. The drain's rollback path, the SRAM
 output that holds its word while idle, and the output queue are checked only
 in the reduced sizes above.
+
+Buffer mask (release 1.3)
+-------------------------
+
+Release 1.3 lets the board leave double columns out of the readout with
+``BUFFER_MASK`` (:doc:`interface`, section Buffer mask). Both models gain the
+applied mask and a dead buffer as constants. With both at 0 they are the
+models above, and every earlier run that must pass gives the same state and
+rule counts as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Model
+     - Meaning
+   * - ``MASK``
+     - both
+     - applied mask at the start of the run, one bit a buffer
+   * - ``HOLD_MASK``
+     - message
+     - mask that the buffer hold applies
+   * - ``DEAD``
+     - both
+     - buffers whose every word fails parity, one bit a buffer
+   * - ``MIDDLE_HITS``
+     - both
+     - hits per frame of the columns between the first and the last, for
+       runs with ``COLUMNS`` = 3
+
+A masked end of column writes no word, and its column still finishes every
+frame. The drain skips masked buffers. The lowest-numbered unmasked buffer
+takes the place of buffer 0 in the rules above, for the header and for the
+first frame after a hold. With every buffer masked the drain never leaves
+its start phase. In the message model each side has its own applied copy
+(``core_mask``, ``readout_mask``), and the hold loads both.
+
+What we had to decide:
+
+- The start state stands for the state just after a hold that applied
+  ``MASK``. ``rst_n`` clears the mask, so on the chip a mask always comes from
+  a soft reset.
+- A dead read port is modelled at the store, so every word written into a
+  dead buffer fails parity. Each word reaches the drain once, so this is the
+  same as a failure at the read. Dead words do not count against
+  ``FAULTS``, and a masked column is given no fault, since it has no word to
+  corrupt.
+- With every buffer masked no header is sent, so the liveness property asks
+  instead that frames keep opening. This shows that masked columns never
+  stop the matrix.
+- The pipeline model does not gate the read enables with the mask. It
+  asserts instead that a masked buffer is never read, which holds because
+  that buffer stays empty.
+- With exactly one buffer unmasked, the buffer after the last part is the
+  current one. A part that ends at a word of a later frame then keeps that
+  word in the head and the word behind it at the SRAM output, with no
+  rollback and no head load. The drain must follow this rule, which came
+  from a counterexample below.
+- A masked buffer between two read ones needs three columns. The runs with
+  ``COLUMNS`` = 3 mask the middle one, or the first one with faults.
+
+Runs that must pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - States
+     - Time
+   * - ``messages_mask_low``
+     - 2 hits, buffer 0 masked
+     - 3,352
+     - < 1 s
+   * - ``messages_mask_high``
+     - 2 hits, buffer 1 masked
+     - 3,352
+     - < 1 s
+   * - ``messages_mask_middle``
+     - 3 columns, 2 hits each, buffer 1 masked
+     - 295,954
+     - 8 s
+   * - ``messages_mask_faults``
+     - 3 columns, 1 hit each, one fault, buffer 0 masked
+     - 408,728
+     - 11 s
+   * - ``messages_all_masked``
+     - 2 hits, every buffer masked
+     - 41
+     - < 1 s
+   * - ``messages_dead_masked``
+     - 2 hits, buffer 0 dead and masked
+     - 3,352
+     - < 1 s
+   * - ``messages_hold_mask``
+     - 2 hits, buffer 0 dead, the hold masks it
+     - 6,413
+     - < 1 s
+   * - ``messages_hold_mask_moves``
+     - 3 columns, 2 hits each, the hold moves the mask from buffer 1 to
+       buffer 0
+     - 592,033
+     - 18 s
+   * - ``pipeline_mask_low``
+     - 2 hits, buffer 0 masked
+     - 45,822
+     - < 1 s
+   * - ``pipeline_mask_high``
+     - 2 hits, buffer 1 masked
+     - 45,822
+     - 1 s
+   * - ``pipeline_mask_middle``
+     - 3 columns, 1 hit each, buffer 1 masked
+     - 2,151,290
+     - 38 s
+   * - ``pipeline_mask_faults``
+     - 1 hit, one fault, buffer 0 masked
+     - 59,176
+     - 1 s
+   * - ``pipeline_all_masked``
+     - 2 hits, every buffer masked
+     - 41
+     - < 1 s
+   * - ``pipeline_dead_masked``
+     - 2 hits, buffer 1 dead and masked
+     - 45,822
+     - 1 s
+
+Runs that must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration or broken rule
+     - Failure
+   * - ``messages_dead``, ``pipeline_dead``
+     - a dead buffer with the mask at 0 (buffer 0 and buffer 1)
+     - deadlock, as :doc:`interface` states
+   * - ``messages_header_on_buffer_0``, ``pipeline_header_on_buffer_0``
+     - buffer 0 masked, and the header and the first frame still wait on
+       buffer 0
+     - deadlock
+   * - ``messages_readout_copy_reset``
+     - buffer 0 dead, and the hold masks it on the core side while the
+       readout copy is cleared by its reset
+     - deadlock
+   * - ``messages_core_copy_reset``
+     - the same with the core copy cleared
+     - deadlock
+   * - ``pipeline_masked_column_writes``
+     - a masked end of column still writes
+     - masked buffer read
+   * - ``pipeline_reload_on_leave``
+     - one buffer unmasked, and a part that ends at a later word reloads the
+       head as in release 1.2.1
+     - head holds the first word of the current buffer
+
+The dead buffer runs give the case that the mask is for. In the message
+model column 1 writes the first of its two hits, which leaves its buffer
+below the room for a hit and a marker. Column 0 has no hit, and its marker
+fails parity in the dead buffer 0. The drain drops the marker and waits for
+a valid word in buffer 0, which never comes. Column 1 cannot take its second
+hit, so no frame opens and the model stops. The same buffer masked passes,
+and so does the run in which the hold masks it after the readout has
+stopped.
+
+The two runs with one copy cleared confirm the dead buffer case of
+:doc:`design_review` for release 1.3. With the readout copy at 0 the drain
+waits at buffer 0, which the core side no longer writes. With the core copy
+at 0 the dead words fill buffer 0, which the drain no longer reads, and
+column 0 stops.
+
+What the mask runs leave out:
+
+- The hold is one step that loads both applied copies. The register, its
+  synchronizer on ``clk_ro``, the load edge of each copy against its own
+  hold and a write that no soft reset follows are left to the testbench and
+  the crossing check.
+- The pipeline model has no hold, so its mask is fixed for the run. A mask
+  changed at a hold is checked in the message model only.
+- The three-column runs mask only the middle or the first buffer. The
+  pipeline's three-column run has one hit per column and frame, because two
+  hits in the outer columns took 183 s for 8.5 million states with an empty
+  middle column and ran past five minutes with two hits in it. A masked
+  column's hits only delay its ``column_done``, which an empty column can
+  raise at any time too, so the drain sees the same cases.
+- A dead buffer is never combined with a fault in another buffer.
+- ``STATUS``, ``buf_full`` and ``PARITY_ERRORS`` are not modelled. That a
+  masked buffer adds nothing to ``PARITY_ERRORS`` follows from the assertion
+  that it is never read.
+
+Counterexamples of the mask and their tests
+-------------------------------------------
+
+Later word with one buffer unmasked
+   Buffer 0 is masked, so buffer 1 alone is read. Frame F has one hit in
+   column 1, and column 1's marker of F is lost. Frame F+1 has one hit in
+   column 1, followed by its marker. The drain sends the header and the hit
+   of F, then reads the hit of F+1 into the head and its marker into the
+   SRAM output. The hit of F+1 ends the part of F, and since the next part
+   is in the same buffer, a drain that reloads the head as in release 1.2.1
+   takes the marker from the SRAM output while the read pointer still
+   points at the hit. The hit of F+1 would be skipped, and the head would
+   run one word ahead of the read pointer from then on. The rule above
+   avoids it.
+
+   Test: ``BUFFER_MASK`` = 0xFE applied by a readout soft reset, a frame F
+   with one hit in double column 0 and that column's marker of F corrupted,
+   then a frame F+1 with two hits in double column 0 sent in consecutive
+   cycles, so that the second is at the SRAM output when the first ends the
+   part of F. Expect the header and hit of F, the header of F+1 and both hits
+   of F+1 once each and in order, and ``PARITY_ERRORS`` up by one.
+
+Dead buffer, then a mask
+   Follows the dead buffer runs. Test: double column 3 dead (every read of
+   buffer 3 fails parity) with ``BUFFER_MASK`` = 0, fully hit frames until
+   ``buf_full`` stays high and no header follows. Then ``BUFFER_MASK`` =
+   0x08 and a readout soft reset. Expect every frame after the hold with its
+   header and the hits of double columns 0 to 2 and 4 to 7 in order, none of
+   column 3, and ``PARITY_ERRORS`` at 0 from the reset on.
+
+Header from a masked buffer 0
+   Test: ``BUFFER_MASK`` = 0x01 applied by a core soft reset, with hits in
+   every double column. Expect a header for every frame, taken from buffer 1
+   after the hold, and no hit of double column 0.

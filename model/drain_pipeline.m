@@ -3,6 +3,7 @@ const
   DEPTH : 2;                      -- words per buffer
   POINTER_STATES : 4;             -- 2 x DEPTH, address and wrap bit
   HITS : 2;                       -- hits per column and frame
+  MIDDLE_HITS : 0;                -- the same for every column between the first and the last
   FRAMES : 16;                    -- frame number modulus
   WINDOW : 7;                     -- FRAMES / 2 - 1, largest "later" distance
   RESERVE : 2;                    -- room needed to take a hit, for the hit and its marker
@@ -10,10 +11,15 @@ const
   QUEUE : 2;                      -- output queue to the serializer, four words in the RTL
   LATENCY : 3;                    -- SRAM read, head register, output queue
   OPENED : 0;                     -- number of the frame opened last
+  MASK : 0;                       -- applied buffer mask, one bit a buffer
+  DEAD : 0;                       -- buffers whose every word fails parity, one bit a buffer
 
   -- Deliberately broken variants, each expected to fail.
   ANY_MARKER_ENDS_PART : false;
   NO_ROLLBACK : false;
+  HEADER_ON_BUFFER_0 : false;
+  MASKED_COLUMN_WRITES : false;
+  RELOAD_ON_LEAVE : false;
 
 type
   column_t : 0..COLUMNS-1;
@@ -22,6 +28,8 @@ type
   frame_t : 0..FRAMES-1;
   index_t : 0..HITS-1;
   count_t : 0..HITS;
+  middle_count_t : 0..MIDDLE_HITS;
+  buffer_or_none_t : 0..COLUMNS;  -- COLUMNS when there is no such buffer
   fault_count_t : 0..FAULTS;
   queue_index_t : 0..QUEUE-1;
   queue_count_t : 0..QUEUE;
@@ -115,6 +123,42 @@ begin
   return later(reference, f);
 end;
 
+-- BUFFER MASK
+
+function masked(c : column_t) : boolean;
+begin
+  return (MASK >> c) % 2 = 1;
+end;
+
+function written(c : column_t) : boolean;
+begin
+  return !masked(c) | MASKED_COLUMN_WRITES;
+end;
+
+function dead(c : column_t) : boolean;
+begin
+  return (DEAD >> c) % 2 = 1;
+end;
+
+function next_unmasked(lowest : buffer_or_none_t) : buffer_or_none_t;
+begin
+  for b : column_t do
+    if b >= lowest & !masked(b) then
+      return b;
+    endif;
+  endfor;
+  return COLUMNS;
+end;
+
+-- Buffer 0 stays current, and is never read, when every buffer is masked.
+function first_buffer() : column_t;
+begin
+  if HEADER_ON_BUFFER_0 | next_unmasked(0) = COLUMNS then
+    return 0;
+  endif;
+  return next_unmasked(0);
+end;
+
 -- Frame numbers are kept relative to the frame opened last, as in the
 -- message model.
 procedure shift(var f : frame_t);
@@ -154,6 +198,9 @@ begin
   assert distance(read_pointer[c], write_pointer[c]) < DEPTH "buffer slot overwritten before it was read";
   assert isundefined(memory[c][slot(write_pointer[c])].kind) "buffer slot written while it holds a word";
   memory[c][slot(write_pointer[c])] := w;
+  if dead(c) then
+    memory[c][slot(write_pointer[c])].parity_ok := false;
+  endif;
   write_pointer[c] := advance(write_pointer[c], 1);
 end;
 
@@ -228,7 +275,7 @@ begin
   endfor;
   phase := START;
   undefine frame;
-  current := 0;
+  current := first_buffer();
   head_valid := false;
   undefine head;
   undefine queue;
@@ -257,14 +304,17 @@ begin
   endfor;
 end;
 
-ruleset hits_left : count_t; hits_right : count_t do
+ruleset hits_left : count_t; hits_right : count_t; hits_middle : middle_count_t do
   rule "frame closes"
     frame_open & forall c : column_t do !marker_due[c] endforall
   ==>
   begin
     frame_open := false;
+    for c : column_t do
+      recorded[c] := hits_middle;
+    endfor;
     recorded[0] := hits_left;
-    recorded[1] := hits_right;
+    recorded[COLUMNS - 1] := hits_right;
   end;
 endruleset;
 
@@ -279,7 +329,7 @@ ruleset c : column_t do
     ==>
     var w : word_t;
     begin
-      if writer[c] = ACTIVE then
+      if writer[c] = ACTIVE & written(c) then
         w.kind := HIT;
         w.frame := writer_frame[c];
         w.index := transferred[c];
@@ -309,11 +359,11 @@ ruleset c : column_t do
 
   ruleset fault : marker_fault_t do
     rule "end of column writes the marker"
-      marker_due[c] & (fault = INTACT | faults_used < FAULTS)
+      marker_due[c] & (fault = INTACT | (faults_used < FAULTS & written(c)))
     ==>
     var w : word_t;
     begin
-      if fault != LOST then
+      if fault != LOST & written(c) then
         w.kind := MARKER;
         w.frame := writer_frame[c];
         undefine w.index;
@@ -347,7 +397,7 @@ ruleset word_ready : boolean do
     good, same, later_word, marker : boolean;
     output_free, drop_bad, start_frame, heading, send_header : boolean;
     reading, send_hit, end_marker, leave, drop_other : boolean;
-    consume, part_done, last_part, head_load, pop : boolean;
+    consume, part_done, last_part, keep_head, head_load, pop : boolean;
     next_buffer : column_t;
     in_head, visible, rollback, taking, read_enable : array [column_t] of boolean;
     issue : array [column_t] of pointer_t;
@@ -388,13 +438,20 @@ ruleset word_ready : boolean do
     endif;
     consume := drop_bad | send_hit | end_marker | drop_other;
     part_done := end_marker | leave;
-    last_part := part_done & current = COLUMNS - 1;
-    if part_done then
-      next_buffer := (current + 1) % COLUMNS;
+    last_part := part_done & next_unmasked(current + 1) = COLUMNS;
+    if last_part then
+      next_buffer := first_buffer();
+    elsif part_done then
+      next_buffer := next_unmasked(current + 1);
     else
       next_buffer := current;
     endif;
-    head_load := !head_valid | consume | leave;
+
+    -- With one buffer unmasked, the part that ends at a later word is followed
+    -- by a header from the same buffer. The head keeps that word and the SRAM
+    -- output keeps the word behind it, or the later word would be skipped.
+    keep_head := leave & next_buffer = current & !RELOAD_ON_LEAVE;
+    head_load := !head_valid | consume | (leave & !keep_head);
 
     if drop_other then
       assert faults_used > 0 "buffers restarted on different frames";
@@ -410,10 +467,11 @@ ruleset word_ready : boolean do
       in_head[b] := head_valid & current = b;
       issue[b] := advance(read_pointer[b], (in_head[b] ? 1 : 0) + (fetched[b] ? 1 : 0));
       visible[b] := issue[b] != write_pointer_sync[b];
-      rollback[b] := leave & current = b & !NO_ROLLBACK;
+      rollback[b] := leave & !keep_head & current = b & !NO_ROLLBACK;
       taking[b] := head_load & next_buffer = b & fetched[b];
       read_enable[b] := visible[b] & (!fetched[b] | taking[b]) & !rollback[b];
       if read_enable[b] then
+        assert !masked(b) "masked buffer read";
         assert distance(read_pointer[b], issue[b]) < distance(read_pointer[b], write_pointer[b])
           "buffer slot read before it was written";
         new_output[b] := memory[b][slot(issue[b])];
@@ -535,5 +593,6 @@ invariant "frame window"
   | (OPENED + FRAMES - frame) % FRAMES <= WINDOW
   | frame = (OPENED + 1) % FRAMES;
 
+-- With every buffer masked no header is sent, and the frames must still open.
 liveness "frames keep flowing"
-  phase = HEADER;
+  phase = HEADER | (MASK = (1 << COLUMNS) - 1 & frame_open);

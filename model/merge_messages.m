@@ -4,17 +4,25 @@ const
   POINTER_STATES : 4;             -- 2 x DEPTH, address and wrap bit
   POINTER_BITS : 2;
   HITS : 2;                       -- hits per column and frame
+  MIDDLE_HITS : 0;                -- the same for every column between the first and the last
   FRAMES : 16;                    -- frame number modulus
   WINDOW : 7;                     -- FRAMES / 2 - 1, largest "later" distance
   RESERVE : 2;                    -- room needed to take a hit, for the hit and its marker
   FAULTS : 0;                     -- corrupted or lost words allowed in one run
   HOLDS : 0;                      -- buffer holds allowed in one run
   OPENED : 0;                     -- number of the frame opened last
+  MASKS : 1 << COLUMNS;           -- mask values, the last one masks every buffer
+  MASK : 0;                       -- buffer mask applied at the start, one bit a buffer
+  HOLD_MASK : 0;                  -- buffer mask applied by the hold
+  DEAD : 0;                       -- buffers whose every word fails parity, one bit a buffer
 
   -- Deliberately broken variants, each expected to fail.
   ANY_MARKER_ENDS_PART : false;
   BINARY_POINTERS : false;
   NO_DISCARD_AFTER_HOLD : false;
+  HEADER_ON_BUFFER_0 : false;
+  CORE_COPY_RESET : false;
+  READOUT_COPY_RESET : false;
 
 type
   column_t : 0..COLUMNS-1;
@@ -23,8 +31,11 @@ type
   frame_t : 0..FRAMES-1;
   index_t : 0..HITS-1;
   count_t : 0..HITS;
+  middle_count_t : 0..MIDDLE_HITS;
   fault_count_t : 0..FAULTS;
   hold_count_t : 0..HOLDS;
+  mask_t : 0..MASKS-1;
+  buffer_or_none_t : 0..COLUMNS;  -- COLUMNS when there is no such buffer
 
   kind_t : enum { HIT, MARKER };
   word_t : record
@@ -56,6 +67,10 @@ var
 
   -- BUFFERS
   memory : array [column_t] of array [slot_t] of word_t;
+
+  -- APPLIED BUFFER MASK
+  core_mask : mask_t;
+  readout_mask : mask_t;
 
   -- DRAIN
   drain_phase : drain_phase_t;
@@ -139,6 +154,36 @@ begin
   return later(reference, frame);
 end;
 
+-- BUFFER MASK
+
+function masked(mask : mask_t; c : column_t) : boolean;
+begin
+  return (mask >> c) % 2 = 1;
+end;
+
+function dead(c : column_t) : boolean;
+begin
+  return (DEAD >> c) % 2 = 1;
+end;
+
+function next_unmasked(lowest : buffer_or_none_t) : buffer_or_none_t;
+begin
+  for c : column_t do
+    if c >= lowest & !masked(readout_mask, c) then
+      return c;
+    endif;
+  endfor;
+  return COLUMNS;
+end;
+
+function first_buffer() : buffer_or_none_t;
+begin
+  if HEADER_ON_BUFFER_0 then
+    return 0;
+  endif;
+  return next_unmasked(0);
+end;
+
 -- WRITER
 
 function room(c : column_t) : 0..DEPTH;
@@ -156,6 +201,9 @@ begin
   assert distance(read_pointer[c], write_pointer[c]) < DEPTH "buffer slot overwritten before it was read";
   assert isundefined(memory[c][slot(write_pointer[c])].kind) "buffer slot written while it holds a word";
   memory[c][slot(write_pointer[c])] := w;
+  if dead(c) then
+    memory[c][slot(write_pointer[c])].parity_ok := false;
+  endif;
   write_pointer[c] := (write_pointer[c] + 1) % POINTER_STATES;
 end;
 
@@ -168,6 +216,7 @@ end;
 
 function head(c : column_t) : word_t;
 begin
+  assert !masked(readout_mask, c) "masked buffer read";
   assert distance(read_pointer[c], write_pointer[c]) > 0 "buffer slot read before it was written";
   assert !isundefined(memory[c][slot(read_pointer[c])].kind) "buffer slot read while it is empty";
   return memory[c][slot(read_pointer[c])];
@@ -188,7 +237,7 @@ begin
   endif;
   last_header := f;
   drain_frame := f;
-  drain_buffer := 0;
+  drain_buffer := first_buffer();
   drain_phase := READING;
 end;
 
@@ -215,7 +264,8 @@ begin
 end;
 
 -- Only a frame older than the first header can still be in a buffer, when
--- buffer 0 held no valid word of it after a hold. That takes a fault.
+-- the first unmasked buffer held no valid word of it after a hold. That takes
+-- a fault.
 procedure drop_earlier(c : column_t; w : word_t);
 begin
   assert faults_used > 0 "buffers restarted on different frames";
@@ -228,7 +278,7 @@ procedure end_part();
 begin
   assert !hit_still_owed(drain_buffer, drain_frame) "part of a frame ended before all its hits were sent";
   undefine last_sent[drain_buffer];
-  if drain_buffer = COLUMNS - 1 then
+  if next_unmasked(drain_buffer + 1) = COLUMNS then
     if !isundefined(first_header) & drain_frame = first_header then
       undefine first_header;
     endif;
@@ -236,7 +286,7 @@ begin
     undefine drain_buffer;
     drain_phase := HEADER;
   else
-    drain_buffer := drain_buffer + 1;
+    drain_buffer := next_unmasked(drain_buffer + 1);
   endif;
 end;
 
@@ -299,6 +349,8 @@ begin
   undefine first_header;
   faults_used := 0;
   holds_used := 0;
+  core_mask := MASK;
+  readout_mask := MASK;
 end;
 
 -- SEQUENCER RULES
@@ -321,14 +373,17 @@ end;
 
 -- The marker is written in the slot after column_done rises, at least two
 -- core cycles before the next frame can close, so a close waits for it.
-ruleset hits_left : count_t; hits_right : count_t do
+ruleset hits_left : count_t; hits_right : count_t; hits_middle : middle_count_t do
   rule "frame closes"
     frame_open & forall c : column_t do !marker_due[c] endforall
   ==>
   begin
     frame_open := false;
+    for c : column_t do
+      recorded[c] := hits_middle;
+    endfor;
     recorded[0] := hits_left;
-    recorded[1] := hits_right;
+    recorded[COLUMNS - 1] := hits_right;
   end;
 endruleset;
 
@@ -345,13 +400,15 @@ ruleset c : column_t do
     begin
       if writer[c] = ACTIVE then
         assert writer_frame[c] = OPENED "end of column stamps the wrong frame";
-        w.kind := HIT;
-        w.frame := writer_frame[c];
-        w.index := transferred[c];
-        w.parity_ok := parity_ok;
-        write_word(c, w);
-        if !parity_ok then
-          faults_used := faults_used + 1;
+        if !masked(core_mask, c) then
+          w.kind := HIT;
+          w.frame := writer_frame[c];
+          w.index := transferred[c];
+          w.parity_ok := parity_ok;
+          write_word(c, w);
+          if !parity_ok then
+            faults_used := faults_used + 1;
+          endif;
         endif;
       endif;
       transferred[c] := transferred[c] + 1;
@@ -374,11 +431,11 @@ ruleset c : column_t do
 
   ruleset fault : marker_fault_t do
     rule "end of column writes the marker"
-      marker_due[c] & (fault = INTACT | faults_used < FAULTS)
+      marker_due[c] & (fault = INTACT | (faults_used < FAULTS & !masked(core_mask, c)))
     ==>
     var w : word_t;
     begin
-      if fault != LOST then
+      if fault != LOST & !masked(core_mask, c) then
         w.kind := MARKER;
         w.frame := writer_frame[c];
         undefine w.index;
@@ -425,31 +482,37 @@ endruleset;
 
 -- DRAIN RULES
 
-rule "drain takes its frame from buffer 0"
-  drain_phase = START & visible(0)
+rule "drain takes its frame from the first buffer"
+  drain_phase = START & first_buffer() != COLUMNS & visible(first_buffer())
 ==>
-var w : word_t;
+var
+  b : column_t;
+  w : word_t;
 begin
-  w := head(0);
+  b := first_buffer();
+  w := head(b);
   if !w.parity_ok then
-    pop(0);
+    pop(b);
   else
     send_header(w.frame);
   endif;
 end;
 
 rule "drain sends the header"
-  drain_phase = HEADER & visible(0)
+  drain_phase = HEADER & first_buffer() != COLUMNS & visible(first_buffer())
 ==>
-var w : word_t;
+var
+  b : column_t;
+  w : word_t;
 begin
-  w := head(0);
+  b := first_buffer();
+  w := head(b);
   if !w.parity_ok then
-    pop(0);
+    pop(b);
   elsif w.frame = drain_frame | later(w.frame, drain_frame) then
     send_header(drain_frame);
   else
-    drop_earlier(0, w);
+    drop_earlier(b, w);
   endif;
 end;
 
@@ -511,6 +574,18 @@ begin
   undefine drain_buffer;
   undefine last_header;
   undefine first_header;
+
+  -- Each applied copy loads while its own side is held.
+  if CORE_COPY_RESET then
+    core_mask := 0;
+  else
+    core_mask := HOLD_MASK;
+  endif;
+  if READOUT_COPY_RESET then
+    readout_mask := 0;
+  else
+    readout_mask := HOLD_MASK;
+  endif;
 end;
 
 -- PROPERTIES
@@ -525,5 +600,6 @@ invariant "end of column frame follows the sequencer"
     writer[c] = DISCARD | writer_frame[c] = expected_writer_frame(c)
   endforall;
 
+-- With every buffer masked no header is sent, and the frames must still open.
 liveness "frames keep flowing"
-  drain_phase = HEADER;
+  drain_phase = HEADER | (readout_mask = MASKS - 1 & frame_open);
