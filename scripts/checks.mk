@@ -9,7 +9,9 @@ CHECK_OPENROAD ?= openroad
 CHECK_ENV = BUILD=$(abspath $(BUILD))
 
 # A level's SDC in a mode: the functional one is the grade's, and shift mode is the same in both grades.
-MODE_SDC = constraints/$(1)_$(2)$(if $(filter func,$(2)),$(GRADE_SUFFIX)).sdc
+# TOP_FUNC_SDC replaces the top's functional SDC, for a top whose ECO adds constraints.
+TOP_FUNC_SDC ?=
+MODE_SDC = $(if $(and $(TOP_FUNC_SDC),$(filter viburnum,$(1)),$(filter func,$(2))),$(TOP_FUNC_SDC),constraints/$(1)_$(2)$(if $(filter func,$(2)),$(GRADE_SUFFIX)).sdc)
 
 # The top reads the same double column views as its flow.
 DOUBLE_COLUMN_LEF ?= $(BUILD)/viburnum/views/double_column.lef

@@ -1,0 +1,179 @@
+# BUFFER MASK ECO
+# Release 1.3 is a functional ECO on the routed top of release 1.2.1. The RTL, reference model and
+# testbench of release 1.2.1 stay as they are; the patches in eco/ are applied to a copy. The ECO'd
+# top is built in a folder laid out like the build folder itself, so that the project's checks run on
+# it unchanged (make checks-eco1).
+ECO1_ROOT = $(BUILD)/eco1
+ECO1_BUILD = $(ECO1_ROOT)/viburnum
+ECO1_SRC = $(ECO1_ROOT)/src
+ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO1_RTL_FILES = $(sort $(notdir $(wildcard rtl/*.sv)) $(shell sed -n 's|^+++ b/rtl/\([a-z_]*\.sv\).*|\1|p' eco/rtl.patch))
+ECO1_RTL = $(ECO1_SRC)/rtl/viburnum_pkg.sv $(addprefix $(ECO1_SRC)/rtl/,$(filter-out viburnum_pkg.sv,$(ECO1_RTL_FILES)))
+ECO1_SDC = constraints/viburnum_func_160.sdc constraints/viburnum_eco1.sdc
+
+.PHONY: eco1-sources eco1-synth eco1-patch eco1-eco eco1-gds eco1-picture eco1-lanes eco1-bench checks-eco1
+eco1-sources: $(ECO1_SRC)/patched
+eco1-synth: $(ECO1_BUILD)/synth/viburnum.v
+eco1-patch: $(ECO1_BUILD)/patch.tcl
+eco1-eco: $(ECO1_BUILD)/eco.odb
+eco1-gds: $(ECO1_BUILD)/viburnum.gds
+eco1-picture: $(ECO1_BUILD)/layout.png
+
+# PATCHED SOURCES
+# The copy is made anew whenever a source or a patch changes, and a patch that does not apply
+# cleanly stops the build.
+$(ECO1_SRC)/patched: $(wildcard rtl/*.sv tb/*.sv) $(ECO1_PATCHES)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+		patch -p1 -s -F0 -N -d $(ECO1_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+# The RTL's stamp changes only with the patched RTL's content, so that a change of the testbench's
+# patches does not remake the layout.
+$(ECO1_ROOT)/rtl.stamp: $(ECO1_SRC)/patched
+	cd $(ECO1_SRC) && sha256sum rtl/*.sv > $(abspath $@).new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The sub-makes below build with release 1.2.1's rules in the ECO's folder, and must not remake the
+# ECO'd database through them.
+ifndef ECO1_INNER
+
+# SYNTHESIS
+# The patched RTL, synthesized exactly as the top of release 1.2.1, with the ECO's crossing added to
+# the constraints. Registers keep their names, which is what the patch goes by.
+$(ECO1_BUILD)/synth/viburnum.v: $(ECO1_ROOT)/rtl.stamp $(ECO1_SDC) tools/synth.tcl $(DOUBLE_COLUMN_LIB_SLOW) \
+		$(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS)
+	mkdir -p $(@D)
+	SYNTH_TOP=viburnum SYNTH_OUT=$(@D) SYNTH_RTL="$(ECO1_RTL)" \
+	SYNTH_LIBERTY="$(VIBURNUM_SYNTH_LIBERTY)" SYNTH_LEF=$(VIBURNUM_PLATFORM)/lef/sg13g2_tech.lef \
+	SYNTH_DONT_USE="$(VIBURNUM_DONT_USE)" SYNTH_BLACKBOX=double_column SYNTH_SDC="$(ECO1_SDC)" \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+
+# PATCH
+# The edit list from the routed netlist of release 1.2.1 to the synthesized netlist of the patched
+# RTL, proved equal to the latter in functional mode before it touches the database. Test mode and
+# scan enable are held low there, because the routed netlist has its scan chains and the new one not.
+ECO1_CELL_LIBERTY = $(VIBURNUM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO1_MACRO_LIBERTY = $(filter-out $(ECO1_CELL_LIBERTY),$(VIBURNUM_SYNTH_LIBERTY))
+ECO1_SCAN_PAIRS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+
+ECO1_HELD_LOW = u_pad_right_test_mode/p2c u_pad_right_scan_en/p2c
+
+$(ECO1_BUILD)/patch.tcl: $(VIBURNUM_BUILD)/eco.odb $(ECO1_BUILD)/synth/viburnum.v scripts/eco_patch.py
+	mkdir -p $(ECO1_BUILD)/reports
+	python3 scripts/eco_patch.py $(ECO1_PATCH_ARGUMENTS) --tcl $@.new --report $(ECO1_BUILD)/reports/patch.txt \
+		--proof $(ECO1_BUILD)/proof 2> $(ECO1_BUILD)/reports/patch.log || { tail -3 $(ECO1_BUILD)/reports/patch.log; exit 1; }
+	mv $@.new $@
+
+# The proof must fail on an edit list whose first endpoint reads a wrong net.
+ECO1_PATCH_ARGUMENTS = $(VIBURNUM_BUILD)/eco.v $(ECO1_BUILD)/synth/viburnum.v --def $(VIBURNUM_BUILD)/eco.def \
+	--cells $(ECO1_CELL_LIBERTY) --liberty $(ECO1_MACRO_LIBERTY) --scan-pairs $(ECO1_SCAN_PAIRS) --hold-low $(ECO1_HELD_LOW)
+.PHONY: case-eco1-patch-proof
+case-eco1-patch-proof: $(ECO1_BUILD)/patch.tcl
+	@mkdir -p $(CASES)/eco1_patch
+	awk '/^eco_endpoint/ && !done { $$NF = "eco1_net_0"; done = 1 } { print }' $< > $(CASES)/eco1_patch/patch.tcl
+	! cmp -s $< $(CASES)/eco1_patch/patch.tcl
+	$(call expect_failure,eco1_patch_proof,python3 scripts/eco_patch.py $(ECO1_PATCH_ARGUMENTS) \
+		--prove-only $(CASES)/eco1_patch/patch.tcl --proof $(CASES)/eco1_patch/proof --tcl /dev/null --report /dev/null,\
+		FAIL eco patch proof)
+check-cases: case-eco1-patch-proof
+
+# ECO STAGE
+# On the routed database of release 1.2.1, which stays as it is.
+$(ECO1_BUILD)/func_160.sdc: $(ECO1_SDC)
+	mkdir -p $(@D)
+	cat $^ > $@
+
+ECO1_STAGE_ENV = $(VIBURNUM_STAGE_ENV) FLOW_BUILD=$(ECO1_BUILD) ECO_START_DB=$(VIBURNUM_BUILD)/eco.odb \
+	ECO_START_CHAINS=$(VIBURNUM_BUILD)/scan_chains.txt ECO_PATCH=$(ECO1_BUILD)/patch.tcl ECO_SDC=$(ECO1_BUILD)/func_160.sdc
+
+$(ECO1_BUILD)/eco.odb: $(ECO1_BUILD)/patch.tcl $(ECO1_BUILD)/func_160.sdc $(VIBURNUM_BUILD)/eco.odb \
+		$(VIBURNUM_BUILD)/scan_chains.txt flow/viburnum_eco1/eco.tcl flow/viburnum/setup.tcl flow/viburnum/scan.tcl
+	mkdir -p $(ECO1_BUILD)/logs
+	rm -f $@
+	$(ECO1_STAGE_ENV) $(PNR) -log $(ECO1_BUILD)/logs/eco.log flow/viburnum_eco1/eco.tcl > /dev/null \
+		|| { grep -m 5 -e ERROR -e Error $(ECO1_BUILD)/logs/eco.log; exit 1; }
+	grep -h "^ECO " $(ECO1_BUILD)/logs/eco.log
+
+# FROZEN EXCEPTIONS
+# The cells that the ECO stage removed and the registers that it added, which the configurations'
+# [frozen] table excepts by name. The committed list must equal the built one.
+ECO1_FROZEN = signoff/viburnum_eco1.frozen.toml
+ECO1_FROZEN_LISTS = --registers $(ECO1_BUILD)/reports/eco.registers.txt --removed $(ECO1_BUILD)/reports/eco.removed.txt
+.PHONY: eco1-frozen check-eco1-frozen
+eco1-frozen: $(ECO1_BUILD)/eco.odb
+	python3 scripts/eco_frozen.py $(ECO1_FROZEN_LISTS) --out $(ECO1_FROZEN)
+
+check-eco1-frozen: $(ECO1_BUILD)/eco.odb
+	python3 scripts/eco_frozen.py $(ECO1_FROZEN_LISTS) --out $(ECO1_FROZEN) --check
+
+# The top's views serve the ECO'd top as they are.
+$(ECO1_BUILD)/views: | $(VIBURNUM_BUILD)/views
+	mkdir -p $(ECO1_BUILD)
+	ln -sfn ../../viburnum/views $@
+
+# GDS, PICTURE AND LANES
+# Release 1.2.1's rules, run on the ECO'd database.
+ECO1_INNER_MAKE = $(MAKE) --no-print-directory ECO1_INNER=1 VIBURNUM_BUILD=$(ECO1_BUILD) -o $(ECO1_BUILD)/eco.odb -o $(DOUBLE_COLUMN_GDS)
+
+# The inner make does not look at the ECO'd database, so the outer one removes what it must remake.
+$(ECO1_BUILD)/viburnum.gds: $(ECO1_BUILD)/eco.odb $(DOUBLE_COLUMN_GDS) flow/viburnum/gds.py flow/viburnum/fill.py | $(ECO1_BUILD)/views
+	rm -f $@
+	$(ECO1_INNER_MAKE) $@
+
+$(ECO1_BUILD)/layout.png: $(ECO1_BUILD)/eco.odb flow/common/picture.tcl | $(ECO1_BUILD)/views
+	rm -f $@
+	$(ECO1_INNER_MAKE) $@
+
+eco1-lanes: $(ECO1_BUILD)/eco.odb | $(ECO1_BUILD)/views
+	$(ECO1_INNER_MAKE) viburnum-lanes
+
+# PROJECT CHECKS
+# The checks of release 1.2.1 at both grades, with the ECO's folder as the build folder: the
+# double column, its views and its sign-off runs are release 1.2.1's, and the top's runs are the
+# ECO configurations'. The functional SDC of the top adds the ECO's crossing.
+ECO1_RUNS = double_column double_column_160
+$(ECO1_ROOT)/view: | $(ECO1_BUILD)/views
+	mkdir -p $(ECO1_ROOT)/signoff
+	ln -sfn ../double_column $(ECO1_ROOT)/double_column
+	ln -sfn ../views $(ECO1_ROOT)/views
+	for run in $(ECO1_RUNS); do ln -sfn ../../signoff/$$run $(ECO1_ROOT)/signoff/$$run; done
+	ln -sfn ../../signoff/viburnum_eco1 $(ECO1_ROOT)/signoff/viburnum
+	ln -sfn ../../signoff/viburnum_eco1_160 $(ECO1_ROOT)/signoff/viburnum_160
+	touch $@
+
+$(ECO1_BUILD)/func.sdc: constraints/viburnum_func.sdc constraints/viburnum_eco1.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+ECO1_CHECKS = $(GRADE_CHECKS) check-port-timing port-timing-summary
+ECO1_CHECK_MAKE = $(ECO1_INNER_MAKE) -k BUILD=$(ECO1_ROOT) TOP_FUNC_SDC='$(ECO1_BUILD)/func$$(GRADE_SUFFIX).sdc'
+
+checks-eco1: $(ECO1_ROOT)/view $(ECO1_BUILD)/func.sdc $(ECO1_BUILD)/func_160.sdc
+	status=0; \
+	$(ECO1_CHECK_MAKE) $(ECO1_CHECKS) check-scan-shift GRADE= || status=1; \
+	$(ECO1_CHECK_MAKE) $(ECO1_CHECKS) GRADE=160 || status=1; \
+	exit $$status
+
+endif
+
+# TESTBENCH
+# The patched testbench on the patched RTL, every run at both grades' periods, as make bench runs
+# release 1.2.1's. ECO1_BENCH_TB=released runs release 1.2.1's own testbench on the patched RTL.
+ECO1_BENCH_DIR = $(ECO1_ROOT)/tb
+ECO1_BENCH_TB ?= patched
+ECO1_TB = $(if $(filter released,$(ECO1_BENCH_TB)),tb,$(ECO1_SRC)/tb)
+ECO1_BENCH_SOURCES = $(ECO1_TB)/tb_pkg.sv $(filter-out %/pixel_frontend.sv,$(ECO1_RTL)) $(BENCH_KIT) \
+	$(ECO1_TB)/pixel_frontend_model.sv $(ECO1_TB)/sram_model.sv $(ECO1_TB)/scoreboard_pkg.sv \
+	$(ECO1_TB)/reference_model.sv $(ECO1_TB)/lane_monitor.sv $(ECO1_TB)/viburnum_tb.sv
+
+$(ECO1_BENCH_DIR)/$(ECO1_BENCH_TB)/files.f: $(ECO1_SRC)/patched
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO1_BENCH_SOURCES) > $@
+
+eco1-bench: $(ECO1_BENCH_DIR)/$(ECO1_BENCH_TB)/files.f
+	$(MAKE) --no-print-directory bench BENCH_FILES=$< BENCH_LOGS=$(ECO1_BENCH_DIR)/$(ECO1_BENCH_TB)
