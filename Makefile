@@ -22,6 +22,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include tests/bench/bench.mk
 -include tests/bench/eco1.mk
+-include tests/bench/eco1_netlist.mk
 -include scripts/checks.mk
 -include scripts/power.mk
 
@@ -40,8 +41,8 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGURATIONS = double_column viburnum_eco1 double_column_160 viburnum_eco1_160
-signoff: frontend-views double_column-views viburnum-gds eco1-gds eco1-sources
-	$(MAKE) -j1 -k $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS)) checks-eco1 GRADE=
+signoff: frontend-views double_column-views viburnum-gds eco1-gds eco1-sources eco1-frozen
+	$(MAKE) -j1 -k $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS)) checks-eco1 eco1-bench-released GRADE=
 
 # Release 1.2.1, which the same commit still builds and signs off.
 SIGNOFF_1_2_1_CONFIGURATIONS = double_column viburnum double_column_160 viburnum_160

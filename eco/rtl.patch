@@ -26,7 +26,7 @@ diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
  
 diff -ruN a/rtl/drain.sv b/rtl/drain.sv
 --- a/rtl/drain.sv	2026-12-21 21:00:27.665932602 +0000
-+++ b/rtl/drain.sv	2026-12-21 21:53:23.685692132 +0000
++++ b/rtl/drain.sv	2026-12-21 22:31:37.274031991 +0000
 @@ -5,6 +5,7 @@
    input  logic                             clk,
    input  logic                             rst_n,
@@ -35,7 +35,7 @@ diff -ruN a/rtl/drain.sv b/rtl/drain.sv
    input  logic [COLUMNS*POINTER_BITS-1:0]  write_pointer_gray,
    output logic [COLUMNS*POINTER_BITS-1:0]  read_pointer_gray,
    output logic [COLUMNS-1:0]               read_enable,
-@@ -26,6 +27,13 @@
+@@ -26,6 +27,15 @@
    logic [9:0]                           frame;
    logic [2:0]                           current;
    logic [2:0]                           next_buffer;
@@ -46,10 +46,12 @@ diff -ruN a/rtl/drain.sv b/rtl/drain.sv
 +  logic [2:0]                           last_next;
 +  logic [COLUMNS-1:0][2:0]              successor_next;
 +  logic [2:0]                           following;        // unmasked buffer after current
++  logic                                 single;           // exactly one buffer unmasked
++  logic                                 single_next;
  
    logic                                 head_valid;       // head holds the first word of buffer current
    logic [31:0]                          head;
-@@ -50,6 +58,7 @@
+@@ -50,6 +60,7 @@
    logic                                 end_marker;
    logic                                 drop_other;
    logic                                 leave;
@@ -57,18 +59,20 @@ diff -ruN a/rtl/drain.sv b/rtl/drain.sv
    logic                                 consume;
    logic                                 part_done;
    logic                                 last_part;
-@@ -91,11 +100,56 @@
+@@ -91,11 +102,77 @@
    assign head_control = head[3:0] == 4'd0;
    assign head_marker = head_control & (head[19:16] == TYPE_MARKER);
  
 +  // UNMASKED BUFFERS
 +  // The mask changes only during a hold, which lasts at least two cycles after the drain leaves
-+  // reset, so the order of the unmasked buffers is kept in registers that follow the mask one
-+  // cycle later. The buffer select then stays as short as with a fixed order. With every
-+  // buffer masked nothing is read and no header is sent.
++  // reset. The order of the unmasked buffers is kept in registers that follow the mask one cycle
++  // later, and the buffer after the current one in a register of its own, which is right from the
++  // second edge of the hold on. The buffer select then comes from registers, as with a fixed
++  // order. With every buffer masked nothing is read and no header is sent.
 +  always_comb begin
 +    first_next = '0;
 +    last_next = '0;
++    single_next = 1'b0;
 +    for (int b = COLUMNS - 1; b >= 0; b--) begin
 +      if (!mask[b]) begin
 +        first_next = 3'(b);
@@ -77,6 +81,11 @@ diff -ruN a/rtl/drain.sv b/rtl/drain.sv
 +    for (int b = 0; b < COLUMNS; b++) begin
 +      if (!mask[b]) begin
 +        last_next = 3'(b);
++      end
++    end
++    for (int b = 0; b < COLUMNS; b++) begin
++      if (mask == ~(COLUMNS'(1) << b)) begin
++        single_next = 1'b1;
 +      end
 +    end
 +  end
@@ -95,16 +104,30 @@ diff -ruN a/rtl/drain.sv b/rtl/drain.sv
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      first_buffer <= '0;
-+      last_buffer <= '0;
-+      successor <= '0;
++      last_buffer <= 3'(COLUMNS - 1);
++      for (int c = 0; c < COLUMNS; c++) begin
++        successor[c] <= 3'(c + 1);
++      end
++      single <= 1'b0;
 +    end else begin
 +      first_buffer <= first_next;
 +      last_buffer <= last_next;
 +      successor <= successor_next;
++      single <= single_next;
 +    end
 +  end
 +
-+  assign following = successor[current];
++  // The reset values are those of a clear mask, which rst_n also gives. In test mode rst_n can
++  // clear the drain without a hold after it.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      following <= 3'd1;
++    end else if (buffer_hold) begin
++      following <= successor[first_buffer];
++    end else if (part_done) begin
++      following <= successor[following];
++    end
++  end
 +
    // MERGE DECISION
    // A word of an earlier frame, or a control word other than a marker, is dropped without a
@@ -117,7 +140,7 @@ diff -ruN a/rtl/drain.sv b/rtl/drain.sv
    assign drop_bad = head_valid & ~head_good;
    assign start_frame = (phase == START) & head_valid & head_good;
    assign heading = (phase == HEADER) & head_valid & head_good;
-@@ -109,8 +163,8 @@
+@@ -109,8 +186,8 @@
  
    assign consume = drop_bad | send_hit | end_marker | drop_other;
    assign part_done = end_marker | leave;
@@ -128,7 +151,7 @@ diff -ruN a/rtl/drain.sv b/rtl/drain.sv
  
    // PHASE AND FRAME
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -121,7 +175,7 @@
+@@ -121,7 +198,7 @@
      end else if (buffer_hold) begin
        phase <= START;
        frame <= '0;
@@ -137,7 +160,7 @@ diff -ruN a/rtl/drain.sv b/rtl/drain.sv
      end else begin
        current <= next_buffer;
        if (start_frame) begin
-@@ -140,7 +194,11 @@
+@@ -140,7 +217,11 @@
    // The head is loaded straight from the SRAM output of the buffer that is read next. That
    // output settles about 5.3 ns after the clock at the slow corner, so nothing but this mux
    // lies between it and a flop.
@@ -145,12 +168,12 @@ diff -ruN a/rtl/drain.sv b/rtl/drain.sv
 +  // With a single unmasked buffer, a part that ends at a later frame's word is followed by the
 +  // same buffer. The head then keeps that word for the next header, and the word read behind it
 +  // stays at the SRAM output.
-+  assign leave_other = leave & (following != current);
++  assign leave_other = leave & ~single;
 +  assign head_load = ~head_valid | consume | leave_other;
    assign next_head = read_data[32*next_buffer +: 32];
    assign next_fetched = fetched[next_buffer];
  
-@@ -179,9 +237,9 @@
+@@ -179,9 +260,9 @@
      assign in_head = head_valid & (current == 3'(b));
      assign issue_pointer = read_pointer + POINTER_BITS'(in_head) + POINTER_BITS'(fetched[b]);
      assign visible = gray(issue_pointer) != write_pointer_sync[POINTER_BITS*b +: POINTER_BITS];

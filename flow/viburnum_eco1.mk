@@ -11,13 +11,14 @@ ECO1_RTL_FILES = $(sort $(notdir $(wildcard rtl/*.sv)) $(shell sed -n 's|^+++ b/
 ECO1_RTL = $(ECO1_SRC)/rtl/viburnum_pkg.sv $(addprefix $(ECO1_SRC)/rtl/,$(filter-out viburnum_pkg.sv,$(ECO1_RTL_FILES)))
 ECO1_SDC = constraints/viburnum_func_160.sdc constraints/viburnum_eco1.sdc
 
-.PHONY: eco1-sources eco1-synth eco1-patch eco1-eco eco1-gds eco1-picture eco1-lanes eco1-bench checks-eco1
+.PHONY: eco1-sources eco1-synth eco1-patch eco1-eco eco1-gds eco1-picture eco1-region eco1-lanes eco1-bench checks-eco1
 eco1-sources: $(ECO1_SRC)/patched
 eco1-synth: $(ECO1_BUILD)/synth/viburnum.v
 eco1-patch: $(ECO1_BUILD)/patch.tcl
 eco1-eco: $(ECO1_BUILD)/eco.odb
 eco1-gds: $(ECO1_BUILD)/viburnum.gds
 eco1-picture: $(ECO1_BUILD)/layout.png
+eco1-region: $(ECO1_BUILD)/region.png
 
 # PATCHED SOURCES
 # The copy is made anew whenever a source or a patch changes, and a patch that does not apply
@@ -65,7 +66,7 @@ ECO1_HELD_LOW = u_pad_right_test_mode/p2c u_pad_right_scan_en/p2c
 
 $(ECO1_BUILD)/patch.tcl: $(VIBURNUM_BUILD)/eco.odb $(ECO1_BUILD)/synth/viburnum.v scripts/eco_patch.py
 	mkdir -p $(ECO1_BUILD)/reports
-	python3 scripts/eco_patch.py $(ECO1_PATCH_ARGUMENTS) --tcl $@.new --report $(ECO1_BUILD)/reports/patch.txt \
+	PYTHONHASHSEED=0 python3 scripts/eco_patch.py $(ECO1_PATCH_ARGUMENTS) --tcl $@.new --report $(ECO1_BUILD)/reports/patch.txt \
 		--proof $(ECO1_BUILD)/proof 2> $(ECO1_BUILD)/reports/patch.log || { tail -3 $(ECO1_BUILD)/reports/patch.log; exit 1; }
 	mv $@.new $@
 
@@ -100,8 +101,9 @@ $(ECO1_BUILD)/eco.odb: $(ECO1_BUILD)/patch.tcl $(ECO1_BUILD)/func_160.sdc $(VIBU
 	grep -h "^ECO " $(ECO1_BUILD)/logs/eco.log
 
 # FROZEN EXCEPTIONS
-# The cells that the ECO stage removed and the registers that it added, which the configurations'
-# [frozen] table excepts by name. The committed list must equal the built one.
+# The cells that the ECO stage removed and the registers and leaf clock buffers that it added, which
+# the configurations' [frozen] table excepts by name. make signoff writes the list from the stage's
+# own lists before the runs, so a changed ECO shows as a change of this committed file.
 ECO1_FROZEN = signoff/viburnum_eco1.frozen.toml
 ECO1_FROZEN_LISTS = --registers $(ECO1_BUILD)/reports/eco.registers.txt --removed $(ECO1_BUILD)/reports/eco.removed.txt
 .PHONY: eco1-frozen check-eco1-frozen
@@ -128,6 +130,13 @@ $(ECO1_BUILD)/viburnum.gds: $(ECO1_BUILD)/eco.odb $(DOUBLE_COLUMN_GDS) flow/vibu
 $(ECO1_BUILD)/layout.png: $(ECO1_BUILD)/eco.odb flow/common/picture.tcl | $(ECO1_BUILD)/views
 	rm -f $@
 	$(ECO1_INNER_MAKE) $@
+
+# The ECO's region, with the cells that it added highlighted, for the release record.
+$(ECO1_BUILD)/region.png: $(ECO1_BUILD)/eco.odb flow/viburnum_eco1/picture.tcl | $(ECO1_BUILD)/views
+	FLOW_DEF=$(ECO1_BUILD)/eco.def FLOW_PICTURE=$@ ECO_CELLS=$(ECO1_BUILD)/reports/eco.added.txt \
+		FLOW_LEFS="$(VIBURNUM_LEFS)" $(VIEW) flow/viburnum_eco1/picture.tcl > $(ECO1_BUILD)/logs/region.log 2>&1 \
+		|| { tail -5 $(ECO1_BUILD)/logs/region.log; exit 1; }
+	grep "^eco picture" $(ECO1_BUILD)/logs/region.log
 
 eco1-lanes: $(ECO1_BUILD)/eco.odb | $(ECO1_BUILD)/views
 	$(ECO1_INNER_MAKE) viburnum-lanes
@@ -177,3 +186,9 @@ $(ECO1_BENCH_DIR)/$(ECO1_BENCH_TB)/files.f: $(ECO1_SRC)/patched
 
 eco1-bench: $(ECO1_BENCH_DIR)/$(ECO1_BENCH_TB)/files.f
 	$(MAKE) --no-print-directory bench BENCH_FILES=$< BENCH_LOGS=$(ECO1_BENCH_DIR)/$(ECO1_BENCH_TB)
+
+# Release 1.2.1's testbench, unchanged, on the patched RTL and on the ECO'd netlist, at both periods.
+.PHONY: eco1-bench-released
+eco1-bench-released:
+	$(MAKE) --no-print-directory eco1-bench ECO1_BENCH_TB=released
+	$(MAKE) --no-print-directory eco1-bench-netlist

@@ -304,12 +304,85 @@ proc nearest {inst candidates} {
     }
     return $best
 }
-dict for {name clock} $register_clocks {
-    set inst [find_inst $name]
-    set source [nearest $inst [dict get $start_flops $clock]]
-    set net [[$source findITerm CLK] getNet]
-    [$inst findITerm CLK] connect $net
-    touch $net
+# The leaf buffers of the start drive at most eight registers each, the design's fanout limit. The new
+# registers therefore get leaf buffers of their own, eight registers at most each, driven from the
+# net that drives the leaf buffer nearest to them, so that they sit at the same depth of the tree as
+# the registers around them. The scan enable is taken the same way, from the nearest start register's
+# leaf of the scan enable tree, and repaired below with the patch's nets.
+set clock_fanout 8
+# The net above the leaf buffer nearest to a register that still drives fewer than eight pins.
+proc clock_parent {inst flops} {
+    lassign [$inst getLocation] x y
+    set order [lsort -real -index 0 [lmap flop $flops {
+        lassign [$flop getLocation] fx fy
+        list [expr {abs($fx - $x) + abs($fy - $y)}] $flop
+    }]]
+    foreach entry $order {
+        set leaf [driver_inst [[[lindex $entry 1] findITerm CLK] getNet]]
+        set parent [[signal_iterm $leaf input] getNet]
+        set loads 0
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads < $::clock_fanout} { return $parent }
+    }
+    error "eco: no clock net with room near [$inst getName]"
+}
+
+proc signal_iterm {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {$direction eq "input" && [$iterm isInputSignal]} { return $iterm }
+        if {$direction eq "output" && [$iterm isOutputSignal]} { return $iterm }
+    }
+    error "eco: [$inst getName] has no $direction pin"
+}
+set clock_buffers {}
+set added_clock_cells {}
+foreach clock [lsort -unique [dict values $register_clocks]] {
+    set pending {}
+    dict for {name domain} $register_clocks {
+        if {$domain eq $clock} { lappend pending [find_inst $name] }
+    }
+    set group_index 0
+    while {[llength $pending]} {
+        set seed [lindex $pending 0]
+        set group [list $seed]
+        set pending [lrange $pending 1 end]
+        while {[llength $group] < $clock_fanout && [llength $pending]} {
+            set next [nearest $seed $pending]
+            lappend group $next
+            set pending [lsearch -all -inline -not -exact $pending $next]
+        }
+        set parent [clock_parent $seed [dict get $start_flops $clock]]
+        set leaf [driver_inst [[[nearest $seed [dict get $start_flops $clock]] findITerm CLK] getNet]]
+        set name "eco1_clock_${clock}_$group_index"
+        set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [signal_iterm $buffer input] connect $parent
+        [signal_iterm $buffer output] connect $net
+        set x 0
+        set y 0
+        foreach inst $group {
+            [$inst findITerm CLK] connect $net
+            lassign [$inst getLocation] ix iy
+            set x [expr {$x + $ix / [llength $group]}]
+            set y [expr {$y + $iy / [llength $group]}]
+            set sce_source [nearest $inst [dict get $start_flops $clock]]
+            set enable [[$sce_source findITerm SCE] getNet]
+            [$inst findITerm SCE] disconnect
+            [$inst findITerm SCE] connect $enable
+            touch $enable
+        }
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        lappend new_insts $buffer
+        lappend added_clock_cells $name
+        touch $parent
+        touch $net
+        puts "ECO clock: $name drives [llength $group] $clock registers from [$parent getName]"
+        incr group_index
+    }
 }
 
 # SCAN
@@ -468,12 +541,16 @@ proc extracted_slacks {} {
 }
 lassign [extracted_slacks] setup hold
 puts [format "ECO routed: setup %.3f ns, hold %.3f ns" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
-for {set round 1} {$round <= 3 && ($setup < 0 || $hold < 0)} {incr round} {
+# The sign-off's extraction of the new wires came out up to 0.6 ns slower than this one on the first
+# layouts, so setup is repaired with a margin here, and slew and load once with the routed wires.
+set setup_margin 0.3
+for {set round 1} {$round <= 3 && ($round == 1 || $setup < $setup_margin || $hold < 0)} {incr round} {
     global_route -start_incremental
     hold_start
     set before [cell_masters]
-    if {$setup < 0} { repair_timing -setup -setup_margin 0.02 }
-    if {$hold < 0} { repair_timing -hold -hold_margin 0.02 }
+    if {$round == 1} { repair_design -slew_margin 20 -cap_margin 20 }
+    if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+    if {$hold < 0.02} { repair_timing -hold -hold_margin 0.02 }
     legalize_new_cells
     set changed {}
     dict for {name master} [cell_masters] {
@@ -490,7 +567,7 @@ for {set round 1} {$round <= 3 && ($setup < 0 || $hold < 0)} {incr round} {
     set previous $setup
     lassign [extracted_slacks] setup hold
     puts [format "ECO round %d: setup %.3f ns, hold %.3f ns" $round [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
-    if {$setup <= $previous && $setup < 0} break
+    if {$setup <= $previous && $round > 1} break
 }
 check_antennas -report_file $build/reports/eco.antenna.rpt
 set rerouted 0
@@ -503,10 +580,16 @@ global_connect
 check_placement
 
 # FIGURES
-set added 0
+set added {}
 foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} { incr added }
+    if {![dict exists $start_cells [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        lappend added [$inst getName]
+    }
 }
+set stream [open $build/reports/eco.added.txt w]
+puts $stream [join [lsort $added] \n]
+close $stream
+set added [llength $added]
 set stream [open $build/reports/eco.figures.txt w]
 puts $stream "cells added: $added"
 puts $stream "cells removed: [llength $removed]"
@@ -516,7 +599,7 @@ set stream [open $build/reports/eco.removed.txt w]
 puts $stream [join [lsort $removed] \n]
 close $stream
 set stream [open $build/reports/eco.registers.txt w]
-puts $stream [join [lsort [lmap inst $new_registers { $inst getName }]] \n]
+puts $stream [join [lsort [concat [lmap inst $new_registers { $inst getName }] $added_clock_cells]] \n]
 close $stream
 puts "ECO cells added $added, removed [llength $removed], nets rerouted $rerouted"
 unset_dont_touch [get_cells *]
