@@ -1,6 +1,7 @@
 # HAND-OFF
 # The views that chip integration takes, made from the signed databases of both levels. Nothing here
 # rebuilds the layout. Every input must already exist, and the folder is made afresh on each run.
+HANDOFF_REVISION ?= 1.2.1
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_SOURCES = $(HANDOFF_WORK)/sources.tsv
@@ -9,7 +10,17 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_FRONTEND_LIBS = $(filter %.lib,$(DC_VIEWS))
 HANDOFF_CLOCK_REPORT = $(BUILD)/checks/clock_report.rst
+HANDOFF_CLOCK_DEF = $(VIBURNUM_BUILD)/eco.def
 HANDOFF_BOND_PADS = 64
+HANDOFF_STUB ?= rtl/pixel_frontend.sv
+
+# The sign-off names the files that it judged from the project's build folder, which is not this
+# build folder when the hand-off runs in the ECO's folder.
+HANDOFF_SIGNOFF_BUILD ?= $(BUILD)
+
+# The top's functional SDC of each grade. A release whose top adds constraints names its own.
+HANDOFF_TOP_FUNC_SDC ?= constraints/viburnum_func.sdc
+HANDOFF_TOP_FUNC_160_SDC ?= constraints/viburnum_func_160.sdc
 
 # A pin of the chip's abstract belongs to the I/O pad within this distance. The GDS puts the bond pad 7 um out.
 HANDOFF_BOND_GAP_UM = 8
@@ -21,24 +32,40 @@ HANDOFF_INPUTS = \
 	$(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS) \
 	$(foreach level,double_column viburnum double_column_160 viburnum_160,$(HANDOFF_SIGNOFF)/$(level)/report.json \
 		$(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef)) \
-	$(HANDOFF_CLOCK_REPORT) views/pixel_frontend.lef $(HANDOFF_FRONTEND_LIBS) rtl/pixel_frontend.sv
+	$(HANDOFF_CLOCK_REPORT) views/pixel_frontend.lef $(HANDOFF_FRONTEND_LIBS) $(HANDOFF_STUB) \
+	$(HANDOFF_TOP_FUNC_SDC) $(HANDOFF_TOP_FUNC_160_SDC)
 
 HANDOFF_PARTS = handoff-copies handoff-clock-report handoff-lef handoff-liberty handoff-netlists handoff-spef \
 	handoff-sdc handoff-bump-map
-.PHONY: handoff handoff-inputs handoff-parts $(HANDOFF_PARTS) handoff-cases
-.NOTPARALLEL: handoff handoff-parts $(HANDOFF_PARTS) handoff-cases
+.PHONY: handoff handoff-1.2.1 handoff-folder handoff-inputs handoff-parts $(HANDOFF_PARTS) handoff-cases
+.NOTPARALLEL: handoff handoff-1.2.1 handoff-folder handoff-parts $(HANDOFF_PARTS) handoff-cases
 
 # Each file of the folder gets a row in the list of sources: $(call handoff_record,FILE,SOURCE,DESCRIPTION)
 define handoff_record
 	@printf '%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" >> $(HANDOFF_SOURCES)
 endef
 
+# RELEASES
+# Release 1.3 is the ECO'd top with release 1.2.1's double column. Its folder is laid out like a build
+# folder, so the rules below run there through the ECO's own make, which never remakes its database.
+# The top takes the ECO's functional SDCs, with the new crossing, and the patched copy of the sources.
+ifndef ECO1_INNER
+handoff: $(ECO1_ROOT)/view $(ECO1_BUILD)/func.sdc $(ECO1_BUILD)/func_160.sdc
+	+$(ECO1_INNER_MAKE) BUILD=$(ECO1_ROOT) HANDOFF_REVISION=1.3 HANDOFF_SIGNOFF_BUILD=$(BUILD) \
+		HANDOFF_STUB=$(ECO1_SRC)/rtl/pixel_frontend.sv HANDOFF_TOP_FUNC_SDC=$(ECO1_BUILD)/func.sdc \
+		HANDOFF_TOP_FUNC_160_SDC=$(ECO1_BUILD)/func_160.sdc HANDOFF_MODEL_SDC=$(ECO1_BUILD)/func_160.sdc \
+		handoff-folder
+endif
+
+handoff-1.2.1: handoff-folder
+
 # Every part is tried, so that one run names all that fails, and only a complete folder gets its manifest.
-handoff: handoff-inputs
+handoff-folder: handoff-inputs
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
 	$(MAKE) --no-print-directory -k handoff-parts
-	python3 scripts/handoff_manifest.py $(HANDOFF) --sources $(HANDOFF_SOURCES) --build $(BUILD) \
+	python3 scripts/handoff_manifest.py $(HANDOFF) --revision $(HANDOFF_REVISION) --sources $(HANDOFF_SOURCES) \
+		--build $(HANDOFF_SIGNOFF_BUILD) \
 		--signoff $(foreach level,double_column viburnum double_column_160 viburnum_160,$(HANDOFF_SIGNOFF)/$(level)/report.json) \
 		--readme scripts/handoff_readme.txt --notes $(HANDOFF_WORK)/double_column.parasitics.txt \
 		$(HANDOFF_WORK)/viburnum.parasitics.txt
@@ -49,7 +76,7 @@ handoff-inputs:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
 		if [ ! -f $$file ]; then echo "FAIL handoff: missing input $$file"; missing=1; fi; \
 	done; \
-	if [ $$missing -ne 0 ]; then echo "make signoff and make clock-report write these. The hand-off builds none of them."; exit 1; fi
+	if [ $$missing -ne 0 ]; then echo "The sign-off and its clock report write these. The hand-off builds none of them."; exit 1; fi
 
 # COPIES
 # The signed layouts and views as they are, and the front end's abstract and stub.
@@ -72,18 +99,23 @@ handoff-copies:
 		cp $$lib $(HANDOFF)/ || exit 1; \
 		printf '%s\t%s\t%s\n' $$(basename $$lib) $$lib "timing model of the analog front end" >> $(HANDOFF_SOURCES); \
 	done
-	cp rtl/pixel_frontend.sv $(HANDOFF)/pixel_frontend.sv
-	$(call handoff_record,pixel_frontend.sv,rtl/pixel_frontend.sv,Verilog stub of the analog front end)
+	cp $(HANDOFF_STUB) $(HANDOFF)/pixel_frontend.sv
+	$(call handoff_record,pixel_frontend.sv,$(HANDOFF_STUB),Verilog stub of the analog front end)
 	cp $(VIBURNUM_BUILD)/scan_chains.txt $(HANDOFF)/viburnum_scan_chains.txt
 	$(call handoff_record,viburnum_scan_chains.txt,$(VIBURNUM_BUILD)/scan_chains.txt,scan chains of the chip in shift order)
 	cp $(DC_BUILD)/reports/scan_chain.txt $(HANDOFF)/double_column_scan_chain.txt
 	$(call handoff_record,double_column_scan_chain.txt,$(DC_BUILD)/reports/scan_chain.txt,scan chain of the double column in shift order)
 
 # CLOCK REPORT
-# A report of another stage than eco would describe a database that the sign-off never judged.
+# A report of another stage than eco would describe a database that the sign-off never judged. The
+# report also gives the start of its DEF's digest, which must be that of the DEF handed off, since
+# release 1.2.1 and the ECO'd top both name theirs eco.
 handoff-clock-report:
 	@grep -q "viburnum/eco\." $(HANDOFF_CLOCK_REPORT) || { \
 		echo "FAIL handoff: $(HANDOFF_CLOCK_REPORT) is not of the eco stage"; grep -m 1 "^Database" $(HANDOFF_CLOCK_REPORT); exit 1; }
+	@digest=$$(sha256sum $(HANDOFF_CLOCK_DEF) | cut -c 1-16); grep -q "SHA-256 $$digest" $(HANDOFF_CLOCK_REPORT) || { \
+		echo "FAIL handoff: $(HANDOFF_CLOCK_REPORT) is not of $(HANDOFF_CLOCK_DEF) ($$digest)"; \
+		grep -m 1 "^Database" $(HANDOFF_CLOCK_REPORT); exit 1; }
 	cp $(HANDOFF_CLOCK_REPORT) $(HANDOFF)/clock_report.rst
 	$(call handoff_record,clock_report.rst,$(HANDOFF_CLOCK_REPORT),clock arrivals with skew and insertion against their limits)
 
@@ -107,11 +139,17 @@ handoff-lef:
 # timer then reads every Liberty file of the folder and holds its pins to the abstract's.
 HANDOFF_LIBERTY_CHECK = $(STA) scripts/handoff_liberty.tcl
 
+# The flow's model script reads the flow's functional SDC. A top whose release adds constraints names
+# its own SDC here, and the project's script reads that one instead.
+HANDOFF_MODEL_SDC ?=
+HANDOFF_MODEL = $(if $(HANDOFF_MODEL_SDC),HANDOFF_SDC=$(HANDOFF_MODEL_SDC))
+HANDOFF_MODEL_SCRIPT = $(if $(HANDOFF_MODEL_SDC),scripts/handoff_model.tcl,flow/viburnum/handoff.tcl)
+
 handoff-liberty:
 	set -- $(HANDOFF_SIGNOFF_CORNERS); for corner in $(HANDOFF_CORNERS); do \
 		$(VIBURNUM_STAGE_ENV) VIBURNUM_DOUBLE_COLUMN_TYP=$(DOUBLE_COLUMN_LIB_TYP) HANDOFF_CORNER=$$corner \
 		HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/viburnum/parasitics/$$1.spef HANDOFF_LIBERTY=$(HANDOFF)/viburnum_$$corner.lib \
-		$(PNR) -log $(HANDOFF_WORK)/logs/liberty.$$corner.log flow/viburnum/handoff.tcl > /dev/null \
+		$(HANDOFF_MODEL) $(PNR) -log $(HANDOFF_WORK)/logs/liberty.$$corner.log $(HANDOFF_MODEL_SCRIPT) > /dev/null \
 			|| { grep -i "error" $(HANDOFF_WORK)/logs/liberty.$$corner.log; exit 1; }; \
 		printf '%s\t%s\t%s\n' viburnum_$$corner.lib $(VIBURNUM_BUILD)/eco.odb "timing model of the chip at $$corner" \
 			>> $(HANDOFF_SOURCES); \
@@ -149,17 +187,24 @@ handoff-spef:
 # against the source constraints by that script in a work folder. The 160 MHz grade adds its own
 # functional files, checked against its own sign-off runs, and shares the shift constraints.
 HANDOFF_PLAIN_SDC = scripts/plain_sdc.py
+HANDOFF_PLAIN_SDC_RUN = python3 $(HANDOFF_PLAIN_SDC) --timer "$(STA)" --build $(BUILD) \
+	--signoff-build $(HANDOFF_SIGNOFF_BUILD) --out $(HANDOFF_WORK)/plain_sdc
 
 handoff-sdc:
 	@if [ ! -f $(HANDOFF_PLAIN_SDC) ]; then \
 		echo "FAIL handoff: $(HANDOFF_PLAIN_SDC) does not exist yet, so no plain SDC is handed off"; exit 1; fi
-	python3 $(HANDOFF_PLAIN_SDC) --timer "$(STA)" --build $(BUILD) --out $(HANDOFF_WORK)/plain_sdc
-	python3 $(HANDOFF_PLAIN_SDC) --timer "$(STA)" --build $(BUILD) --out $(HANDOFF_WORK)/plain_sdc --grade _160 --modes func
+	$(HANDOFF_PLAIN_SDC_RUN) --sdc viburnum_func=$(HANDOFF_TOP_FUNC_SDC)
+	$(HANDOFF_PLAIN_SDC_RUN) --grade _160 --modes func --sdc viburnum_func_160=$(HANDOFF_TOP_FUNC_160_SDC)
 	for level in double_column viburnum; do for mode in func func_160 shift; do for corner in $(HANDOFF_CORNERS); do \
 		file=$(HANDOFF_WORK)/plain_sdc/$${level}_$${mode}_$$corner.sdc; \
 		cp $$file $(HANDOFF)/ || exit 1; \
 		case $$mode in func) what="functional mode at 140 MHz";; func_160) what="functional mode at 160 MHz";; *) what="$$mode mode";; esac; \
-		printf '%s\t%s\t%s\n' $$(basename $$file) constraints/$${level}_$$mode.sdc \
+		case $$level/$$mode in \
+			viburnum/func) source=$(HANDOFF_TOP_FUNC_SDC);; \
+			viburnum/func_160) source=$(HANDOFF_TOP_FUNC_160_SDC);; \
+			*) source=constraints/$${level}_$$mode.sdc;; \
+		esac; \
+		printf '%s\t%s\t%s\n' $$(basename $$file) $$source \
 			"constraints of the $$level in $$what as plain numbers" >> $(HANDOFF_SOURCES); \
 	done; done; done
 
@@ -174,8 +219,8 @@ handoff-bump-map:
 	$(call handoff_record,bump_map.csv,$(VIBURNUM_BUILD)/eco.def,centre of the sensor bump pad of every pixel in die coordinates)
 
 # BAD INPUTS
-# Run on a folder that make handoff wrote. Each check must fail on its case from tests/cases/handoff
-# and say why, and a case that passes fails here.
+# Run on a folder that make handoff-1.2.1 wrote. Each check must fail on its case from
+# tests/cases/handoff and say why, and a case that passes fails here.
 HANDOFF_CASES = $(HANDOFF_WORK)/cases
 
 define handoff_case
@@ -196,6 +241,9 @@ handoff-cases:
 	sed -f tests/cases/handoff/moved_pad.sed $(VIBURNUM_BUILD)/eco.def > $(HANDOFF_CASES)/eco.def
 	! cmp -s $(VIBURNUM_BUILD)/eco.def $(HANDOFF_CASES)/eco.def
 	$(call handoff_case,lef_gds,$(HANDOFF_LEF) $(HANDOFF_CASES)/eco.def $(HANDOFF_CASES)/viburnum.lef,Not in the GDS)
+	$(call handoff_case,clock_database,$(MAKE) --no-print-directory handoff-clock-report HANDOFF=$(HANDOFF_CASES)/folder \
+		HANDOFF_CLOCK_DEF=$(HANDOFF_CASES)/eco.def HANDOFF_SOURCES=$(HANDOFF_CASES)/sources.tsv,\
+		is not of $(HANDOFF_CASES)/eco.def)
 	sed -f tests/cases/handoff/swapped_pins.sed $(HANDOFF)/viburnum.lef > $(HANDOFF_CASES)/swapped.lef
 	! cmp -s $(HANDOFF)/viburnum.lef $(HANDOFF_CASES)/swapped.lef
 	$(call handoff_case,lef_nets,HANDOFF_LEF=$(HANDOFF_CASES)/swapped.lef $(HANDOFF_LEF_CHECK) \
@@ -210,6 +258,7 @@ handoff-cases:
 		has the same tables as viburnum_slow.lib)
 	sed -f tests/cases/handoff/other_gds.sed $(HANDOFF_SIGNOFF)/viburnum/report.json > $(HANDOFF_CASES)/report.json
 	! cmp -s $(HANDOFF_SIGNOFF)/viburnum/report.json $(HANDOFF_CASES)/report.json
-	$(call handoff_case,manifest,python3 scripts/handoff_manifest.py $(HANDOFF) --sources $(HANDOFF_SOURCES) --build $(BUILD) \
+	$(call handoff_case,manifest,python3 scripts/handoff_manifest.py $(HANDOFF) --revision $(HANDOFF_REVISION) \
+		--sources $(HANDOFF_SOURCES) --build $(HANDOFF_SIGNOFF_BUILD) \
 		--signoff $(HANDOFF_SIGNOFF)/double_column/report.json $(HANDOFF_CASES)/report.json \
 		--readme scripts/handoff_readme.txt --out $(HANDOFF_CASES)/manifest,viburnum.gds comes from)

@@ -5,6 +5,7 @@ import csv
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
 import textwrap
@@ -32,6 +33,7 @@ def size(count):
 def main():
     parser = argparse.ArgumentParser(description="Write the hand-off folder's manifest and README.")
     parser.add_argument("folder")
+    parser.add_argument("--revision", required=True, help="the release that the folder holds, such as 1.3")
     parser.add_argument("--sources", required=True, help="rows of file, source and description")
     parser.add_argument("--build", required=True, help="the build folder that the sign-off calls build")
     parser.add_argument("--signoff", nargs="+", required=True, help="the sign-off's report.json of each level")
@@ -41,6 +43,8 @@ def main():
     args = parser.parse_args()
     out = args.out or args.folder
     faults = []
+    if not re.fullmatch(r"\d+(\.\d+)+", args.revision):
+        faults.append(f"revision {args.revision} is not a release number such as 1.3")
 
     # SOURCES
     # A part that ran twice leaves two rows for a file, and the last one counts.
@@ -110,9 +114,9 @@ def main():
 
     with open(os.path.join(out, "manifest.csv"), "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["file", "bytes", "sha256", "source", "signoff", "commit", "tree"])
+        writer.writerow(["file", "bytes", "sha256", "source", "signoff", "revision", "commit", "tree"])
         for name, count, digest, source, judgement, _ in rows:
-            writer.writerow([name, count, digest, source, judgement, commit, tree])
+            writer.writerow([name, count, digest, source, judgement, args.revision, commit, tree])
 
     # README
     width = max(len(row[0]) for row in rows)
@@ -133,8 +137,9 @@ def main():
     parasitics = "\n\n".join(textwrap.fill(open(note).read().strip(), 100) for note in args.notes)
     template = open(args.readme).read()
     with open(os.path.join(out, "README.txt"), "w") as stream:
-        stream.write(template.format(files=table, signoff=levels, parasitics=parasitics, commit=commit, tree=tree))
-    print(f"handoff manifest: {len(rows)} files from commit {commit[:12]} ({tree})")
+        stream.write(template.format(files=table, signoff=levels, parasitics=parasitics, revision=args.revision,
+                                     commit=commit, tree=tree))
+    print(f"handoff manifest: release {args.revision}, {len(rows)} files from commit {commit[:12]} ({tree})")
 
 
 if __name__ == "__main__":

@@ -53,7 +53,14 @@ def libraries(args, level, corner):
     return libs
 
 
-# The sign-off's report holds the digest of the DEF that it extracted.
+# The sign-off's report holds the digest of the DEF that it extracted, by its path from the project's
+# root with the sign-off's build folder as build. An ECO'd top's report also holds its start DEF.
+def judged_path(args, name):
+    if name.startswith("build/"):
+        return os.path.realpath(os.path.join(args.signoff_build, name[len("build/"):]))
+    return os.path.realpath(os.path.join(ROOT, name))
+
+
 def check_signoff_layout(args, level, stage):
     report = os.path.join(args.signoff, level + args.grade, "report.json")
     layout = os.path.join(args.build, level, f"{stage}.def")
@@ -62,7 +69,7 @@ def check_signoff_layout(args, level, stage):
             fail(f"{path} is missing")
     with open(report) as handle:
         inputs = json.load(handle).get("inputs", {})
-    judged = [digest for name, digest in inputs.items() if name.endswith(f"/{level}/{stage}.def")]
+    judged = [digest for name, digest in inputs.items() if judged_path(args, name) == os.path.realpath(layout)]
     with open(layout, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
     if judged != [digest]:
@@ -198,10 +205,24 @@ def main():
     parser.add_argument("--edit", help="sed script applied to each plain SDC before it is checked")
     parser.add_argument("--grade", default="", help="a core clock grade's suffix, such as _160: its functional SDC and "
                         "sign-off runs, and the suffix in the plain files' names")
+    parser.add_argument("--sdc", action="append", default=[], metavar="NAME=FILE",
+                        help="an SDC in place of constraints/NAME.sdc, such as viburnum_func=FILE for a top whose ECO "
+                        "adds constraints")
+    parser.add_argument("--signoff-build", help="the build folder that the sign-off's reports call build (default BUILD)")
     args = parser.parse_args()
     if args.grade and "shift" in args.modes:
         parser.error("the grades share the shift constraints: give --modes func with --grade")
+    names = {f"{level}_{mode}{args.grade}" for level in args.levels for mode in args.modes}
+    sources = {}
+    for item in args.sdc:
+        name, _, path = item.partition("=")
+        if not path:
+            parser.error(f"--sdc takes NAME=FILE, not {item}")
+        if name not in names:
+            parser.error(f"--sdc {name}: this run has no such level and mode ({', '.join(sorted(names))})")
+        sources[name] = os.path.abspath(path)
     args.build = os.path.abspath(args.build)
+    args.signoff_build = os.path.abspath(args.signoff_build or args.build)
     args.out = os.path.abspath(args.out)
     args.column_views = os.path.abspath(args.column_views or os.path.join(args.build, "double_column", "views"))
     args.signoff = os.path.abspath(args.signoff or os.path.join(args.build, "signoff"))
@@ -217,8 +238,10 @@ def main():
                 spef = f"{stage}.spef"
                 if args.parasitics == "signoff":
                     spef = os.path.join(args.signoff, level + args.grade, "parasitics", f"{CORNERS[corner][0]}.spef")
+                stem = f"{level}_{mode}{args.grade}"
+                sdc = sources.get(stem, os.path.join(ROOT, "constraints", f"{stem}.sdc"))
                 design = dict(name=name, level=level, corner=corner, netlist=f"{stage}.v", spef=spef,
-                              sdc=os.path.join(ROOT, "constraints", f"{level}_{mode}{args.grade}.sdc"), libs=libraries(args, level, corner))
+                              sdc=sdc, libs=libraries(args, level, corner))
                 for path in [design["netlist"], design["spef"], design["sdc"]] + design["libs"]:
                     if not os.path.isfile(path):
                         fail(f"{path} is missing")
