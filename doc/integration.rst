@@ -60,11 +60,14 @@ grades, because both read the same databases.
 Hand-off set
 ------------
 
-``make handoff`` writes the hand-off set to ``build/handoff/`` from the
-signed databases of both levels, which are the double column's final stage and
-the top after its ECO stage. It rebuilds no layout, so ``make signoff`` and
-``make clock-report`` must have run first, and it stops if any of their
-outputs is missing. ``README.txt`` and ``manifest.csv`` are written beside
+``make handoff`` writes release 1.3's hand-off set to ``build/eco1/handoff/``
+from the signed databases of both levels, which are the double column's final
+stage and the ECO'd top, with the top's SDCs of both grades including the
+ECO's crossing. ``make handoff-1.2.1`` writes release 1.2.1's set to
+``build/handoff/`` from the top after its own ECO stage. Neither rebuilds a
+layout, so ``make signoff`` (``make signoff-1.2.1`` for release 1.2.1) must
+have run first, and each stops if any of its inputs is missing. The manifest
+names the revision. ``README.txt`` and ``manifest.csv`` are written beside
 the files, and the set's README gives the count. The manifest is built from a
 committed record of the sign-off, so it names a clean work tree.
 
