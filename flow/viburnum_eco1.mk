@@ -160,7 +160,9 @@ $(ECO1_BUILD)/func.sdc: constraints/viburnum_func.sdc constraints/viburnum_eco1.
 	cat $^ > $@
 
 ECO1_CHECKS = $(GRADE_CHECKS) check-port-timing port-timing-summary
-ECO1_CHECK_MAKE = $(ECO1_INNER_MAKE) -k BUILD=$(ECO1_ROOT) TOP_FUNC_SDC='$(ECO1_BUILD)/func$$(GRADE_SUFFIX).sdc'
+# The checks that look for the top's latest stage are given the ECO's DEF, which their stage list lacks.
+ECO1_CHECK_MAKE = $(ECO1_INNER_MAKE) -k BUILD=$(ECO1_ROOT) TOP_FUNC_SDC='$(ECO1_BUILD)/func$$(GRADE_SUFFIX).sdc' \
+	CHECK_ENV='BUILD=$(abspath $(ECO1_ROOT)) TOP_DEF=$(abspath $(ECO1_BUILD))/eco.def'
 
 checks-eco1: $(ECO1_ROOT)/view $(ECO1_BUILD)/func.sdc $(ECO1_BUILD)/func_160.sdc
 	status=0; \

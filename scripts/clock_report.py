@@ -182,7 +182,9 @@ def parasitics(args, design, corner):
             fail(f"{path} is missing")
     with open(report) as handle:
         inputs = json.load(handle).get("inputs", {})
-    judged = [value for name, value in inputs.items() if name.endswith(f"/viburnum/{os.path.basename(design)}")]
+    # The report's inputs are named from the project's root. An ECO's run also lists its start DEF, so
+    # the name must be this DEF's own.
+    judged = [value for name, value in inputs.items() if os.path.normpath(name) == os.path.relpath(design)]
     if judged != [digest(design)]:
         fail(f"{report} was not made on {design}, so its parasitics belong to another layout")
     return spef
