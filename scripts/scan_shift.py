@@ -8,7 +8,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.abspath(os.environ.get("BUILD", os.path.join(ROOT, "build")))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-STAGES = ["final", "route", "cts", "place"]
+STAGES = ["final", "eco", "route", "cts", "place"]
 CHAINS = 4
 EXTRA_CYCLES = 512
 
