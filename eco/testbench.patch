@@ -1,5 +1,5 @@
---- a/tb/viburnum_tb.sv	2026-12-21 22:26:07.232949098 +0000
-+++ b/tb/viburnum_tb.sv	2026-12-21 22:28:19.429184470 +0000
+--- a/tb/viburnum_tb.sv	2026-12-21 23:40:50.408291382 +0000
++++ b/tb/viburnum_tb.sv	2026-12-21 23:41:02.416288342 +0000
 @@ -249,6 +249,20 @@
    always @(negedge rst_n)
      parity_cleared_at = $realtime;
@@ -165,7 +165,16 @@
    endtask
  
    // CONFIGURATION CHAINS, MASK AND TEST PULSE
-@@ -1438,6 +1524,51 @@
+@@ -1388,6 +1474,8 @@
+     check_frontends("after rst_n in test mode");
+     traffic_frame(20, 20, 6, 1'b0);
+     finish_run();
++    mask_reset_in_test_mode();
++    finish_run();
+   endtask
+ 
+   // PARITY ERRORS ON THE READ PATH
+@@ -1438,6 +1526,51 @@
        fail($sformatf("%0d corrupted words were read, %0d were placed", corrupted_words.size(), placed));
      if (corrupted_words.size() < 256)
        fail("bench: PARITY_ERRORS did not wrap");
@@ -217,7 +226,7 @@
    endtask
  
    // MERGE FAULTS
-@@ -1448,6 +1579,7 @@
+@@ -1448,6 +1581,7 @@
      merge_seven_markers();
      merge_stuck_buffer();
      merge_first_marker();
@@ -225,7 +234,7 @@
      finish_run();
    endtask
  
-@@ -1920,6 +2052,8 @@
+@@ -1920,6 +2054,8 @@
      end
  
      test_mode_reset();
@@ -234,7 +243,7 @@
    endtask
  
    // RST_N IN TEST MODE
-@@ -2041,6 +2175,8 @@
+@@ -2041,6 +2177,8 @@
      for (int f = 0; f < 3; f++)
        traffic_frame(30, 30, 8, 1'b1);
      finish_run();
@@ -243,7 +252,7 @@
    endtask
  
    // READOUT RESET WHOSE HOLD ENDS AS A FRAME CLOSES
-@@ -2225,19 +2361,208 @@
+@@ -2225,19 +2363,230 @@
      end
    endfunction
  
@@ -311,6 +320,28 @@
 +    reset_chip();
 +    spi_read_expect(ADDR_BUFFER_MASK, 16'h0000);
 +    mask_traffic(2, 16);
++  endtask
++
++  // MASK CLEARED BY RST_N IN TEST MODE
++  // A pulse with no clock edge in it starts no buffer hold, so neither applied copy reloads after
++  // it and rst_n alone must clear both. 01 is applied first, and every double column must be read
++  // after the pulse.
++  task automatic mask_reset_in_test_mode();
++    spi_write(ADDR_BUFFER_MASK, 16'h0001);
++    spi_write(ADDR_SOFT_RESET, 16'h0002);
++    until_edge(last_spi_core_edge + longint'(HOLD_MAX_NS / core_period_ns) + 1);
++    mask_traffic(1, 8);
++    wait_closed();
++    wait_lanes_quiet();
++    check_applied_mask("with 01 applied");
++
++    test_mode = 1'b1;
++    next_edges(4);
++    pulse_reset_in_test_mode();
++    next_edges(4);
++    test_mode = 1'b0;
++    spi_read_expect(ADDR_BUFFER_MASK, 16'h0000);
++    mask_traffic(1, 8);
 +  endtask
 +
 +  // BUFFER 0 DEAD, MASKED BY A READOUT SOFT RESET

@@ -6,15 +6,20 @@
 # so the words of buffers 1 to 7 are never read. The run parity leaves buffer 0 alone unmasked and
 # loses its marker of a frame, and must fail at both grades on a copy whose drain reloads its head
 # when a part ends at a later frame's word, as release 1.2.1 does (single_buffer_reload). With the
-# same buffer next, that skips the first hit of the later frame.
+# same buffer next, that skips the first hit of the later frame. The run config applies 01 and then
+# pulses rst_n in test mode with no clock edge in the pulse, which starts no hold. It must fail at
+# both grades on a copy whose chip reset synchronizer of the readout side keeps its second stage
+# through rst_n (readout_sync_reset): the readout copy keeps 01 while the core side writes buffer 0.
 ECO1_CASES = $(CASES)/eco1
 ECO1_CASE_FILES = $(ECO1_BENCH_DIR)/patched/files.f
 ECO1_CASE_readout_copy = with 01 applied: the readout side does not follow the mask
 ECO1_CASE_header_buffer0 = with 01 applied: the readout side does not follow the mask
 ECO1_CASE_single_buffer_reload = the two hits of double column 0 once each and in order
+ECO1_CASE_readout_sync_reset = with 00 applied: the readout side does not follow the mask
 ECO1_RUN_readout_copy = resets_readout
 ECO1_RUN_header_buffer0 = resets_readout
 ECO1_RUN_single_buffer_reload = parity
+ECO1_RUN_readout_sync_reset = config
 
 case-eco1-%: $(ECO1_CASE_FILES)
 	rm -rf $(ECO1_CASES)/$*
@@ -28,4 +33,4 @@ case-eco1-%: $(ECO1_CASE_FILES)
 	$(call expect_failure,eco1_$(subst -,_,$*)_160,$(MAKE) --no-print-directory bench BENCH_FILES=$(ECO1_CASES)/$*/files.f \
 		BENCH_LOGS=$(ECO1_CASES)/$* BENCH_RUNS=$(ECO1_RUN_$(subst -,_,$*)) BENCH_PERIODS=6.25,$(ECO1_CASE_$(subst -,_,$*)))
 
-check-cases: case-eco1-readout-copy case-eco1-header-buffer0 case-eco1-single-buffer-reload
+check-cases: case-eco1-readout-copy case-eco1-header-buffer0 case-eco1-single-buffer-reload case-eco1-readout-sync-reset
