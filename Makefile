@@ -59,6 +59,6 @@ $(SIGNOFF_RUNS): signoff-run-%:
 -include scripts/parasitics.mk
 -include scripts/timing_classes.mk
 
-# README picture, scaled from the routed top's picture.
-doc/layout.png: $(BUILD)/viburnum/layout.png
+# README picture, scaled from the picture of the ECO'd top of release 1.3.
+doc/layout.png: $(ECO1_BUILD)/layout.png
 	convert $< -resize 400x400 $@

@@ -506,7 +506,10 @@ runs of the release build of commit 2cb9f6b (Release 1.2.1).
        with frame order and every header checked afterwards; a fault copy
        whose readout copy takes the readout soft reset, which must fail the
        bench
-     - open: runs of release 1.3 not made yet
+     - pass: the cases pass in the whole runs and the release runs of both
+       ECO configurations in the release 1.3 build (commit fcd3555), on the
+       RTL and the netlists; the fault copy fails ``resets_readout`` at both
+       grades (``make case-eco1-readout-copy``)
    * - 41
      - A mask written and applied, then ``rst_n``. The plan had ``rst_n``
        apply the mask, but ``rst_n`` clears ``BUFFER_MASK``, so the chip
@@ -518,7 +521,9 @@ runs of the release build of commit 2cb9f6b (Release 1.2.1).
        ``rst_n``, as the register table states.
      - testbench case with a mask applied and then ``rst_n``, after which
        ``BUFFER_MASK`` reads 0 and every buffer is read again
-     - open: runs of release 1.3 not made yet
+     - pass: ``single_hit`` reads ``BUFFER_MASK`` as 0 after ``rst_n`` and
+       sees every buffer read, in the same runs; since commit c2a72a6
+       ``config`` also applies a mask before a ``rst_n`` pulse in test mode
    * - 42
      - The crossing was named from the core's applied copy. That copy
        changes inside the readout hold on a correct chip, so the planned
@@ -532,7 +537,10 @@ runs of the release build of commit 2cb9f6b (Release 1.2.1).
        in every testbench run (every buffer write against the applied mask,
        and at the end of each run equal markers in every unmasked buffer and
        no word left unread), which the fault copy of row 40 fails
-     - open: runs of release 1.3 not made yet
+     - pass: the ``crossings`` check of both ECO configurations passes (11 of
+       11 items) with the crossing listed as a synchroniser from
+       ``BUFFER_MASK``; the copies' check passes in every run of the release
+       1.3 build and fails on the fault copy of row 40
 
 The first review also recomputed the following and found them sound:
 

@@ -480,6 +480,33 @@ measure the figure.
      - 0 (deck)
      - 73,483 / 150,559
      - `Release 1.2.1 <release_1_2_1.rst>`__
+   * - buffer mask ECO stage, seven trial runs on release 1.2.1's databases
+       with partial sign-off runs
+     - top
+     - ECO stage, GDS and the sign-off's logic, timing and layout checks:
+       from setup -2.19 ns (stage's figure, run 1) and -0.601 ns (sign-off,
+       run 4) to every judged check passing (runs 6 and 7)
+     - 0.277
+     - 0
+     - 0.074
+     - \-
+     - 0 (deck, run 7)
+     - 162,610 (run 6)
+     - `Chip top: the buffer mask ECO stage <viburnum_eco1_1_stage.rst>`__
+   * - ``make signoff`` from a clean checkout of fcd3555 (release 1.3 build),
+       four whole runs and four ``--release`` runs
+     - both
+     - RTL to GDS with the ECO stage, four sign-off runs (double column and
+       ECO'd top at both grades), 94 minutes: SIGNOFF PASS in all four whole
+       runs; SIGNOFF PASS in all four release runs (31 and 33 checks at each grade); the project's checks ran again after three
+       paths were mended, and the clock report fails on ``clk_ro`` skew
+     - 0.381 / 0.277 (140 MHz), 0.230 / 0.277 (160 MHz)
+     - 0
+     - 0.078 / 0.074
+     - none over the tracks
+     - 0 (deck)
+     - 73,483 / 162,610
+     - `Release 1.3 <release_1_3.rst>`__
 
 Notes on the columns:
 
@@ -525,6 +552,9 @@ hold (`Chip top: forwarded clock against the lane window
    * - release 1.2.1 build, after the ECO stage
      - 0.991 / 1.703
      - 0.704 / 2.522
+   * - release 1.3 build, the ECO'd top
+     - 0.990 / 1.703
+     - 0.705 / 2.521
 
 The top's own sign-off ran in parts until the whole runs of
 ``runs/viburnum_10_signoff_pass.rst``, the second of which passed. The
