@@ -16,6 +16,39 @@ read_platform_libraries
 read_db $start_db
 read_sdc $sdc
 set_platform_rc
+
+# CUT RESISTANCE
+# The platform's RC script sets each cut layer to a tenth of the technology LEF's resistance (2 ohms a
+# cut of Via1 to Via4, where the LEF gives 20). The stage's extraction takes the LEF's own values, so
+# that a net of many vias, such as a new clock branch, is timed as the layout will be: with the
+# platform's values, a 300 um branch came out at a fifth of its resistance and its registers 0.15 ns
+# early against the sign-off's extraction.
+proc lef_cut_resistances {path} {
+    set stream [open $path]
+    set resistances {}
+    set layer ""
+    set cut 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set resistances $layer $ohms
+        } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        }
+    }
+    close $stream
+    if {![dict size $resistances]} { error "eco: no cut resistance in $path" }
+    return $resistances
+}
+set cut_resistances [lef_cut_resistances $platform_dir/lef/sg13g2_tech.lef]
+proc set_cut_resistances {} {
+    dict for {layer ohms} $::cut_resistances { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+}
+puts "ECO cut resistances from the technology LEF: $cut_resistances"
 set_platform_dont_use
 read_modes
 set_propagated_clock [all_clocks]
@@ -215,44 +248,103 @@ proc sweep {names} {
 }
 
 # PLACEMENT
-# A new cell starts at the mean place of the placed cells that it connects to, in a few rounds so that
-# cells reached only through other new cells find a place too. Detailed placement then moves it to
-# free sites, with every start cell locked.
-proc connected_places {inst} {
-    set places {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[$net getITermCount] > 40} continue
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
-            lappend places [$neighbour getLocation]
-        }
+# A new cell goes where the pins that it connects to pull it: to the weighted mean place of those pins,
+# start pins fixed and new cells moving, each net weighted by 1 / (pins - 1), solved by repeated
+# averaging until the places settle. Nets of more than 40 pins, clocks and supplies are left out. A
+# macro's pin counts at its own place, not at the macro's corner. Detailed placement then moves each new
+# cell to free sites, with every start cell locked.
+# Release 1.3 took the plain mean of the placed neighbours in six rounds, in list order: cells placed in
+# the first round pulled the rest, and the drain's new registers came to rest 450 um from the drain,
+# beside the register file.
+proc pin_place {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { return [list $x $y] }
     }
-    return $places
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
 proc place_new_cells {insts} {
-    for {set round 0} {$round < 6} {incr round} {
-        foreach inst $insts {
-            if {[$inst isPlaced]} continue
-            set places [connected_places $inst]
-            if {![llength $places]} continue
-            set x 0
-            set y 0
-            foreach place $places {
-                set x [expr {$x + [lindex $place 0]}]
-                set y [expr {$y + [lindex $place 1]}]
+    set moving {}
+    foreach inst $insts { dict set moving $inst 1 }
+    # links: for each new cell, the fixed places and new cells that it connects to, with their weight.
+    set links {}
+    foreach inst $insts {
+        set fixed {}
+        set free {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set pins [expr {[$net getITermCount] + [$net getBTermCount]}]
+            if {$pins < 2 || $pins > 40} continue
+            set weight [expr {1.0 / ($pins - 1)}]
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $moving $neighbour]} {
+                    lappend free $neighbour $weight
+                } elseif {[$neighbour isPlaced]} {
+                    lappend fixed {*}[pin_place $other] $weight
+                }
             }
-            $inst setLocation [expr {round($x / [llength $places])}] [expr {round($y / [llength $places])}]
-            $inst setPlacementStatus PLACED
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+                if {$found} { lappend fixed $x $y $weight }
+            }
+        }
+        if {[dict exists $::register_partners $inst]} {
+            set partners [dict get $::register_partners $inst]
+            foreach flop $partners { lappend fixed {*}[pin_place [$flop findITerm CLK]] [expr {$::register_pull / [llength $partners]}] }
+        }
+        dict set links $inst [list $fixed $free]
+    }
+    # First places: the mean of the fixed pins; cells without any start at the mean of all of them.
+    set place {}
+    set all_x 0.0
+    set all_y 0.0
+    set counted 0
+    foreach inst $insts {
+        lassign [dict get $links $inst] fixed
+        set sx 0.0; set sy 0.0; set sw 0.0
+        foreach {x y w} $fixed { set sx [expr {$sx + $w * $x}]; set sy [expr {$sy + $w * $y}]; set sw [expr {$sw + $w}] }
+        if {$sw > 0} {
+            dict set place $inst [list [expr {$sx / $sw}] [expr {$sy / $sw}]]
+            set all_x [expr {$all_x + $sx / $sw}]
+            set all_y [expr {$all_y + $sy / $sw}]
+            incr counted
         }
     }
+    if {!$counted} { error "eco: no new cell connects to a placed cell" }
     foreach inst $insts {
-        if {![$inst isPlaced]} { error "eco: no place for [$inst getName]" }
+        if {![dict exists $place $inst]} { dict set place $inst [list [expr {$all_x / $counted}] [expr {$all_y / $counted}]] }
     }
-
+    for {set round 0} {$round < 500} {incr round} {
+        set largest 0.0
+        foreach inst $insts {
+            lassign [dict get $links $inst] fixed free
+            set sx 0.0; set sy 0.0; set sw 0.0
+            foreach {x y w} $fixed { set sx [expr {$sx + $w * $x}]; set sy [expr {$sy + $w * $y}]; set sw [expr {$sw + $w}] }
+            foreach {other w} $free {
+                lassign [dict get $place $other] x y
+                set sx [expr {$sx + $w * $x}]; set sy [expr {$sy + $w * $y}]; set sw [expr {$sw + $w}]
+            }
+            if {$sw == 0} continue
+            lassign [dict get $place $inst] ox oy
+            set nx [expr {$sx / $sw}]
+            set ny [expr {$sy / $sw}]
+            set largest [expr {max($largest, abs($nx - $ox) + abs($ny - $oy))}]
+            dict set place $inst [list $nx $ny]
+        }
+        if {$largest < 100} break
+    }
+    puts [format "ECO placement: settled after %d rounds, last step %.2f um" [expr {$round + 1}] [expr {$largest / 1000.0}]]
+    foreach inst $insts {
+        lassign [dict get $place $inst] x y
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # Repair may nudge a start cell off a sagging rail. Every start cell goes back to its own place
@@ -282,17 +374,52 @@ proc legalize_new_cells {} {
     foreach inst $held { $inst setPlacementStatus PLACED }
 }
 
-sweep $swept_candidates
-place_new_cells $new_insts
+# The start registers of the same clock that a new register talks to: those that launch into its D pin
+# and those that capture from its Q pin, through the arcs that the functional mode enables.
+proc talking_flops {inst clock} {
+    set cell [get_cells [$inst getName]]
+    set found {}
+    set others {}
+    foreach start [get_fanin -to [get_pins -of_objects $cell -filter "lib_pin_name == D"] -flat -startpoints_only -trace_arcs enabled] {
+        lappend others [get_cells -of_objects $start]
+    }
+    foreach end [get_fanout -from [get_pins -of_objects $cell -filter "lib_pin_name == Q"] -flat -endpoints_only -trace_arcs enabled] {
+        if {[get_property $end is_port]} continue
+        lappend others [get_cells -of_objects $end]
+    }
+    foreach other $others {
+        set odb [$::block findInst [get_full_name $other]]
+        if {$odb eq "NULL" || $odb eq $inst || ![dict exists $::start_cells [$odb getName]]} continue
+        if {[[$odb getMaster] getName] ni $::scan_masters || [clock_domain $odb CLK] ne $clock} continue
+        dict set found [$odb getName] $odb
+    }
+    return [dict values $found]
+}
 
-# CLOCKS
-# A new register takes the leaf clock net of the nearest start register of its own clock.
+# Each new register is also pulled towards the start registers of its clock that it talks to, with a
+# weight of 32 shared among them, so that it stands near the subtree that will clock it. Without that
+# pull the drain's and the mask's registers came to rest up to 400 um from those registers, along the
+# channels, and their clock wires grew long; with a weight of 2 or 8, some still did.
 set start_flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $scan_masters && [dict exists $start_cells [$inst getName]]} {
         dict lappend start_flops [clock_domain $inst CLK] $inst
     }
 }
+set register_pull 32.0
+set register_partners {}
+dict for {name clock} $register_clocks {
+    set inst [find_inst $name]
+    dict set register_partners $inst [talking_flops $inst $clock]
+}
+sweep $swept_candidates
+place_new_cells $new_insts
+
+# CLOCKS
+# Each new register is clocked from the subtree of the designed tree that clocks the start registers
+# it talks to, so that its arrival falls among theirs. Release 1.3 hung groups of eight, taken in list
+# order, from the nearest tree net with room, which lay up to a subtree away: those registers were
+# clocked up to 0.22 ns after the latest start register.
 proc nearest {inst candidates} {
     lassign [$inst getLocation] x y
     set best ""
@@ -304,31 +431,6 @@ proc nearest {inst candidates} {
     }
     return $best
 }
-# The leaf buffers of the start drive at most eight registers each, the design's fanout limit. The new
-# registers therefore get leaf buffers of their own, eight registers at most each, driven from the
-# net that drives the leaf buffer nearest to them, so that they sit at the same depth of the tree as
-# the registers around them. The scan enable is taken the same way, from the nearest start register's
-# leaf of the scan enable tree, and repaired below with the patch's nets.
-set clock_fanout 8
-# The net above the leaf buffer nearest to a register that still drives fewer than eight pins.
-proc clock_parent {inst flops} {
-    lassign [$inst getLocation] x y
-    set order [lsort -real -index 0 [lmap flop $flops {
-        lassign [$flop getLocation] fx fy
-        list [expr {abs($fx - $x) + abs($fy - $y)}] $flop
-    }]]
-    foreach entry $order {
-        set leaf [driver_inst [[[lindex $entry 1] findITerm CLK] getNet]]
-        set parent [[signal_iterm $leaf input] getNet]
-        set loads 0
-        foreach iterm [$parent getITerms] {
-            if {[$iterm isInputSignal]} { incr loads }
-        }
-        if {$loads < $::clock_fanout} { return $parent }
-    }
-    error "eco: no clock net with room near [$inst getName]"
-}
-
 proc signal_iterm {inst direction} {
     foreach iterm [$inst getITerms] {
         if {$direction eq "input" && [$iterm isInputSignal]} { return $iterm }
@@ -336,52 +438,193 @@ proc signal_iterm {inst direction} {
     }
     error "eco: [$inst getName] has no $direction pin"
 }
+proc input_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return $loads
+}
+proc clock_input_net {inst} { [signal_iterm $inst input] getNet }
+
+# The subtree of a start register: the designed tap above its leaf, the first u_clock_ cell upwards.
+proc clock_tap {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [driver_inst $net]
+        if {$driver eq ""} { return "" }
+        if {[string match u_clock_* [$driver getName]]} { return [$driver getName] }
+        set net [clock_input_net $driver]
+    }
+    return ""
+}
+
+# Groups by place: halves along the longer side, at the median, until a group has eight registers at
+# most, the design's fanout limit.
+set clock_fanout 8
+proc place_groups {insts} {
+    if {[llength $insts] <= $::clock_fanout} { return [list $insts] }
+    set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+    set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+    }} $axis] $insts]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    concat [place_groups [lrange $sorted 0 [expr {$half - 1}]]] [place_groups [lrange $sorted $half end]]
+}
+proc centre {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    list [expr {round($x / [llength $insts])}] [expr {round($y / [llength $insts])}]
+}
+proc distance {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+
+# The leaf level of each subtree: the nets that drive the leaf buffers of its start registers, each with
+# the places of those buffers.
+set leaf_parents {}
+dict for {clock flops} $start_flops {
+    foreach flop $flops {
+        set leaf [driver_inst [[$flop findITerm CLK] getNet]]
+        if {$leaf eq "" || [string match u_clock_* [$leaf getName]]} continue
+        set parent [clock_input_net $leaf]
+        set tap [clock_tap $flop]
+        dict set leaf_parents $clock $tap [$parent getName] [$leaf getName] $leaf
+    }
+}
+
+# The start leaf buffer of a subtree nearest to a place, whose kind a new leaf buffer takes.
+proc leaf_near {clock tap place} {
+    set best ""
+    set best_distance Inf
+    dict for {name leaves} [dict get $::leaf_parents $clock $tap] {
+        dict for {leaf_name leaf} $leaves {
+            if {![dict exists $::start_cells $leaf_name]} continue
+            set d [distance [$leaf getLocation] $place]
+            if {$d < $best_distance} { set best $leaf; set best_distance $d }
+        }
+    }
+    return $best
+}
+
+# A parent for a group, at the leaf buffers' level of its subtree. A start net takes a new leaf buffer
+# only where one of its pins stands within 50 um of the group, so that it gains a short stub and its
+# own registers keep their arrivals; release 1.3's long stubs made start nets up to five times as long
+# and clocked their registers up to 0.15 ns later. Otherwise a new branch buffer, of the kind of the
+# nearest leaf-level driver, stands beside that driver on the net above it, at the same depth of the
+# tree, and drives the group's leaf buffer over the long wire; later groups of the subtree share it
+# while it has room.
+set clock_stub 50000
+set clock_branches 0
+set branch_taps {}
+set clock_changed_nets {}
+proc net_pin_places {net} {
+    set places {}
+    foreach iterm [$net getITerms] { lappend places [[$iterm getInst] getLocation] }
+    return $places
+}
+proc clock_parent {clock tap place} {
+    set best ""
+    set best_distance Inf
+    set nearest ""
+    set nearest_distance Inf
+    dict for {name leaves} [dict get $::leaf_parents $clock $tap] {
+        set net [$::block findNet $name]
+        set d Inf
+        foreach pin_place [net_pin_places $net] { set d [expr {min($d, [distance $pin_place $place])}] }
+        set new [string match eco1_clock_* $name]
+        if {!$new && $d < $nearest_distance} { set nearest $net; set nearest_distance $d }
+        if {[input_loads $net] >= $::clock_fanout || (!$new && $d > $::clock_stub)} continue
+        if {$d < $best_distance} { set best $net; set best_distance $d }
+    }
+    if {$best ne ""} { return $best }
+    if {$nearest eq ""} { error "eco: no leaf-level net in the $tap subtree of $clock" }
+    set driver [driver_inst $nearest]
+    set above [clock_input_net $driver]
+    while {[input_loads $above] >= $::clock_fanout} {
+        set driver [driver_inst $above]
+        if {$driver eq "" || [string match u_clock_* [$driver getName]]} { error "eco: no room in the $tap subtree of $clock" }
+        set above [clock_input_net $driver]
+    }
+    set name "eco1_clock_${clock}_branch_$::clock_branches"
+    incr ::clock_branches
+    set buffer [odb::dbInst_create $::block [$driver getMaster] $name]
+    set net [odb::dbNet_create $::block "${name}_net"]
+    $net setSigType CLOCK
+    [signal_iterm $buffer input] connect $above
+    [signal_iterm $buffer output] connect $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend ::new_insts $buffer
+    lappend ::added_clock_cells $name
+    touch $above
+    touch $net
+    dict set ::leaf_parents $clock $tap [$net getName] {}
+    dict set ::branch_taps $name $tap
+    puts "ECO clock: $name branches from [$above getName] beside [$driver getName] in the $tap subtree"
+    return $net
+}
+
 set clock_buffers {}
 set added_clock_cells {}
+set clock_groups {}
 foreach clock [lsort -unique [dict values $register_clocks]] {
-    set pending {}
+    # Each register goes to the subtree that clocks most of the start registers it talks to. One that
+    # talks to no start register of its clock, such as the drain's successor registers or the mask
+    # synchronizer, goes to the subtree of the nearest start register of its clock.
+    set by_tap {}
+    set chosen {}
     dict for {name domain} $register_clocks {
-        if {$domain eq $clock} { lappend pending [find_inst $name] }
+        if {$domain ne $clock} continue
+        set inst [find_inst $name]
+        set count {}
+        foreach flop [talking_flops $inst $clock] { dict incr count [clock_tap $flop] }
+        dict unset count ""
+        if {[dict size $count]} {
+            dict set chosen $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+            puts "ECO clock subtree: [$inst getName] to [dict get $chosen $inst], talking to start registers $count"
+        } else {
+            dict set chosen $inst [clock_tap [nearest $inst [dict get $start_flops $clock]]]
+            puts "ECO clock subtree: [$inst getName] to [dict get $chosen $inst], by place"
+        }
     }
+    dict for {inst tap} $chosen { dict lappend by_tap $tap $inst }
     set group_index 0
-    while {[llength $pending]} {
-        set seed [lindex $pending 0]
-        set group [list $seed]
-        set pending [lrange $pending 1 end]
-        while {[llength $group] < $clock_fanout && [llength $pending]} {
-            set next [nearest $seed $pending]
-            lappend group $next
-            set pending [lsearch -all -inline -not -exact $pending $next]
+    dict for {tap members} $by_tap {
+        foreach group [place_groups $members] {
+            set place [centre $group]
+            set parent [clock_parent $clock $tap $place]
+            set master [[leaf_near $clock $tap $place] getMaster]
+            set name "eco1_clock_${clock}_$group_index"
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block "${name}_net"]
+            $net setSigType CLOCK
+            [signal_iterm $buffer input] connect $parent
+            [signal_iterm $buffer output] connect $net
+            foreach inst $group {
+                [$inst findITerm CLK] connect $net
+                set sce_source [nearest $inst [dict get $start_flops $clock]]
+                set enable [[$sce_source findITerm SCE] getNet]
+                [$inst findITerm SCE] disconnect
+                [$inst findITerm SCE] connect $enable
+                touch $enable
+            }
+            $buffer setLocation {*}$place
+            $buffer setPlacementStatus PLACED
+            lappend new_insts $buffer
+            lappend added_clock_cells $name
+            dict set clock_groups $name [list $clock $group]
+            dict set leaf_parents $clock $tap [$parent getName] $name $buffer
+            touch $parent
+            touch $net
+            puts "ECO clock: $name ([$master getName]) drives [llength $group] $clock registers from [$parent getName], subtree $tap"
+            incr group_index
         }
-        set parent [clock_parent $seed [dict get $start_flops $clock]]
-        set leaf [driver_inst [[[nearest $seed [dict get $start_flops $clock]] findITerm CLK] getNet]]
-        set name "eco1_clock_${clock}_$group_index"
-        set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-        set net [odb::dbNet_create $block "${name}_net"]
-        $net setSigType CLOCK
-        [signal_iterm $buffer input] connect $parent
-        [signal_iterm $buffer output] connect $net
-        set x 0
-        set y 0
-        foreach inst $group {
-            [$inst findITerm CLK] connect $net
-            lassign [$inst getLocation] ix iy
-            set x [expr {$x + $ix / [llength $group]}]
-            set y [expr {$y + $iy / [llength $group]}]
-            set sce_source [nearest $inst [dict get $start_flops $clock]]
-            set enable [[$sce_source findITerm SCE] getNet]
-            [$inst findITerm SCE] disconnect
-            [$inst findITerm SCE] connect $enable
-            touch $enable
-        }
-        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-        $buffer setPlacementStatus PLACED
-        lappend new_insts $buffer
-        lappend added_clock_cells $name
-        touch $parent
-        touch $net
-        puts "ECO clock: $name drives [llength $group] $clock registers from [$parent getName]"
-        incr group_index
     }
 }
 
@@ -482,6 +725,156 @@ legalize_new_cells
 read_modes
 set_propagated_clock [all_clocks]
 
+# ARRIVALS
+# Each new leaf buffer takes the size that keeps its registers' arrivals inside the range of the start
+# registers of their clock, with 15 ps to spare at either end, judged on placement wires at the slow
+# corner; the start registers' arrivals are estimated the same way, so that the two compare. A
+# buffer's delay does not fall steadily with its size at such light loads, so every size is tried, and
+# the size that the subtree's leaves have is kept unless another is better by more than 1 ps.
+proc start_range {clock} {
+    set arrivals {}
+    foreach flop [dict get $::start_flops $clock] {
+        lappend arrivals [get_property [get_pins "[get_full_name [get_cells [$flop getName]]]/CLK"] arrival_max_rise]
+    }
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+proc group_cost {group start_min start_max} {
+    set arrivals [lmap inst $group { get_property [get_pins "[get_full_name [get_cells [$inst getName]]]/CLK"] arrival_max_rise }]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set cost [expr {max(0.0, $high - ($start_max - $::clock_spare)) + max(0.0, ($start_min + $::clock_spare) - $low)}]
+    list $cost $low $high
+}
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_spare 0.015
+# The register clock pins of a clock, start and new, and the latest arrival among them.
+set clock_pin_cache {}
+proc clock_pins {clock} {
+    if {![dict exists $::clock_pin_cache $clock]} {
+        set pins {}
+        foreach flop [dict get $::start_flops $clock] { lappend pins [get_pins "[get_full_name [get_cells [$flop getName]]]/CLK"] }
+        dict for {name domain} $::register_clocks {
+            if {$domain eq $clock} { lappend pins [get_pins "[get_full_name [get_cells [[find_inst $name] getName]]]/CLK"] }
+        }
+        dict set ::clock_pin_cache $clock $pins
+    }
+    dict get $::clock_pin_cache $clock
+}
+proc clock_latest {clock} {
+    tcl::mathfunc::max {*}[lmap pin [clock_pins $clock] { get_property $pin arrival_max_rise }]
+}
+# Tries each size of a buffer and keeps the one that gives its clock the earliest latest arrival over
+# start and new registers, since a larger input on a start net delays the start's own registers too,
+# with a penalty for a group that comes earlier than the start's earliest register plus the spare, and
+# half of one for each group later than the start's latest less the spare, so that two late groups
+# don't hold each other where they are.
+# The size it has is kept unless another is better by more than 1 ps.
+proc best_size {buffer groups ranges sizes} {
+    set cost_of [list apply {{groups ranges} {
+        set cost 0.0
+        set clocks {}
+        foreach entry $groups {
+            lassign $entry clock group
+            lassign [dict get $ranges $clock] start_min start_max
+            lassign [group_cost $group $start_min $start_max] - low high
+            set cost [expr {$cost + max(0.0, $start_min + $::clock_spare - $low) + 0.5 * max(0.0, $high - ($start_max - $::clock_spare))}]
+            dict set clocks $clock 1
+        }
+        foreach clock [dict keys $clocks] { set cost [expr {$cost + [clock_latest $clock]}] }
+        return $cost
+    }} $groups $ranges]
+    set kept [[$buffer getMaster] getName]
+    set best $kept
+    set best_cost [{*}$cost_of]
+    foreach size $sizes {
+        if {$size eq $kept} continue
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        set cost [{*}$cost_of]
+        if {$cost < $best_cost - 0.001} { set best $size; set best_cost $cost }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    return [expr {$best ne $kept}]
+}
+# One round of sizing on the parasitics loaded: leaf buffers first, then each branch over all the
+# groups below it.
+# Returns the number of buffers resized and the groups' cost after the round.
+proc size_clock_cells {label} {
+    set ranges {}
+    foreach clock [dict keys $::start_flops] { dict set ranges $clock [start_range $clock] }
+    set resized 0
+    dict for {name entry} $::clock_groups {
+        incr resized [best_size [$::block findInst $name] [list $entry] $ranges $::leaf_sizes]
+    }
+    foreach name $::added_clock_cells {
+        if {![string match *_branch_* $name]} continue
+        set buffer [$::block findInst $name]
+        set below {}
+        dict for {leaf entry} $::clock_groups {
+            if {[clock_input_net [$::block findInst $leaf]] eq [[signal_iterm $buffer output] getNet]} { lappend below $entry }
+        }
+        incr resized [best_size $buffer $below $ranges $::leaf_sizes]
+        # A branch whose groups still come late at their best sizes moves one level up its subtree, to
+        # the net above its parent's driver, as long as the tree builder's cells below the tap drive
+        # both. The tap and its balancing delay cells drive a single load each, and a branch there
+        # delayed the whole subtree by up to 0.1 ns on placement wires.
+        set late 0
+        foreach entry $below {
+            lassign $entry clock group
+            lassign [dict get $ranges $clock] start_min start_max
+            lassign [group_cost $group $start_min $start_max] cost low high
+            if {$high > $start_max - $::clock_spare} { set late 1 }
+        }
+        set parent [clock_input_net $buffer]
+        set driver [driver_inst $parent]
+        if {$late && $driver ne "" && [string match clkbuf_* [$driver getName]]} {
+            set above [clock_input_net $driver]
+            set above_driver [driver_inst $above]
+            if {$above_driver ne "" && [string match clkbuf_* [$above_driver getName]] && [input_loads $above] < $::clock_fanout} {
+                # The routed rounds hold every net that the patch did not touch; these two now are.
+                $parent setDoNotTouch 0
+                $above setDoNotTouch 0
+                [signal_iterm $buffer input] disconnect
+                [signal_iterm $buffer input] connect $above
+                touch $parent
+                touch $above
+                lappend ::clock_changed_nets [$parent getName] [$above getName]
+                puts "ECO clock: $name moves up from [$parent getName] to [$above getName]"
+                incr resized
+            }
+        }
+    }
+    set total 0.0
+    dict for {name entry} $::clock_groups {
+        lassign $entry clock group
+        lassign [dict get $ranges $clock] start_min start_max
+        lassign [group_cost $group $start_min $start_max] cost low high
+        set total [expr {$total + $cost}]
+        set buffer [$::block findInst $name]
+        set parent [driver_inst [clock_input_net $buffer]]
+        puts [format "ECO clock %s: %s %s below %s %s, %.3f to %.3f ns, start %.3f to %.3f" $label $name \
+            [[$buffer getMaster] getName] [$parent getName] [[$parent getMaster] getName] $low $high $start_min $start_max]
+    }
+    return [list $resized $total]
+}
+
+# Legalization moves the registers, so each leaf buffer goes to its group's centre again.
+dict for {name entry} $clock_groups {
+    set buffer [$block findInst $name]
+    $buffer setLocation {*}[centre [lindex $entry 1]]
+    $buffer setPlacementStatus PLACED
+}
+legalize_new_cells
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    lassign [size_clock_cells "placed $round"] resized
+    if {!$resized} break
+    legalize_new_cells
+}
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "clocks"} {
+    puts "ECO stopped after the clocks, as ECO_STOP asks"
+    exit
+}
+
 # REPAIR
 # Only the patch's cells and nets may be repaired: every start cell and every net that the patch did
 # not touch is held.
@@ -536,18 +929,24 @@ proc cell_masters {} {
     return $masters
 }
 proc extracted_slacks {} {
+    set_cut_resistances
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
     list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]
 }
 lassign [extracted_slacks] setup hold
 puts [format "ECO routed: setup %.3f ns, hold %.3f ns" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+# The clock cells are sized again on the extracted wires, in the same rounds, since placement wires
+# misjudged the new registers' arrivals by up to 0.05 ns on the first tries.
+set clock_cost 1.0
+set clock_changed_nets {}
 # The sign-off's extraction of the new wires came out up to 0.6 ns slower than this one on the first
 # layouts, so setup is repaired with a margin here, and slew and load once with the routed wires.
 set setup_margin 0.3
-for {set round 1} {$round <= 3 && ($round == 1 || $setup < $setup_margin || $hold < 0)} {incr round} {
+for {set round 1} {$round <= 3 && ($round == 1 || $setup < $setup_margin || $hold < 0 || $clock_cost > 0)} {incr round} {
     global_route -start_incremental
-    hold_start
     set before [cell_masters]
+    lassign [size_clock_cells "routed $round"] - clock_cost
+    hold_start
     if {$round == 1} { repair_design -slew_margin 20 -cap_margin 20 }
     if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
     if {$hold < 0.02} { repair_timing -hold -hold_margin 0.02 }
@@ -563,11 +962,12 @@ for {set round 1} {$round <= 3 && ($round == 1 || $setup < $setup_margin || $hol
             }
         }
     }
-    reroute_touched [lsort -unique $changed]
+    reroute_touched [lsort -unique [concat $changed $clock_changed_nets]]
+    set clock_changed_nets {}
     set previous $setup
     lassign [extracted_slacks] setup hold
     puts [format "ECO round %d: setup %.3f ns, hold %.3f ns" $round [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
-    if {$setup <= $previous && $round > 1} break
+    if {$setup <= $previous && $round > 1 && $clock_cost == 0} break
 }
 check_antennas -report_file $build/reports/eco.antenna.rpt
 set rerouted 0
@@ -617,6 +1017,7 @@ save_stage eco
 # PARASITICS
 set extraction_options {}
 run_hook before_extraction
+set_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
 write_spef $build/eco.spef
 read_spef $build/eco.spef
