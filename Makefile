@@ -41,7 +41,7 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGURATIONS = double_column viburnum_eco1 double_column_160 viburnum_eco1_160
-signoff: frontend-views double_column-views viburnum-gds eco1-gds eco1-sources eco1-frozen
+signoff: frontend-views double_column-views viburnum-gds eco1-gds eco1-sources eco1-frozen eco1-wire
 	$(MAKE) -j1 -k $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS)) checks-eco1 eco1-bench-released GRADE=
 
 # Release 1.2.1, which the same commit still builds and signs off.

@@ -170,6 +170,31 @@ checks-eco1: $(ECO1_ROOT)/view $(ECO1_BUILD)/func.sdc $(ECO1_BUILD)/func_160.sdc
 	$(ECO1_CHECK_MAKE) $(ECO1_CHECKS) GRADE=160 || status=1; \
 	exit $$status
 
+# WIRE LENGTH
+# Where the ECO's new wire lies against the start's, how far the new cells stand from the start cells
+# that they connect to, and which repair buffers sit on long patch nets (scripts/eco_wire.py).
+ECO1_WIRE = $(ECO1_BUILD)/reports/eco.wire.txt
+.PHONY: eco1-wire
+eco1-wire: $(ECO1_WIRE)
+$(ECO1_WIRE): $(ECO1_BUILD)/eco.odb $(VIBURNUM_BUILD)/eco.odb scripts/eco_wire.tcl scripts/eco_wire.py
+	WIRE_DB=$(VIBURNUM_BUILD)/eco.odb WIRE_OUT=$(ECO1_BUILD)/reports/wire_start.tsv \
+		$(PNR) -log $(ECO1_BUILD)/logs/wire_start.log scripts/eco_wire.tcl > /dev/null
+	WIRE_DB=$(ECO1_BUILD)/eco.odb WIRE_OUT=$(ECO1_BUILD)/reports/wire_eco.tsv \
+		$(PNR) -log $(ECO1_BUILD)/logs/wire_eco.log scripts/eco_wire.tcl > /dev/null
+	python3 scripts/eco_wire.py --start $(ECO1_BUILD)/reports/wire_start.tsv --eco $(ECO1_BUILD)/reports/wire_eco.tsv \
+		--patch $(ECO1_BUILD)/patch.tcl --name "The ECO'd top" > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# The clock reports of the ECO'd top at both grades, as checks-eco1 wrote them, copied into doc/
+# unchanged. The hand-off carries the same two files.
+.PHONY: eco1-doc-clock-report
+eco1-doc-clock-report:
+	@for grade in "" _160; do test -f $(ECO1_ROOT)/checks$$grade/clock_report.rst \
+		|| { echo "FAIL: $(ECO1_ROOT)/checks$$grade/clock_report.rst is missing"; exit 1; }; done
+	cp $(ECO1_ROOT)/checks/clock_report.rst doc/clock_report.rst
+	cp $(ECO1_ROOT)/checks_160/clock_report.rst doc/clock_report_160.rst
+
 endif
 
 # TESTBENCH
