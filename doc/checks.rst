@@ -67,7 +67,9 @@ between the grades, the 160 MHz one is named.
      - passes (double column 0.06%, top 3.79%)
    * - Clock report
      - Arrivals from the clock pads at the slow and fast corners on the top
-       after its ECO stage, with the sign-off's extraction of that database.
+       after its ECO stage, with the sign-off's extraction of that database
+       and the top's functional SDC of the grade (``--top-sdc``; on the
+       ECO'd top, that of the ECO configuration, with the ECO's crossing).
        Skew and insertion in each domain, every SRAM and double column clock
        pin against the flops that launch into it or capture from it, hold
        slack at those pins, and the clock trees. Written to

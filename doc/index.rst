@@ -13,4 +13,5 @@ Viburnum-ROC is a 16 x 16 hybrid pixel readout chip in IHP SG13G2.
    checks
    integration
    clock_report
+   clock_report_160
    design_review

@@ -59,13 +59,14 @@ check-utilization:
 check-hold-buffers:
 	$(call openroad_python,scripts/hold_buffers.py,hold_buffers)
 
-# The top after its ECO stage, with the sign-off's parasitics of that database.
+# The top after its ECO stage, with the sign-off's parasitics of that database and the top's functional
+# constraints of the grade, those of an ECO'd top included.
 clock-report:
 	$(CHECK_ENV) python3 scripts/clock_report.py --openroad "$(CHECK_OPENROAD)" --sta "$(STA)" --out $(CHECKS) \
 		--column-lef $(DOUBLE_COLUMN_LEF) --column-slow $(DOUBLE_COLUMN_LIB_SLOW) --column-fast $(DOUBLE_COLUMN_LIB_FAST) \
 		--analog-pad $(VIBURNUM_ANALOG_PAD_LIB) --def $(BUILD)/viburnum/eco.def --signoff $(CHECK_SIGNOFF) \
 		--grade $(or $(GRADE),140) --command "make clock-report BUILD=$(BUILD)$(if $(GRADE), GRADE=$(GRADE))" \
-		$(if $(COLUMN_SDC),--column-sdc $(COLUMN_SDC))
+		--top-sdc $(call MODE_SDC,viburnum,func) $(if $(COLUMN_SDC),--column-sdc $(COLUMN_SDC))
 
 # LANES
 # The lane window on the top's ECO database, one corner a session. The database is read as it stands,

@@ -10,6 +10,7 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_FRONTEND_LIBS = $(filter %.lib,$(DC_VIEWS))
 HANDOFF_CLOCK_REPORT = $(BUILD)/checks/clock_report.rst
+HANDOFF_CLOCK_REPORT_160 = $(BUILD)/checks_160/clock_report.rst
 HANDOFF_CLOCK_DEF = $(VIBURNUM_BUILD)/eco.def
 HANDOFF_BOND_PADS = 64
 HANDOFF_STUB ?= rtl/pixel_frontend.sv
@@ -32,7 +33,7 @@ HANDOFF_INPUTS = \
 	$(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS) \
 	$(foreach level,double_column viburnum double_column_160 viburnum_160,$(HANDOFF_SIGNOFF)/$(level)/report.json \
 		$(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef)) \
-	$(HANDOFF_CLOCK_REPORT) views/pixel_frontend.lef $(HANDOFF_FRONTEND_LIBS) $(HANDOFF_STUB) \
+	$(HANDOFF_CLOCK_REPORT) $(HANDOFF_CLOCK_REPORT_160) views/pixel_frontend.lef $(HANDOFF_FRONTEND_LIBS) $(HANDOFF_STUB) \
 	$(HANDOFF_TOP_FUNC_SDC) $(HANDOFF_TOP_FUNC_160_SDC)
 
 HANDOFF_PARTS = handoff-copies handoff-clock-report handoff-lef handoff-liberty handoff-netlists handoff-spef \
@@ -51,7 +52,7 @@ endef
 # The top takes the ECO's functional SDCs, with the new crossing, and the patched copy of the sources.
 ifndef ECO1_INNER
 handoff: $(ECO1_ROOT)/view $(ECO1_BUILD)/func.sdc $(ECO1_BUILD)/func_160.sdc
-	+$(ECO1_INNER_MAKE) BUILD=$(ECO1_ROOT) HANDOFF_REVISION=1.3 HANDOFF_SIGNOFF_BUILD=$(BUILD) \
+	+$(ECO1_INNER_MAKE) BUILD=$(ECO1_ROOT) HANDOFF_REVISION=1.3.1 HANDOFF_SIGNOFF_BUILD=$(BUILD) \
 		HANDOFF_STUB=$(ECO1_SRC)/rtl/pixel_frontend.sv HANDOFF_TOP_FUNC_SDC=$(ECO1_BUILD)/func.sdc \
 		HANDOFF_TOP_FUNC_160_SDC=$(ECO1_BUILD)/func_160.sdc HANDOFF_MODEL_SDC=$(ECO1_BUILD)/func_160.sdc \
 		handoff-folder
@@ -111,13 +112,17 @@ handoff-copies:
 # report also gives the start of its DEF's digest, which must be that of the DEF handed off, since
 # release 1.2.1 and the ECO'd top both name theirs eco.
 handoff-clock-report:
-	@grep -q "viburnum/eco\." $(HANDOFF_CLOCK_REPORT) || { \
-		echo "FAIL handoff: $(HANDOFF_CLOCK_REPORT) is not of the eco stage"; grep -m 1 "^Database" $(HANDOFF_CLOCK_REPORT); exit 1; }
-	@digest=$$(sha256sum $(HANDOFF_CLOCK_DEF) | cut -c 1-16); grep -q "SHA-256 $$digest" $(HANDOFF_CLOCK_REPORT) || { \
-		echo "FAIL handoff: $(HANDOFF_CLOCK_REPORT) is not of $(HANDOFF_CLOCK_DEF) ($$digest)"; \
-		grep -m 1 "^Database" $(HANDOFF_CLOCK_REPORT); exit 1; }
+	@for report in $(HANDOFF_CLOCK_REPORT) $(HANDOFF_CLOCK_REPORT_160); do \
+		grep -q "viburnum/eco\." $$report || { \
+			echo "FAIL handoff: $$report is not of the eco stage"; grep -m 1 "^Database" $$report; exit 1; }; \
+		digest=$$(sha256sum $(HANDOFF_CLOCK_DEF) | cut -c 1-16); grep -q "SHA-256 $$digest" $$report || { \
+			echo "FAIL handoff: $$report is not of $(HANDOFF_CLOCK_DEF) ($$digest)"; \
+			grep -m 1 "^Database" $$report; exit 1; }; \
+	done
 	cp $(HANDOFF_CLOCK_REPORT) $(HANDOFF)/clock_report.rst
 	$(call handoff_record,clock_report.rst,$(HANDOFF_CLOCK_REPORT),clock arrivals with skew and insertion against their limits)
+	cp $(HANDOFF_CLOCK_REPORT_160) $(HANDOFF)/clock_report_160.rst
+	$(call handoff_record,clock_report_160.rst,$(HANDOFF_CLOCK_REPORT_160),the same at the 160 MHz grade)
 
 # CHIP ABSTRACT
 # The bond pads are placed by the rule that draws them into the GDS, and must match the GDS. The router
