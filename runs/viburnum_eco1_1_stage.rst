@@ -103,8 +103,14 @@ choice between two registers as before.
 
 The start's leaf clock buffers drive at most eight registers, the design's
 fanout limit. The new registers get leaf buffers of their own from a tree net
-with room, at the depth of the registers around them, and the clock report
-and the sign-off's clock checks pass.
+with room, at the depth of the registers around them. The sign-off's clock
+checks pass. The project's clock report that ran beside run 6 also passed,
+but it read ``build/viburnum/eco.def``, the start's DEF, since its path to
+the ECO'd DEF was not mended until after the release 1.3 build (788e53d). That
+pass therefore did not measure the ECO'd top. The first clock report of an
+ECO'd top, that of the release 1.3 build, failed on ``clk_ro`` skew (Release
+1.3, Project checks); `Chip top: clocking the ECO's new registers
+<viburnum_eco1_2_clocks.rst>`__ gives the cause and the fix.
 
 Figures of run 6's stage
 ------------------------
