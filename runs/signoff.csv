@@ -77,39 +77,39 @@ viburnum_eco1,bench_frame_dead_cycles,38
 viburnum_eco1,bench_frame_fill_cycles,37
 viburnum_eco1,bench_readout_cycles_per_word,2.5
 viburnum_eco1,bench_rows,16
-viburnum_eco1,cell_area_um2,162610
+viburnum_eco1,cell_area_um2,159288
 viburnum_eco1,core_area_um2,1.66445e+06
-viburnum_eco1,core_power_mw,29.1025
+viburnum_eco1,core_power_mw,29.2164
 viburnum_eco1,die_area_um2,6.37562e+06
 viburnum_eco1,excepted_endpoints,634
 viburnum_eco1,exceptions,42
 viburnum_eco1,frame_dead_margin_cycles,0
 viburnum_eco1,frame_fill_margin_cycles,-1
-viburnum_eco1,hold_slack_ns,0.073561
+viburnum_eco1,hold_slack_ns,0.072798
 viburnum_eco1,max_delays_ns,17.142
 viburnum_eco1,period_ns,7.142
-viburnum_eco1,power_mw,68.9955
-viburnum_eco1,setup_slack_ns,0.276584
+viburnum_eco1,power_mw,69.1094
+viburnum_eco1,setup_slack_ns,0.003328
 viburnum_eco1,synth_cells,5628
 viburnum_eco1,timed_endpoints,7124
-viburnum_eco1,wire_length_um,970613
+viburnum_eco1,wire_length_um,850632
 viburnum_eco1_160,bench_frame_dead_cycles,38
 viburnum_eco1_160,bench_frame_fill_cycles,37
 viburnum_eco1_160,bench_readout_cycles_per_word,2.5
 viburnum_eco1_160,bench_rows,16
-viburnum_eco1_160,cell_area_um2,162610
+viburnum_eco1_160,cell_area_um2,159288
 viburnum_eco1_160,core_area_um2,1.66445e+06
-viburnum_eco1_160,core_power_mw,31.3258
+viburnum_eco1_160,core_power_mw,31.4478
 viburnum_eco1_160,die_area_um2,6.37562e+06
 viburnum_eco1_160,excepted_endpoints,634
 viburnum_eco1_160,exceptions,42
 viburnum_eco1_160,frame_dead_margin_cycles,0
 viburnum_eco1_160,frame_fill_margin_cycles,-1
-viburnum_eco1_160,hold_slack_ns,0.073561
+viburnum_eco1_160,hold_slack_ns,0.072798
 viburnum_eco1_160,max_delays_ns,23.392
 viburnum_eco1_160,period_ns,6.25
-viburnum_eco1_160,power_mw,71.191
-viburnum_eco1_160,setup_slack_ns,0.276584
+viburnum_eco1_160,power_mw,71.313
+viburnum_eco1_160,setup_slack_ns,0.003328
 viburnum_eco1_160,synth_cells,5628
 viburnum_eco1_160,timed_endpoints,7124
-viburnum_eco1_160,wire_length_um,970613
+viburnum_eco1_160,wire_length_um,850632
