@@ -13,15 +13,17 @@ grades`_).
 Every check has a bad input under ``tests/cases``, and ``make check-cases``
 shows each check failing on it. A case that passes fails that target.
 
-Release 1.3's ECO'd chip is checked by ``make checks-eco1``: the checks that a
+The ECO'd chip of releases 1.3 and 1.3.1 is checked by ``make checks-eco1``: the checks that a
 grade changes, at both grades, with port timing and the scan shift
 simulation, run with ``build/eco1`` as the build folder. That folder is laid
 out like the build folder, with the ECO'd top in ``build/eco1/viburnum`` and
 links to the double column's databases and runs and to the ECO
 configurations' runs, and the top's functional SDC adds the ECO's crossing.
-Their results are in the release record (Release 1.3, Project checks): every
-check passed but the clock report, which fails on the readout clock's skew.
-The table below is release 1.2.1's.
+Their results are in the release records. In release 1.3 every check
+passed but the clock report, which failed on the readout clock's skew
+(Release 1.3, Project checks); in release 1.3.1 every check passed at both
+grades, the clock report included (Release 1.3.1, Project checks). The
+table below is release 1.2.1's.
 
 Checks
 ------

@@ -507,6 +507,34 @@ measure the figure.
      - 0 (deck)
      - 73,483 / 162,610
      - `Release 1.3 <release_1_3.rst>`__
+   * - ECO stage clock tries 1 to 21 on release 1.2.1's databases, each
+       judged by the project's clock report before any sign-off run
+     - top
+     - ECO stage, the stage's own extraction (tries 1 to 12) and the
+       sign-off's (``--only parasitics``, tries 13 to 21); one whole run of
+       try 10: from ``clk_ro`` skew 0.671 ns (release 1.3's stage) to
+       0.502 ns, new registers within the start registers' arrivals (try 21)
+     - 0.309 (try 21, the stage's extraction); 0.285 (try 10, sign-off)
+     - 0
+     - 0.069 (try 21, stage); 0.052 (try 10, sign-off)
+     - \-
+     - \-
+     - \-
+     - `Chip top: clocking the ECO's new registers <viburnum_eco1_2_clocks.rst>`__
+   * - ``make signoff`` from a clean checkout of 024bf42 (release 1.3.1
+       build), four whole runs and four ``--release`` runs
+     - both
+     - RTL to GDS with the ECO stage, four sign-off runs (double column and
+       ECO'd top at both grades) and the project's checks at both grades,
+       103 minutes, exit 0: SIGNOFF PASS in all four whole runs; SIGNOFF PASS in all four release runs (31 and 33 checks at each grade);
+       the clock report passes (``clk_ro`` skew 0.502 ns)
+     - 0.381 / 0.003 (140 MHz), 0.230 / 0.003 (160 MHz)
+     - 0
+     - 0.078 / 0.073
+     - \-
+     - 0 (deck)
+     - 73,483 / 159,288
+     - `Release 1.3.1 <release_1_3_1.rst>`__
 
 Notes on the columns:
 
@@ -555,6 +583,9 @@ hold (`Chip top: forwarded clock against the lane window
    * - release 1.3 build, the ECO'd top
      - 0.990 / 1.703
      - 0.705 / 2.521
+   * - release 1.3.1 build, the ECO'd top
+     - 0.988 / 1.690
+     - 0.700 / 2.511
 
 The top's own sign-off ran in parts until the whole runs of
 ``runs/viburnum_10_signoff_pass.rst``, the second of which passed. The
