@@ -606,5 +606,12 @@ Not as planned
 Hand-off
 --------
 
-``make handoff`` runs from the commit of this record, on a clean tree; the
-next commit gives its manifest line.
+``make handoff`` ran in the build's clone from commit 41ac6d7, the commit of
+this record, with a clean tree, on the release build's databases and
+checks: ``handoff manifest: release 1.3.1, 44 files from commit 41ac6d7380c0
+(clean)``. It holds the ECO'd chip's GDS, LEF, Liberty at three corners,
+netlists with and without supplies, SPEF, the SDCs of both grades with the
+ECO's crossing, the chain lists, the bump map and both grades' clock reports,
+which are byte for byte ``doc/clock_report.rst`` and
+``doc/clock_report_160.rst`` (one file more than release 1.3's 43). Its README
+names release 1.3.1 and tells the releases apart by ``REVISION``.
