@@ -22,8 +22,13 @@ configurations' runs, and the top's functional SDC adds the ECO's crossing.
 Their results are in the release records. In release 1.3 every check
 passed but the clock report, which failed on the readout clock's skew
 (Release 1.3, Project checks); in release 1.3.1 every check passed at both
-grades, the clock report included (Release 1.3.1, Project checks). The
-table below is release 1.2.1's.
+grades, the clock report included (Release 1.3.1, Project checks). Since
+then ``make checks-eco1`` also runs the four-state reset check on the
+patched RTL and on the ECO'd top's netlist (``check-xreset-eco1``), with the
+mask control among the watched units; release 1.3.1's build did not run it,
+and a second build of the same sources passed it (Release 1.3.1, After the
+release). ``case-xreset-eco1`` removes the buffer mask register's reset and
+expects an unknown applied mask. The table below is release 1.2.1's.
 
 Checks
 ------

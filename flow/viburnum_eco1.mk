@@ -168,7 +168,31 @@ checks-eco1: $(ECO1_ROOT)/view $(ECO1_BUILD)/func.sdc $(ECO1_BUILD)/func_160.sdc
 	status=0; \
 	$(ECO1_CHECK_MAKE) $(ECO1_CHECKS) check-scan-shift GRADE= || status=1; \
 	$(ECO1_CHECK_MAKE) $(ECO1_CHECKS) GRADE=160 || status=1; \
+	$(MAKE) --no-print-directory check-xreset-eco1 || status=1; \
 	exit $$status
+
+# FOUR-STATE RESET
+# Release 1.2.1's check on the patched RTL and on the ECO'd top's netlist, each with the patched
+# testbench package, so that the new registers are watched from late reset on.
+ECO1_DESIGN = designs/viburnum_eco1.json
+ECO1_XRESET = $(ECO1_ROOT)/checks/xreset
+.PHONY: check-xreset-eco1 case-xreset-eco1
+check-xreset-eco1: $(ECO1_SRC)/patched $(ECO1_BUILD)/eco.odb
+	status=0; \
+	python3 scripts/xreset.py --sim "$(SIM_RTL)" --out $(ECO1_XRESET)/rtl --design $(ECO1_DESIGN) || status=1; \
+	python3 scripts/xreset.py --sim "$(SIM_GATES)" --out $(ECO1_XRESET)/netlist --design $(ECO1_DESIGN) \
+		--netlist $(ECO1_BUILD)/eco.v $(BUILD)/double_column/synth/double_column.v || status=1; \
+	exit $$status
+
+# A buffer mask register without its reset leaves both applied copies unknown after reset.
+case-xreset-eco1: $(ECO1_SRC)/patched
+	@mkdir -p $(CASES)/xreset_eco1
+	sed -f tests/cases/xreset/buffer_mask_no_reset.sed $(ECO1_SRC)/rtl/register_file.sv > $(CASES)/xreset_eco1/register_file.sv
+	! cmp -s $(ECO1_SRC)/rtl/register_file.sv $(CASES)/xreset_eco1/register_file.sv
+	$(call expect_failure,xreset_eco1,python3 scripts/xreset.py --sim "$(SIM_RTL)" --out $(CASES)/xreset_eco1 \
+		--design $(ECO1_DESIGN) --replace $(ECO1_SRC)/rtl/register_file.sv=$(CASES)/xreset_eco1/register_file.sv,\
+		unknown u_core.u_mask_control.core_mask)
+check-cases: case-xreset-eco1
 
 # WIRE LENGTH
 # Where the ECO's new wire lies against the start's, how far the new cells stand from the start cells

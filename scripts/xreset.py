@@ -30,6 +30,7 @@ UNITS = [
     "u_core.u_lane_serializer.",
     "u_core.buf_full",
     "u_core.g_dc[*].u_double_column.u_column_arbiter.",
+    "u_core.u_mask_control.",
 ]
 
 # The SRAM's read port is unknown until its first read. These carry it only to the drain's head
@@ -60,18 +61,28 @@ def sources(args):
                 fail(f"netlist {path} is missing")
         design = [os.path.abspath(p) for p in args.netlist]
     else:
-        with open(os.path.join(ROOT, "designs", "viburnum.json")) as handle:
+        with open(os.path.join(ROOT, args.design)) as handle:
             design = [os.path.join(ROOT, p) for p in json.load(handle)["files"]]
         for replaced in args.replace:
             original, copy = replaced.split("=")
             index = design.index(os.path.join(ROOT, original))
             design[index] = os.path.abspath(copy)
-    files = [os.path.join(ROOT, "tb", "tb_pkg.sv")] + design + KIT_MODELS
+    files = [tb_pkg(args)] + design + KIT_MODELS
     files += [os.path.join(ROOT, p) for p in BENCH_MODELS]
     for path in files:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     return files
+
+
+# The testbench package of the design description's bench, which the ECO's copy patches.
+def tb_pkg(args):
+    with open(os.path.join(ROOT, args.design)) as handle:
+        bench = json.load(handle).get("bench", {}).get("files", [])
+    packages = [p for p in bench if os.path.basename(p) == "tb_pkg.sv"]
+    if len(packages) != 1:
+        fail(f"{args.design} names {len(packages)} testbench packages, not one")
+    return os.path.join(ROOT, packages[0])
 
 
 # VCD READING
@@ -124,11 +135,13 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist", nargs="*", default=[])
     parser.add_argument("--replace", nargs="*", default=[], help="RTL=COPY")
+    parser.add_argument("--design", default="designs/viburnum.json",
+                        help="design description whose RTL and testbench package are simulated")
     args = parser.parse_args()
 
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
-    print(f"xreset on {run_name(args.netlist)}")
+    print(f"xreset on {run_name(args.netlist)}" + ("" if args.netlist else f" ({args.design})"))
 
     # SIMULATION
     listing = os.path.join(args.out, "files.f")

@@ -1,0 +1,2 @@
+# The buffer mask register loses its reset value.
+/^      buffer_mask <= '0;$/d
