@@ -15,11 +15,17 @@ specification. These notes collect what the board, package, sensor and analog
 teams take from the layout.
 
 One layout serves two core clock grades, 140 MHz and 160 MHz (Core clock
-grades, below), and the sign-off judges it at both. Release 1.2.1 is the build
-of commit 2cb9f6b, and these notes call it run R. ``make signoff`` ran from a
-clean checkout of that commit with an empty build folder and 8 threads. It
-rebuilt both levels from the RTL to GDS and made four whole sign-off runs, one
-for each level at each grade:
+grades, below), and the sign-off judges it at both. These notes describe
+release 1.3.1, which is release 1.2.1's routed top with the buffer mask added
+by an ECO stage (Buffer mask, below). The ECO keeps the pads, pin order,
+outline and double columns of release 1.2.1.
+
+Release 1.3.1 is the build of commit 024bf42, and these notes call it run R.
+``make signoff`` ran from a clean checkout of that commit with an empty build
+folder and 8 threads. It rebuilt both levels of release 1.2.1 from the RTL to
+GDS, ran the ECO stage on the routed top, made four whole sign-off runs, one
+for each level at each grade, and ran the project's checks on the ECO'd chip
+at both grades:
 
 .. list-table::
    :header-rows: 1
@@ -30,29 +36,33 @@ for each level at each grade:
    * - ``double_column``
      - ``SIGNOFF PASS``
      - 30 passed
-   * - ``viburnum``
+   * - ``viburnum_eco1``
      - ``SIGNOFF PASS``
-     - 31 passed
+     - 32 passed
    * - ``double_column_160``
      - ``SIGNOFF PASS``
      - 30 passed
-   * - ``viburnum_160``
+   * - ``viburnum_eco1_160``
      - ``SIGNOFF PASS``
-     - 31 passed
+     - 32 passed
 
 Both grades are signed off: ``signoff/pending`` is empty, and the four
-``--release`` runs on the same databases also gave ``SIGNOFF PASS``. The release runs are given in the record Release 1.2.1.
-Release 1.2.1 changes the chip testbench alone, so its layout is that of
-release 1.2; its power figures moved slightly, because the power check's
-workload run changed.
+``--release`` runs on the same databases also gave ``SIGNOFF PASS``. The
+release runs and the project's checks are given in the record Release 1.3.1.
 
-Release 1.3 adds a buffer mask to the release 1.2.1 top as an ECO (Buffer
-mask, below). It keeps the pads, pin order, outline and double columns of
-release 1.2.1. No build of release 1.3 has been made yet, so every figure in
-these notes is release 1.2.1's.
+Run S is a second build of the same sources: ``make signoff`` with the same
+options from a clean checkout of commit e9e3932, whose changes after 024bf42
+are records and documents only; the four-state reset check of the ECO'd
+design (Resets, below) was added to its checks before its sign-off runs
+began. It gave the same ECO'd DEF (SHA-256 e07ae7b079c88194), the same clock
+reports but for their dates, and the same sign-off figures, line by line, as
+run R. Its four sign-off runs gave ``SIGNOFF PASS`` with one check fewer
+each, since the lock check found no locked copy to compare with in the
+folder where that clone stood. Figures that run R's record does not give are
+read from run S's reports and marked (S).
 
 Figures that change from one sign-off run to the next (timing margins, power,
-IR drop, clock arrivals) are marked (R) wherever they appear. Where such a
+IR drop, clock arrivals) are marked (R) or (S) wherever they appear. Where such a
 figure differs between the grades, both are given. The layout figures (skew,
 insertion, arrivals, utilization, hold buffers, lanes) are the same at both
 grades, because both read the same databases.
@@ -60,7 +70,7 @@ grades, because both read the same databases.
 Hand-off set
 ------------
 
-``make handoff`` writes release 1.3's hand-off set to ``build/eco1/handoff/``
+``make handoff`` writes release 1.3.1's hand-off set to ``build/eco1/handoff/``
 from the signed databases of both levels, which are the double column's final
 stage and the ECO'd top, with the top's SDCs of both grades including the
 ECO's crossing. ``make handoff-1.2.1`` writes release 1.2.1's set to
@@ -130,8 +140,8 @@ committed record of the sign-off, so it names a clean work tree.
        element of kind ``partition``.
    * - ``double_column_scan_chain.txt``
      - The double column's own chain in shift order, one flop a line.
-   * - ``clock_report.rst``
-     - The Clock report of the top after its ECO stage, with the arrival at
+   * - ``clock_report.rst``, ``clock_report_160.rst``
+     - The Clock report of the ECO'd top at each grade, with the arrival at
        every SRAM clock pin and at each double column against the flops that
        talk to them, and the skew and insertion of each domain at the slow
        and fast corners (Clocks, below).
@@ -202,13 +212,16 @@ Its passivation opening is 65.7 um square.
 The pads are numbered anticlockwise from the bottom-left corner. The cell
 origin is the lower-left corner of the placed cell, with the orientation of
 the DEF. The table below is generated by ``scripts/pad_table.py`` from the
-top's DEF after its ECO stage in run R (``build/viburnum/eco.def``) and from
-the bond pad rule of the GDS merge (``flow/viburnum/gds.py``). The bond pad
-centres agree with the passivation openings in the GDS of run R to within
-0.01 um. The script prints the table between its two comments, and the
-block is replaced whole rather than edited.
+ECO'd top's DEF in run S (``build/eco1/viburnum/eco.def``, the same file as
+run R's) and from the bond pad rule of the GDS merge
+(``flow/viburnum/gds.py``). Release 1.2.1's top DEF gives the same table, and
+the ECO moves no pad (the ``frozen`` check's ports, pins and placement). The
+bond pad centres agreed with the passivation openings in release 1.2.1's GDS
+to within 0.01 um; that comparison was not made again on the ECO'd GDS. The
+script prints the table between its two comments, and the block is replaced
+whole rather than edited.
 
-.. Generated by scripts/pad_table.py from build/viburnum/eco.def. Do not edit.
+.. Generated by scripts/pad_table.py from build/eco1/viburnum/eco.def. Do not edit.
 
 .. csv-table::
    :header: "No.", "Pad", "Kind", "Side", "I/O cell", "Cell origin (um)", "Orientation", "Bond pad x (um)", "Bond pad y (um)"
@@ -295,7 +308,7 @@ Supplies
    * - ``VDD``, ``VSS``
      - 1.2 V (1.08 to 1.32 V)
      - 10 (2, 2, 3, 3) and 10 (2, 3, 3, 2)
-     - 17.3 mA at 140 MHz, 19.1 mA at 160 MHz, at 1.2 V (R)
+     - 17.9 mA at 140 MHz, 19.8 mA at 160 MHz, at 1.2 V (R)
      - the core's power without the pads (Core clock grades, below) less the
        front ends' 7.68 mW
    * - ``VDDA``, ``VSSA``
@@ -328,7 +341,7 @@ each grade are given in Core clock grades, below.
 
 ``VDDA`` and ``VSSA`` enter through two pads each on the top side and reach the
 double columns through their TopMetal1 stripes. The ir check's log of the top
-gives 19.3 mW (R) drawn from ``VDDA`` at 140 MHz and 20.8 mW (R) at 160 MHz,
+gives 19.3 mW (S) drawn from ``VDDA`` at 140 MHz and 20.8 mW (S) at 160 MHz,
 which is the eight double columns' whole power, where the front ends take
 7.68 mW. Their drops are therefore well above what the front ends' current
 alone would cause.
@@ -353,14 +366,14 @@ derate of 0.95 (early) and 1.05 (late), and all inputs are driven with a
      - 57, left
      - 7.142 ns (140 MHz), 6.25 ns (160 MHz grade)
      - 0.215 / 0.05 ns, 0.188 / 0.05 ns at 160 MHz
-     - 1.956 / 0.843 ns (R)
-     - 0.467 / 0.237 ns (R)
+     - 1.960 / 0.844 ns (R)
+     - 0.477 / 0.240 ns (R)
    * - ``clk_ro``
      - 18, right
      - 10 ns (100 MHz)
      - 0.30 / 0.05 ns
-     - 2.009 / 0.862 ns (R)
-     - 0.519 / 0.243 ns (R)
+     - 1.982 / 0.868 ns (R)
+     - 0.502 / 0.257 ns (R)
    * - ``spi_sclk``
      - 60, left
      - 50 ns (20 MHz), idle low
@@ -381,9 +394,12 @@ derate of 0.95 (early) and 1.05 (late), and all inputs are driven with a
      - \-
 
 The limits are 0.6 ns of skew in each domain and 3.5 ns of insertion from the
-pad. The insertion and skew are those of the Clock report of run R, which
-``make clock-report`` writes at 140 MHz. The report at 160 MHz (``make
-clock-report GRADE=160``) gives the same arrivals. It counts an SRAM clock
+pad. The insertion and skew are those of the Clock report of run R on the
+ECO'd top, which ``make checks-eco1`` writes at each grade with the ECO's
+functional SDC, and which the hand-off holds as ``clock_report.rst`` (140
+MHz) and ``clock_report_160.rst``. Both give the same arrivals. The ECO's new
+registers stand inside their domains' ranges at slow; at fast the readout
+side's chip reset synchronizer is the latest ``clk_ro`` pin. The report counts an SRAM clock
 pin with its internal delay and a double column's clock pin with the
 insertion of its timing view, and gives every arrival. For the macro clock
 pins it gives:
@@ -397,20 +413,20 @@ pins it gives:
      - Largest gap to their flops, slow / fast
      - Worst hold into the macro, slow / fast
    * - eight ``A_CLK`` (core)
-     - 0.959 to 0.972 / 0.415 to 0.421 ns (R)
-     - 1.489 to 1.567 / 0.606 to 0.636 ns (R)
-     - 0.458 / 0.232 ns (R)
-     - 1.025 / 0.382 ns (R)
+     - 0.963 to 0.981 / 0.416 to 0.425 ns (R)
+     - 1.483 to 1.577 / 0.604 to 0.641 ns (R)
+     - 0.463 / 0.234 ns (R)
+     - 1.049 / 0.401 ns (R)
    * - eight ``B_CLK`` (readout)
-     - 0.965 to 0.980 / 0.417 to 0.425 ns (R)
-     - 1.490 to 1.586 / 0.619 to 0.644 ns (R)
-     - 0.483 / 0.235 ns (R)
-     - 1.096 / 0.419 ns (R)
+     - 0.946 to 0.970 / 0.410 to 0.420 ns (R)
+     - 1.480 to 1.573 / 0.612 to 0.639 ns (R)
+     - 0.481 / 0.250 ns (R)
+     - 1.134 / 0.435 ns (R)
    * - eight double column ``clk``
-     - 1.023 to 1.035 / 0.441 to 0.447 ns (R)
-     - 1.944 to 1.956 / 0.837 to 0.843 ns (R)
-     - 0.458 / 0.232 ns (R)
-     - 0.310 / 0.073 ns (R)
+     - 1.025 to 1.039 / 0.441 to 0.448 ns (R)
+     - 1.945 to 1.960 / 0.837 to 0.844 ns (R)
+     - 0.463 / 0.234 ns (R)
+     - 0.307 / 0.073 ns (R)
 
 Inside each double column, the hit, TOA and TOT flops of every pixel (14 a
 pixel, 448 in all) are clocked through a clock gate of the pixel's own, which
@@ -489,24 +505,24 @@ traces and ``lane_clk``.
      - Typical
      - Fast
    * - lanes, setup at the board
-     - 1.014 ns (R)
-     - 0.851 ns (R)
-     - 0.708 ns (R)
+     - 1.031 ns (S)
+     - 0.865 ns (S)
+     - 0.719 ns (S)
    * - lanes, hold at the board
-     - 1.737 ns (R)
-     - 2.220 ns (R)
-     - 2.561 ns (R)
+     - 1.721 ns (S)
+     - 2.206 ns (S)
+     - 2.551 ns (S)
    * - chip, setup in ``func``, 140 MHz
-     - 1.014 ns (R)
-     - 0.851 ns (R)
-     - 0.708 ns (R)
+     - 0.003 ns (R)
+     - 0.865 ns (S)
+     - 0.719 ns (S)
    * - chip, setup in ``func``, 160 MHz
-     - 0.733 ns (R)
-     - 0.851 ns (R)
-     - 0.708 ns (R)
+     - 0.003 ns (R)
+     - 0.865 ns (S)
+     - 0.719 ns (S)
    * - chip, hold in ``func``
-     - 0.310 ns (R)
-     - 0.142 ns (R)
+     - 0.307 ns (S)
+     - 0.141 ns (S)
      - 0.073 ns (R)
    * - double column, setup / hold, 140 MHz
      - 0.381 ns (R)
@@ -517,20 +533,23 @@ traces and ``lane_clk``.
      - \-
      - 0.078 ns (R)
    * - flat across both levels, setup / hold, 140 MHz
-     - 0.998 ns (R)
+     - 0.305 ns (R)
      - \-
-     - 0.072 ns (R)
+     - 0.076 ns (R)
    * - flat across both levels, setup / hold, 160 MHz
-     - 0.599 ns (R)
+     - 0.305 ns (R)
      - \-
-     - 0.072 ns (R)
+     - 0.076 ns (R)
 
 The lane margins are the worst over the eight ``lane_data`` pins in the top's
 sign-off timing, and are the same at both grades because ``clk_ro`` does not
-change. At 140 MHz the chip's worst setup path is the lane output at every
-corner. At 160 MHz the worst at slow runs in ``clk_core`` from the core reset
-synchronizer to the ``rst_n`` pin of a double column, and at the typical and
-fast corners it is the lane output. Hold does not depend on the grade.
+change. At slow the chip's worst setup path at both grades is in the drain,
+on ``clk_ro``: ``u_drain.head[26]`` to ``u_drain.head[16]`` through the
+ECO's buffer select, with +0.003 ns, which the sign-off passes with no
+margin. At the typical and fast corners it is the lane output. Hold does not
+depend on the grade. Flat timing reads the flow's own extraction and gives
+the drain path +0.305 ns, so it does not bound the chip's setup on this
+layout; the sign-off's figure does.
 
 The SPI master must also hold ``spi_cs_n`` high for at least one ``spi_sclk``
 period between transactions.
@@ -586,20 +605,27 @@ differ (Port budgets, above), and so does the power:
      - 19.34 mW (R)
      - 20.82 mW (R)
    * - the top's cells and SRAMs
-     - 9.06 mW (R)
-     - 9.78 mW (R)
+     - 9.87 mW (R)
+     - 10.63 mW (R)
    * - core, without the pad cells
-     - 28.40 mW (R)
-     - 30.60 mW (R)
+     - 29.22 mW (R)
+     - 31.45 mW (R)
    * - pad cells
      - 39.89 mW (R)
      - 39.87 mW (R)
    * - chip
-     - 68.29 mW (R)
-     - 70.47 mW (R)
+     - 69.11 mW (R)
+     - 71.31 mW (R)
    * - DC current of each core supply pad, at 1.32 V
-     - 2.60 mA (R)
-     - 2.81 mA (R)
+     - 2.68 mA (R)
+     - 2.88 mA (R)
+
+The double columns' line is eight times the power of the double column's own
+sign-off run at the grade, 2.418 and 2.603 mW (R), which the top's power
+check adds to that of its own cells; the top's line is the rest of the core.
+Release 1.2.1's notes took the split from ``make power-breakdown``, which
+does not read the ECO'd top's run, since that run names two DEF files, its
+own and the start of the ECO.
 
 The static IR drop of each rail, in % of its 1.2 V, is that of the IR sum
 check on both levels' sign-off reports of each grade:
@@ -612,21 +638,21 @@ check on both levels' sign-off reports of each grade:
      - Top, 140 / 160 MHz
      - Sum, 140 / 160 MHz
    * - ``VDD``
-     - 0.030 / 0.034 (R)
-     - 0.175 / 0.188 (R)
-     - 0.205 / 0.222, 2.45 / 2.66 mV (R)
+     - 0.030 / 0.034 (S)
+     - 0.175 / 0.189 (S)
+     - 0.206 / 0.223 (R), 2.47 / 2.68 mV (S)
    * - ``VSS``
-     - 0.032 / 0.036 (R)
-     - 0.198 / 0.213 (R)
-     - 0.230 / 0.249, 2.76 / 2.99 mV (R)
+     - 0.032 / 0.036 (S)
+     - 0.200 / 0.215 (S)
+     - 0.231 / 0.251 (R), 2.78 / 3.01 mV (S)
    * - ``VDDA``
-     - 0.001 / 0.001 (R)
-     - 0.833 / 0.897 (R)
-     - 0.835 / 0.898, 10.02 / 10.82 mV (R)
+     - 0.001 / 0.001 (S)
+     - 0.833 / 0.897 (S)
+     - 0.835 / 0.898 (R), 10.02 / 10.82 mV (S)
    * - ``VSSA``
-     - 0.001 / 0.001 (R)
-     - 0.854 / 0.920 (R)
-     - 0.856 / 0.921, 10.32 / 11.02 mV (R)
+     - 0.001 / 0.001 (S)
+     - 0.854 / 0.920 (S)
+     - 0.856 / 0.921 (R), 10.32 / 11.02 mV (S)
 
 Resets
 ------
@@ -648,8 +674,13 @@ Resets
    them. On a release 1.3 chip with a known dead buffer, apply its mask
    (Buffer mask, below). Then raise ``shutter`` to open the first frame.
 
-The four-state reset check of run R held ``rst_n`` low for 400 ns with every
-clock running. No shorter reset pulse has been simulated.
+The four-state reset check held ``rst_n`` low for 400 ns with every clock
+running, and found no unknown value at the outputs or in the watched units
+after the release: in run S on the patched RTL (1,554 signals) and on the
+ECO'd top's netlist with the double column's (1,390 register outputs, the
+ECO's 76 new registers among them), and in release 1.2.1's build on its own
+RTL and netlists. Run R did not run it on the ECO'd design. No shorter reset
+pulse has been simulated.
 
 Two soft resets are started over SPI through ``SOFT_RESET`` (0x02). Each is a
 pulse of 16 core cycles (114 ns at 140 MHz, 100 ns at 160 MHz), and a write
@@ -683,7 +714,8 @@ Buffer mask (release 1.3)
 -------------------------
 
 Release 1.3 can leave chosen double columns out of the readout, so that a
-chip with one failed buffer can still be used. The rules are given in the
+chip with one failed buffer can still be used. Release 1.3.1 has the same
+function, and what is said here of release 1.3 holds for it. The rules are given in the
 Viburnum-ROC interface (Buffer mask).
 
 Software tells the two releases apart by ``REVISION`` (0x0A). A read request
@@ -745,7 +777,7 @@ In test mode ``lane_data[3:0]`` carry the four scan chain outputs and
 2. Raise ``scan_en`` and drive ``clk_core``, ``clk_ro`` and ``spi_sclk`` at
    25 MHz, in phase.
 3. Shift through ``scan_in[3:0]`` and read ``lane_data[3:0]``. One load takes
-   1,738 x 40 ns = 69.5 us.
+   1,797 x 40 ns = 71.9 us.
 4. Capture with ``scan_en`` low at the shift clock, with the flops that take
    data from another domain masked.
 5. Leave test mode with ``rst_n`` low, then bring the chip up as above.
@@ -764,16 +796,16 @@ In test mode ``lane_data[3:0]`` carry the four scan chain outputs and
      - ``scan_in[0]``
      - ``lane_data[0]``
      - 0 and 1
-     - 290
+     - 306
      - 2
-     - 1,738
+     - 1,754
    * - 1
      - ``scan_in[1]``
      - ``lane_data[1]``
      - 2 and 3
-     - 289
+     - 349
      - 1
-     - 1,737
+     - 1,797
    * - 2
      - ``scan_in[2]``
      - ``lane_data[2]``
@@ -789,13 +821,15 @@ In test mode ``lane_data[3:0]`` carry the four scan chain outputs and
      - 1
      - 1,734
 
-The counts (R) are those of the scan chain list of run R, with 724 flops in
-each double column. In release 1.3 the chains also hold the ECO's new flops,
-and the hand-off's chain list gives their places. Within a chain the top's
-flops run ``clk_core`` first, then ``spi_sclk``, then ``clk_ro``, with a
-lockup latch at each change of clock. The scan shift check of run R flushed
-all four chains on the routed netlists. In ``shift`` the top has 3.768 ns (R)
-of setup slack at slow and 0.073 ns (R) of hold slack at fast, at both grades.
+The counts are those of the ECO stage's scan chain list (S), with 724 flops
+in each double column; run R's scan shift check gives the same chain lengths.
+The ECO's 76 new flops joined chains 0 (16) and 1 (60), and the hand-off's
+chain list gives their places. Within a chain the top's flops run
+``clk_core`` first, then ``spi_sclk``, then ``clk_ro``, with a lockup latch
+at each change of clock. The scan shift check of run R flushed all four
+chains on the ECO stage's netlist with no wrong bit. In ``shift`` the top has
+3.946 ns (S) of setup slack at slow and 0.073 ns (S) of hold slack at fast,
+at both grades.
 
 Double column timing view
 -------------------------
@@ -853,17 +887,16 @@ pin check to ``checks/port_timing/summary.csv`` in the build, with both gaps
 and both credits, and a table of the largest optimism per pin, the margins
 below and the pin checks whose gap the credit moves by more than 10 ps.
 
-The figures are those of the release 1.2.1 databases (run R), the same as
-release 1.2's, with the SPEF stitched as corrected under Hold optimism on
-``shutter_sync``, below. The
-comparison is the same at both grades (``build/checks/port_timing`` and
-``build/checks_160/port_timing``). It passes in both modes at both corners,
-with none of the 560 pin checks over 10 ps, since pessimism is judged
-without the credit. Judged with it, as in the release 1.2 build, ``all_done``
-failed alone (setup and hold), with 2 of the 560 pin checks over 10 ps. The
-largest optimism of the view in ps (R), over both modes, the eight double
-columns and every bit of a bus, is given below ("none" where the view is never
-optimistic).
+The figures are those of the ECO'd top of release 1.3.1 in run S, with the
+SPEF stitched as corrected under Hold optimism on ``shutter_sync``, below;
+run R's checks gave the same verdicts and the same largest optimism and
+pessimism (Release 1.3.1, Project checks). The comparison is the same at
+both grades (``build/eco1/checks/port_timing`` and
+``build/eco1/checks_160/port_timing``). It passes in both modes at both
+corners, with none of the 560 pin checks over 10 ps, since pessimism is
+judged without the credit. The largest optimism of the view in ps (S), over
+both modes, the eight double columns and every bit of a bus, is given below
+("none" where the view is never optimistic).
 
 .. list-table::
    :header-rows: 1
@@ -878,106 +911,110 @@ optimistic).
      - none
      - none
      - none
-     - none
+     - 0.2
    * - ``column_done``
      - none
-     - 6.3
+     - 5.7
      - none
-     - 5.2
+     - 2.0
    * - ``config_in``
-     - 6.4
+     - 6.1
      - none
-     - 5.6
+     - 2.4
      - none
    * - ``config_out``
      - none
-     - 6.8
+     - 6.9
      - none
-     - 5.1
+     - 2.2
    * - ``config_rst_n``
-     - 5.8
+     - 5.4
      - none
-     - 4.7
+     - 2.1
      - none
    * - ``config_shift``
-     - 5.9
-     - none
      - 5.5
+     - none
+     - 2.3
      - none
    * - ``hit_pixel[4:0]``
      - none
-     - 6.1
+     - 5.7
      - none
-     - 5.2
+     - 2.0
    * - ``hit_ready``
-     - 6.6
+     - 6.2
      - none
-     - 5.5
+     - 2.3
      - none
    * - ``hit_toa[7:0]``
      - none
-     - 6.5
-     - none
-     - 5.0
-   * - ``hit_tot[3:0]``
-     - none
-     - 6.5
-     - none
-     - 5.0
-   * - ``hit_valid``
-     - none
-     - 5.8
-     - none
-     - 5.3
-   * - ``rst_n``
      - 6.1
      - none
-     - 5.3
+     - 1.9
+   * - ``hit_tot[3:0]``
      - none
-   * - ``scan_in``
      - 6.2
      - none
-     - 5.4
+     - 1.9
+   * - ``hit_valid``
      - none
+     - 5.3
+     - none
+     - 1.9
+   * - ``rst_n``
+     - 5.7
+     - none
+     - 2.1
+     - none
+   * - ``scan_in``
+     - 5.9
+     - none
+     - 2.2
+     - 0.4
    * - ``scan_out``
      - none
-     - 5.8
-     - 0.5
-     - 5.3
+     - 5.5
+     - 1.2
+     - 2.1
    * - ``shutter_sync``
-     - 3.8
+     - 3.5
      - none
-     - 3.7
+     - 0.5
      - none
    * - ``tot_enable``
-     - 6.8
+     - 6.4
      - none
-     - 5.5
+     - 2.3
      - none
 
-With the credit, the largest pessimism is 70.1 ps (R) at slow and 27.4 ps
-(R) at fast, both in hold on ``all_done``, whose paths leave a double column
+With the credit, the largest pessimism is 69.4 ps (S) at slow and 25.7 ps
+(S) at fast, both in hold on ``all_done``, whose paths leave a double column
 and come back into it, so that the view loses the clock reconvergence credit
-of the column's own tree. In setup ``all_done`` is 36.6 ps (R) pessimistic at
-slow and 11.8 ps (R) at fast. The credit accounts for each of these gaps to
-within 2.4 ps (run record "Port timing: the view's pessimism on all_done").
-Without it, no pin is more than 8.6 ps (R) pessimistic at slow and 7.5 ps (R)
-at fast.
+of the column's own tree. In setup ``all_done`` is at most 3.5 ps (S)
+pessimistic at slow and 0.8 ps (S) at fast. Without the credit, no pin is
+more than 9.2 ps (R) pessimistic at slow and 3.4 ps (S) at fast. Release
+1.2.1's databases gave up to 5.6 ps of optimism and 7.5 ps of pessimism at
+fast, and 36.6 ps of setup pessimism on ``all_done`` at slow; why the fast
+gaps and the setup gap on ``all_done`` are smaller on the ECO'd top was not
+traced.
 
-The remaining gaps, of 9 ps at most, have the same sign at every pin: the
-view is optimistic for setup at the inputs and for hold at the outputs, and
-pessimistic the other way round. They come from the clock pin. The view
+The remaining gaps, of 9.2 ps at most, have the same sign at nearly every
+pin: the view is optimistic for setup at the inputs and for hold at the
+outputs, and pessimistic the other way round. The exceptions are at fast and
+below 1.3 ps (``scan_out`` in setup, ``scan_in`` and ``all_done`` in hold). They come from the clock pin. The view
 applies the top's slew at ``clk`` as an ideal ramp and then adds the column's
 own wire to its first clock buffer, while flat timing takes the top's buffer
 and that wire as one network. On the release 1.1 databases the first buffer
 saw 0.156 ns of slew at slow in the view and 0.147 ns flat, so the column's
 clock reached its registers about 5 ps later in the view. These slews were
-not measured again on the release 1.2 databases.
+not measured again on later databases.
 
 When the top is timed with the view, 10 ps must be added to the required
-setup margin and 10 ps to the required hold margin, at both corners (R). Each
-is the largest optimism of its check and corner, 6.8 ps and 6.8 ps at slow and
-5.6 ps and 5.3 ps at fast, rounded up to a multiple of 5 ps.
+setup margin and 10 ps to the required hold margin at slow, and 5 ps to each
+at fast (S). Each is the largest optimism of its check and corner, 6.4 ps and
+6.9 ps at slow and 2.4 ps and 2.2 ps at fast, rounded up to a multiple of
+5 ps.
 
 Hold optimism on ``shutter_sync``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1219,8 +1256,8 @@ These figures rest on an abstract or on a single corner and are estimates:
   loads in the pin table,
 - the power, taken at the typical corner only, with activity from a
   simulation without cell delays, so glitches are left out, and with each
-  double column at the power of its own run at the same grade, 2.421 mW (R)
-  at 140 MHz and 2.606 mW (R) at 160 MHz,
+  double column at the power of its own run at the same grade, 2.418 mW (R)
+  at 140 MHz and 2.603 mW (R) at 160 MHz,
 - the DC currents derived from that power, and the static IR drops, which
   use the same activity,
 - the I/O current, which is the lanes' 8 pF load at their highest toggle rate

@@ -1850,6 +1850,10 @@ configuration before its first run.
 Release 1.3 is signed off when one clean build gives ``SIGNOFF PASS`` for
 ``double_column``, ``double_column_160``, ``viburnum_eco1`` and
 ``viburnum_eco1_160``, the project's checks pass on the ECO'd chip at both
-grades, and the hand-off is built from the ECO'd top. No run of release 1.3
-has been made yet. Its figures (cells added, nets rerouted, slack) will be
-given in the release record.
+grades, and the hand-off is built from the ECO'd top. Release 1.3's build gave
+``SIGNOFF PASS`` in all eight runs, but the project's clock report failed on
+the readout clock's skew, so release 1.3 is not signed off (Release 1.3).
+Release 1.3.1 keeps its function and edit list and clocks each new register
+from the subtree of the registers it talks to; its clean build meets all
+three conditions at both grades, and its record gives the ECO's figures
+(Release 1.3.1).
