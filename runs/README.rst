@@ -535,6 +535,21 @@ measure the figure.
      - 0 (deck)
      - 73,483 / 159,288
      - `Release 1.3.1 <release_1_3_1.rst>`__
+   * - ``make signoff`` from a clean clone of e9e3932 (second build of
+       release 1.3.1's sources), four whole runs
+     - both
+     - RTL to GDS with the ECO stage, four sign-off runs and the project's
+       checks at both grades, the four-state reset check of the ECO'd design
+       added, 98 minutes, exit 0: SIGNOFF PASS in all four runs (29 and 31
+       checks, the lock check not applicable in that clone); the same ECO'd
+       DEF, clock reports and sign-off figures as the release build
+     - 0.381 / 0.003 (140 MHz), 0.230 / 0.003 (160 MHz)
+     - 0
+     - 0.078 / 0.073
+     - \-
+     - 0 (deck)
+     - 73,483 / 159,288
+     - `Release 1.3.1 <release_1_3_1.rst>`__, After the release
 
 Notes on the columns:
 

@@ -615,3 +615,71 @@ ECO's crossing, the chain lists, the bump map and both grades' clock reports,
 which are byte for byte ``doc/clock_report.rst`` and
 ``doc/clock_report_160.rst`` (one file more than release 1.3's 43). Its README
 names release 1.3.1 and tells the releases apart by ``REVISION``.
+
+After the release
+-----------------
+
+Two gaps were found after the records commit 41ac6d7, by reading the project
+checks against the ECO'd design and the integration notes against the
+release.
+
+- **Four-state reset.** ``make checks-eco1`` ran release 1.2.1's checks that
+  a grade changes, port timing and scan shift, but not the four-state reset
+  check, so release 1.3.1's build did not simulate reset on the patched RTL
+  or the ECO'd netlist. The check also read only ``designs/viburnum.json``
+  and its watched units did not name ``u_core.u_mask_control``, which holds
+  32 of the ECO's 76 new registers (``core_mask``, ``u_mask_sync`` and
+  ``readout_mask``). ``scripts/xreset.py`` now takes ``--design``, the design
+  description whose RTL and testbench package it simulates, and watches the
+  mask control; ``make check-xreset-eco1`` runs it on the patched RTL and on
+  the ECO'd top's netlist (``eco.v``) with the double column's, and ``make
+  checks-eco1`` runs that target. ``make case-xreset-eco1`` removes the
+  buffer mask register's reset value and must fail with an unknown
+  ``u_core.u_mask_control.core_mask``; it is part of ``make check-cases``.
+- **Integration notes.** The Integration notes still said that no build of
+  release 1.3 had been made and gave release 1.2.1's figures. They now give
+  release 1.3.1's: the verdicts, clock arrivals, lane and chip margins,
+  power, supply currents, IR drop, scan chains, the port timing comparison
+  and the pad table from the ECO'd DEF. The double column's figures are
+  unchanged. The specification's Release 1.3 section, which also said that
+  no run had been made, and the README's Releases row, which called the
+  clock report in target while ``clk_core`` stands 10 ps above release
+  1.2.1's, were corrected with them.
+
+Second build
+~~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean clone of
+e9e3932 (whose changes after 024bf42 are records only) with an empty build
+folder, from 15:01 to 16:39 UTC on 2026-12-22, and exited 0. The four-state
+reset changes above were copied into the clone after its ECO stage and
+before its sign-off runs began, so its ``make checks-eco1`` ran the new
+target; no stage of the layout was made again by them.
+
+- ``SIGNOFF PASS`` in all four runs: ``double_column`` and
+  ``double_column_160`` 29 checks, ``viburnum_eco1`` and
+  ``viburnum_eco1_160`` 31. The lock check was not applicable, since the
+  clone stood in a folder with no locked copy beside it; release build R gave
+  30 and 32 with it.
+- ``--record`` rewrote ``runs/signoff.csv`` with no change: every sign-off
+  figure of the four runs is the same as in build R.
+- The ECO'd DEF has the same SHA-256 (e07ae7b079c88194), and both clock
+  reports are those of ``doc/`` but for the dates of their inputs.
+- ``make checks-eco1`` passed at both grades with build R's figures (clock
+  report, flat timing, IR sum, pad current, lanes 0.988 / 1.690 ns at slow
+  and 0.700 / 2.511 ns at fast, port timing, scan shift with chains of
+  1,754, 1,797, 1,737 and 1,734 flops).
+- Four-state reset, in that build: ``PASS`` on the patched RTL (4 outputs
+  and 1,554 unit signals watched from late reset to 700 ns, against 1,511 on
+  release 1.2.1's RTL) and on the ECO'd netlist (1,390 register outputs,
+  against 1,314 on release 1.2.1's top after its ECO stage: the 76 new
+  registers). Before the mask control was watched, the same netlist gave
+  1,358, 32 short. ``make case-xreset-eco1`` failed as it should, with 15
+  unknown signals, ``u_core.u_mask_control.core_mask`` among them, and
+  ``make case-xreset`` and ``make check-xreset`` on release 1.2.1's RTL and
+  netlists still fail and pass as before.
+- The release 1.2.1 testbench passed on the ECO'd RTL and netlist at both
+  periods (24 of 24 each).
+
+Not run: the four ``--release`` runs, ``make handoff`` and the whole of
+``make check-cases`` on this build; only the two reset cases above ran.
