@@ -41,7 +41,8 @@ Pins
      - in
      - left
      - own
-     - SPI clock, 20 MHz at most, idle low
+     - SPI clock, 20 MHz at most, high and low for at least 25 ns each, idle
+       low
    * - ``spi_cs_n``
      - in
      - left
@@ -142,8 +143,10 @@ After the close each double column sends its pixels' hits, lowest pixel index
 first, one per cycle. Frame F+1 can open while the hits of F are still being
 written to the buffers and read out.
 
-Worst-case timing with ``ROWS`` pixel rows, counted from the shutter's falling
-edge at the pin, with the shutter raised again at once:
+The worst-case timing with ``ROWS`` pixel rows and the shutter raised again at
+once is given below, counted from the shutter's falling edge at the pin and
+including one edge for the first synchronizer flop missing it. Without that
+miss, as in a simulation without delays, each event comes one edge earlier.
 
 .. list-table::
    :header-rows: 1
@@ -374,10 +377,11 @@ transaction starts aligned.
 
 A read takes two transactions. A read request names the register, and the
 core copies its value into a holding register within 8 core cycles after the
-24th edge. Every transaction then shifts out the holding register on
-``spi_miso`` during its last 16 bits: bit 15 is launched at the 8th rising
-edge and sampled by the master at the 9th, and bit 0 is sampled at the 24th.
-During the first 8 bits ``spi_miso`` is 0. Reads can be pipelined: each
+24th edge. A write acts in the core within 8 core cycles after the 24th edge.
+Every transaction then shifts out the holding register on ``spi_miso`` during
+its last 16 bits: bit 15 is launched at the 8th rising edge and sampled by
+the master at the 9th, and bit 0 is sampled at the 24th. During the first
+8 bits ``spi_miso`` is 0. Reads can be pipelined: each
 transaction returns the value named by the read request before it.
 ``spi_miso`` is 0 while ``spi_cs_n`` is high.
 
@@ -478,9 +482,10 @@ defined mask.
 Resets
 ------
 
-``rst_n`` low clears every domain at once. The core and readout domains leave
-reset two edges of their own clock after ``rst_n`` rises. The SPI slave leaves
-reset as ``rst_n`` rises, and ``spi_cs_n`` must be high at that time. Two soft resets are started through
+``rst_n`` low clears every domain at once, and must be low for at least
+20 ns. The core and readout domains leave reset two edges of their own clock
+after ``rst_n`` rises. The SPI slave leaves reset as ``rst_n`` rises, and
+``spi_cs_n`` must be high at that time. Two soft resets are started through
 ``SOFT_RESET``. Each is a pulse of 16 core cycles from a counter that the
 pulse does not reset, so it can neither cut itself short nor start again. A
 soft reset written while the same one is running is ignored.
@@ -511,9 +516,12 @@ frame, the end of column accepts no hit, the SPI slave ignores transactions
 (core reset).
 
 A reset of either side holds both sides of every buffer until both sides have
-left reset, so the buffers are emptied together. After the hold every end of
-column drops the hits it is given and writes no marker until one core cycle
-after the next frame opens. Every buffer therefore restarts on the same frame,
+left reset, so the buffers are emptied together. Both holds of a core soft
+reset end within 28 core cycles after the 24th ``spi_sclk`` edge of its
+``SOFT_RESET`` write, and those of a readout soft reset within 29, with
+``clk_ro`` at 100 MHz and at either core clock grade. After the hold every
+end of column drops the hits it is given and writes no marker until one core
+cycle after the next frame opens. Every buffer therefore restarts on the same frame,
 and the drain takes that frame's number from the first valid word of buffer
 0, or in release 1.3 of the lowest-numbered unmasked buffer. If that buffer
 holds no valid word of that frame, the drain starts at the next one and drops
@@ -549,9 +557,9 @@ The register must be written at least one transaction before the
 ``SOFT_RESET`` write that applies it. The slave acts on two transactions at
 least 1.25 us apart (24 bits and one period with ``spi_cs_n`` high, at
 20 MHz), which is far longer than the synchronizer's latency of about 30 ns.
-The buffer holds of a soft reset end about 0.2 us after its ``SOFT_RESET``
-write, and those of ``rst_n`` within a few cycles of its rise, before the
-first transaction after it can complete. A ``BUFFER_MASK`` write can
+The buffer holds of a soft reset end within the bounds given in Resets, above,
+and those of ``rst_n`` within a few cycles of its rise, before the first
+transaction after it can complete. A ``BUFFER_MASK`` write can
 therefore never land inside a buffer hold, and every hold applies the value
 of the last write before it.
 

@@ -1155,8 +1155,8 @@ Frames and throughput
 The dead time is counted from the shutter's falling edge at the pin to the
 first edge at which a pixel can record a hit again, with the shutter raised
 at once. The fill time is counted to the SRAM write of the last hit of a
-fully hit frame. The markers follow it and are not part of it. The events are
-those of :doc:`interface` (Frames).
+fully hit frame. The markers follow it and are not part of it. The events,
+and the way their edges are counted, are those of :doc:`interface` (Frames).
 
 .. list-table::
    :header-rows: 1
