@@ -69,20 +69,47 @@ clock-report:
 		--top-sdc $(call MODE_SDC,viburnum,func) $(if $(COLUMN_SDC),--column-sdc $(COLUMN_SDC))
 
 # LANES
-# The lane window on the top's ECO database, one corner a session. The database is read as it stands,
-# so this never starts a stage of the flow.
+# The lane window on the top's ECO database with its extraction, one corner a session. The database is
+# read as it stands, so this never starts a stage of the flow. Both corners run before the verdict.
 LANES_STAGE = eco
+LANES_ENV =
 check-lanes:
 	@mkdir -p $(CHECKS)/lanes
 	@test -f $(BUILD)/viburnum/$(LANES_STAGE).odb || { echo "FAIL lanes: $(BUILD)/viburnum/$(LANES_STAGE).odb is missing"; exit 1; }
-	@for corner in slow fast; do \
-		$(VIBURNUM_STAGE_ENV) VIBURNUM_STAGE=$(LANES_STAGE) VIBURNUM_CORNER=$$corner \
+	@status=0; \
+	for corner in slow fast; do \
+		rm -f $(CHECKS)/lanes/$$corner.txt; \
+		$(VIBURNUM_STAGE_ENV) $(LANES_ENV) VIBURNUM_STAGE=$(LANES_STAGE) VIBURNUM_CORNER=$$corner \
 		VIBURNUM_LANES_SDC=$(call MODE_SDC,viburnum,func) VIBURNUM_LANES_OUT=$(CHECKS)/lanes/$$corner.txt \
-		$(PNR) -log $(CHECKS)/lanes/$$corner.log scripts/viburnum_lanes.tcl > /dev/null \
-			|| { tail -5 $(CHECKS)/lanes/$$corner.log; echo "FAIL lanes: the $$corner session stopped"; exit 1; }; \
-		test -s $(CHECKS)/lanes/$$corner.txt || { echo "FAIL lanes: no window written at $$corner"; exit 1; }; \
-		cat $(CHECKS)/lanes/$$corner.txt; \
-	done
+		$(PNR) -log $(CHECKS)/lanes/$$corner.log scripts/viburnum_lanes.tcl > /dev/null || status=1; \
+		if [ -s $(CHECKS)/lanes/$$corner.txt ]; then cat $(CHECKS)/lanes/$$corner.txt; \
+		elif grep -q "^FAIL lanes" $(CHECKS)/lanes/$$corner.log; then grep -h "^FAIL lanes" $(CHECKS)/lanes/$$corner.log; \
+		else tail -5 $(CHECKS)/lanes/$$corner.log; echo "FAIL lanes: the $$corner session stopped"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The board's hold requirement raised to 6 ns, past the window, on the ECO database.
+case-lanes-hold:
+	@mkdir -p $(CASES)/lanes_hold
+	sed -f tests/cases/lanes/board_hold.sed $(call MODE_SDC,viburnum,func) > $(CASES)/lanes_hold/viburnum_func.sdc
+	! cmp -s $(call MODE_SDC,viburnum,func) $(CASES)/lanes_hold/viburnum_func.sdc
+	$(call expect_failure,lanes_hold,$(MAKE) --no-print-directory check-lanes CHECKS=$(CASES)/lanes_hold \
+		TOP_FUNC_SDC=$(CASES)/lanes_hold/viburnum_func.sdc,hold margin -)
+
+# A stage without extraction, the top's placed database.
+case-lanes-parasitics:
+	$(call expect_failure,lanes_parasitics,$(MAKE) --no-print-directory check-lanes CHECKS=$(CASES)/lanes_parasitics \
+		LANES_STAGE=place,no extracted parasitics)
+
+# The same raised hold on the placed database with placement estimates, which CI can run.
+case-lanes-hold-placed:
+	@mkdir -p $(CASES)/lanes_hold_placed
+	sed -f tests/cases/lanes/board_hold.sed $(call MODE_SDC,viburnum,func) > $(CASES)/lanes_hold_placed/viburnum_func.sdc
+	! cmp -s $(call MODE_SDC,viburnum,func) $(CASES)/lanes_hold_placed/viburnum_func.sdc
+	$(call expect_failure,lanes_hold_placed,$(MAKE) --no-print-directory check-lanes CHECKS=$(CASES)/lanes_hold_placed \
+		LANES_STAGE=place LANES_ENV=VIBURNUM_LANES_ESTIMATE=1 TOP_FUNC_SDC=$(CASES)/lanes_hold_placed/viburnum_func.sdc,hold margin -)
+
+check-cases: case-lanes-hold case-lanes-parasitics case-lanes-hold-placed
 
 # HAND-OFF VIEWS
 # Both levels' constraints without the sign-off's procedures, one file a mode and corner, each timed

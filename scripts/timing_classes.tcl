@@ -8,6 +8,7 @@ proc class_registers {pattern} {
     return $cells
 }
 
+set negative_classes {}
 proc class_line {name path} {
     if {$path eq ""} {
         puts "class $name: no path"
@@ -15,7 +16,9 @@ proc class_line {name path} {
     }
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
-    puts [format "class %s: %.3f ns from %s to %s" $name [get_property $path slack] $start $end]
+    set slack [get_property $path slack]
+    puts [format "class %s: %.3f ns from %s to %s" $name $slack $start $end]
+    if {$slack < 0 && $name ne "near"} { lappend ::negative_classes [format "%s %.3f ns" $name $slack] }
 }
 
 proc class_worst {name args} {
@@ -58,3 +61,11 @@ class_worst into_config_loader -to $loader
 set near [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.3]
 puts "class near_misses: [llength $near] endpoints under 0.3 ns"
 foreach path [lrange $near 0 29] { class_line near $path }
+
+# VERDICT
+# Every class must meet setup; the near misses are listed for the records only.
+if {[llength $negative_classes] > 0} {
+    puts "FAIL classes: [join $negative_classes {, }]"
+    exit 1
+}
+puts "PASS classes: every class meets setup"

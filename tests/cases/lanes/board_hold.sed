@@ -1,0 +1,1 @@
+s/-min -1.0 \[get_ports {lane_data\[\*\]}\]/-min -6.0 [get_ports {lane_data[*]}]/
