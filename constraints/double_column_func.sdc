@@ -64,9 +64,10 @@ set_max_delay 1.0 -ignore_clock_latency -from $frontend_discs
 set_false_path -hold -from $frontend_discs
 
 # TEST PULSE
-# The test pulse is asynchronous to the core clock. The bound keeps its arrival at every front end within
-# half a core cycle of the pin, so that the TOA of one test pulse differs by at most one count across
-# pixels. The front end's test pin has no hold check, so no hold exception is needed.
+# The test pulse is asynchronous to the core clock and must reach every front end within half a core
+# period of the chip's pin, so that the TOA of one test pulse differs by at most one count across
+# pixels. The top takes 0.32 of the period to this pin, and the double column 0.18 from it. The front
+# end's test pin has no hold check, so no hold exception is needed.
 set_input_delay {*}$outside 0.0 [get_ports test_pulse]
-set_max_delay [expr {0.5 * $period}] -ignore_clock_latency -from [get_ports test_pulse] \
+set_max_delay [expr {0.18 * $period}] -ignore_clock_latency -from [get_ports test_pulse] \
     -to [get_pins -hierarchical *u_frontend/test]

@@ -66,8 +66,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports shutter]
 set_false_path -hold -from [get_ports shutter]
 
 # The test pulse goes through each pixel's mask gate to its front end without a
-# register. The bound keeps its arrival at the eight double columns close.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports test_pulse] -to [get_pins {u_core.g_dc*.u_double_column/test_pulse}]
+# register, and must reach every front end within half a core period of the pin.
+# The top takes 0.32 of the period to the double columns, which take 0.18. The
+# pad alone is about 1 ns at slow.
+set_max_delay [expr {0.32 * $core_period}] -ignore_clock_latency -from [get_ports test_pulse] -to [get_pins {u_core.g_dc*.u_double_column/test_pulse}]
 set_false_path -hold -from [get_ports test_pulse]
 
 # STATUS OUTPUT

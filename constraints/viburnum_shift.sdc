@@ -54,8 +54,8 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_ports shutter]
 set_false_path -hold -from [get_ports shutter]
 
 # The test pulse goes through each pixel's mask gate to its front end without a
-# register. The bound keeps its arrival at the eight double columns close.
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports test_pulse] -to [get_pins {u_core.g_dc*.u_double_column/test_pulse}]
+# register, and keeps its functional share at 140 MHz to the double columns.
+set_max_delay 2.286 -ignore_clock_latency -from [get_ports test_pulse] -to [get_pins {u_core.g_dc*.u_double_column/test_pulse}]
 set_false_path -hold -from [get_ports test_pulse]
 
 # STATUS OUTPUT

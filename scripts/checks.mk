@@ -31,7 +31,8 @@ endef
 
 # The checks that a grade changes run at each grade. The others judge RTL, netlists or the layout alone
 # and run with the 140 MHz checks.
-GRADE_CHECKS = check-utilization check-hold-buffers clock-report check-ir-sum check-pad-em check-flat-timing check-lanes
+GRADE_CHECKS = check-utilization check-hold-buffers clock-report check-ir-sum check-pad-em check-flat-timing check-lanes \
+	check-test-pulse
 checks: $(GRADE_CHECKS)
 ifeq ($(GRADE),)
 checks: check-xreset check-scan-shift check-plain-sdc check-bump-map check-grade-sdc check-port-timing port-timing-summary \

@@ -36,10 +36,38 @@ case-flat-timing: $(FLAT_SPEF)
 		FLAT_PAD_LIBS="$(call FLAT_PAD_LIBS,slow_1p08V_3p0V_125C)" $(FLAT_RUN) > $(CHECKS)/flat_case.log 2>&1
 	grep -h "FAIL flat timing" $(CHECKS)/flat_case.log
 
+# TEST PULSE
+# test_pulse from the chip's pin to all 256 front ends, flat, at both corners of the grade.
+TEST_PULSE_DIR = $(CHECKS)/test_pulse
+TEST_PULSE_SDC = $(call MODE_SDC,viburnum,func)
+.PHONY: check-test-pulse case-test-pulse
+check-test-pulse: $(FLAT_SPEF)
+	@mkdir -p $(TEST_PULSE_DIR)
+	@status=0; for corner in slow fast; do \
+		pads="$(call FLAT_PAD_LIBS,$(PORT_PAD_CORNER_slow))"; \
+		[ $$corner = fast ] && pads="$(call FLAT_PAD_LIBS,$(PORT_PAD_CORNER_fast))"; \
+		FLAT_CORNER=$$corner FLAT_SDC=$(TEST_PULSE_SDC) TEST_PULSE_OUT=$(TEST_PULSE_DIR) FLAT_PAD_LIBS="$$pads" \
+		FLAT_STAGE=$(FLAT_STAGE) FLAT_TOP=$(FLAT_TOP_DIR) FLAT_COLUMN=$(FLAT_COLUMN_DIR) FLAT_SPEF=$(FLAT_SPEF) \
+		$(STA) scripts/test_pulse.tcl > $(TEST_PULSE_DIR)/$$corner.log 2>&1 || status=1; \
+		grep -h "^test pulse\|^PASS test pulse\|^FAIL test pulse" $(TEST_PULSE_DIR)/$$corner.log \
+			|| { tail -3 $(TEST_PULSE_DIR)/$$corner.log; echo "FAIL test pulse: the $$corner session stopped"; status=1; }; \
+	done; \
+	exit $$status
+
+# A core clock of 3 ns, whose half period the pad and the column's buffers alone exceed.
+case-test-pulse: $(FLAT_SPEF)
+	@mkdir -p $(CASES)/test_pulse
+	sed 's/^set core_period .*/set core_period 3.0/' $(TEST_PULSE_SDC) > $(CASES)/test_pulse/viburnum_func.sdc
+	! cmp -s $(TEST_PULSE_SDC) $(CASES)/test_pulse/viburnum_func.sdc
+	$(call expect_failure,test_pulse,$(MAKE) --no-print-directory check-test-pulse TEST_PULSE_DIR=$(CASES)/test_pulse \
+		TEST_PULSE_SDC=$(CASES)/test_pulse/viburnum_func.sdc,over the bound of 1.500 ns)
+
+check-cases: case-test-pulse
+
 # PORT TIMING
 # The worst slack at every double column pin, with the partition's timing view against flat timing, each
-# mode at both corners. The test pulse is bounded by path delays on both sides of the pin, so its
-# budget is split and neither run times it whole.
+# mode at both corners. The test pulse is bounded by path delays on both sides of the pin, so it is
+# left out here and check-test-pulse times it whole.
 PORT_RUN = PORT_STAGE=$(FLAT_STAGE) PORT_TOP=$(FLAT_TOP_DIR) PORT_COLUMN=$(FLAT_COLUMN_DIR) PORT_SPEF=$(FLAT_SPEF) \
 	$(STA) scripts/port_timing.tcl
 PORT_PAD_CORNER_slow = slow_1p08V_3p0V_125C
