@@ -45,14 +45,61 @@ ifndef ECO1_INNER
 # SYNTHESIS
 # The patched RTL, synthesized exactly as the top of release 1.2.1, with the ECO's crossing added to
 # the constraints. Registers keep their names, which is what the patch goes by.
-$(ECO1_BUILD)/synth/viburnum.v: $(ECO1_ROOT)/rtl.stamp $(ECO1_SDC) tools/synth.tcl $(DOUBLE_COLUMN_LIB_SLOW) \
-		$(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS)
-	mkdir -p $(@D)
-	SYNTH_TOP=viburnum SYNTH_OUT=$(@D) SYNTH_RTL="$(ECO1_RTL)" \
+# $(call eco1_synth,RTL_FILES,FOLDER)
+define eco1_synth
+	mkdir -p $(2)
+	SYNTH_TOP=viburnum SYNTH_OUT=$(2) SYNTH_RTL="$(1)" \
 	SYNTH_LIBERTY="$(VIBURNUM_SYNTH_LIBERTY)" SYNTH_LEF=$(VIBURNUM_PLATFORM)/lef/sg13g2_tech.lef \
 	SYNTH_DONT_USE="$(VIBURNUM_DONT_USE)" SYNTH_BLACKBOX=double_column SYNTH_SDC="$(ECO1_SDC)" \
-	$(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	$(SYNTH_SUMMARY) $(@D)/synth.log
+	$(SYNTH) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+	$(SYNTH_SUMMARY) $(2)/synth.log
+endef
+
+$(ECO1_BUILD)/synth/viburnum.v: $(ECO1_ROOT)/rtl.stamp $(ECO1_SDC) tools/synth.tcl $(DOUBLE_COLUMN_LIB_SLOW) \
+		$(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS)
+	$(call eco1_synth,$(ECO1_RTL),$(@D))
+
+# PLACEMENT FOR THE EARLY RUNS
+# The patched netlist through release 1.2.1's floorplan, grid and placement, in a folder of its own.
+# The functional SDC names the lockup latches that the chains get at placement, so the early runs of
+# both grades read this DEF and not the synthesized netlist. The ECO's own database needs the routed
+# release 1.2.1 top, which CI does not build.
+ECO1_PLACE = $(ECO1_ROOT)/place
+ECO1_PLACE_INPUTS = $(ECO1_SDC) tools/synth.tcl $(DOUBLE_COLUMN_LEF) $(DOUBLE_COLUMN_LIB_SLOW) $(DOUBLE_COLUMN_LIB_FAST) \
+	$(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS) flow/viburnum/setup.tcl flow/viburnum/floorplan.tcl \
+	flow/viburnum/pdn.tcl flow/viburnum/place.tcl flow/viburnum/scan.tcl flow/viburnum/regions.tcl
+
+# $(call eco1_place,NETLIST,FOLDER)
+define eco1_place
+	mkdir -p $(2)/logs
+	for stage in floorplan pdn place; do \
+		$(VIBURNUM_STAGE_ENV) FLOW_BUILD=$(2) FLOW_NETLIST=$(1) $(PNR) -log $(2)/logs/$$stage.log flow/viburnum/$$stage.tcl \
+			> /dev/null || { grep -m 5 -e ERROR -e Error $(2)/logs/$$stage.log; exit 1; }; \
+	done
+	grep -h "^SCAN chain" $(2)/logs/place.log
+endef
+
+.PHONY: eco1-place case-eco1-early
+eco1-place: $(ECO1_PLACE)/place.def
+$(ECO1_PLACE)/place.def: $(ECO1_BUILD)/synth/viburnum.v $(ECO1_PLACE_INPUTS)
+	rm -f $@
+	$(call eco1_place,$<,$(@D))
+
+# A renamed mask synchronizer leaves the ECO's crossing constraints matching nothing, and the early
+# run must fail on them.
+ECO1_EARLY_CASE = $(CASES)/eco1_early
+case-eco1-early: $(ECO1_SRC)/patched $(ECO1_PLACE_INPUTS)
+	rm -rf $(ECO1_EARLY_CASE)
+	mkdir -p $(ECO1_EARLY_CASE)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_EARLY_CASE)/
+	sed -f tests/cases/eco1_early/mask_sync_renamed.sed $(ECO1_SRC)/rtl/mask_control.sv > $(ECO1_EARLY_CASE)/rtl/mask_control.sv
+	! cmp -s $(ECO1_SRC)/rtl/mask_control.sv $(ECO1_EARLY_CASE)/rtl/mask_control.sv
+	$(call eco1_synth,$(patsubst $(ECO1_SRC)/%,$(ECO1_EARLY_CASE)/%,$(ECO1_RTL)),$(ECO1_EARLY_CASE)/synth)
+	$(call eco1_place,$(ECO1_EARLY_CASE)/synth/viburnum.v,$(ECO1_EARLY_CASE))
+	$(call expect_failure,eco1_early,signoff run signoff/viburnum_eco1.toml -j $(TOOL_THREADS) \
+		--early $(ECO1_EARLY_CASE)/place.def --out $(ECO1_EARLY_CASE)/signoff,\
+		viburnum_eco1.sdc:8: pin 'u_core.u_mask_control.u_mask_sync.stage\*/D' not found)
+check-cases: case-eco1-early
 
 # PATCH
 # The edit list from the routed netlist of release 1.2.1 to the synthesized netlist of the patched

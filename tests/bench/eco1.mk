@@ -34,3 +34,24 @@ case-eco1-%: $(ECO1_CASE_FILES)
 		BENCH_LOGS=$(ECO1_CASES)/$* BENCH_RUNS=$(ECO1_RUN_$(subst -,_,$*)) BENCH_PERIODS=6.25,$(ECO1_CASE_$(subst -,_,$*)))
 
 check-cases: case-eco1-readout-copy case-eco1-header-buffer0 case-eco1-single-buffer-reload case-eco1-readout-sync-reset
+
+# COVERAGE CASE
+# The drain's buffer order in the patched RTL with coverage switched off around it, which the coverage
+# step must refuse. The case's RTL is read through copies of the design description and the
+# configuration that differ only in their paths.
+ECO1_COVERAGE_CASE = $(CASES)/eco1_coverage
+.PHONY: case-eco1-coverage
+case-eco1-coverage: $(ECO1_SRC)/patched
+	rm -rf $(ECO1_COVERAGE_CASE)
+	mkdir -p $(ECO1_COVERAGE_CASE)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_COVERAGE_CASE)/
+	sed -f tests/cases/eco1_coverage/drain_order_unmeasured.sed $(ECO1_SRC)/rtl/drain.sv > $(ECO1_COVERAGE_CASE)/rtl/drain.sv
+	! cmp -s $(ECO1_SRC)/rtl/drain.sv $(ECO1_COVERAGE_CASE)/rtl/drain.sv
+	sed 's#"build/eco1/src/rtl/#"$(ECO1_COVERAGE_CASE)/rtl/#' $(ECO1_DESIGN) > $(ECO1_COVERAGE_CASE)/viburnum_eco1.json
+	test $$(diff $(ECO1_DESIGN) $(ECO1_COVERAGE_CASE)/viburnum_eco1.json | grep -c '^>') -eq $(words $(ECO1_RTL))
+	sed 's#^design = .*#design = "$(ECO1_COVERAGE_CASE)/viburnum_eco1.json"#' signoff/viburnum_eco1.toml \
+		> $(ECO1_COVERAGE_CASE)/viburnum_eco1.toml
+	$(call expect_failure,eco1_coverage,signoff run $(ECO1_COVERAGE_CASE)/viburnum_eco1.toml --only coverage -j $(TOOL_THREADS) \
+		--out $(ECO1_COVERAGE_CASE)/signoff,fail pragmas: 1 places switch coverage off.*eco1_coverage/rtl/drain.sv)
+
+check-cases: case-eco1-coverage

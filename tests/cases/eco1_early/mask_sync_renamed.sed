@@ -1,0 +1,1 @@
+s/\<u_mask_sync\>/u_mask_synchronizer/
