@@ -68,8 +68,8 @@ set_false_path -hold -from $frontend_discs
 # TEST PULSE
 # The test pulse is asynchronous to the core clock and must reach every front end within half a core
 # period of the chip's pin, so that the TOA of one test pulse differs by at most one count across
-# pixels. The top takes 0.32 of the period to this pin, and the double column 0.18 from it. The front
-# end's test pin has no hold check, so no hold exception is needed.
-set_input_delay {*}$outside 0.0 [get_ports test_pulse]
+# pixels. The top takes 0.32 of the period to this pin, and the double column 0.18 from it. The bound
+# counts from the pin, so the port has no input delay, which would start it at the mean clock arrival.
+# The front end's test pin has no hold check, so no hold exception is needed.
 set_max_delay [expr {0.18 * $period}] -ignore_clock_latency -from [get_ports test_pulse] \
     -to [get_pins -hierarchical *u_frontend/test]

@@ -69,7 +69,7 @@ set_false_path -hold -from $frontend_discs
 
 # TEST PULSE
 # The test pulse is asynchronous and keeps its functional share at 140 MHz, 0.18 of the core period, to
-# every front end. The front end's test pin has no hold check, so no hold exception is needed.
-set_input_delay {*}$outside 0.0 [get_ports test_pulse]
+# every front end, counted from the pin without an input delay. The front end's test pin has no hold
+# check, so no hold exception is needed.
 set_max_delay 1.286 -ignore_clock_latency -from [get_ports test_pulse] \
     -to [get_pins -hierarchical *u_frontend/test]
