@@ -579,6 +579,7 @@ foreach clock [lsort -unique [dict values $register_clocks]] {
     # synchronizer, goes to the subtree of the nearest start register of its clock.
     set by_tap {}
     set chosen {}
+    set by_place {}
     dict for {name domain} $register_clocks {
         if {$domain ne $clock} continue
         set inst [find_inst $name]
@@ -589,9 +590,32 @@ foreach clock [lsort -unique [dict values $register_clocks]] {
             dict set chosen $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
             puts "ECO clock subtree: [$inst getName] to [dict get $chosen $inst], talking to start registers $count"
         } else {
-            dict set chosen $inst [clock_tap [nearest $inst [dict get $start_flops $clock]]]
-            puts "ECO clock subtree: [$inst getName] to [dict get $chosen $inst], by place"
+            lappend by_place $inst
         }
+    }
+    # A subtree takes new registers by place only up to half as many as it has start registers, since
+    # their leaf buffers load its upper levels and clock its own registers later: 28 new registers on
+    # the 18 of a readout channel's subtree delayed them by 0.045 ns against its twin's.
+    set start_count {}
+    foreach flop [dict get $start_flops $clock] { dict incr start_count [clock_tap $flop] }
+    set new_count {}
+    dict for {inst tap} $chosen { dict incr new_count $tap }
+    foreach inst $by_place {
+        lassign [$inst getLocation] x y
+        set ranked [lsort -real -index 0 [lmap flop [dict get $start_flops $clock] {
+            lassign [$flop getLocation] fx fy
+            list [expr {abs($fx - $x) + abs($fy - $y)}] [clock_tap $flop]
+        }]]
+        set tap [lindex $ranked 0 1]
+        foreach entry $ranked {
+            set candidate [lindex $entry 1]
+            if {$candidate eq ""} continue
+            set taken [expr {[dict exists $new_count $candidate] ? [dict get $new_count $candidate] : 0}]
+            if {2 * ($taken + 1) <= [dict get $start_count $candidate]} { set tap $candidate; break }
+        }
+        dict set chosen $inst $tap
+        dict incr new_count $tap
+        puts "ECO clock subtree: [$inst getName] to $tap, by place"
     }
     dict for {inst tap} $chosen { dict lappend by_tap $tap $inst }
     set group_index 0
