@@ -3,36 +3,36 @@ double_column,bench_frame_dead_cycles,38
 double_column,bench_frame_fill_cycles,37
 double_column,bench_readout_cycles_per_word,2.5
 double_column,bench_rows,16
-double_column,cell_area_um2,73483.2
+double_column,cell_area_um2,73771.7
 double_column,core_area_um2,95060
 double_column,die_area_um2,142249
 double_column,excepted_endpoints,192
 double_column,exceptions,7
-double_column,hold_slack_ns,0.077981
-double_column,max_delays_ns,4.571
+double_column,hold_slack_ns,0.06871
+double_column,max_delays_ns,3.57156
 double_column,period_ns,7.142
-double_column,power_mw,2.41791
-double_column,setup_slack_ns,0.381328
-double_column,synth_cells,3292
+double_column,power_mw,2.47761
+double_column,setup_slack_ns,0.474352
+double_column,synth_cells,3348
 double_column,timed_endpoints,5282
-double_column,wire_length_um,173858
+double_column,wire_length_um,174439
 double_column_160,bench_frame_dead_cycles,38
 double_column_160,bench_frame_fill_cycles,37
 double_column_160,bench_readout_cycles_per_word,2.5
 double_column_160,bench_rows,16
-double_column_160,cell_area_um2,73483.2
+double_column_160,cell_area_um2,73771.7
 double_column_160,core_area_um2,95060
 double_column_160,die_area_um2,142249
 double_column_160,excepted_endpoints,192
 double_column_160,exceptions,7
-double_column_160,hold_slack_ns,0.077981
-double_column_160,max_delays_ns,7.696
+double_column_160,hold_slack_ns,0.06871
+double_column_160,max_delays_ns,3.411
 double_column_160,period_ns,6.25
-double_column_160,power_mw,2.60273
-double_column_160,setup_slack_ns,0.229927
-double_column_160,synth_cells,3292
+double_column_160,power_mw,2.67001
+double_column_160,setup_slack_ns,0.322951
+double_column_160,synth_cells,3348
 double_column_160,timed_endpoints,5282
-double_column_160,wire_length_um,173858
+double_column_160,wire_length_um,174439
 viburnum,bench_frame_dead_cycles,38
 viburnum,bench_frame_fill_cycles,37
 viburnum,bench_readout_cycles_per_word,2.5
@@ -77,39 +77,39 @@ viburnum_eco1,bench_frame_dead_cycles,38
 viburnum_eco1,bench_frame_fill_cycles,37
 viburnum_eco1,bench_readout_cycles_per_word,2.5
 viburnum_eco1,bench_rows,16
-viburnum_eco1,cell_area_um2,159288
+viburnum_eco1,cell_area_um2,161781
 viburnum_eco1,core_area_um2,1.66445e+06
-viburnum_eco1,core_power_mw,29.2164
+viburnum_eco1,core_power_mw,29.6701
 viburnum_eco1,die_area_um2,6.37562e+06
 viburnum_eco1,excepted_endpoints,634
 viburnum_eco1,exceptions,42
 viburnum_eco1,frame_dead_margin_cycles,0
 viburnum_eco1,frame_fill_margin_cycles,-1
-viburnum_eco1,hold_slack_ns,0.072798
-viburnum_eco1,max_delays_ns,17.142
+viburnum_eco1,hold_slack_ns,0.079464
+viburnum_eco1,max_delays_ns,21.7134
 viburnum_eco1,period_ns,7.142
-viburnum_eco1,power_mw,69.1094
-viburnum_eco1,setup_slack_ns,0.003328
-viburnum_eco1,synth_cells,5628
+viburnum_eco1,power_mw,69.564
+viburnum_eco1,setup_slack_ns,0.198167
+viburnum_eco1,synth_cells,5642
 viburnum_eco1,timed_endpoints,7124
-viburnum_eco1,wire_length_um,850632
+viburnum_eco1,wire_length_um,853820
 viburnum_eco1_160,bench_frame_dead_cycles,38
 viburnum_eco1_160,bench_frame_fill_cycles,37
 viburnum_eco1_160,bench_readout_cycles_per_word,2.5
 viburnum_eco1_160,bench_rows,16
-viburnum_eco1_160,cell_area_um2,159288
+viburnum_eco1_160,cell_area_um2,161781
 viburnum_eco1_160,core_area_um2,1.66445e+06
-viburnum_eco1_160,core_power_mw,31.4478
+viburnum_eco1_160,core_power_mw,31.951
 viburnum_eco1_160,die_area_um2,6.37562e+06
 viburnum_eco1_160,excepted_endpoints,634
 viburnum_eco1_160,exceptions,42
 viburnum_eco1_160,frame_dead_margin_cycles,0
 viburnum_eco1_160,frame_fill_margin_cycles,-1
-viburnum_eco1_160,hold_slack_ns,0.072798
-viburnum_eco1_160,max_delays_ns,23.392
+viburnum_eco1_160,hold_slack_ns,0.079464
+viburnum_eco1_160,max_delays_ns,27.678
 viburnum_eco1_160,period_ns,6.25
-viburnum_eco1_160,power_mw,71.313
-viburnum_eco1_160,setup_slack_ns,0.003328
-viburnum_eco1_160,synth_cells,5628
+viburnum_eco1_160,power_mw,71.8172
+viburnum_eco1_160,setup_slack_ns,0.198167
+viburnum_eco1_160,synth_cells,5642
 viburnum_eco1_160,timed_endpoints,7124
-viburnum_eco1_160,wire_length_um,850632
+viburnum_eco1_160,wire_length_um,853820
