@@ -13,22 +13,18 @@ grades`_).
 Every check has a bad input under ``tests/cases``, and ``make check-cases``
 shows each check failing on it. A case that passes fails that target.
 
-The ECO'd chip of releases 1.3 and 1.3.1 is checked by ``make checks-eco1``: the checks that a
-grade changes, at both grades, with port timing and the scan shift
-simulation, run with ``build/eco1`` as the build folder. That folder is laid
-out like the build folder, with the ECO'd top in ``build/eco1/viburnum`` and
-links to the double column's databases and runs and to the ECO
-configurations' runs, and the top's functional SDC adds the ECO's crossing.
-Their results are in the release records. In release 1.3 every check
-passed but the clock report, which failed on the readout clock's skew
-(Release 1.3, Project checks); in release 1.3.1 every check passed at both
-grades, the clock report included (Release 1.3.1, Project checks). Since
-then ``make checks-eco1`` also runs the four-state reset check on the
-patched RTL and on the ECO'd top's netlist (``check-xreset-eco1``), with the
-mask control among the watched units; release 1.3.1's build did not run it,
-and a second build of the same sources passed it (Release 1.3.1, After the
-release). ``case-xreset-eco1`` removes the buffer mask register's reset and
-expects an unknown applied mask. The table below is release 1.2.1's.
+The ECO'd chip is checked by ``make checks-eco1``: the checks that a grade
+changes, at both grades, with port timing, the scan shift simulation and the
+four-state reset check of the patched RTL and the ECO'd top's netlist
+(``check-xreset-eco1``), run with ``build/eco1`` as the build folder. That
+folder is laid out like the build folder, with the ECO'd top in
+``build/eco1/viburnum`` and links to the double column's databases and runs
+and to the ECO configurations' runs, and the top's functional SDC adds the
+ECO's crossing. Their results are in the release records. In release 1.3.2
+every check passed at both grades (Release 1.3.2, Project checks).
+``case-xreset-eco1`` removes the buffer mask register's reset and expects
+an unknown applied mask. The table below is release 1.2.1's, with the lane
+and test pulse rows as they stand since release 1.3.2.
 
 Checks
 ------
@@ -165,12 +161,29 @@ between the grades, the 160 MHz one is named.
      - passes (512 areas, no fill inside)
    * - Lanes at the board
      - ``lane_data`` against ``lane_clk`` at the board's 8 pF, one corner a
-       session, on the top after its ECO stage. The database is read as it
-       stands, so the check never starts a stage of the flow.
-     - 4.5 ns setup and 1.0 ns hold at the board, as margins >= 0
+       session, on the top after its ECO stage with that stage's extraction.
+       The database is read as it stands, so the check never starts a stage
+       of the flow. A stage without its SPEF fails.
+     - 4.5 ns setup and 1.0 ns hold at the board, as margins >= 0 at both
+       corners
      - ``check-lanes``
-     - passes (margins of 0.991 ns over the setup and 1.703 ns over the
-       hold at slow, 0.704 ns and 2.522 ns at fast)
+     - passes on the ECO'd top of release 1.3.2 (margins of 1.198 ns over
+       the setup and 1.437 ns over the hold at slow, 0.806 ns and 2.385 ns at
+       fast). Before release 1.3.2 the check printed the margins without
+       judging them
+   * - Test pulse
+     - ``test_pulse`` from the chip's pin to all 256 front-end ``test`` pins,
+       flat as in the flat timing check, at slow and fast, one corner a
+       session. The grade's functional SDC is read without its own
+       ``test_pulse`` lines, which split the path at the double column pins.
+       The earliest and latest arrival of each double column and of the chip
+       are written to ``build/checks/test_pulse``.
+     - latest arrival within half a core period (3.571 ns, 3.125 ns at
+       160 MHz)
+     - ``check-test-pulse``
+     - passes on the ECO'd top of release 1.3.2 (0.930 to 2.141 ns at slow,
+       0.411 to 1.148 ns at fast). Release 1.3.1's ECO'd top fails it, with
+       3.942 ns at slow
 
 Besides these, three project checks guard the pixel's clock gate and the
 testbenches, each with a failing case under ``tests/cases`` or a mutated copy:
@@ -219,7 +232,10 @@ testbenches, each with a failing case under ``tests/cases`` or a mutated copy:
      - passes (68.29 mW, 28.40 mW without the pads, and 70.47 mW and
        30.60 mW at 160 MHz)
 
-``make extraction-compare`` and ``make next-state-activity`` write figures
+``make timing-classes`` gives the worst flat setup path of each path class
+at both grades on the top of release 1.2.1 and fails on a class below 0
+(``case-timing-classes``, a 4 ns core clock). ``make extraction-compare`` and
+``make next-state-activity`` write figures
 for the records and judge nothing, but stop on an input that they cannot read
 (``case-interconnect-capacitance``).
 

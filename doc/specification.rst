@@ -1045,8 +1045,10 @@ been timed flat through both netlists.
 The front ends add two bounds without a clock. The path from each ``disc``
 pin to the first synchronizer stage is held under 1.0 ns, so that every pixel
 samples alike, and ``test_pulse`` must reach every front end's ``test`` pin
-within half a core period of the pin, so that one test pulse gives TOA values
-at most one count apart.
+within half a core period of the chip's pin (3.571 ns at 140 MHz, 3.125 ns
+at 160 MHz), so that one test pulse gives TOA values at most one count apart.
+The top takes 0.32 of the period from the pin to the double column pins, and
+the double column 0.18 from its pin to the front ends.
 
 Open path
 ~~~~~~~~~
@@ -1856,4 +1858,7 @@ the readout clock's skew, so release 1.3 is not signed off (Release 1.3).
 Release 1.3.1 keeps its function and edit list and clocks each new register
 from the subtree of the registers it talks to; its clean build meets all
 three conditions at both grades, and its record gives the ECO's figures
-(Release 1.3.1).
+(Release 1.3.1). Release 1.3.2 keeps the function and edit list, holds the
+test pulse to its bound from the chip's pin (Timing budgets), lays out both
+levels again and runs the ECO on the new top; its record gives the figures
+(Release 1.3.2).

@@ -551,6 +551,59 @@ measure the figure.
      - 73,483 / 159,288
      - `Release 1.3.1 <release_1_3_1.rst>`__, After the release
 
+   * - ``make signoff`` from a clean clone of 3adc961 (test pulse shares,
+       first build), stopped after its first sign-off run
+     - both
+     - RTL to GDS with the ECO stage; ``double_column`` SIGNOFF FAIL on
+       ``slack``: the test pulse at -0.262 ns, its bound started at the
+       mean clock arrival
+     - -0.262 (double column, 140 MHz)
+     - 7.297
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Release 1.3.2 <release_1_3_2.rst>`__, First build
+   * - ``make signoff`` from a clean clone of 605ff36, four whole runs
+     - both
+     - RTL to GDS with the ECO stage, four sign-off runs and the project's
+       checks, 60 minutes: SIGNOFF PASS in all four runs; the clock report
+       fails on ``clk_ro`` skew (0.617 ns)
+     - 0.474 / 0.271 (140 MHz), 0.323 / 0.271 (160 MHz)
+     - 0
+     - 0.069 / 0.079
+     - \-
+     - 0 (deck)
+     - 73,772 / 162,088
+     - `Release 1.3.2 <release_1_3_2.rst>`__, Not as planned
+   * - ECO stage tries on 605ff36's databases: leaf buffers moved up to the
+       tap, then by-place registers capped at half a subtree's start
+       registers
+     - top
+     - ECO stage; the first judged by the stage's own extraction (start
+       registers up to 2.046 ns), the second by the sign-off's extraction
+       (``--only parasitics``) and the clock report: ``clk_ro`` 0.575 ns
+     - 0.198 (the second, sign-off ``--only slack``)
+     - 0
+     - 0.079
+     - \-
+     - \-
+     - \-
+     - `Release 1.3.2 <release_1_3_2.rst>`__, Not as planned
+   * - ``make signoff`` from a clean clone of e74b7b3 (release 1.3.2
+       build), four whole runs and four ``--release`` runs
+     - both
+     - RTL to GDS with the ECO stage, four sign-off runs and the project's
+       checks at both grades, 55.5 minutes, exit 0: SIGNOFF PASS in all
+       four whole runs; SIGNOFF PASS in all four release runs (31 and 33 checks at each grade); every project check passes
+     - 0.474 / 0.198 (140 MHz), 0.323 / 0.198 (160 MHz)
+     - 0
+     - 0.069 / 0.079
+     - \-
+     - 0 (deck)
+     - 73,772 / 161,781
+     - `Release 1.3.2 <release_1_3_2.rst>`__
+
 Notes on the columns:
 
 - The double column's rows up to the layout sign-off give the sign-off's
@@ -567,7 +620,8 @@ Notes on the columns:
   None is a spacing, width or enclosure fault.
 
 The lane check judges ``lane_data`` against ``lane_clk`` at the board, one
-corner a session, and gives the margins over the 4.5 ns setup and 1.0 ns
+corner a session, with the stage's extraction, fails on a margin below 0, and
+gives the margins over the 4.5 ns setup and 1.0 ns
 hold (`Chip top: forwarded clock against the lane window
 <viburnum_4_lane_window.rst>`__):
 
@@ -601,6 +655,9 @@ hold (`Chip top: forwarded clock against the lane window
    * - release 1.3.1 build, the ECO'd top
      - 0.988 / 1.690
      - 0.700 / 2.511
+   * - release 1.3.2 build, the ECO'd top
+     - 1.198 / 1.437
+     - 0.806 / 2.385
 
 The top's own sign-off ran in parts until the whole runs of
 ``runs/viburnum_10_signoff_pass.rst``, the second of which passed. The
