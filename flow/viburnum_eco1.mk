@@ -60,23 +60,25 @@ $(ECO1_BUILD)/synth/viburnum.v: $(ECO1_ROOT)/rtl.stamp $(ECO1_SDC) tools/synth.t
 	$(call eco1_synth,$(ECO1_RTL),$(@D))
 
 # PLACEMENT FOR THE EARLY RUNS
-# The patched netlist through release 1.2.1's floorplan, grid and placement, in a folder of its own.
+# The patched netlist through release 1.2.1's floorplan and grid, and a placement of its own with the
+# scan chains, in a folder of its own.
 # The functional SDC names the lockup latches that the chains get at placement, so the early runs of
 # both grades read this DEF and not the synthesized netlist. The ECO's own database needs the routed
 # release 1.2.1 top, which CI does not build.
 ECO1_PLACE = $(ECO1_ROOT)/place
 ECO1_PLACE_INPUTS = $(ECO1_SDC) tools/synth.tcl $(DOUBLE_COLUMN_LEF) $(DOUBLE_COLUMN_LIB_SLOW) $(DOUBLE_COLUMN_LIB_FAST) \
 	$(VIBURNUM_ANALOG_PAD_LIB) $(VIBURNUM_PAD_LIBS) flow/viburnum/setup.tcl flow/viburnum/floorplan.tcl \
-	flow/viburnum/pdn.tcl flow/viburnum/place.tcl flow/viburnum/scan.tcl flow/viburnum/regions.tcl
+	flow/viburnum/pdn.tcl flow/viburnum_eco1/early_place.tcl flow/viburnum/scan.tcl flow/viburnum/regions.tcl
 
 # $(call eco1_place,NETLIST,FOLDER)
 define eco1_place
 	mkdir -p $(2)/logs
-	for stage in floorplan pdn place; do \
-		$(VIBURNUM_STAGE_ENV) FLOW_BUILD=$(2) FLOW_NETLIST=$(1) $(PNR) -log $(2)/logs/$$stage.log flow/viburnum/$$stage.tcl \
-			> /dev/null || { grep -m 5 -e ERROR -e Error $(2)/logs/$$stage.log; exit 1; }; \
+	for script in flow/viburnum/floorplan.tcl flow/viburnum/pdn.tcl flow/viburnum_eco1/early_place.tcl; do \
+		log=$(2)/logs/$$(basename $$script .tcl).log; \
+		$(VIBURNUM_STAGE_ENV) FLOW_BUILD=$(2) FLOW_NETLIST=$(1) $(PNR) -log $$log $$script \
+			> /dev/null || { grep -m 5 -e ERROR -e Error $$log; exit 1; }; \
 	done
-	grep -h "^SCAN chain" $(2)/logs/place.log
+	grep -h "^SCAN chain" $(2)/logs/early_place.log
 endef
 
 .PHONY: eco1-place case-eco1-early

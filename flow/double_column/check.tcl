@@ -15,7 +15,14 @@ check_queries $mode_sdc
 set_platform_rc
 estimate_parasitics -placement
 
-check_constraints $report {bias*}
+# An asynchronous input that a set_max_delay bounds from its port, such as test_pulse, takes no input
+# delay, which would start its bound at the clock. It is left out of check_setup's findings with the
+# analog ports.
+set exempt {bias*}
+foreach name $::bounded_sources {
+    if {[llength [get_ports -quiet $name]]} { lappend exempt $name }
+}
+check_constraints $report $exempt
 check_supplies {VDD VSS VDDA VSSA}
 check_macros $::env(FLOW_STAGE)
 check_summary
