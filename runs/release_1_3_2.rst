@@ -56,8 +56,9 @@ period, and runs in the checks of both grades and in ``make checks-eco1``.
 
 CI. ``viburnum_eco1`` gets coverage beside lock, design, bench and mutants,
 ``viburnum_eco1_160`` gets lock, design and coverage, and both get an early
-run on the patched netlist placed by release 1.2.1's floorplan and placement
-scripts (``make eco1-place``). The early run of the synthesized netlist fails
+run on the patched netlist through release 1.2.1's floorplan and grid, placed
+by wire length with its scan chains (``make eco1-place``). The early run of
+the synthesized netlist fails
 on the scan lockup latches that the functional SDC names and placement adds,
 and the ECO stage's own database needs the routed top, which CI does not
 build. Two cases fail in CI: a copy of the patched RTL with the mask
@@ -349,23 +350,24 @@ CI
 placement ``flow_viburnum_eco1``, the early runs ``early_viburnum_eco1`` and
 ``early_viburnum_eco1_160``, and the cases ``case_eco1_early`` and
 ``case_eco1_coverage``; ``flow_viburnum`` also runs the two lane cases on the
-placed top. A dry run of 1a33a1d (these steps, before the double column's
-input delay and the ECO stage changed) on a clean clone with an empty HOME:
+placed top. A dry run of b12be76 on a clean clone with an empty HOME:
 
 .. code-block:: text
 
-   gate_checks: pass (123 s)
-   flow_viburnum: pass (6 s)
-   early_viburnum_eco1: pass (9 s)
-   early_viburnum_eco1_160: pass (8 s)
-   case_eco1_early: pass (15 s)
-   function_viburnum_eco1: pass (577 s)
-   coverage_viburnum_eco1_160: pass (120 s)
-   case_eco1_coverage: pass (123 s)
+   gate_checks: pass (128 s)
+   flow_double_column: pass (1 s)
+   flow_viburnum: pass (7 s)
+   flow_viburnum_eco1: pass (3 s)
+   early_viburnum_eco1: pass (8 s)
+   early_viburnum_eco1_160: pass (7 s)
+   case_eco1_early: pass (9 s)
+   function_viburnum_eco1: pass (585 s)
+   coverage_viburnum_eco1_160: pass (116 s)
+   case_eco1_coverage: pass (118 s)
    ci: 21 passed, 0 failed
 
-It took 585 s in all, within CI's 20-minute aim; the dry run of the records
-commit is under Hand-off.
+It took 597 s in all, within CI's 20-minute aim. The dry run of 158af06
+failed three steps, mended in b12be76 (Not as planned).
 
 Not as planned
 --------------
@@ -399,10 +401,17 @@ Not as planned
   drain's buffer order instead of leaving it unreached, which the 90% bar
   cannot see (about 14 of 189 branch points). Its two ECO cases run at
   140 MHz only.
-- A copy of the patched RTL with the mask synchronizer renamed
-  ``u_readout_mask_sync`` stopped the top's placement in scan stitching
-  ("has no second stage"); the case kept in ``tests/cases`` uses a name that
-  the stitcher does not take for a synchronizer. Not followed further.
+- The CI dry run of 158af06 failed three steps. The double column's own
+  constraint check flagged ``test_pulse`` for its missing input delay, and
+  now leaves out inputs that a ``set_max_delay`` bounds from the port. The
+  placement for the ECO's early runs stopped in scan stitching, "synchronizer
+  u_core.u_mask_control.u_mask_sync.stage[4]$_DFF_PP0_ has no second stage",
+  because release 1.2.1's timing-driven global placement had put a buffer
+  between the two stages on the new constraints; it now places by wire
+  length (b12be76). Neither is an input of a layout stage. A copy of the
+  patched RTL with the synchronizer renamed ``u_readout_mask_sync`` had met
+  the same stop before; the case kept in ``tests/cases`` uses a name that
+  the stitcher does not take for a synchronizer.
 - No ECO script or patch became unneeded: release 1.2.1's ``eco`` stage and
   the buffer mask ECO both ran on the new layout, so nothing was moved out of
   the build.
@@ -414,4 +423,11 @@ Not as planned
 Hand-off
 --------
 
-@@HANDOFF@@
+``make handoff THREADS=8`` ran in the build's clone from commit 158af06, the
+records commit, with a clean tree, on the release build's databases
+and checks, in 2 min 51 s, and started no stage of the flow: ``handoff
+manifest: release 1.3.2, 44 files from commit 158af0615921 (clean)``. The
+set holds the same kinds of files as release 1.3.1's, with both levels'
+files from the new layout, the SDCs with the test pulse's shares, and both
+grades' clock reports, which are ``doc/clock_report.rst`` and
+``doc/clock_report_160.rst``. Its README names release 1.3.2.
