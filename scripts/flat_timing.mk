@@ -37,17 +37,31 @@ case-flat-timing: $(FLAT_SPEF)
 	grep -h "FAIL flat timing" $(CHECKS)/flat_case.log
 
 # TEST PULSE
-# test_pulse from the chip's pin to all 256 front ends, flat, at both corners of the grade.
+# test_pulse from the chip's pin to all 256 front ends, flat, at both corners of the grade, with the
+# sign-off's extraction of both levels at that corner stitched into one SPEF.
 TEST_PULSE_DIR = $(CHECKS)/test_pulse
 TEST_PULSE_SDC = $(call MODE_SDC,viburnum,func)
+TEST_PULSE_SIGNOFF = $(CHECK_SIGNOFF)
+TEST_PULSE_EXTRACTION_slow = slow_1p08V_125C
+TEST_PULSE_EXTRACTION_fast = fast_1p32V_m40C
+test_pulse_spef = $(TEST_PULSE_SIGNOFF)/$(1)$(GRADE_SUFFIX)/parasitics/$(TEST_PULSE_EXTRACTION_$(2)).spef
 .PHONY: check-test-pulse case-test-pulse
-check-test-pulse: $(FLAT_SPEF)
+check-test-pulse:
 	@mkdir -p $(TEST_PULSE_DIR)
 	@status=0; for corner in slow fast; do \
-		pads="$(call FLAT_PAD_LIBS,$(PORT_PAD_CORNER_slow))"; \
-		[ $$corner = fast ] && pads="$(call FLAT_PAD_LIBS,$(PORT_PAD_CORNER_fast))"; \
+		if [ $$corner = slow ]; then \
+			top=$(call test_pulse_spef,viburnum,slow); column=$(call test_pulse_spef,double_column,slow); \
+			pads="$(call FLAT_PAD_LIBS,$(PORT_PAD_CORNER_slow))"; \
+		else \
+			top=$(call test_pulse_spef,viburnum,fast); column=$(call test_pulse_spef,double_column,fast); \
+			pads="$(call FLAT_PAD_LIBS,$(PORT_PAD_CORNER_fast))"; \
+		fi; \
+		spef=$(TEST_PULSE_DIR)/chip_$$corner.spef; \
+		python3 scripts/stitch_spef.py --top $$top --block $$column --instances $(FLAT_INSTANCES) --out $$spef \
+			> $(TEST_PULSE_DIR)/stitch_$$corner.log 2>&1 \
+			|| { tail -3 $(TEST_PULSE_DIR)/stitch_$$corner.log; echo "FAIL test pulse: no stitched SPEF at $$corner"; status=1; continue; }; \
 		FLAT_CORNER=$$corner FLAT_SDC=$(TEST_PULSE_SDC) TEST_PULSE_OUT=$(TEST_PULSE_DIR) FLAT_PAD_LIBS="$$pads" \
-		FLAT_STAGE=$(FLAT_STAGE) FLAT_TOP=$(FLAT_TOP_DIR) FLAT_COLUMN=$(FLAT_COLUMN_DIR) FLAT_SPEF=$(FLAT_SPEF) \
+		FLAT_STAGE=$(FLAT_STAGE) FLAT_TOP=$(FLAT_TOP_DIR) FLAT_COLUMN=$(FLAT_COLUMN_DIR) FLAT_SPEF=$$spef \
 		$(STA) scripts/test_pulse.tcl > $(TEST_PULSE_DIR)/$$corner.log 2>&1 || status=1; \
 		grep -h "^test pulse\|^PASS test pulse\|^FAIL test pulse" $(TEST_PULSE_DIR)/$$corner.log \
 			|| { tail -3 $(TEST_PULSE_DIR)/$$corner.log; echo "FAIL test pulse: the $$corner session stopped"; status=1; }; \
@@ -55,7 +69,7 @@ check-test-pulse: $(FLAT_SPEF)
 	exit $$status
 
 # A core clock of 3 ns, whose half period the pad and the column's buffers alone exceed.
-case-test-pulse: $(FLAT_SPEF)
+case-test-pulse:
 	@mkdir -p $(CASES)/test_pulse
 	sed 's/^set core_period .*/set core_period 3.0/' $(TEST_PULSE_SDC) > $(CASES)/test_pulse/viburnum_func.sdc
 	! cmp -s $(TEST_PULSE_SDC) $(CASES)/test_pulse/viburnum_func.sdc
