@@ -220,6 +220,12 @@ checks-eco1: $(ECO1_ROOT)/view $(ECO1_BUILD)/func.sdc $(ECO1_BUILD)/func_160.sdc
 	$(MAKE) --no-print-directory check-xreset-eco1 || status=1; \
 	exit $$status
 
+# The test pulse's case runs on the ECO'd top, whose sign-off runs give the extraction that it reads.
+.PHONY: case-test-pulse-eco1
+case-test-pulse-eco1: $(ECO1_ROOT)/view $(ECO1_BUILD)/func.sdc
+	$(ECO1_CHECK_MAKE) case-test-pulse GRADE=
+check-cases: case-test-pulse-eco1
+
 # FOUR-STATE RESET
 # Release 1.2.1's check on the patched RTL and on the ECO'd top's netlist, each with the patched
 # testbench package, so that the new registers are watched from late reset on.

@@ -76,8 +76,6 @@ case-test-pulse:
 	$(call expect_failure,test_pulse,$(MAKE) --no-print-directory check-test-pulse TEST_PULSE_DIR=$(CASES)/test_pulse \
 		TEST_PULSE_SDC=$(CASES)/test_pulse/viburnum_func.sdc,over the bound of 1.500 ns)
 
-check-cases: case-test-pulse
-
 # PORT TIMING
 # The worst slack at every double column pin, with the partition's timing view against flat timing, each
 # mode at both corners. The test pulse is bounded by path delays on both sides of the pin, so it is
