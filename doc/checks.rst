@@ -173,17 +173,18 @@ between the grades, the 160 MHz one is named.
        judging them
    * - Test pulse
      - ``test_pulse`` from the chip's pin to all 256 front-end ``test`` pins,
-       flat as in the flat timing check, at slow and fast, one corner a
-       session. The grade's functional SDC is read without its own
+       flat through both levels' routed netlists with the sign-off's
+       extraction of both levels at the corner stitched into one SPEF, at
+       slow and fast, one corner a session. The grade's functional SDC is read without its own
        ``test_pulse`` lines, which split the path at the double column pins.
        The earliest and latest arrival of each double column and of the chip
        are written to ``build/checks/test_pulse``.
      - latest arrival within half a core period (3.571 ns, 3.125 ns at
        160 MHz)
      - ``check-test-pulse``
-     - passes on the ECO'd top of release 1.3.2 (0.930 to 2.141 ns at slow,
-       0.411 to 1.148 ns at fast). Release 1.3.1's ECO'd top fails it, with
-       3.942 ns at slow
+     - passes on the ECO'd top of release 1.3.2 (0.981 to 2.193 ns at slow,
+       0.400 to 1.151 ns at fast). Release 1.3.1's ECO'd top failed it, with
+       3.942 ns at slow on the flow's extraction
 
 Besides these, three project checks guard the pixel's clock gate and the
 testbenches, each with a failing case under ``tests/cases`` or a mutated copy:

@@ -549,7 +549,8 @@ the sign-off's figure does.
 
 ``make check-test-pulse`` (``scripts/test_pulse.tcl``) times ``test_pulse``
 flat from the chip's pin to the ``test`` pins of all 256 front ends, through
-both levels' routed netlists and the stitched SPEF, and fails if the latest
+both levels' routed netlists and the sign-off's extraction of both levels at
+each corner, stitched into one SPEF, and fails if the latest
 arrival is later than half a core period. The arrivals from the pin do not
 depend on the grade. In ns (R):
 
@@ -560,35 +561,35 @@ depend on the grade. In ns (R):
      - Slow
      - Fast
    * - 0
-     - 1.010 to 2.022
-     - 0.429 to 1.058
+     - 1.064 to 2.067
+     - 0.418 to 1.066
    * - 1
-     - 1.008 to 2.022
-     - 0.432 to 1.064
+     - 1.063 to 2.069
+     - 0.421 to 1.072
    * - 2
-     - 1.024 to 2.057
-     - 0.441 to 1.081
+     - 1.081 to 2.107
+     - 0.427 to 1.086
    * - 3
-     - 1.029 to 2.064
-     - 0.448 to 1.090
+     - 1.087 to 2.115
+     - 0.434 to 1.095
    * - 4
-     - 0.930 to 1.954
-     - 0.411 to 1.049
+     - 0.981 to 1.997
+     - 0.400 to 1.057
    * - 5
-     - 1.080 to 2.126
-     - 0.481 to 1.132
+     - 1.136 to 2.175
+     - 0.467 to 1.136
    * - 6
-     - 1.090 to 2.138
-     - 0.492 to 1.144
+     - 1.148 to 2.189
+     - 0.477 to 1.148
    * - 7
-     - 1.093 to 2.141
-     - 0.495 to 1.148
+     - 1.151 to 2.193
+     - 0.480 to 1.151
    * - all 256 front ends
-     - 0.930 to 2.141, spread 1.211
-     - 0.411 to 1.148, spread 0.736
+     - 0.981 to 2.193, spread 1.212
+     - 0.400 to 1.151, spread 0.750
 
-At slow the latest front end, in double column 7, is 1.430 ns inside the
-140 MHz bound of 3.571 ns and 0.984 ns inside the 160 MHz bound of 3.125 ns.
+At slow the latest front end, in double column 7, is 1.378 ns inside the
+140 MHz bound of 3.571 ns and 0.932 ns inside the 160 MHz bound of 3.125 ns.
 The sign-off runs time the two shares apart. At slow they give the top's path
 from the pad to the double column pins 0.733 ns of slack at 140 MHz and
 0.447 ns at 160 MHz, and the double column's path from its pin to the front

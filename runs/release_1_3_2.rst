@@ -48,8 +48,8 @@ and 2.000 + 1.125 ns at 160 MHz, with which the layout is built. The shift
 SDCs keep the 140 MHz shares. In the double column the pulse has no input
 delay, as at the top, so its bound counts from the pin (First build, below).
 ``make check-test-pulse`` times the pin to all 256 front-end ``test`` pins
-flat, through both levels' routed netlists and the stitched SPEF, at slow
-and fast, with the grade's functional SDC read without its own
+flat, through both levels' routed netlists and the sign-off's extraction of
+both levels at the corner, stitched into one SPEF, at slow and fast, with the grade's functional SDC read without its own
 ``test_pulse`` lines. It fails on a latest arrival over half the SDC's core
 period, and runs in the checks of both grades and in ``make checks-eco1``.
 ``case-test-pulse`` sets a 3 ns core period.
@@ -143,14 +143,17 @@ slow, Not as planned); its record was not kept.
 Test pulse and lanes before and after
 -------------------------------------
 
-The ECO'd top at both grades, from ``make checks-eco1`` in the build (the
-sign-off's lines are printed by the checks themselves):
+The ECO'd top at both grades. ``make checks-eco1`` in the build timed the
+test pulse on the flow's own extraction, stitched, and gave 0.930 to
+2.141 ns at slow and 0.411 to 1.148 ns at fast. The check reads the
+sign-off's extraction of both levels since 8d39116, and was run again with
+it on the same databases and runs, at both grades:
 
 .. code-block:: text
 
-   test pulse slow: earliest 0.930 ns, latest 2.141 ns, spread 1.211 ns, bound 3.571 ns (core period 7.142)
-   test pulse fast: earliest 0.411 ns, latest 1.148 ns, spread 0.736 ns, bound 3.571 ns (core period 7.142)
-   test pulse slow: earliest 0.930 ns, latest 2.141 ns, spread 1.211 ns, bound 3.125 ns (core period 6.250)
+   test pulse slow: earliest 0.981 ns, latest 2.193 ns, spread 1.212 ns, bound 3.571 ns (core period 7.142)
+   test pulse fast: earliest 0.400 ns, latest 1.151 ns, spread 0.750 ns, bound 3.571 ns (core period 7.142)
+   test pulse slow: earliest 0.981 ns, latest 2.193 ns, spread 1.212 ns, bound 3.125 ns (core period 6.250)
    LANES eco slow setup 1.198 hold 1.437, lane_clk later by 0.119 ns centres the window (extracted)
    LANES eco fast setup 0.806 hold 2.385, lane_clk later by 0.789 ns centres the window (extracted)
 
@@ -162,16 +165,16 @@ sign-off's lines are printed by the checks themselves):
      - Release 1.3.2
    * - test pulse, latest at slow
      - 3.942 ns, **over** 3.571 and 3.125 ns
-     - 2.141 ns
+     - 2.193 ns (2.141 ns)
    * - test pulse, earliest at slow
      - 0.576 ns
-     - 0.930 ns
+     - 0.981 ns (0.930 ns)
    * - test pulse, spread at slow and fast
      - 3.366 and 1.609 ns
-     - 1.211 and 0.736 ns
+     - 1.212 and 0.750 ns (1.211 and 0.736 ns)
    * - test pulse, latest per double column at slow
      - 1.798 (column 0) to 3.942 ns (column 7)
-     - 1.954 (column 4) to 2.141 ns (column 7)
+     - 1.997 (column 4) to 2.193 ns (column 7)
    * - lanes, setup and hold margins at slow
      - 0.988 and 1.690 ns
      - 1.198 and 1.437 ns
@@ -179,8 +182,10 @@ sign-off's lines are printed by the checks themselves):
      - 0.700 and 2.511 ns
      - 0.806 and 2.385 ns
 
-The release 1.3.1 figures come from the same checks run on a build of
-fd2a243, whose ECO'd DEF has release 1.3.1's SHA-256 (e07ae7b079c88194). Release 1.3.1's pad fed a chain of
+Figures in brackets are on the flow's extraction. The release 1.3.1 figures
+come from the same checks on the flow's extraction, run on a build of
+fd2a243, whose ECO'd DEF has release 1.3.1's SHA-256 (e07ae7b079c88194);
+that build made no sign-off runs. Release 1.3.1's pad fed a chain of
 ``sg13g2_buf_1`` repeaters that reached double column 7 about 3.05 ns after
 the pin; on the new top the column pins are reached within about 1.2 ns at
 slow and the column adds at most 0.9 ns.
@@ -270,8 +275,8 @@ build, all passed at both grades:
      - setup +3.984 ns, hold +0.083 ns
      - the same
    * - test pulse
-     - latest 2.141 ns against 3.571 ns
-     - latest 2.141 ns against 3.125 ns
+     - latest 2.193 ns against 3.571 ns (sign-off's extraction, run again)
+     - latest 2.193 ns against 3.125 ns
    * - lanes
      - setup 1.198 ns, hold 1.437 ns at slow; 0.806 and 2.385 ns at fast
      - the same
@@ -333,6 +338,12 @@ ones among them:
    FAIL classes: pixel_to_column_register -1.601 ns, grant_to_pixel -1.181 ns, ...
    fail read/func: constraints/viburnum_eco1.sdc:7, constraints/viburnum_eco1.sdc:8: pin 'u_core.u_mask_control.u_mask_sync.stage*/D' not found
    fail pragmas: 1 places switch coverage off, where [[coverage.exclude]] would give the reason: build/checks/cases/eco1_coverage/rtl/drain.sv:105
+
+The test pulse's case ran then on the top without the ECO with the flow's
+extraction. Since 8d39116 the check reads the sign-off's extraction, and
+``check-cases`` runs the case in the ECO's folder (``case-test-pulse-eco1``,
+8156d02), where it failed as it should on the same build: "FAIL test pulse
+slow: latest arrival 2.193 ns over the bound of 1.500 ns".
 
 Two did not run at either grade: ``case-clock-report`` and
 ``case-clock-report-column`` time the top without the ECO with its own
