@@ -3,6 +3,7 @@ DC_BUILD = $(BUILD)/double_column
 DC_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 DC_KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 DC_KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+DC_KIT_LAYER_PROPS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 DC_LEFS = $(DC_PLATFORM)/lef/sg13g2_tech.lef $(DC_PLATFORM)/lef/sg13g2_stdcell.lef views/pixel_frontend.lef
 DC_RTL = rtl/viburnum_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv rtl/pixel_frontend.sv rtl/pixel.sv \
 	rtl/superpixel.sv rtl/column_arbiter.sv rtl/double_column.sv
@@ -117,9 +118,11 @@ $(DC_BUILD)/final.odb: $(DC_BUILD)/route.odb $(DC_BUILD)/stamps/final
 # GDS
 # The reserved bump pads and links are marked TopMetal2 no-fill, so that the top's fill keeps out of them.
 # The front end is a black box with no layout yet. Its stand-in carries the outline, the labelled pins
-# and the obstructions as metal, so that the decks check the wiring against its pins and keep-outs.
+# and the obstructions as metal, so that the decks check the wiring against its pins and keep-outs. The
+# Metal1 to Metal3 keep-outs meet the outline, and two front ends abut across the edge of two double
+# columns, so they carry the kit's slits.
 $(DC_BUILD)/pixel_frontend.gds: views/pixel_frontend.lef scripts/frontend_gds.py
-	python3 scripts/frontend_gds.py views/pixel_frontend.lef $@ --layer-map $(DC_KIT_LAYER_MAP)
+	python3 scripts/frontend_gds.py views/pixel_frontend.lef $@ --layer-map $(DC_KIT_LAYER_MAP) --slits $(DC_KIT_LAYER_PROPS)
 
 $(DC_BUILD)/final.gds: $(DC_BUILD)/final.odb $(DC_BUILD)/pixel_frontend.gds flow/common/stream.py
 	python3 flow/common/stream.py $(DC_BUILD)/final.def $@ --top double_column --tech $(DC_PLATFORM)/sg13g2.lyt \

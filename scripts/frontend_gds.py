@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import pathlib
 import re
 
@@ -25,6 +26,47 @@ def read_layer_map(path):
         elif purposes == "PIN,LEFPIN":
             layers[(name, "pin")] = pair
     return layers
+
+
+def read_slit_layers(path):
+    """Return the kit's slit (layer, datatype) pairs by metal name, from its layer properties file."""
+    text = pathlib.Path(path).read_text()
+    slits = {}
+    for name, number, datatype in re.findall(r"<name>(\w+)\.slit</name>\s*<source>(\d+)/(\d+)</source>", text):
+        slits[name] = (int(number), int(datatype))
+    if not slits:
+        raise SystemExit(f"{path}: no slit layers")
+    return slits
+
+
+# The kit's slit rules (Slt.a, Slt.b, Slt.c and Slt.f): a slit is 2.8 um to 20 um on its sides and lies
+# 1 um inside its metal, and no metal may be wider than 30 um in both directions without one.
+SLIT_WIDTH = 2.8
+SLIT_LENGTH = 20.0
+SLIT_ENCLOSURE = 1.0
+SLIT_REACH = 14.0   # half the 30 um bound, less 1 um of margin
+
+
+def slits(box):
+    """Return slits for one keep-out rectangle, such that every point of it lies within SLIT_REACH of one."""
+    x0, y0, x1, y1 = box
+    width, height = x1 - x0, y1 - y0
+    columns = max(1, math.ceil(width / (SLIT_WIDTH + 2 * SLIT_REACH)))
+    rows = max(1, math.ceil(height / (SLIT_LENGTH + 2 * SLIT_REACH)))
+    cell_width, cell_height = width / columns, height / rows
+    length = min(SLIT_LENGTH, cell_height - 2 * SLIT_ENCLOSURE)
+    if cell_width < SLIT_WIDTH + 2 * SLIT_ENCLOSURE or length < SLIT_WIDTH:
+        raise SystemExit(f"no room for a slit in {box}")
+    if (cell_width - SLIT_WIDTH) / 2 > SLIT_REACH or (cell_height - length) / 2 > SLIT_REACH:
+        raise SystemExit(f"slits of {box} leave metal over {SLIT_REACH} um from a slit")
+    boxes = []
+    for column in range(columns):
+        for row in range(rows):
+            centre_x = x0 + (column + 0.5) * cell_width
+            centre_y = y0 + (row + 0.5) * cell_height
+            boxes.append((round(centre_x - SLIT_WIDTH / 2, 3), round(centre_y - length / 2, 3),
+                          round(centre_x + SLIT_WIDTH / 2, 3), round(centre_y + length / 2, 3)))
+    return boxes
 
 
 def read_macro(path, name):
@@ -72,6 +114,8 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--macro", default="pixel_frontend")
     parser.add_argument("--layer-map", required=True, help="the kit's LEF/DEF to GDS layer map")
+    parser.add_argument("--slits", metavar="LYP",
+                        help="the kit's layer properties: slit every keep-out that meets the outline")
     args = parser.parse_args()
 
     layers = read_layer_map(args.layer_map)
@@ -105,11 +149,30 @@ def main():
     for layer, values in obstructions:
         shapes((layer, "drawn")).insert(box(values))
 
+    # SLITS
+    # Where a keep-out meets the outline, the neighbour's abutting keep-out joins it into one piece of
+    # metal, so that two front ends side by side across the edge of two double columns are 50 um wide.
+    # Each such keep-out of 15 um or more in both directions therefore carries the kit's slits, placed
+    # so that no point of it lies over 14 um from a slit, however it is joined.
+    slit_count = 0
+    if args.slits:
+        slit_layers = read_slit_layers(args.slits)
+        for layer, values in obstructions:
+            x0, y0, x1, y1 = values
+            on_outline = x0 <= 0 or y0 <= 0 or x1 >= size[0] or y1 >= size[1]
+            if not on_outline or min(x1 - x0, y1 - y0) < 15.0:
+                continue
+            if layer not in slit_layers:
+                raise SystemExit(f"{args.slits}: no slit layer for {layer}")
+            for slit in slits(values):
+                cell.shapes(layout.layer(*slit_layers[layer])).insert(box(slit))
+                slit_count += 1
+
     pathlib.Path(args.gds).parent.mkdir(parents=True, exist_ok=True)
     options = db.SaveLayoutOptions()
     options.write_context_info = False
     layout.write(args.gds, options)
-    print(f"wrote {args.gds}: {len(pins)} pin shapes, {len(obstructions)} obstructions, no devices")
+    print(f"wrote {args.gds}: {len(pins)} pin shapes, {len(obstructions)} obstructions, {slit_count} slits, no devices")
 
 
 if __name__ == "__main__":
