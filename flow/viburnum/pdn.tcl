@@ -44,11 +44,13 @@ set core_bottom [microns [[$block getCoreArea] yMin]]
 set pixel_pitch 52.92
 set pair_pitch [expr {2 * $pixel_pitch}]
 
-# A strap set is two 8 um straps 4 um apart, centred on a row boundary. It
+# A strap set is two 7.5 um straps 5 um apart, centred on a row boundary. It
 # keeps 6.5 um from the 20 um bump pads of the rows above and below. Boundaries
-# alternate between the digital and the front-end supply.
-set strap_width 8.0
-set strap_gap 4.0
+# alternate between the digital and the front-end supply. TopMetal2 lines wider
+# than 5 um that run side by side for over 50 um keep 5 um apart (the kit's
+# recommended rule TM2.bR), which sets the gap here and in the ring.
+set strap_width 7.5
+set strap_gap 5.0
 set strap_offset [expr {($strap_width + $strap_gap) / 2}]
 proc strap_offset {centre} {
     upvar pair_pitch pitch core_bottom bottom
@@ -61,7 +63,7 @@ proc strap_offset {centre} {
 # gap between the core and the pads, fed by the supply pads.
 define_pdn_grid -name core -voltage_domains CORE
 set ring_width 10.0
-set ring_spacing 3.0
+set ring_spacing 5.0
 set ring_offset 6.0
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset \
     -connect_to_pad_layers {TopMetal1 TopMetal2} \
