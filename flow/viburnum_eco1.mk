@@ -215,7 +215,7 @@ ECO1_CHECK_MAKE = $(ECO1_INNER_MAKE) -k BUILD=$(ECO1_ROOT) TOP_FUNC_SDC='$(ECO1_
 
 checks-eco1: $(ECO1_ROOT)/view $(ECO1_BUILD)/func.sdc $(ECO1_BUILD)/func_160.sdc
 	status=0; \
-	$(ECO1_CHECK_MAKE) $(ECO1_CHECKS) check-scan-shift GRADE= || status=1; \
+	$(ECO1_CHECK_MAKE) $(ECO1_CHECKS) check-scan-shift check-matrix-drc check-tm2-spacing check-frontend-slits GRADE= || status=1; \
 	$(ECO1_CHECK_MAKE) $(ECO1_CHECKS) GRADE=160 || status=1; \
 	$(MAKE) --no-print-directory check-xreset-eco1 || status=1; \
 	exit $$status

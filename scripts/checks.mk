@@ -296,3 +296,54 @@ GATE_CASE_no_read_wait = gate_covers_change
 GATE_CASE_never_closed = gate_closed_idle
 
 check-cases: case-gate-enable-no_read_wait case-gate-enable-never_closed
+
+# THE KIT'S DECKS IN CONTEXT
+# The sign-off's decks read each double column in the top as a block that passed its own run, so they
+# do not judge the metal that abutted double columns form together, and the kit's deck runs TopMetal2's
+# wide-line spacing (TM2.bR) in a form that reports no pair of lines. check-matrix-drc runs the kit's
+# main and maximal decks on the top's eight double columns as placed, cut out whole, and
+# check-tm2-spacing checks TM2.bR on the top's TopMetal2. check-frontend-slits runs the kit's decks on
+# two rows of front-end stand-ins abutted as across a double column edge.
+MATRIX_DRC = $(CHECKS)/matrix_drc
+FRONTEND_SLITS = $(CHECKS)/frontend_slits
+KIT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+.PHONY: check-matrix-drc check-tm2-spacing check-frontend-slits case-tm2-spacing case-frontend-slits
+
+check-matrix-drc:
+	@mkdir -p $(MATRIX_DRC)
+	$(PYTHON_EXE) scripts/matrix_gds.py $(BUILD)/viburnum/viburnum.gds $(MATRIX_DRC)/matrix.gds --top viburnum --count 8
+	$(PYTHON_EXE) scripts/kit_drc.py $(MATRIX_DRC)/matrix.gds --top matrix --out $(MATRIX_DRC)/run --parts $(THREADS) \
+		--name "matrix drc"
+
+check-tm2-spacing:
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/tm2_wide_spacing.py $(BUILD)/viburnum/viburnum.gds --top viburnum --report $(CHECKS)/tm2_spacing.txt
+
+check-frontend-slits:
+	@mkdir -p $(FRONTEND_SLITS)
+	python3 scripts/frontend_gds.py views/pixel_frontend.lef $(FRONTEND_SLITS)/frontend.gds \
+		--layer-map $(KIT_TECH)/sg13g2.map --slits $(KIT_TECH)/sg13g2.lyp
+	$(PYTHON_EXE) tests/cases/kit_drc/abut.py $(FRONTEND_SLITS)/frontend.gds $(FRONTEND_SLITS)/abutted.gds
+	$(PYTHON_EXE) scripts/kit_drc.py $(FRONTEND_SLITS)/abutted.gds --top abutted --out $(FRONTEND_SLITS)/run \
+		--parts $(THREADS) --name "front-end slits"
+
+# The top's grid as it was drawn before: 8 um straps 4 um apart and 10 um ring lines 3 um apart.
+case-tm2-spacing:
+	@mkdir -p $(CASES)/tm2_spacing
+	$(PYTHON_EXE) tests/cases/kit_drc/tm2_lines.py $(CASES)/tm2_spacing/lines.gds
+	$(call expect_failure,tm2_spacing,$(PYTHON_EXE) scripts/tm2_wide_spacing.py $(CASES)/tm2_spacing/lines.gds \
+		--top viburnum --report $(CASES)/tm2_spacing/report.txt,space 4.00 um over 200.0 um)
+
+# Front-end stand-ins without slits, abutted as across a double column edge, join into 50 um of metal.
+case-frontend-slits:
+	@mkdir -p $(CASES)/frontend_slits
+	python3 scripts/frontend_gds.py views/pixel_frontend.lef $(CASES)/frontend_slits/frontend.gds \
+		--layer-map $(KIT_TECH)/sg13g2.map
+	$(PYTHON_EXE) tests/cases/kit_drc/abut.py $(CASES)/frontend_slits/frontend.gds $(CASES)/frontend_slits/abutted.gds
+	$(call expect_failure,frontend_slits,$(PYTHON_EXE) scripts/kit_drc.py $(CASES)/frontend_slits/abutted.gds \
+		--top abutted --out $(CASES)/frontend_slits/run --parts $(THREADS) --name "front-end slits",Slt.c.M1: 2)
+
+ifeq ($(GRADE),)
+checks: check-matrix-drc check-tm2-spacing check-frontend-slits
+endif
+check-cases: case-tm2-spacing case-frontend-slits
