@@ -63,7 +63,8 @@ def main():
     if len(databases) != 1:
         raise SystemExit(f"{args.name}: the kit's run left {len(databases)} merged marker databases in {out} "
                          f"(exit {result.returncode}, see {out}/run.log)")
-    ran_maximal = any(out.glob("*_sg13g2_maximal.log"))
+    log_text = (out / "run.log").read_text(errors="replace")
+    ran_maximal = any(out.glob("*_sg13g2_maximal.log")) and "Number of DRC errors for maximum rule set:" in log_text
     if not ran_maximal:
         raise SystemExit(f"{args.name}: the maximal rule set did not run (see {out}/run.log)")
     counts = markers(databases[0])
