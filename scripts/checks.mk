@@ -343,6 +343,14 @@ case-frontend-slits:
 	$(call expect_failure,frontend_slits,$(PYTHON_EXE) scripts/kit_drc.py $(CASES)/frontend_slits/abutted.gds \
 		--top abutted --out $(CASES)/frontend_slits/run --parts $(THREADS) --name "front-end slits",Slt.c.M1: 2)
 
+# The whole chip under the same decks takes over an hour, mostly in the maximal rule set, so it runs
+# at a release rather than in the checks. Markers inside the PDK's own cells (its I/O cells and the
+# SRAM's) are listed and do not fail it.
+.PHONY: check-chip-drc
+check-chip-drc:
+	$(PYTHON_EXE) scripts/kit_drc.py $(BUILD)/viburnum/viburnum.gds --top viburnum --out $(CHECKS)/chip_drc \
+		--parts $(THREADS) --name "chip drc" --kit-cell '^sg13g2_' --kit-cell '^RM_IHPSG13_'
+
 ifeq ($(GRADE),)
 checks: check-matrix-drc check-tm2-spacing check-frontend-slits
 endif

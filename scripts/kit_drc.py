@@ -11,6 +11,7 @@ import argparse
 import collections
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -18,19 +19,25 @@ import xml.etree.ElementTree as ElementTree
 RUN_DRC = "ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py"
 
 
-def markers(database):
-    """Return the count of markers by rule in a KLayout marker database."""
+def markers(database, kit_cells):
+    """Return the count of markers by rule, and by rule and cell for those inside the kit's own cells."""
     root = ElementTree.parse(database).getroot()
     items = root.find("items")
     if items is None:
         raise SystemExit(f"{database}: no items section")
     counts = collections.Counter()
+    in_kit = collections.Counter()
     for item in items.findall("item"):
         category = item.findtext("category")
-        if category is None:
-            raise SystemExit(f"{database}: an item without a category")
-        counts[category.strip("'")] += 1
-    return counts
+        cell = item.findtext("cell")
+        if category is None or cell is None:
+            raise SystemExit(f"{database}: an item without a category or a cell")
+        rule = category.strip("'")
+        if any(re.search(pattern, cell) for pattern in kit_cells):
+            in_kit[(rule, cell)] += 1
+        else:
+            counts[rule] += 1
+    return counts, in_kit
 
 
 def main():
@@ -40,6 +47,8 @@ def main():
     parser.add_argument("--out", required=True, help="run folder, emptied first")
     parser.add_argument("--parts", type=int, default=4, help="parts of the deck run side by side")
     parser.add_argument("--name", default="kit drc", help="the check's name in its verdict")
+    parser.add_argument("--kit-cell", action="append", default=[], metavar="REGEX",
+                        help="a cell of the kit's own libraries: its markers are listed and do not fail")
     args = parser.parse_args()
 
     python = os.environ.get("PYTHON_EXE", "python3")
@@ -67,14 +76,19 @@ def main():
     ran_maximal = any(out.glob("*_sg13g2_maximal.log")) and "Number of DRC errors for maximum rule set:" in log_text
     if not ran_maximal:
         raise SystemExit(f"{args.name}: the maximal rule set did not run (see {out}/run.log)")
-    counts = markers(databases[0])
-    if result.returncode not in (0, 1) or (result.returncode == 1) != bool(counts):
-        raise SystemExit(f"{args.name}: exit {result.returncode} with {sum(counts.values())} markers (see {out}/run.log)")
+    counts, in_kit = markers(databases[0], args.kit_cell)
+    if result.returncode not in (0, 1) or (result.returncode == 1) != bool(counts or in_kit):
+        raise SystemExit(f"{args.name}: exit {result.returncode} with {sum(counts.values()) + sum(in_kit.values())} "
+                         f"markers (see {out}/run.log)")
 
     print(f"{args.name}: the kit's main and maximal decks with the recommended rules, no density, on {gds} "
           f"(top cell {args.top}): {sum(counts.values())} markers")
     for rule, count in sorted(counts.items()):
         print(f"  {rule}: {count}")
+    if in_kit:
+        print(f"not counted, inside the kit's own cells: {sum(in_kit.values())} markers")
+        for (rule, cell), count in sorted(in_kit.items()):
+            print(f"  {rule} in {cell}: {count}")
     print(f"{'PASS' if not counts else 'FAIL'} {args.name}")
     return 0 if not counts else 1
 
