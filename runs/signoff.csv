@@ -77,39 +77,39 @@ viburnum_eco1,bench_frame_dead_cycles,38
 viburnum_eco1,bench_frame_fill_cycles,37
 viburnum_eco1,bench_readout_cycles_per_word,2.5
 viburnum_eco1,bench_rows,16
-viburnum_eco1,cell_area_um2,161781
+viburnum_eco1,cell_area_um2,162353
 viburnum_eco1,core_area_um2,1.66445e+06
-viburnum_eco1,core_power_mw,29.6701
+viburnum_eco1,core_power_mw,29.6784
 viburnum_eco1,die_area_um2,6.37562e+06
 viburnum_eco1,excepted_endpoints,634
 viburnum_eco1,exceptions,42
 viburnum_eco1,frame_dead_margin_cycles,0
 viburnum_eco1,frame_fill_margin_cycles,-1
-viburnum_eco1,hold_slack_ns,0.079464
+viburnum_eco1,hold_slack_ns,0.07942
 viburnum_eco1,max_delays_ns,21.7134
 viburnum_eco1,period_ns,7.142
-viburnum_eco1,power_mw,69.564
-viburnum_eco1,setup_slack_ns,0.198167
+viburnum_eco1,power_mw,69.5723
+viburnum_eco1,setup_slack_ns,0.133504
 viburnum_eco1,synth_cells,5642
 viburnum_eco1,timed_endpoints,7124
-viburnum_eco1,wire_length_um,853820
+viburnum_eco1,wire_length_um,854211
 viburnum_eco1_160,bench_frame_dead_cycles,38
 viburnum_eco1_160,bench_frame_fill_cycles,37
 viburnum_eco1_160,bench_readout_cycles_per_word,2.5
 viburnum_eco1_160,bench_rows,16
-viburnum_eco1_160,cell_area_um2,161781
+viburnum_eco1_160,cell_area_um2,162353
 viburnum_eco1_160,core_area_um2,1.66445e+06
-viburnum_eco1_160,core_power_mw,31.951
+viburnum_eco1_160,core_power_mw,31.9592
 viburnum_eco1_160,die_area_um2,6.37562e+06
 viburnum_eco1_160,excepted_endpoints,634
 viburnum_eco1_160,exceptions,42
 viburnum_eco1_160,frame_dead_margin_cycles,0
 viburnum_eco1_160,frame_fill_margin_cycles,-1
-viburnum_eco1_160,hold_slack_ns,0.079464
+viburnum_eco1_160,hold_slack_ns,0.07942
 viburnum_eco1_160,max_delays_ns,27.678
 viburnum_eco1_160,period_ns,6.25
-viburnum_eco1_160,power_mw,71.8172
-viburnum_eco1_160,setup_slack_ns,0.198167
+viburnum_eco1_160,power_mw,71.8253
+viburnum_eco1_160,setup_slack_ns,0.133504
 viburnum_eco1_160,synth_cells,5642
 viburnum_eco1_160,timed_endpoints,7124
-viburnum_eco1_160,wire_length_um,853820
+viburnum_eco1_160,wire_length_um,854211
