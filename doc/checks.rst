@@ -14,17 +14,19 @@ Every check has a bad input under ``tests/cases``, and ``make check-cases``
 shows each check failing on it. A case that passes fails that target.
 
 The ECO'd chip is checked by ``make checks-eco1``: the checks that a grade
-changes, at both grades, with port timing, the scan shift simulation and the
+changes, at both grades, with port timing, the scan shift simulation, the
+PDK's decks on the matrix, the TopMetal2 spacing, the front-end slits and the
 four-state reset check of the patched RTL and the ECO'd top's netlist
 (``check-xreset-eco1``), run with ``build/eco1`` as the build folder. That
 folder is laid out like the build folder, with the ECO'd top in
 ``build/eco1/viburnum`` and links to the double column's databases and runs
 and to the ECO configurations' runs, and the top's functional SDC adds the
-ECO's crossing. Their results are in the release records. In release 1.3.2
-every check passed at both grades (Release 1.3.2, Project checks).
+ECO's crossing. Their results are in the release records. In release 1.3.3
+every check passed at both grades (Release 1.3.3, Build).
 ``case-xreset-eco1`` removes the buffer mask register's reset and expects
 an unknown applied mask. The table below is release 1.2.1's, with the lane
-and test pulse rows as they stand since release 1.3.2.
+and test pulse rows as they stand since release 1.3.2 and the rows of the
+PDK's decks since release 1.3.3.
 
 Checks
 ------
@@ -167,8 +169,8 @@ between the grades, the 160 MHz one is named.
      - 4.5 ns setup and 1.0 ns hold at the board, as margins >= 0 at both
        corners
      - ``check-lanes``
-     - passes on the ECO'd top of release 1.3.2 (margins of 1.198 ns over
-       the setup and 1.437 ns over the hold at slow, 0.806 ns and 2.385 ns at
+     - passes on the ECO'd top of release 1.3.3 (margins of 1.199 ns over
+       the setup and 1.436 ns over the hold at slow, 0.806 ns and 2.384 ns at
        fast). Before release 1.3.2 the check printed the margins without
        judging them
    * - Test pulse
@@ -182,9 +184,41 @@ between the grades, the 160 MHz one is named.
      - latest arrival within half a core period (3.571 ns, 3.125 ns at
        160 MHz)
      - ``check-test-pulse``
-     - passes on the ECO'd top of release 1.3.2 (0.981 to 2.193 ns at slow,
-       0.400 to 1.151 ns at fast). Release 1.3.1's ECO'd top failed it, with
+     - passes on the ECO'd top of release 1.3.3 (0.981 to 2.193 ns at slow,
+       0.400 to 1.151 ns at fast, as in release 1.3.2). Release 1.3.1's ECO'd top failed it, with
        3.942 ns at slow on the flow's extraction
+   * - The PDK's decks on the matrix
+     - The top's eight double columns cut out of the chip's GDS whole, as
+       placed, with nothing else (``scripts/matrix_gds.py``), under the PDK's
+       main and maximal KLayout decks with the recommended rules and without
+       the density rules (``scripts/kit_drc.py``). The sign-off's decks read
+       each double column as a block that passed its own run, so they do not
+       judge the metal of two double columns together. A run that ends
+       without its marker database or the maximal deck's totals fails.
+     - no marker
+     - ``check-matrix-drc``
+     - passes on the ECO'd top of release 1.3.3 (0 markers). On release
+       1.3.2's top, its first two double columns gave 48 markers, Slt.c on
+       Metal1 to Metal3 at each of the 16 rows of their shared edge
+   * - TopMetal2 beside wide lines
+     - Each TopMetal2 shape of the chip's GDS that has a part wider than 5 um
+       against every TopMetal2 shape that is not part of it, as the PDK's
+       recommended rule TM2.bR states it: 5 um of space where the two run
+       side by side for over 50 um. The PDK's deck runs the rule as a
+       separation between TopMetal2 and its own wide part, which reports no
+       pair of lines (``scripts/tm2_wide_spacing.py``)
+     - no pair
+     - ``check-tm2-spacing``
+     - passes on the ECO'd top of release 1.3.3 (0 pairs among 472 wide
+       shapes). Release 1.3.2's ECO'd top gave 26 pairs: 24 strap sets 4 um
+       apart and the ring's two TopMetal2 sides 3 um apart
+   * - Front-end slits
+     - Two rows of front-end stand-ins abutted as across the edge of two
+       double columns, under the PDK's main and maximal decks as above
+     - no marker
+     - ``check-frontend-slits``
+     - passes (0 markers); without the slits, 6 markers (Slt.c on Metal1 to
+       Metal3, two each)
 
 Besides these, three project checks guard the pixel's clock gate and the
 testbenches, each with a failing case under ``tests/cases`` or a mutated copy:

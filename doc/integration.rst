@@ -16,12 +16,12 @@ teams take from the layout.
 
 One layout serves two core clock grades, 140 MHz and 160 MHz (Core clock
 grades, below), and the sign-off judges it at both. These notes describe
-release 1.3.2. Both levels are laid out from the RTL, and the buffer mask is
+release 1.3.3. Both levels are laid out from the RTL, and the buffer mask is
 then added to the routed top by an ECO stage (Buffer mask, below). The ECO
 keeps the pads, pin order, outline and double columns of the top that it
 starts from.
 
-Release 1.3.2 is the build of commit e74b7b3, and these notes call it run R.
+Release 1.3.3 is the build of commit fcd8175, and these notes call it run R.
 ``make signoff`` ran from a clean checkout of that commit with an empty build
 folder and 8 threads. It laid out both levels from the RTL to GDS, ran the ECO
 stage on the routed top, made four whole sign-off runs, one for each level at
@@ -48,7 +48,7 @@ each grade, and ran the project's checks on the ECO'd chip at both grades:
 
 Every project check of run R passed as well, at both grades, and
 ``signoff/pending`` is empty. The release runs and the project's checks are
-given in the record Release 1.3.2.
+given in the record Release 1.3.3.
 
 Figures that change from one sign-off run to the next (timing margins, power,
 IR drop, clock arrivals) are marked (R) wherever they appear. Where such a
@@ -59,7 +59,7 @@ grades, because both read the same databases.
 Hand-off set
 ------------
 
-``make handoff`` writes release 1.3.2's hand-off set to ``build/eco1/handoff/``
+``make handoff`` writes release 1.3.3's hand-off set to ``build/eco1/handoff/``
 from the signed databases of both levels, which are the double column's final
 stage and the ECO'd top, with the top's SDCs of both grades including the
 ECO's crossing. ``make handoff-1.2.1`` writes release 1.2.1's set to
@@ -207,7 +207,7 @@ pad rule of the GDS merge (``flow/viburnum/gds.py``). The top's DEF before
 the ECO stage gives the same table, and so did release 1.3.1's, and the ECO
 moves no pad (the ``frozen`` check's ports, pins and placement). The bond pad
 centres agreed with the passivation openings in release 1.2.1's GDS to within
-0.01 um. That comparison was not made on release 1.3.2's GDS. The script
+0.01 um. That comparison was not made on release 1.3.3's GDS. The script
 prints the table between its two comments, and the block is replaced
 whole rather than edited.
 
@@ -357,13 +357,13 @@ derate of 0.95 (early) and 1.05 (late), and all inputs are driven with a
      - 7.142 ns (140 MHz), 6.25 ns (160 MHz grade)
      - 0.215 / 0.05 ns, 0.188 / 0.05 ns at 160 MHz
      - 1.965 / 0.828 ns (R)
-     - 0.447 / 0.209 ns (R)
+     - 0.467 / 0.209 ns (R)
    * - ``clk_ro``
      - 18, right
      - 10 ns (100 MHz)
      - 0.30 / 0.05 ns
-     - 2.051 / 0.909 ns (R)
-     - 0.575 / 0.298 ns (R)
+     - 2.061 / 0.914 ns (R)
+     - 0.593 / 0.306 ns (R)
    * - ``spi_sclk``
      - 60, left
      - 50 ns (20 MHz), idle low
@@ -390,8 +390,8 @@ functional SDC, and which the hand-off holds as ``clock_report.rst`` (140
 MHz) and ``clock_report_160.rst``. Both give the same arrivals. The ECO's new
 ``clk_core`` registers stand inside their domain's range. The latest
 ``clk_ro`` pin at both corners is one of the ECO's new registers,
-``u_mask_control.u_mask_sync.q[4]``, at 2.051 ns at slow and 0.909 ns at fast,
-against 2.018 ns and 0.853 ns for the latest of the other ``clk_ro`` registers
+``u_mask_control.u_mask_sync.q[4]``, at 2.061 ns at slow and 0.914 ns at fast,
+against 2.015 ns and 0.852 ns for the latest of the other ``clk_ro`` registers
 (``u_drain.queue[13]``). The report counts an SRAM clock pin with its internal
 delay and a double column's clock pin with the insertion of its timing view,
 and gives every arrival. For the macro clock pins it gives:
@@ -406,18 +406,18 @@ and gives every arrival. For the macro clock pins it gives:
      - Worst hold into the macro, slow / fast
    * - eight ``A_CLK`` (core)
      - 0.969 to 0.979 / 0.419 to 0.422 ns (R)
-     - 1.518 to 1.620 / 0.619 to 0.655 ns (R)
-     - 0.438 / 0.202 ns (R)
-     - 0.997 / 0.390 ns (R)
+     - 1.497 to 1.620 / 0.619 to 0.655 ns (R)
+     - 0.462 / 0.207 ns (R)
+     - 0.995 / 0.389 ns (R)
    * - eight ``B_CLK`` (readout)
-     - 0.962 to 0.983 / 0.416 to 0.423 ns (R)
-     - 1.476 to 1.578 / 0.611 to 0.642 ns (R)
-     - 0.541 / 0.241 ns (R)
-     - 1.132 / 0.448 ns (R)
+     - 0.956 to 0.979 / 0.414 to 0.423 ns (R)
+     - 1.468 to 1.583 / 0.608 to 0.644 ns (R)
+     - 0.546 / 0.243 ns (R)
+     - 1.132 / 0.445 ns (R)
    * - eight double column ``clk``
      - 0.998 to 1.006 / 0.430 to 0.434 ns (R)
      - 1.914 to 1.922 / 0.815 to 0.819 ns (R)
-     - 0.404 / 0.199 ns (R)
+     - 0.423 / 0.199 ns (R)
      - 0.249 / 0.079 ns (R)
 
 Inside each double column, the hit, TOA and TOT flops of every pixel (14 a
@@ -499,19 +499,19 @@ traces and ``lane_clk``.
      - Typical
      - Fast
    * - lanes, setup at the board
-     - 1.277 ns (R)
+     - 1.278 ns (R)
      - 1.016 ns (R)
      - 0.820 ns (R)
    * - lanes, hold at the board
-     - 1.437 ns (R)
-     - 2.030 ns (R)
-     - 2.432 ns (R)
+     - 1.436 ns (R)
+     - 2.029 ns (R)
+     - 2.431 ns (R)
    * - chip, setup in ``func``, 140 MHz
-     - 0.198 ns (R)
+     - 0.134 ns (R)
      - 1.016 ns (R)
      - 0.820 ns (R)
    * - chip, setup in ``func``, 160 MHz
-     - 0.198 ns (R)
+     - 0.134 ns (R)
      - 0.880 ns (R)
      - 0.820 ns (R)
    * - chip, hold in ``func``
@@ -527,24 +527,23 @@ traces and ``lane_clk``.
      - \-
      - 0.069 ns (R)
    * - flat across both levels, setup / hold, 140 MHz
-     - 0.356 ns (R)
+     - 0.385 ns (R)
      - \-
      - 0.083 ns (R)
    * - flat across both levels, setup / hold, 160 MHz
-     - 0.356 ns (R)
+     - 0.385 ns (R)
      - \-
      - 0.083 ns (R)
 
 The lane margins are the worst over the eight ``lane_data`` pins in the top's
 sign-off timing, and are the same at both grades because ``clk_ro`` does not
 change. At slow the chip's worst setup path at both grades is in the drain,
-on ``clk_ro``, from ``u_drain.head[3]`` to ``u_drain.head[18]`` through 16 of
-the ECO's new cells, with +0.198 ns. At fast it is the lane output at both
+on ``clk_ro``, from ``u_drain.head[3]`` to ``u_drain.head[18]`` through 15 of
+the ECO's new cells, with +0.134 ns. At fast it is the lane output at both
 grades. At the typical corner it is the lane output at 140 MHz and the test
 pulse's bound from the pad to the double columns at 160 MHz. Hold does not
 depend on the grade. Flat timing reads the flow's own extraction and gives
-the drain's worst path, from ``u_drain.head[3]`` to ``u_drain.head[28]``,
-+0.356 ns. It therefore does not bound the chip's setup on this layout, and
+the drain's worst path on the same two registers with +0.385 ns. It therefore does not bound the chip's setup on this layout, and
 the sign-off's figure does.
 
 ``make check-test-pulse`` (``scripts/test_pulse.tcl``) times ``test_pulse``
@@ -649,17 +648,17 @@ differ (Port budgets, above), and so does the power:
      - 19.82 mW (R)
      - 21.36 mW (R)
    * - the top's cells and SRAMs
-     - 9.85 mW (R)
-     - 10.59 mW (R)
+     - 9.86 mW (R)
+     - 10.60 mW (R)
    * - core, without the pad cells
-     - 29.67 mW (R)
-     - 31.95 mW (R)
+     - 29.68 mW (R)
+     - 31.96 mW (R)
    * - pad cells
      - 39.89 mW (R)
      - 39.87 mW (R)
    * - chip
-     - 69.56 mW (R)
-     - 71.82 mW (R)
+     - 69.57 mW (R)
+     - 71.83 mW (R)
    * - DC current of each core supply pad, at 1.32 V
      - 2.72 mA (R)
      - 2.93 mA (R)
@@ -683,20 +682,20 @@ check on both levels' sign-off reports of each grade:
      - Sum, 140 / 160 MHz
    * - ``VDD``
      - 0.028 / 0.032 (R)
-     - 0.179 / 0.193 (R)
-     - 0.207 / 0.225 (R), 2.48 / 2.70 mV (R)
+     - 0.191 / 0.206 (R)
+     - 0.219 / 0.238 (R), 2.63 / 2.85 mV (R)
    * - ``VSS``
      - 0.047 / 0.054 (R)
-     - 0.204 / 0.220 (R)
-     - 0.251 / 0.274 (R), 3.02 / 3.29 mV (R)
+     - 0.219 / 0.236 (R)
+     - 0.266 / 0.290 (R), 3.19 / 3.48 mV (R)
    * - ``VDDA``
      - 0.001 / 0.001 (R)
-     - 0.854 / 0.920 (R)
-     - 0.855 / 0.922 (R), 10.22 / 11.02 mV (R)
+     - 0.969 / 1.044 (R)
+     - 0.970 / 1.045 (R), 11.62 / 12.52 mV (R)
    * - ``VSSA``
      - 0.001 / 0.001 (R)
-     - 0.875 / 0.943 (R)
-     - 0.877 / 0.945 (R), 10.52 / 11.32 mV (R)
+     - 0.992 / 1.069 (R)
+     - 0.994 / 1.071 (R), 11.92 / 12.82 mV (R)
 
 Resets
 ------
@@ -757,7 +756,7 @@ Buffer mask (release 1.3)
 -------------------------
 
 Release 1.3 can leave chosen double columns out of the readout, so that a
-chip with one failed buffer can still be used. Releases 1.3.1 and 1.3.2 have
+chip with one failed buffer can still be used. Releases 1.3.1 to 1.3.3 have
 the same function, and what is said here of release 1.3 holds for them. The
 rules are given in the Viburnum-ROC interface (Buffer mask).
 
@@ -966,7 +965,7 @@ both modes, the eight double columns and every bit of a bus, is given below
      - none
    * - ``config_out``
      - 0.8
-     - 2.9
+     - 2.8
      - none
      - 0.7
    * - ``config_rst_n``
@@ -981,9 +980,9 @@ both modes, the eight double columns and every bit of a bus, is given below
      - none
    * - ``hit_pixel[4:0]``
      - none
-     - 1.9
+     - 1.8
      - none
-     - 0.8
+     - 0.9
    * - ``hit_ready``
      - 2.1
      - none
@@ -998,7 +997,7 @@ both modes, the eight double columns and every bit of a bus, is given below
      - none
      - 1.9
      - none
-     - 0.7
+     - 0.8
    * - ``hit_valid``
      - none
      - 2.2
@@ -1010,12 +1009,12 @@ both modes, the eight double columns and every bit of a bus, is given below
      - 0.9
      - none
    * - ``scan_in``
-     - 2.0
+     - 2.1
      - none
      - 1.3
      - none
    * - ``scan_out``
-     - 0.3
+     - 0.2
      - 1.4
      - 0.4
      - 0.8
@@ -1030,7 +1029,7 @@ both modes, the eight double columns and every bit of a bus, is given below
      - 1.4
      - none
 
-With the credit, the largest pessimism is 25.5 ps (R) at slow and 8.5 ps (R)
+With the credit, the largest pessimism is 25.4 ps (R) at slow and 8.5 ps (R)
 at fast, both in hold on ``all_done`` of double column 4, whose paths leave a
 double column and come back into it, so that the view loses the clock
 reconvergence credit of the column's own tree. In setup ``all_done`` is never
@@ -1235,6 +1234,19 @@ label, and the obstructions drawn as metal, and no devices. The analog
 team's GDS replaces that cell, under the same name and size, and their
 netlist replaces the stub in LVS. The sign-off's DRC and LVS have seen only
 the stand-in, so both levels must be checked again with the real layout.
+
+Front ends abut across the edge between two double columns: the right-hand
+front end of one and the left-hand front end of the next stand side by side,
+so metal that reaches the outline joins the neighbour's. The PDK allows no
+metal wider than 30 um in both directions without a slit (rules Slt.c of its
+maximal rule set), so the stand-in's Metal1 to Metal3 keep-outs carry the
+PDK's slits, 2.8 x 20 um, two on each layer, such that no point of them lies
+over 14 um from a slit however they are joined. The real layout must meet the
+rule in the same place, with its neighbour's metal taken into account.
+``make check-matrix-drc`` runs the PDK's main and maximal decks on the top's
+eight double columns cut out together as placed, which the sign-off's decks
+do not judge, since they read each double column as a block that passed its
+own run.
 
 The biases reach the front ends as plain wires. Each of ``bias[2:0]`` runs
 bare from its analog pad to the bias pins of all eight double columns, and

@@ -484,7 +484,12 @@ grid uses Metal1 followpins, Metal5 straps, TopMetal1 and TopMetal2, with a
 TopMetal2 ring fed from the pads. The SRAMs' Metal4 supply pins are reached
 by Metal5 straps over them. The double columns carry their four supplies on
 TopMetal1 stripes, and the top's TopMetal2 straps cross them between the rows
-of bump pads.
+of bump pads. Each row boundary holds a set of two 7.5 um straps 5 um apart,
+20 um in all, which keeps 6.46 um from the bump pads on either side; the
+ring's TopMetal2 lines are 10 um wide and 5 um apart. TopMetal2 lines wider
+than 5 um that run side by side for over 50 um keep 5 um apart (the PDK's
+recommended rule TM2.bR), which ``make check-tm2-spacing`` checks on the
+chip's GDS.
 
 The analog pads bring their pad out on signal-type pins, so the grid does not
 join them by itself. Each ``VDDA`` and ``VSSA`` pad gets a Metal2 landing on
@@ -1861,4 +1866,8 @@ three conditions at both grades, and its record gives the ECO's figures
 (Release 1.3.1). Release 1.3.2 keeps the function and edit list, holds the
 test pulse to its bound from the chip's pin (Timing budgets), lays out both
 levels again and runs the ECO on the new top; its record gives the figures
-(Release 1.3.2).
+(Release 1.3.2). Release 1.3.3 keeps the function, constraints and edit
+list, draws the PDK's slits into the front end's stand-in and widens the
+gaps of the top's TopMetal2 straps and ring to 5 um, for two PDK rules that
+the sign-off's decks do not judge, and runs the ECO on the new top
+(Release 1.3.3).

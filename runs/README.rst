@@ -603,6 +603,45 @@ measure the figure.
      - 0 (deck)
      - 73,772 / 161,781
      - `Release 1.3.2 <release_1_3_2.rst>`__
+   * - the PDK's main and maximal decks on the whole ECO'd top of a build of
+       319d167 (release 1.3.2's sources), and the TopMetal2 spacing script
+     - top
+     - GDS, 72 minutes: 112 markers each of Slt.c on Metal1, Metal2 and
+       Metal3 at the seven edges between double columns, 14 inside the PDK's
+       own cells; 26 TopMetal2 pairs under 5 um beside a wide line
+     - \-
+     - \-
+     - \-
+     - \-
+     - 336 (+ 14 in the PDK's cells)
+     - \-
+     - `Release 1.3.3 <release_1_3_3.rst>`__
+   * - ``make signoff`` in the work tree on the new stand-in and grid,
+       stopped after ``viburnum_eco1``
+     - both
+     - RTL to GDS with the ECO stage, two sign-off runs: SIGNOFF PASS; the
+       clock report, IR sum, lanes and test pulse pass; the matrix of double
+       columns under the PDK's decks: 0 markers
+     - 0.474 / 0.134 (140 MHz)
+     - 0
+     - 0.069 / 0.079
+     - \-
+     - 0 (deck)
+     - 73,772 / 162,353
+     - `Release 1.3.3 <release_1_3_3.rst>`__, Not as planned
+   * - ``make signoff`` from a clean clone of fcd8175 (release 1.3.3
+       build), four whole runs and four ``--release`` runs
+     - both
+     - RTL to GDS with the ECO stage, four sign-off runs and the project's
+       checks at both grades, 66.5 minutes, exit 0: SIGNOFF PASS in all
+       four whole runs; SIGNOFF PASS in all four release runs (31 and 33 checks at each grade); every project check passes
+     - 0.474 / 0.134 (140 MHz), 0.323 / 0.134 (160 MHz)
+     - 0
+     - 0.069 / 0.079
+     - \-
+     - 0 (deck, and the PDK's decks on the matrix)
+     - 73,772 / 162,353
+     - `Release 1.3.3 <release_1_3_3.rst>`__
 
 Notes on the columns:
 
@@ -658,6 +697,9 @@ hold (`Chip top: forwarded clock against the lane window
    * - release 1.3.2 build, the ECO'd top
      - 1.198 / 1.437
      - 0.806 / 2.385
+   * - release 1.3.3 build, the ECO'd top
+     - 1.199 / 1.436
+     - 0.806 / 2.384
 
 The top's own sign-off ran in parts until the whole runs of
 ``runs/viburnum_10_signoff_pass.rst``, the second of which passed. The

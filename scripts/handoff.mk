@@ -52,7 +52,7 @@ endef
 # The top takes the ECO's functional SDCs, with the new crossing, and the patched copy of the sources.
 ifndef ECO1_INNER
 handoff: $(ECO1_ROOT)/view $(ECO1_BUILD)/func.sdc $(ECO1_BUILD)/func_160.sdc
-	+$(ECO1_INNER_MAKE) BUILD=$(ECO1_ROOT) HANDOFF_REVISION=1.3.2 HANDOFF_SIGNOFF_BUILD=$(BUILD) \
+	+$(ECO1_INNER_MAKE) BUILD=$(ECO1_ROOT) HANDOFF_REVISION=1.3.3 HANDOFF_SIGNOFF_BUILD=$(BUILD) \
 		HANDOFF_STUB=$(ECO1_SRC)/rtl/pixel_frontend.sv HANDOFF_TOP_FUNC_SDC=$(ECO1_BUILD)/func.sdc \
 		HANDOFF_TOP_FUNC_160_SDC=$(ECO1_BUILD)/func_160.sdc HANDOFF_MODEL_SDC=$(ECO1_BUILD)/func_160.sdc \
 		handoff-folder
