@@ -271,7 +271,10 @@ both grades.
 CI
 --
 
-The CI dry run is given in the next records commit.
+``.ci/run`` on a clean clone of fbf30cc with an empty ``HOME`` and only
+``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` set gave ``ci: 22
+passed, 0 failed`` in 617 s. The new step ``kit_drc_cases`` (the two cases
+and ``check-frontend-slits``) passed in 108 s beside the others.
 
 Not as planned
 --------------
@@ -290,6 +293,12 @@ Not as planned
   rose from 0.575 to 0.593 ns, 7 ps under the limit.
 - ``check-chip-drc`` is not part of ``make signoff``; it ran beside the
   release runs.
+- ``make check-cases`` first ran without ``-k`` and stopped at
+  ``case-clock-report`` after 32 cases; both grades ran again with ``-k``
+  (Cases).
+- A first ``make handoff`` ran in the clone from 37dc604, since fetching the
+  records commit into the clone had failed, and wrote a set that named
+  release 1.3.2. It was made again from fbf30cc (Hand-off).
 - Not run on this build: the power breakdown and the sign-off of the top
   without the ECO (``viburnum``, ``viburnum_160``), whose lines in
   ``runs/signoff.csv`` stay those of release 1.2.1.
@@ -297,4 +306,11 @@ Not as planned
 Hand-off
 --------
 
-The hand-off is made from the commit that holds this record.
+``make handoff THREADS=8`` ran in the build's clone from commit fbf30cc, the
+records commit, with a clean tree, on the release build's databases and
+checks, in 106 s, and started no stage of the flow: ``handoff manifest:
+release 1.3.3, 44 files from commit fbf30cc4b2fe (clean)``. The set holds the
+same kinds of files as release 1.3.2's, with the top's files and both GDS
+files from the new layout and both grades' clock reports, which are
+``doc/clock_report.rst`` and ``doc/clock_report_160.rst``. Its README names
+release 1.3.3.
